@@ -48,16 +48,17 @@ set_output_delay {*}$core_outside -min 0 [get_ports flag_*]
 
 # Scan
 set rx_outside [at_mean_arrival rx_clk]
-set_input_delay {*}$core_outside -max 500 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$core_outside -max 600 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay {*}$rx_outside -max 500 [get_ports {scan_in[4]}]
+set_input_delay {*}$rx_outside -max 600 [get_ports {scan_in[4]}]
 set_input_delay {*}$rx_outside -min 0 [get_ports {scan_in[4]}]
 
 # Each chain ends in a lockup latch that opens on the falling edge, so only
-# half a cycle is left for the scan_out budget.
-set_output_delay {*}$core_outside -max 300 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+# half a cycle is left inside. scan_in reaches only the first flop of its
+# chain, so it gives 100 ps of the budget to scan_out.
+set_output_delay {*}$core_outside -max 200 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_output_delay {*}$rx_outside -max 300 [get_ports {scan_out[4]}]
+set_output_delay {*}$rx_outside -max 200 [get_ports {scan_out[4]}]
 set_output_delay {*}$rx_outside -min 0 [get_ports {scan_out[4]}]
 
 # Clock domain crossings

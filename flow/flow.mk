@@ -156,17 +156,20 @@ $(eval $(call level_rules,benxi_pcu))
 
 # Partition views for the top, one session per corner
 # A view is replaced only when its content changes, so that the top is not
-# redone for an unchanged partition.
+# redone for an unchanged partition. The views come from the routed partition,
+# or from the placed one with VIEW_STAGE=3_place, as in CI, which routes nothing.
+VIEW_STAGE ?= 6_final
+
 build/pcu_port/stamps/abstract: FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(FLOW_DIR)/pcu_port/abstract.tcl $(FLOW_DIR)/common/setup.tcl constraints/pcu_port.func.sdc \
-	  -- "$(call level_env,pcu_port)"
+	  -- "$(call level_env,pcu_port) $(VIEW_STAGE)"
 
-build/pcu_port/abstract/written: build/pcu_port/3_place.odb build/pcu_port/stamps/abstract
+build/pcu_port/abstract/written: build/pcu_port/$(VIEW_STAGE).odb build/pcu_port/stamps/abstract
 	@echo "writing pcu_port views"
 	@mkdir -p build/pcu_port/abstract/new build/pcu_port/logs
 	for corner in SS TT FF; do \
-	  $(call level_env,pcu_port) BENXI_VIEWS=build/pcu_port/abstract/new BENXI_CORNER=$$corner \
+	  $(call level_env,pcu_port) BENXI_VIEWS=build/pcu_port/abstract/new BENXI_CORNER=$$corner BENXI_STAGE=$(VIEW_STAGE) \
 	    $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) $(FLOW_DIR)/pcu_port/abstract.tcl \
 	    > build/pcu_port/logs/abstract_$$corner.log 2>&1 \
 	    || { grep -E "ERROR|Error" build/pcu_port/logs/abstract_$$corner.log | tail -20; exit 1; }; \
@@ -177,9 +180,12 @@ build/pcu_port/abstract/written: build/pcu_port/3_place.odb build/pcu_port/stamp
 	done
 	touch $@
 
+# Write the views when missing, and otherwise only on request
+# The top's stages follow the views' dates, so a partition run that is still
+# going on never starts the top, nor the top a partition run.
 build/pcu_port/abstract/pcu_port.lef build/pcu_port/abstract/pcu_port_ss.lib \
-  build/pcu_port/abstract/pcu_port_tt.lib build/pcu_port/abstract/pcu_port_ff.lib: \
-  build/pcu_port/abstract/written ;
+  build/pcu_port/abstract/pcu_port_tt.lib build/pcu_port/abstract/pcu_port_ff.lib:
+	$(MAKE) --no-print-directory abstract-pcu_port
 
 abstract-pcu_port: build/pcu_port/abstract/written
 .PHONY: abstract-pcu_port
@@ -217,7 +223,7 @@ pictures: runs/pcu_port_place.png runs/benxi_pcu_place.png
 
 # Clock tree, routing and final views of the partition
 CTS_STAGES = 4_1_cts 4_2_offsets 4_3_repair 4_4_shift
-ROUTE_STAGES = 5_1_grt 5_2_route
+ROUTE_STAGES = 5_1_grt 5_2_route 5_3_repair
 
 script_4_1_cts = common/cts.tcl
 script_4_2_offsets = $(1)/offsets.tcl $(1)/offset_report.tcl
@@ -225,6 +231,7 @@ script_4_3_repair = common/post_cts.tcl
 script_4_4_shift = common/post_cts.tcl
 script_5_1_grt = common/global_route.tcl
 script_5_2_route = common/detail_route.tcl
+script_5_3_repair = common/drc_repair.tcl
 script_6_final = common/final.tcl $(1)/offset_report.tcl
 
 env_4_3_repair = BENXI_MODE=func BENXI_INPUT=4_2_offsets.odb BENXI_OUTPUT=4_3_repair.odb
@@ -236,6 +243,7 @@ input_4_3_repair = 4_2_offsets
 input_4_4_shift = 4_3_repair
 input_5_1_grt = 4_cts
 input_5_2_route = 5_1_grt
+input_5_3_repair = 5_2_route
 input_6_final = 5_route
 
 # One OpenROAD session per stage after placement
@@ -260,7 +268,7 @@ $(foreach stage,$(CTS_STAGES) $(ROUTE_STAGES) 6_final,$(eval $(call late_stage_r
 build/pcu_port/4_cts.odb: build/pcu_port/4_4_shift.odb
 	cp $< $@
 
-build/pcu_port/5_route.odb: build/pcu_port/5_2_route.odb
+build/pcu_port/5_route.odb: build/pcu_port/5_3_repair.odb
 	cp $< $@
 
 # Stream the final layout with the platform's layer map, cells kept as instances
@@ -311,3 +319,31 @@ runs/pcu_port_route.png: build/pcu_port/6_final.odb $(FLOW_DIR)/common/layout_im
 	klayout -zz -rd def_file=build/pcu_port/5_route.def -rd lefs="$(call picture_lefs,pcu_port)" -rd png=$@ \
 	  -rd width=1200 -rd height=480 \
 	  -rd layers="M5:#d8e8d0 M4:#f0dcc0 OUTLINE:#7f9fc8" -r $(FLOW_DIR)/common/layout_image.py
+
+# Hand-off views of a routed level: GDS, netlist, SPEF and each mode's SDC,
+# and for the partition its LEF and its Liberty of each corner
+define views_rule
+build/$(1)/views/written: build/$(1)/6_final.gds $(FLOW_DIR)/common/write_sdc.tcl \
+  constraints/$(1).func.sdc constraints/$(1).shift.sdc $(if $(filter pcu_port,$(1)),build/pcu_port/abstract/written)
+	@mkdir -p build/$(1)/views build/$(1)/logs
+	for mode in func shift; do \
+	  $(call level_env,$(1)) BENXI_MODE=$$$$mode BENXI_VIEWS=build/$(1)/views \
+	    $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) $(FLOW_DIR)/common/write_sdc.tcl \
+	    > build/$(1)/logs/views_$$$$mode.log 2>&1 \
+	    || { grep -E "ERROR|Error" build/$(1)/logs/views_$$$$mode.log | tail -20; exit 1; }; \
+	done
+	cp build/$(1)/6_final.gds build/$(1)/views/$(1).gds
+	cp build/$(1)/6_final.v build/$(1)/views/$(1).v
+	cp build/$(1)/6_final.spef build/$(1)/views/$(1).spef
+	$(if $(filter pcu_port,$(1)),cp build/pcu_port/abstract/pcu_port.lef build/pcu_port/abstract/pcu_port_*.lib build/pcu_port/views/)
+	ls build/$(1)/views
+	touch $$@
+
+views-$(1): build/$(1)/views/written
+.PHONY: views-$(1)
+endef
+
+$(foreach level,pcu_port benxi_pcu,$(eval $(call views_rule,$(level))))
+
+# Clock tree, routing and final views of the top
+-include $(FLOW_DIR)/benxi_pcu/late.mk

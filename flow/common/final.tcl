@@ -29,3 +29,4 @@ puts "saved $build/6_final.odb"
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 puts "saved $build/6_final.spef"
+

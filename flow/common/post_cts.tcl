@@ -6,24 +6,7 @@ set mode $::env(BENXI_MODE)
 set input $::env(BENXI_INPUT)
 set output $::env(BENXI_OUTPUT)
 
-# Load the slow and fast corners together
-define_corners SS FF
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt $::env(BENXI_VT) {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach corner {SS FF} {
-  foreach vt $::env(BENXI_VT) {
-    foreach group [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
-                     OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
-                     SEQ_${vt}VT_${corner}_nldm_220123.lib] {
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$group
-    }
-  }
-}
-source $platform/liberty_suppressions.tcl
-read_db $build/$input
-set_flow_rules
+load_corners $build/$input
 
 # Time the built tree
 # Port delays then count from the registers' mean clock arrival.
@@ -50,6 +33,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 # Go on when the buffer limit stops the repair, so that the misses left show in the reports
+# Free the HB delay cells for hold repair
+# The platform bars every fractional-drive cell, these among them. One HB
+# cell gives the delay of several BUFx2, so hold repair needs far fewer cells.
+unset_dont_use [get_lib_cells HB*]
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 25} message]} {
   puts "hold repair stopped: $message"
 }
@@ -78,7 +65,7 @@ foreach inst [$block getInsts] {
   if {[$master getType] ne "CORE"} continue
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
-  if {![dict exists $before [$inst getName]] && [string match "BUF*" [$master getName]]} {
+  if {![dict exists $before [$inst getName]] && [regexp {^(BUF|HB)} [$master getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
   }

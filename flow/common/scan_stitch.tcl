@@ -160,8 +160,10 @@ proc stitch {segment head} {
   return [lindex $segment end]
 }
 
-# End a chain in a lockup latch on the segment's clock, beside its scan_out pin
-# The latch opens on the falling edge, so the wire after it is kept short.
+# End a chain in a lockup latch on the segment's clock, beside its last flop
+# Placed there, the latch shares the last flop's leaf of the tree. Beside a
+# scan_out pin far from its domain, it hung on a long leaf wire over the
+# clock slew limit. The wire after it only carries shift data.
 proc lockup {tail clock_net output name} {
   global block lockup_master
   set latch [odb::dbInst_create $block $lockup_master $name]
@@ -169,15 +171,7 @@ proc lockup {tail clock_net output name} {
   [$latch findITerm CLK] connect $clock_net
   free_net $output
   [$latch findITerm Q] connect $output
-  set location [$tail getLocation]
-  foreach bterm [$output getBTerms] {
-    set core [$block getCoreArea]
-    set box [$bterm getBBox]
-    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
-    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
-    set location [list $x $y]
-  }
-  $latch setLocation {*}$location
+  $latch setLocation {*}[$tail getLocation]
   $latch setPlacementStatus PLACED
   return $latch
 }

@@ -67,6 +67,34 @@ proc load_stage {input} {
   set_flow_rules
 }
 
+# Load a database with the slow and fast corners together, for repair
+proc load_corners {input} {
+  global platform build
+  define_corners SS FF
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $::env(BENXI_VT) {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef [concat $::env(BENXI_MACRO_LEFS)] {
+    read_lef $lef
+  }
+  foreach corner {SS FF} {
+    foreach vt $::env(BENXI_VT) {
+      foreach group [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+                       OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+                       SEQ_${vt}VT_${corner}_nldm_220123.lib] {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$group
+      }
+    }
+    foreach lib [concat $::env(BENXI_MACRO_LIBS)] {
+      read_liberty -corner $corner [string map [list _ss.lib _[string tolower $corner].lib] $lib]
+    }
+  }
+  source $platform/liberty_suppressions.tcl
+  read_db $input
+  set_flow_rules
+}
+
 proc save_stage {output} {
   global build
   write_db $build/$output

@@ -2,7 +2,8 @@
 
 source $::env(BENXI_ROOT)/flow/common/setup.tcl
 
-load_stage $build/3_place.odb
+set stage $::env(BENXI_STAGE)
+load_stage $build/$stage.odb
 set views $::env(BENXI_VIEWS)
 file mkdir $views
 
@@ -13,13 +14,23 @@ close $sdc
 set without_drivers [open $views/pcu_port.views.sdc w]
 puts $without_drivers [join [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*set_driving_cell}] "\n"]
 close $without_drivers
+set routed [expr {$stage eq "6_final"}]
+if {$routed} {
+  read_spef $build/6_final.spef
+  set ::clock_tree_built 1
+}
 read_constraints $views/pcu_port.views.sdc
 
 # Keep the scan arcs, so that one view serves both modes at the top
 unset_case_analysis [get_ports scan_en]
 
+# Take the built tree, or placement estimates with ideal clocks
 set_routing_layers -signal M2-M5 -clock M4-M5
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the layout view once, from the slow session
 if {$corner eq "SS"} {
