@@ -426,6 +426,181 @@ analysis went.
      - Needs a receive reset that is released before the core side has
        answered the handshake. Not analysed further.
 
+Scan shift simulation
+---------------------
+
+The sign-off command does not trace scan chains, so the project shifts them
+itself, on the netlist that OpenROAD writes from the layout database of each
+level. Run it with::
+
+   make scan-shift-pcu_port
+   make scan-shift-benxi_pcu
+
+Each target takes ``6_final.odb`` of its level when it exists and
+``3_place.odb`` otherwise. To simulate another stage, set the database on
+the command line (``make scan-shift-pcu_port
+SCAN_DB_pcu_port=build/pcu_port/4_cts.odb``). The top's netlist is simulated
+with the partition's netlist in each of its four places, so
+``SCAN_DB_pcu_port`` also sets the partition for ``scan-shift-benxi_pcu``.
+Everything is written to ``build/sims/scan/LEVEL/``.
+
+``scripts/scan_shift.sh`` writes the netlist without taps and fillers, and
+``scripts/scan_trace.py`` follows every ``scan_out`` bit back to its
+``scan_in`` through the ``QN`` and ``SI`` pins of the scan flops, lockup
+latches, buffers and inverters, and at the top through the partitions' own
+chains. The trace gives each chain's length and polarity, and fails on a
+chain that stops at an undriven net, a constant or another cell, that starts
+at the wrong ``scan_in``, or that loops. It also fails when the chains do not
+hold every scan flop of the level.
+
+The testbench ``tb/scan/scan_shift_tb.sv`` holds ``scan_en`` high, runs every
+clock pin on one 100 MHz clock as in the shift mode's constraints, and holds
+every other input at 0. The design has no test-mode input, because the clock
+gates take their test enable from ``scan_en``. The bench shifts a
+pseudo-random stream into each chain for the longest chain's length plus 256
+cycles, and samples ``scan_out`` before each rising edge. A chain passes when every bit after its traced length is
+the bit shifted in that many cycles before, inverted for an odd number of
+inversions, and is never unknown. For a failing chain the bench names the
+length and polarity that the output does follow, if any.
+
+Verilator runs the netlist from two random starts of every flop. The cells
+are built from the kit's Liberty by ``read_liberty`` in Yosys, which leaves
+out the clock gate, so ``tb/scan/asap7_clock_gate.v`` models it. The
+partition is also run in Icarus, in which every flop starts unknown, so a
+broken chain there shows as an unknown ``scan_out``. The top takes about 50
+minutes in Icarus, so its target leaves Icarus out unless you add it with
+``SCAN_SIMULATORS_benxi_pcu="verilator icarus"``.
+
+.. list-table:: Results on the placed databases (``3_place.odb``)
+   :header-rows: 1
+
+   * - Level
+     - Chain
+     - Clock
+     - Flops
+     - Inverted
+     - Result
+   * - ``pcu_port``
+     - 0, 1, 2
+     - ``core_clk``
+     - 1,085 each
+     - yes
+     - pass
+   * - ``pcu_port``
+     - 3
+     - ``core_clk``
+     - 1,084
+     - no
+     - pass
+   * - ``pcu_port``
+     - 4
+     - ``rx_clk``
+     - 1,900
+     - no
+     - pass
+   * - ``benxi_pcu``
+     - 0, 1, 2
+     - ``core_clk``
+     - 5,493 each
+     - yes
+     - pass
+   * - ``benxi_pcu``
+     - 3
+     - ``core_clk``
+     - 5,489
+     - yes
+     - pass
+   * - ``benxi_pcu``
+     - 4
+     - ``rx_clk0`` to ``rx_clk3``
+     - 7,600
+     - no
+     - pass
+   * - ``benxi_pcu``
+     - 5
+     - ``cfg_clk``
+     - 1,242
+     - no
+     - pass
+
+The partition's 6,239 scan flops and the top's 30,810 (its own 5,854 and
+four partitions) are all on chains. The partition target took 4 minutes,
+most of it in Icarus, and the top target 4 minutes, most of it in
+Verilator's build. Verilator also passed the partition's ``4_cts.odb`` and
+``5_1_grt.odb``, with the clock tree and hold buffers, in under a minute
+each, and Icarus passed the top in 50 minutes.
+
+``make test-scan-shift`` runs the partition target, then
+``tests/cases/scan_shift_bad.sh``, which breaks the middle flop of one
+partition chain in a copy of that netlist. Each case must fail with the
+finding below. The whole target takes about 6 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Finding
+   * - ``cut``
+     - ``SI`` on a net that nothing drives, chain 1
+     - the trace stops at the undriven net
+   * - ``scan_enable``
+     - ``SE`` tied low, chain 2
+     - Verilator: chain 2 follows its input at no length
+   * - ``clock``
+     - ``CLK`` tied low, chain 3
+     - Icarus: chain 3's ``scan_out`` unknown after the flush
+
+The simulation has no delays, so it shows the order and connection of the
+chains, not their hold timing, which the shift mode's timing checks cover.
+Capture is not simulated, and a chain that is correct but differently
+ordered than the stitching script meant still passes.
+
+Reset simulation
+----------------
+
+``make reset-sim`` runs ``scripts/reset_sim.sh``, which simulates the top's
+RTL from ``design.json`` in Icarus, with the SRAM models of ``tb/macros`` and
+the kit's own model of the clock gate cell. Every variable starts unknown.
+The testbench ``tb/reset/reset_sim_tb.sv`` holds every reset low for 48 core
+cycles with every clock running, every valid input low, ``axil_bready`` and
+``axil_rready`` high, and every data, PHY and scan input at 0. It then
+releases ``cfg_rst_n``, ``core_rst_n`` and ``rx_rst_n0`` to ``rx_rst_n3``
+in turn, and runs 500 more core cycles.
+
+From 16 cycles into the reset to the end, the outputs below are sampled
+every 100 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Rule
+   * - ``axis0_tready`` to ``axis3_tready``, ``flag_pass``, ``flag_fail``
+     - 0 or 1 at every sample
+   * - ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid``,
+       ``axil_rvalid``, ``axil_bresp``, ``axil_rresp``
+     - 0 or 1 at every sample
+   * - ``scan_out``
+     - 0 or 1 at every sample
+   * - ``axil_rdata``
+     - may be unknown only while ``axil_rvalid`` is low
+
+The run takes about 4 s and passes on the current RTL. At 0.9 ns, before any
+reset has acted, ``axil_rresp`` is still unknown, which shows that the run
+starts from unknown state.
+
+``make test-reset-sim`` runs ``tests/cases/reset_sim_bad.sh``. It copies the
+RTL to ``build/sims/reset_bad/``, applies ``tests/cases/reset_sim_bad.patch``,
+which takes ``start_total`` of ``pcu_stream_intake`` out of reset, and
+requires the run to fail. All four ``axisN_tready`` are then unknown from
+the release on.
+
+Icarus supports only immediate assertions, so the RTL's concurrent
+assertions are left out of this run. The run drives no traffic, so an
+output that becomes unknown only after a transfer is not covered here. The
+apt package for CI is ``iverilog``.
+
 Known misses and limits
 -----------------------
 

@@ -45,10 +45,12 @@ step mutants-pcu_port signoff_step build/ci/mutants-pcu_port.log signoff/pcu_por
   --only mutants --out build/signoff/ci-mutants-pcu_port -j "${THREADS}"
 step mutants-benxi_pcu signoff_step build/ci/mutants-benxi_pcu.log signoff/benxi_pcu.toml \
   --only mutants --out build/signoff/ci-mutants-benxi_pcu -j "${THREADS}"
+step reset-sim make reset-sim
+step reset-sim-fails make test-reset-sim
 step place-pcu_port make place-pcu_port NUM_CORES="${THREADS}"
 step floorplan-pcu_port make check-floorplan
 step floorplan-check-fails make test-check-floorplan
-step abstract-pcu_port make abstract-pcu_port NUM_CORES="${THREADS}"
+step abstract-pcu_port make abstract-pcu_port VIEW_STAGE=3_place NUM_CORES="${THREADS}"
 step synth-benxi_pcu make synth-benxi_pcu NUM_CORES="${THREADS}"
 step early-pcu_port signoff_step build/ci/early-pcu_port.log signoff/pcu_port.toml \
   --early build/pcu_port/3_place.odb -j "${THREADS}"
