@@ -28,7 +28,13 @@ signoff-fast:
 	signoff run signoff/pcu_port.toml --only lock,design,bench --out build/signoff/fast-pcu_port
 	signoff run signoff/benxi_pcu.toml --only lock,design,bench --out build/signoff/fast-benxi_pcu
 
+# Every level to GDS, sign-off and the project's own checks, outside CI
+signoff:
+	THREADS=$(THREADS) scripts/signoff_all.sh
+
 # Constraints and taps before routing
 signoff-early: place-pcu_port synth-benxi_pcu
 	signoff run signoff/pcu_port.toml --early build/pcu_port/3_place.odb
 	signoff run signoff/benxi_pcu.toml --early build/benxi_pcu/1_synth.v
+include flow/checks.mk
+include flow/sims.mk

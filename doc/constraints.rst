@@ -187,11 +187,14 @@ four groups:
        The partition keeps 320 ps for its C2 register and the wire to its pin.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 500, 300
+     - 600, 200
      - 0
-     - As at the top. Chains 0 to 3 are on ``core_clk``, chain 4 on
-       ``rx_clk``. In ``shift``, 4,000 ps both ways, with ``scan_en`` at
-       4,000 ps on ``core_clk``.
+     - Chains 0 to 3 are on ``core_clk``, chain 4 on ``rx_clk``. The
+       lockup latch launches ``scan_out`` on the falling edge, and with
+       300 ps outside the partition was 42 ps short on its global routes.
+       ``scan_in`` reaches only the first flop of its chain and had 250 ps
+       to spare at 500 ps, so it gives 100 ps to ``scan_out``. In ``shift``,
+       4,000 ps both ways, with ``scan_en`` at 4,000 ps on ``core_clk``.
 
 The minimum of 0 on the register-to-register paths rests on the top's own
 clock to output and port buffer, about 30 ps at FF, which covers the 30 ps
@@ -404,3 +407,150 @@ channels of at most 10 um, pin sides and the middle positions of the clock
 pins, the PHY lane order, the routing layer, every flop a scan flop, and
 every chain traced from ``scan_out`` back to ``scan_in`` through a lockup
 latch, covering every flop once.
+
+
+Flat timing and the project's targets
+-------------------------------------
+
+Sign-off times the top with the partition's Liberty view, so it never sees
+a path inside a partition from the top's clock ports, and it does not
+measure several of the specification's targets. Two make targets cover
+them. Both read the final views by default, and both end with a non-zero
+exit on any failure, including a missing file, an unread report, a failed
+session or a time-out (30 minutes a session, ``CHECK_TIMEOUT``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make flat-timing``
+     - Links the top's netlist with the partition's netlist for all four
+       copies, reads each level's SPEF (the partition's with
+       ``read_spef -path u_portN``) and the top's SDC of the mode, and times
+       the design with propagated clocks in OpenSTA, one session for each
+       mode (``func``, ``shift``) and corner (SS, FF). Each session writes
+       setup and hold WNS and TNS to ``build/checks/flat/MODE_CORNER.summary``
+       and the worst endpoints and paths to ``MODE_CORNER.rpt``. It fails on
+       negative slack, an unconstrained endpoint, a missing partition copy
+       or clock pin, a cell without a Liberty view (taps, fill and decap
+       aside) and a loaded net without parasitics.
+   * - ``make targets``
+     - Measures the targets below and judges them in
+       ``scripts/targets_judge.py``, which prints one line for each target
+       with its figure and limit, and writes them to
+       ``build/checks/targets/summary.txt``.
+   * - ``make test-flat-timing``, ``make test-targets``
+     - Runs each check on the bad inputs in ``tests/cases/``, on which it
+       must fail. The bad inputs are made from the same inputs as the
+       checks, so before routing add ``CHECK_INPUTS=estimate``.
+
+The flat run adds one group of exceptions to the top's SDC. The crossings
+between ``rx_clk`` and ``core_clk`` lie inside the partition, and the top's
+sign-off sees the partition only through its Liberty view, where they do not
+exist, so the top's SDC cannot name them. For each copy, the flat run bounds
+them as the partition's SDC does (``set_max_delay -ignore_clock_latency`` at
+the partition's value, with ``set_false_path -hold``), named by register so
+that ``scan_en`` stays timed to both clocks.
+
+Run ``make -j4`` to take four sessions at once. A flat session needs about
+4 GB of memory. The inputs are make variables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``FLAT_TOP_NETLIST``, ``FLAT_PORT_NETLIST``
+     - ``build/benxi_pcu/6_final.v``, ``build/pcu_port/6_final.v``
+   * - ``FLAT_TOP_SPEF``, ``FLAT_PORT_SPEF``
+     - ``build/benxi_pcu/6_final.spef``, ``build/pcu_port/6_final.spef``
+   * - ``TARGET_TOP_DB``, ``TARGET_PORT_DB``
+     - ``build/benxi_pcu/6_final.odb``, ``build/pcu_port/6_final.odb``
+   * - ``TARGET_TOP_IR``, ``TARGET_PORT_IR``
+     - ``build/signoff/benxi_pcu/report.json``,
+       ``build/signoff/pcu_port/report.json``
+   * - ``FLAT_SDC``
+     - ``constraints/benxi_pcu.{mode}.sdc``
+
+``{corner}`` in a SPEF path stands for SS, TT or FF, so that you can time
+sign-off's own extraction, for example
+``FLAT_TOP_SPEF=build/signoff/benxi_pcu/parasitics/{corner}.spef`` with
+``FLAT_TOP_NETLIST=build/signoff/benxi_pcu/layout/final.v``.
+
+Before the levels are routed, ``make flat-estimate CHECK_INPUTS=estimate``
+writes netlists and parasitics estimated by ``estimate_parasitics`` from
+``ESTIMATE_TOP_DB`` and ``ESTIMATE_PORT_DB`` (by default both levels on
+their global routes) into ``build/checks/estimate``. Add
+``CHECK_INPUTS=estimate`` to the other targets to use them. Every figure
+from them is marked as an estimate.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 12 52
+
+   * - Target
+     - Limit
+     - Corner
+     - How it is measured
+   * - Utilization
+     - 58% partition, 52% top, within 0.5 points
+     -
+     - The cell area that the floorplan recorded, over the core. At the top
+       it holds the SRAMs and the four partition footprints. The share of
+       the core that the database's cells fill is printed as well.
+   * - SLVT share
+     - at most 25% of cells
+     -
+     - SLVT cells over all standard cells of the level, taps, fill and
+       macros left out.
+   * - Hold buffers
+     - under 10% of cell area
+     -
+     - The area of every instance named ``holdN``, over the standard-cell
+       area. ``repair_timing -hold`` gives that name to each buffer or
+       delay cell it inserts, in every stage, and no other step uses it.
+       An instance of that name that is not a buffer or delay cell fails
+       the check.
+   * - Skew in a partition
+     - 80 ps
+     - SS
+     - The spread of clock arrivals over the partition's flip-flops of each
+       clock, timed alone from its own clock pins with its own SDC.
+   * - Skew across the hierarchy
+     - 100 ps
+     - SS
+     - The same over the flip-flops of both levels, timed flat, for each of
+       the top's clocks.
+   * - Insertion delay
+     - 600 ps ``core_clk``, 350 ps ``rx_clkN``
+     - SS
+     - The latest clock arrival at any flip-flop of either level, timed flat
+       from the top's clock port.
+   * - Skew schedule
+     - within 15 ps of plan
+     - SS
+     - The PHY capture and aligner offsets against the other flip-flops of
+       their clock in the partition, with the plan of
+       ``flow/pcu_port/offset_report.tcl``. The SRAM offset is the mean
+       arrival at the 26 SRAM clock pins against the top's own ``core_clk``
+       flip-flops, with the plan of ``flow/benxi_pcu/offset_report.tcl``.
+   * - Static IR drop
+     - 1% partition, 2% top, 3% in sum
+     - sign-off's
+     - The ``ir`` check's ``ir_drop_pct`` in each level's sign-off report,
+       the worst rail of each level. The two levels' drops add, so their
+       sum is judged as well.
+
+Skew and offsets leave out the scheduled sinks: the PHY capture flip-flops
+(``u_eb_write.entry_data``), the aligner's A2 accumulator
+(``u_aligner.acc_data``) and the SRAM clock pins. Insertion counts them.
+Lockup latches and clock gates are not flip-flops and are left out of
+both. Arrivals include the SDC's 5% late derate. For each clock, the
+earliest and latest flip-flop of each level are printed as well, so that
+you can see which level sets the skew. Skew, insertion and the
+offsets are also printed at TT and FF, unjudged, because the offsets are
+made of buffers and scale with the corner.
