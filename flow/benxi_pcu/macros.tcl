@@ -25,15 +25,18 @@ proc instances_of {master_name} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
-# Place an instance with its lower left corner at x, y in um, on the row grid
+# Place an instance with its lower left corner near x, y in um, its pins on the routing tracks
+# place_macro moves the macro by less than one track pitch, so that its
+# pins lie on the top's tracks. Off the tracks, the detailed router found no
+# access to the SRAM pins (DRT-0255) and none on the routing grid for the
+# partitions' pins (DRT-0418).
 proc place {inst x y orient} {
   global dbu
-  set x [expr {round($x / 0.216) * 0.216}]
-  set y [expr {round($y / 0.27) * 0.27}]
-  $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
-  puts [format "%-28s %-4s at %8.3f %8.3f" [$inst getName] $orient $x $y]
+  lassign [$inst getLocation] placed_x placed_y
+  puts [format "%-28s %-4s at %8.3f %8.3f" [$inst getName] $orient [expr {$placed_x / double($dbu)}] \
+    [expr {$placed_y / double($dbu)}]]
 }
 
 # Find the partition that an SRAM's read data reach, through logic but no register
@@ -73,12 +76,13 @@ if {[llength $partitions] != 4} {
   utl::error FLW 60 "expected 4 pcu_port instances, found [llength $partitions]"
 }
 set partition_width [expr {[[[lindex $partitions 0] getMaster] getWidth] / double($dbu)}]
-set index 0
+# Each partition starts a track pitch short of the channel after the one before, so
+# that the move onto the tracks cannot widen the channel.
+set x [expr {$core_left + $west_end}]
 foreach partition $partitions {
-  set x [expr {$core_left + $west_end + $index * ($partition_width + $channel)}]
   place $partition $x $core_bottom R0
-  dict set column $partition $x
-  incr index
+  dict set column $partition [expr {[[$partition getBBox] xMin] / double($dbu)}]
+  set x [expr {[[$partition getBBox] xMax] / double($dbu) + $channel - 0.05}]
 }
 
 # Put each port's queue SRAMs on the north edge over its partition's east half
@@ -99,7 +103,7 @@ foreach partition $partitions {
   set x [expr {[dict get $column $partition] + $partition_width / 2 + $gap}]
   foreach sram $served {
     set height [expr {[[$sram getMaster] getHeight] / double($dbu)}]
-    place $sram $x [expr {$core_top - $height}] R0
+    place $sram $x [expr {$core_top - $height - 0.05}] R0
     set x [expr {$x + [[$sram getMaster] getWidth] / double($dbu) + $gap}]
   }
 }
@@ -115,7 +119,7 @@ foreach log $logs west {0 2} {
   set log_width [expr {[[$log getMaster] getWidth] / double($dbu)}]
   set log_height [expr {[[$log getMaster] getHeight] / double($dbu)}]
   set center [expr {[dict get $column [lindex $partitions $west]] + $partition_width + $channel / 2}]
-  place $log [expr {$center - $log_width / 2}] [expr {$core_top - $log_height}] MY
+  place $log [expr {$center - $log_width / 2}] [expr {$core_top - $log_height - 0.05}] MY
 }
 
 # Keep cells 2 um off the SRAMs and 1 um off the partitions

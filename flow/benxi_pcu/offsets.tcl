@@ -1,0 +1,333 @@
+# benxi_pcu clock offsets and balance
+
+source $::env(BENXI_ROOT)/flow/common/setup.tcl
+source $::env(BENXI_ROOT)/flow/benxi_pcu/offset_report.tcl
+
+load_stage $build/4_1_cts.odb
+read_constraints $::env(BENXI_SDC_FUNC)
+set_routing_layers -signal M2-$::env(BENXI_TOP_LAYER) -clock M4-$::env(BENXI_TOP_LAYER)
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set chain_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sram_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set core_flops [unscheduled_clock_pins core_clk]
+set configuration_flops [unscheduled_clock_pins cfg_clk]
+
+# Place a clock buffer at x, y in dbu, driven from a net, and give its output net
+# The net takes its own name, since a net and an instance of one name break
+# the reading of the written netlist.
+proc add_buffer {name x y input_net {master ""}} {
+  global block clock_buffer
+  if {$master eq ""} {
+    set master $clock_buffer
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+# Put one more buffer between a net and some of its loads, its driver left out
+proc add_stage {name x y net loads} {
+  set output [add_buffer $name $x $y $net]
+  foreach iterm $loads {
+    if {[$iterm getIoType] eq "OUTPUT"} continue
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $output
+}
+
+# Give the mean arrival of a list of pins in ps, with the parasitics estimated again
+proc arrival {pins} {
+  estimate_parasitics -placement
+  return [average_arrival $pins]
+}
+
+# Give the clock nets from the port down to the net of a sink, or nothing for a gated sink
+proc tree_nets {iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  while {1} {
+    set nets [linsert $nets 0 $net]
+    if {[llength [$net getBTerms]]} {
+      return $nets
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+      return {}
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc db_iterm {pin} {
+  lassign [sta::sta_to_db_pin $pin] iterm bterm
+  return $iterm
+}
+
+proc port_location {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc port_net {name} {
+  return [[[ord::get_db_block] findBTerm $name] getNet]
+}
+
+puts "before the offsets"
+foreach line [offset_lines] {
+  puts $line
+}
+
+# Buffer each clock port beside it
+# The SDC drives the ports from a BUFx2, which took 70 ps and a 170 ps slew
+# into the wire to the tree's root. A BUFx12 at the port takes that wire.
+foreach clock {core_clk cfg_clk} {
+  set net [port_net $clock]
+  lassign [port_location $clock] x y
+  add_stage ${clock}_port_buffer $x [expr {$y - 2 * $dbu}] $net [$net getITerms]
+}
+
+# Run one buffer chain from the core_clk port to each partition's core_clk pin
+# The chain goes down from the port to just above the partition row, then
+# along it to the pin, with a BUFx12f about every 80 um. At SS a BUFx12 takes
+# about 35 ps by itself, so longer stages and the faster BUFx12f gave the
+# earliest pin among the spacings tried (40 to 400 um). Each chain is
+# separate, so that the four pins can be matched by stages at the port.
+set step 80.0
+set core_net [[[$block findInst core_clk_port_buffer] findITerm Y] getNet]
+lassign [port_location core_clk] port_x port_y
+set port_y [expr {$port_y - 4 * $dbu}]
+set chain_heads {}
+foreach pin [partition_clock_pins] {
+  set iterm [db_iterm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    utl::error FLW 72 "[get_full_name $pin] is already on a net"
+  }
+  set name [[$iterm getInst] getName]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set corner_y [expr {$pin_y + 4 * $dbu}]
+  set down [expr {abs($port_y - $corner_y)}]
+  set length [expr {$down + abs($port_x - $pin_x)}]
+  set count [expr {max(1, int(ceil($length / ($step * $dbu))))}]
+  set net $core_net
+  for {set index 0} {$index <= $count} {incr index} {
+    set distance [expr {$length * $index / $count}]
+    if {$distance <= $down} {
+      set x $port_x
+      set y [expr {$port_y - $distance}]
+    } else {
+      set x [expr {$port_x + ($pin_x > $port_x ? 1 : -1) * ($distance - $down)}]
+      set y $corner_y
+    }
+    set net [add_buffer ${name}_core_clk_$index $x $y $net $chain_buffer]
+    if {$index == 0} {
+      dict set chain_heads $name [$block findInst ${name}_core_clk_0]
+    }
+  }
+  $iterm connect $net
+  puts [format "%s: %d buffers over %.0f um" $name [expr {$count + 1}] [expr {$length / $dbu}]]
+}
+set partition_pins [partition_clock_pins]
+
+# Delay the core_clk tree until the partitions' flops can meet the top's
+# The pins must lead the top's flops by the partition's own insertion, and
+# the chains cannot be faster than their wire, so the tree waits for them.
+# It waits no further than 580 ps at its latest flop, which leaves 20 ps of
+# the specification's 600 ps insertion limit for routing.
+set latest_allowed 580.0
+lassign [partition_insertion] stage inside_earliest inside_latest
+set inside [expr {($inside_earliest + $inside_latest) / 2}]
+puts [format "partition insertion %.1f to %.1f ps from %s" $inside_earliest $inside_latest $stage]
+proc chain_latest {} {
+  global partition_pins
+  estimate_parasitics -placement
+  return [lindex [arrival_range $partition_pins] 1]
+}
+set core_tree_loads {}
+foreach iterm [$core_net getITerms] {
+  if {[$iterm getIoType] ne "OUTPUT" && ![string match "*_core_clk_0" [[$iterm getInst] getName]]} {
+    lappend core_tree_loads $iterm
+  }
+}
+set core_stages 0
+while {[arrival $core_flops] - $inside < [chain_latest] - 5
+       && [lindex [arrival_range $core_flops] 1] < $latest_allowed - 20} {
+  lassign [port_location core_clk] x y
+  add_stage core_clk_root_delay_$core_stages [expr {$x - (1 + $core_stages % 4) * 1.5 * $dbu}] \
+    [expr {$y - (4 + $core_stages / 4) * $dbu}] [[lindex $core_tree_loads 0] getNet] $core_tree_loads
+  incr core_stages
+}
+puts [format "core_clk tree delayed by %d stages: flops at %.1f ps, partition pins by %.1f ps" $core_stages \
+  [arrival $core_flops] [chain_latest]]
+
+# Balance cfg_clk to the core_clk flops, with stages at the earlier root
+# A stage takes about 25 ps, so the two means are left within 12 ps.
+set core_mean [arrival $core_flops]
+set configuration_stages 0
+while {[arrival $configuration_flops] < $core_mean - 12 && $configuration_stages < 20} {
+  set net [[[$block findInst cfg_clk_port_buffer] findITerm Y] getNet]
+  lassign [port_location cfg_clk] x y
+  add_stage cfg_clk_root_delay_$configuration_stages [expr {$x + (1 + $configuration_stages % 4) * 1.5 * $dbu}] \
+    [expr {$y - (4 + $configuration_stages / 4) * $dbu}] $net [$net getITerms]
+  incr configuration_stages
+}
+while {[arrival $configuration_flops] > [arrival $core_flops] + 12 && $core_stages < 20} {
+  lassign [port_location core_clk] x y
+  add_stage core_clk_root_delay_$core_stages [expr {$x - (1 + $core_stages % 4) * 1.5 * $dbu}] \
+    [expr {$y - (4 + $core_stages / 4) * $dbu}] [[lindex $core_tree_loads 0] getNet] $core_tree_loads
+  incr core_stages
+}
+puts [format "cfg_clk flops at %.1f ps after %d stages, core_clk flops at %.1f ps" \
+  [arrival $configuration_flops] $configuration_stages [arrival $core_flops]]
+
+# Match each partition pin to the core_clk flops less the partition's insertion
+# Stages go in at the head of the chain, beside the port, until the pin is
+# within 8 ps of plan or past it.
+set target [expr {[arrival $core_flops] - $inside}]
+foreach pin $partition_pins {
+  set name [[[db_iterm $pin] getInst] getName]
+  set head [dict get $chain_heads $name]
+  set stages 0
+  while {[arrival [list $pin]] < $target - 8 && $stages < 20} {
+    set location [$head getLocation]
+    set head_input [$head findITerm A]
+    add_stage ${name}_core_clk_delay_$stages [expr {[lindex $location 0] + (1 + $stages % 4) * 1.5 * $dbu}] \
+      [expr {[lindex $location 1] - (1 + $stages / 4) * $dbu}] [$head_input getNet] [list $head_input]
+    set head [$block findInst ${name}_core_clk_delay_$stages]
+    incr stages
+  }
+  puts [format "%s/core_clk at %.1f ps after %d stages, plan %.1f ps" $name [arrival [list $pin]] $stages $target]
+}
+
+# Hang the clock pins of each SRAM on a buffer fed from the core_clk tree
+# Each SRAM gets a BUFx24 west of its pins, since a clock pin takes 25 fF
+# and one BUFx12 for the three macros of a queue left a slew of 270 ps. It is
+# fed by a BUFx12 beside the driver of a net of the tree above the
+# nearest flop, so that the tree itself carries no long wire. That net is
+# the latest, from the port down, that is not later than plan. Stages at the
+# feeding buffer then bring the pins to within 8 ps.
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    return [port_location [$bterm getName]]
+  }
+}
+
+proc hang {buffer net} {
+  $buffer setLocation {*}[driver_location $net]
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+}
+
+set sram_groups {}
+foreach pin [sram_clock_pins] {
+  set iterm [db_iterm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    utl::error FLW 73 "[get_full_name $pin] is already on a net"
+  }
+  dict lappend sram_groups [[$iterm getInst] getName] $iterm
+}
+set flop_iterms [lmap pin $core_flops {db_iterm $pin}]
+dict for {group iterms} $sram_groups {
+  set x inf
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found ix iy
+    set x [expr {min($x, $ix)}]
+    incr y $iy
+  }
+  set x [expr {$x - 4 * $dbu}]
+  set y [expr {$y / [llength $iterms]}]
+  set target [expr {[arrival $core_flops] + $sram_offset_plan}]
+
+  # Find the nearest flop clocked through buffers only
+  set nearest {}
+  foreach iterm $flop_iterms {
+    lassign [$iterm getAvgXY] found fx fy
+    lappend nearest [list [expr {abs($fx - $x) + abs($fy - $y)}] $iterm]
+  }
+  set nets {}
+  foreach entry [lsort -real -index 0 $nearest] {
+    set nets [tree_nets [lindex $entry 1]]
+    if {[llength $nets]} break
+  }
+  if {![llength $nets]} {
+    utl::error FLW 74 "no core_clk flop is clocked from the port through buffers only"
+  }
+
+  set feed [add_buffer ${group}_sram_clk_feed {*}[driver_location [lindex $nets 0]] [lindex $nets 0]]
+  set net [add_buffer ${group}_sram_clk $x $y $feed $sram_buffer]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  set buffer [$block findInst ${group}_sram_clk_feed]
+  set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+
+  # Find the latest net that is not later than plan, by halving the range
+  set low 0
+  set high [expr {[llength $nets] - 1}]
+  while {$low < $high} {
+    set middle [expr {($low + $high + 1) / 2}]
+    hang $buffer [lindex $nets $middle]
+    set measured [arrival $pins]
+    puts [format "%s on %s: %.1f ps, plan %.1f ps" $group [[lindex $nets $middle] getName] $measured $target]
+    if {$measured <= $target + 8} {
+      set low $middle
+    } else {
+      set high [expr {$middle - 1}]
+    }
+  }
+  set chosen [lindex $nets $low]
+  hang $buffer $chosen
+  set stages 0
+  set head $buffer
+  while {[arrival $pins] < $target - 8 && $stages < 10} {
+    set location [$head getLocation]
+    set head_input [$head findITerm A]
+    add_stage ${group}_sram_clk_delay_$stages [lindex $location 0] [expr {[lindex $location 1] + (1 + $stages) * $dbu}] \
+      [$head_input getNet] [list $head_input]
+    set head [$block findInst ${group}_sram_clk_delay_$stages]
+    incr stages
+  }
+  puts [format "%s SRAM clocks from %s and %d stages: %.1f ps, plan %.1f ps" $group [$chosen getName] $stages \
+    [arrival $pins] $target]
+}
+
+# Legalize the new buffers
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+puts "offsets as built"
+file mkdir $build/reports
+set report [open $build/reports/clock_offsets_cts.txt w]
+foreach line [offset_lines] {
+  puts $line
+  puts $report $line
+}
+close $report
+report_clock_skew
+
+save_stage 4_2_offsets.odb
