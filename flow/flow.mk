@@ -223,7 +223,7 @@ pictures: runs/pcu_port_place.png runs/benxi_pcu_place.png
 
 # Clock tree, routing and final views of the partition
 CTS_STAGES = 4_1_cts 4_2_offsets 4_3_repair 4_4_shift
-ROUTE_STAGES = 5_1_grt 5_2_route 5_3_repair
+ROUTE_STAGES = 5_1_grt 5_2_route
 
 script_4_1_cts = common/cts.tcl
 script_4_2_offsets = $(1)/offsets.tcl $(1)/offset_report.tcl
@@ -231,7 +231,6 @@ script_4_3_repair = common/post_cts.tcl
 script_4_4_shift = common/post_cts.tcl
 script_5_1_grt = common/global_route.tcl
 script_5_2_route = common/detail_route.tcl
-script_5_3_repair = common/drc_repair.tcl
 script_6_final = common/final.tcl $(1)/offset_report.tcl
 
 env_4_3_repair = BENXI_MODE=func BENXI_INPUT=4_2_offsets.odb BENXI_OUTPUT=4_3_repair.odb
@@ -243,7 +242,6 @@ input_4_3_repair = 4_2_offsets
 input_4_4_shift = 4_3_repair
 input_5_1_grt = 4_cts
 input_5_2_route = 5_1_grt
-input_5_3_repair = 5_2_route
 input_6_final = 5_route
 
 # One OpenROAD session per stage after placement
@@ -268,7 +266,7 @@ $(foreach stage,$(CTS_STAGES) $(ROUTE_STAGES) 6_final,$(eval $(call late_stage_r
 build/pcu_port/4_cts.odb: build/pcu_port/4_4_shift.odb
 	cp $< $@
 
-build/pcu_port/5_route.odb: build/pcu_port/5_3_repair.odb
+build/pcu_port/5_route.odb: build/pcu_port/5_2_route.odb
 	cp $< $@
 
 # Stream the final layout with the platform's layer map, cells kept as instances
@@ -281,10 +279,10 @@ build/pcu_port/6_final.gds: build/pcu_port/6_final.odb
 	  --lef-files $(call picture_lefs,pcu_port)
 	klayout -zz -rd design_name=pcu_port -rd in_def=build/pcu_port/6_final.def \
 	  -rd in_files="$(foreach vt,$(pcu_port_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
-	  -rd seal_file="" -rd out_file=$@.new -rd tech_file=build/pcu_port/klayout.lyt -rd layer_map="" \
+	  -rd seal_file="" -rd out_file=build/pcu_port/6_final.new.gds -rd tech_file=build/pcu_port/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > build/pcu_port/logs/6_gds.log 2>&1 \
 	  || (tail -20 build/pcu_port/logs/6_gds.log; exit 1)
-	mv $@.new $@
+	mv build/pcu_port/6_final.new.gds $@
 
 cts-pcu_port: build/pcu_port/4_cts.odb
 route-pcu_port: build/pcu_port/5_route.odb

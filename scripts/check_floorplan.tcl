@@ -271,7 +271,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set master [[$inst getMaster] getName]
     if {![regexp {^(BUF|INV|HB)} $master]} {
       incr cells_seen
-      if {$cells_seen == 1 && [string match DLLx1_* $master]} {
+      if {$cells_seen == 1 && [string match DLLx*_ASAP7_75t_* $master]} {
         set ends_in_latch 1
       }
       if {$cells_seen == 2 && [regexp {stage1(\$|\[|\.)} [$inst getName]]} {

@@ -54,12 +54,17 @@ set_io_pin_constraint -pin_names [concat [lindex $lanes 0] [lindex $lanes 1]] \
   -region bottom:$edge_margin-$west_end -group -order
 set_io_pin_constraint -pin_names [concat [lindex $lanes 2] [lindex $lanes 3]] \
   -region bottom:$east_start-$east_end -group -order
-set_io_pin_constraint -pin_names rx_rst_n -region bottom:$west_end-$east_start
+
+# Keep each reset pin 1 um west of its clock pin
+# The clock pins are wider than the placer's own, and a reset pin on the
+# next track broke M5 spacing to them.
+set reset_end [expr {$middle - 1.0}]
+set_io_pin_constraint -pin_names rx_rst_n -region bottom:$west_end-$reset_end
 
 # Keep configuration and status west of core_clk on the north edge
 set_io_pin_constraint -pin_names [concat [ports config_*] [ports status_*]] \
   -region top:$edge_margin-$west_end -group -order
-set_io_pin_constraint -pin_names core_rst_n -region top:$west_end-$east_start
+set_io_pin_constraint -pin_names core_rst_n -region top:$west_end-$reset_end
 
 # Put the queue, fail records and flags east of core_clk, under the queue SRAMs
 set_io_pin_constraint -pin_names [concat [ports xq_*] [ports fail_*] [ports flag_*]] \
