@@ -362,3 +362,14 @@ top segment. The ``cfg_clk`` flops form a chain of their own. Scan ports are
 declared in the RTL, with outputs tied low until stitching. Clock gates are
 ICG cells behind ``pcu_clock_gate``, with the test enable on ``scan_en``. No
 chain ends on a synchronizer's first stage.
+
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 125a74b, its last change. The
+partition was then routed with setup and hold met in the flow's own
+extraction (run record ``pcu_port_route_second``), and no run asked for an
+RTL change. A later change under ``rtl/`` needs a reason from a report, a
+review finding or a failing test, given in its commit message and in a run
+record.

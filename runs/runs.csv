@@ -18,3 +18,25 @@ pcu_port_route_first,pcu_port,grt FF,func,73.2,0.0,-10.9,0,,5612,38304
 pcu_port_route_first,pcu_port,grt SS,shift,-2.2,-2.2,-4.4,0,,5612,38304
 pcu_port_route_first,pcu_port,grt TT,shift,248.9,0.0,-3.8,0,,5612,38304
 pcu_port_route_first,pcu_port,grt FF,shift,389.9,0.0,-10.9,0,,5612,38304
+benxi_pcu_route_first,benxi_pcu,cts SS,func,-416.7,-599.2,5.1,,,44421,24759
+benxi_pcu_route_first,benxi_pcu,cts TT,func,-248.8,-248.8,6.1,,,44421,24759
+benxi_pcu_route_first,benxi_pcu,cts FF,func,-154.8,-154.8,5.0,,,44421,24759
+benxi_pcu_route_first,benxi_pcu,cts SS,shift,5.1,0.0,5.1,,,44421,24759
+benxi_pcu_route_first,benxi_pcu,cts TT,shift,178.1,0.0,6.1,,,44421,24759
+benxi_pcu_route_first,benxi_pcu,cts FF,shift,276.5,0.0,5.0,,,44421,24759
+benxi_pcu_route_first,benxi_pcu,grt SS,func,-418.2,-4811.3,7.7,0,,44457,25106
+benxi_pcu_route_first,benxi_pcu,grt TT,func,-250.2,-277.7,7.6,0,,44457,25106
+benxi_pcu_route_first,benxi_pcu,grt FF,func,-156.3,-156.3,-7.9,0,,44457,25106
+benxi_pcu_route_first,benxi_pcu,grt SS,shift,-958.0,-3711.0,7.7,0,,44457,25106
+benxi_pcu_route_first,benxi_pcu,grt TT,shift,177.8,0.0,7.6,0,,44457,25106
+benxi_pcu_route_first,benxi_pcu,grt FF,shift,277.4,0.0,-7.9,0,,44457,25106
+pcu_port_route_second,pcu_port,grt SS,func,2.2,0.0,19.2,0,,5575,
+pcu_port_route_second,pcu_port,grt FF,func,142.4,0.0,4.6,0,,5575,
+pcu_port_route_second,pcu_port,grt SS,shift,5.5,0.0,19.2,0,,5575,
+pcu_port_route_second,pcu_port,routed SS,func,2.2,0.0,17.6,0,9,5573,
+pcu_port_route_second,pcu_port,routed TT,func,126.0,0.0,7.3,0,9,5573,
+pcu_port_route_second,pcu_port,routed FF,func,163.9,0.0,1.6,0,9,5573,
+pcu_port_route_second,pcu_port,routed SS,shift,25.1,0.0,17.6,0,9,5573,
+pcu_port_route_second,pcu_port,routed TT,shift,270.3,0.0,7.3,0,9,5573,
+pcu_port_route_second,pcu_port,routed FF,shift,399.8,0.0,1.6,0,9,5573,
+benxi_pcu_route_first,benxi_pcu,route pass 1,,,,,,26057,44457,25106

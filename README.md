@@ -14,58 +14,57 @@ slow corner (SS, 0.63 V, 100 C).
 The picture is the placed top level of run `place_first_rtl` (commit 5e740d0):
 the four `pcu_port` partitions in a row along the south edge, the queue SRAMs
 of each port above it, and the two fail logs above the channels between ports
-0 and 1 and between ports 2 and 3.
+0 and 1 and between ports 2 and 3. The routed partition is in
+`runs/pcu_port_route.png`.
 
 ## Status
 
-This block is not signed off. The RTL of both levels, the bench, the constraints and
-the flow to placement are complete: the bench passes, and both levels are
-synthesized at full size and placed at 1.0 GHz with positive setup slack at
-SS with ideal clocks. The partition also has its clock tree, the two
-planned offsets of its own, timing repair and global routing (run
-`pcu_port_route_first`); its detailed route did not converge in the first
-try, and the top has no tree yet. GDS and the sign-off runs of the full flow
-are not done yet, so most targets below are still open. The RTL is not
-frozen.
+This block is not signed off. The RTL is frozen at commit 125a74b (see the
+specification, RTL freeze). The partition `pcu_port` is routed to GDS and
+has had its first whole sign-off run, with the verdict SIGNOFF FAIL: setup
+and hold are met in both modes at every corner, and what fails is 9 router
+markers, one short in LVS, one port register 0.7 ps over its skew bar, a
+bench assertion that fires before reset in the netlist simulations, and the
+missing record row. `signoff/pending` lists each with its figure. The top
+has its clock tree and global route on interim partition views (run
+`benxi_pcu_route_first`); its detailed route, GDS and sign-off are not done.
 
-Figures come from the runs named in the table. `place_first_rtl` ran at
-commit 5e740d0; a later fix in the tracker (commit 125a74b) changed the
-partition to 31,037 cells, and a placement of the partition from a clean
-checkout at commit b3a8509 gave +26.2 ps func and +60.6 ps shift at SS
-with 59% utilization. `pcu_port_route_first` ran on that netlist. Placed figures use ideal clocks; top-level
-figures rest on the SRAMs' typical-only views and the partition's placed
-views, so they are estimates.
+The partition's figures come from run `pcu_port_route_second`, built with
+the flow of commit 35cadd6, and from `signoff run signoff/pcu_port.toml` on
+that database. Top-level figures rest on the SRAMs' typical-only views and on
+interim partition views, so they are estimates.
 
 | Target (requirements) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, SS 0.63 V 100 C | 1.0 GHz | WNS +10.9 ps partition, +6.2 ps top (func, placed) | `place_first_rtl` | placed only |
-| Scan shift mode | 100 MHz | WNS +35.9 ps partition, +350.3 ps top (placed) | `place_first_rtl` | placed only |
-| Utilization, partition | 58% | 58.0% at floorplan, 59% placed | `place_first_rtl` | met at placement |
-| Utilization, top (cells, SRAMs, partitions over core) | 52% | 51.9% at floorplan, 53% placed | `place_first_rtl` | met at placement |
-| Channels between partitions | at most 10 um | 9.94 um | `place_first_rtl` | met |
-| Cells, partition (estimate) | 22,000 | 30,869 after synthesis | `place_first_rtl` | above the estimate, see below |
+| Clock, SS 0.63 V 100 C, partition | 1.0 GHz | setup +2.2 ps, hold +17.6 ps at SS; hold +1.6 ps at FF (func, routed, sign-off extraction) | `pcu_port_route_second` | met |
+| Scan shift mode, partition | 100 MHz | setup +25.1 ps, hold +1.6 ps at FF (routed) | `pcu_port_route_second` | met |
+| Clock, top | 1.0 GHz | -418 ps func at SS on global routes (`scan_out[4]` budget), hold -7.9 ps at FF | `benxi_pcu_route_first` | open, estimate |
+| Utilization, partition | 58% | 58.0% at floorplan; 65.8% of the core after the tree, repair and hold buffers | `pcu_port_route_second` | met at floorplan |
+| Utilization, top (cells, SRAMs, partitions over core) | 52% | 51.9% at floorplan | `place_first_rtl` | met at floorplan |
+| Channels between partitions | at most 10 um | 9.96 um | `benxi_pcu_route_first` | met |
+| Cells, partition (estimate) | 22,000 | 31,037 after synthesis, 35,375 placed | `pcu_port_route_second` | above the estimate, see below |
 | Cells, top (estimate) | 15,000 | 17,070 after synthesis | `place_first_rtl` | above the estimate, see below |
-| rx inputs valid after `rx_clk` | 400 ps | constrained; +475.7 ps setup, -4.1 ps hold (ideal clocks) | `place_first_rtl` | open until the tree |
-| AXI4-Stream inputs, flag outputs | 450 ps, 500 ps | constrained, met at placement | `place_first_rtl` | open until routed |
-| AXI4-Lite in, out | 900 ps, 1,000 ps | constrained, met at placement | `place_first_rtl` | open until routed |
 | Expected-queue read | at most 4 cycles | 4 cycles, RTL assertion in every bench run | bench | met |
 | Fail flag from EB read | at most 10 cycles | 7 or 8 at the minimum packet gap; the bench's bound of 15 cycles from the pins holds on every flag of every run | bench | met at the minimum gap |
 | Throughput, slowest port | at least 0.999 words/cycle | 0.99972 (`tb/run_bench.sh`), 0.99953 (sign-off bench) | bench `workload` | met |
-| SLVT share | at most 25% | 0% (LVT and RVT only) | `place_first_rtl` | met so far |
-| Skew within the partition | 80 ps | 35.6 ps `core_clk`, 24.4 ps `rx_clk` at SS on global routes | `pcu_port_route_first` | open until routed |
-| Insertion, partition | 600 ps `core_clk`, 350 ps `rx_clk` | 356 ps, 361 ps at SS on global routes (one lockup latch; the flops average 319 ps) | `pcu_port_route_first` | `rx_clk` missed by one latch |
-| Skew schedule, within 15 ps of plan | PHY -150 ps, A2 +50 ps | -152.3 ps, +49.5 ps at SS on global routes; -93.7 ps, +27.4 ps at FF | `pcu_port_route_first` | met at SS only |
-| Setup at SS on global routes, partition | 0 ps | -68.6 ps func, -2.2 ps shift (no repair after global route yet) | `pcu_port_route_first` | open |
-| Hold at SS and FF, partition | met | +7.1 ps SS, -10.9 ps FF on global routes | `pcu_port_route_first` | open |
-| Hold buffers, partition | under 10% of cell area | 7.1% | `pcu_port_route_first` | met so far |
-| Across the hierarchy, top tree | 100 ps skew | not built | | open |
-| Static IR drop | 1% partition, 2% top | not analysed | | open |
-| Bench coverage, top | 90% lines and branches | 99.6% lines, 98.5% branches | sign-off coverage | met |
+| SLVT share | at most 25% | 0% (LVT and RVT only) | `make targets` on the routed partition | met |
+| Skew within the partition, apart from offsets | 80 ps | 32.3 ps `core_clk`, 30.4 ps `rx_clk` at SS | `pcu_port_route_second` | met |
+| Skew across the hierarchy | 100 ps | 128.2 ps `core_clk` at SS, set by the top's own tree | `make targets`, top on global routes | open, estimate |
+| Insertion, partition | 600 ps `core_clk`, 350 ps `rx_clk` | 305.7 ps, 291.7 ps at SS | `pcu_port_route_second` | met |
+| Insertion, top port to any flop | 600 ps `core_clk` | 557.7 ps at SS | `make targets`, top on global routes | met so far, estimate |
+| Skew schedule, within 15 ps of plan | PHY -150 ps, A2 +50 ps, SRAM -100 ps | -142.1 ps, +46.5 ps routed at SS; SRAM -101.5 ps on global routes. At FF -84.7 ps and +26.1 ps | `pcu_port_route_second`, `benxi_pcu_route_first` | met at SS only |
+| Hold buffers, partition | under 10% of cell area | 6.5% | `pcu_port_route_second` | met |
+| Hold buffers, top | under 10% of cell area | 8.3% on global routes | `benxi_pcu_route_first` | met so far, estimate |
+| Static IR drop | 1% partition, 2% top, 3% in all | 0.26% partition (sign-off); top not analysed | sign-off of `pcu_port` | open at the top |
+| Flat timing across the hierarchy | met | -250.5 ps func at SS, -24.9 ps hold at FF, with the top on global routes | `make flat-timing` | open, estimate |
+| Scan shift simulation, every chain | passes | passes on the routed partition and the placed top | `make scan-shift-*` | met on the partition |
+| Four-state reset simulation | no unknown control output | passes | `make reset-sim` | met |
+| Bench coverage, top | 90% lines and branches | 99.5% lines, 98.0% branches | sign-off coverage | met |
 | Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off mutants | met |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30, 14 of 20 | sign-off mutants | met, control logic at the bar |
-| Sign-off (`signoff run`) | SIGNOFF PASS | lock, design, bench, coverage and mutants as above, and the early constraint checks of both levels, pass; the rest needs a routed layout | CI | open |
+| Sign-off (`signoff run`) | SIGNOFF PASS | partition: SIGNOFF FAIL (see above); top: not run | sign-off of `pcu_port` | open |
 
-The partition has 30,869 cells after synthesis against the specification's
+The partition has 31,037 cells after synthesis against the specification's
 estimate of 22,000, with `EB_DEPTH` at 12, the value that the lane-skew
 budget needs (design review DR-1). Its flops alone are 6,239 (1,728 of them
 the elastic buffer entries, 1,296 the beat ring of the prefetch FIFO and
@@ -81,8 +80,9 @@ start.
 Open items are listed with their figures in `signoff/pending`. The
 specification is in `doc/`: `interface.rst` (ports, registers and behaviour,
 the document to verify from), `specification.rst` (structure, sizes and the
-partition boundary), `constraints.rst` (clocks, budgets, exceptions and the
-floorplan), `skew_schedule.rst`, `design_review.rst` and `verification.rst`.
+partition boundary), `constraints.rst` (clocks, budgets, exceptions, the
+floorplan, and the project's own timing checks), `skew_schedule.rst`,
+`design_review.rst` and `verification.rst`.
 
 ## Using the repository
 
@@ -92,19 +92,38 @@ The test command, run by CI on every landing:
 
 It lints the RTL (and shows that lint fails on a bad copy), runs the
 sign-off items lock, design and bench of both levels, coverage on the top
-and the mutation check on both, takes the partition through synthesis and
-placement, holds the placed partition to the floorplan and scan targets
-(and shows that check failing on a bad floorplan), writes the partition's
-views, synthesizes the top and runs the early constraint checks of both
-levels. It takes about 25 minutes on 8 threads.
+and the mutation check on both, runs the four-state reset simulation (and
+shows it failing on a bad copy of the RTL), takes the partition through
+synthesis and placement, holds the placed partition to the floorplan and
+scan targets (and shows that check failing on a bad floorplan), writes the
+partition's views from its placed database, synthesizes the top and runs the
+early constraint checks of both levels. It takes about 25 minutes on 8
+threads.
+
+The full build, outside CI:
+
+    make signoff
+
+It takes the partition to GDS, writes its hand-off views (GDS, LEF, Liberty
+for each corner, netlist, SPEF and each mode's SDC in `build/pcu_port/views`),
+signs it off, then does the same for the top, and runs the project's own
+checks: the scan shift simulation through every chain of both levels, the
+reset simulation, flat timing across the hierarchy and the targets that
+`signoff` does not measure. The partition alone takes about two and a half
+hours on 8 to 10 threads, most of it in detailed routing.
 
 Other targets: `make bench` (the testbench alone), `make synth-pcu_port`,
-`make place-pcu_port`, `make place-benxi_pcu`, `make check-floorplan`,
-`make signoff-early`.
+`make place-pcu_port`, `make cts-pcu_port`, `make route-pcu_port`,
+`make final-pcu_port`, `make views-pcu_port`, the same for `benxi_pcu`,
+`make timing-final-pcu_port`, `make check-floorplan`, `make signoff-early`,
+`make scan-shift-pcu_port`, `make reset-sim`, `make flat-timing` and
+`make targets`, with `test-` targets that show each own check failing on
+bad inputs.
 
 Tools needed, all used where they are installed: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7
-platform, OpenROAD, Yosys (with read_slang), Verilator and Python 3.
+platform, OpenROAD, OpenSTA (`sta`), Yosys (with read_slang), Verilator,
+Icarus Verilog (`iverilog`, which CI installs), KLayout and Python 3.
 
 ## Layout of the repository
 
