@@ -277,9 +277,25 @@ Not finished
 ------------
 
 The detailed route ended 6 min into its second pass, stopped by mistake
-together with a partition run that was being stopped. A new run of the top
-on the partition's routed views was started from placement at the end of
-the session, and its results are not in this record. Fill, the final views (``6_final.odb``,
+together with a partition run that was being stopped.
+
+A second run of the top started from synthesis on the partition's routed
+views (run ``pcu_port_route_second``). After the offsets its tree was within
+the limits across both levels at SS, from ``4_2_offsets.log``::
+
+   offset srams clock core_clk sinks 26 planned_ps -100 measured_ps -94.0 error_ps 6.0 reference_ps 467.1 sink_spread_ps 17.9
+   offset partitions clock core_clk sinks 4 planned_ps -201.6 measured_ps -201.2 error_ps 0.4 reference_ps 467.1 sink_spread_ps 20.1 inside_ps 164.9-238.2 from pcu_port_ss.lib
+   hierarchy clock core_clk top_flops_ps 415.6-511.2 partition_flops_ps 419.4-512.8 skew_ps 97.2 insertion_ps 512.8
+
+Hold repair added 3,487 buffers in ``func`` (9.02% of cell area) and 106 in
+``shift`` (0.27%). Global routing itself finished in 16 s, with setup at
+-371.7 ps (``scan_out[4]`` again) and hold at -14.5 ps, but the repair on the
+global routes stopped the stage::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (27, 119) usage=65535 limit=3300
+
+The usage of 65,535 is the counter's limit, so the incremental route lost
+count at one edge. Its cause is not found yet. Fill, the final views (``6_final.odb``,
 ``.def``, ``.v``, ``.spef``), extraction, the routed timing and offsets, the
 GDS, the layout picture and sign-off were not run. Neither stream rule has
 run yet: the one for ``6_final.gds``, which merges the partition's

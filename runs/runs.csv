@@ -40,3 +40,4 @@ pcu_port_route_second,pcu_port,routed SS,shift,25.1,0.0,17.6,0,9,5573,
 pcu_port_route_second,pcu_port,routed TT,shift,270.3,0.0,7.3,0,9,5573,
 pcu_port_route_second,pcu_port,routed FF,shift,399.8,0.0,1.6,0,9,5573,
 benxi_pcu_route_first,benxi_pcu,route pass 1,,,,,,26057,44457,25106
+benxi_pcu_route_first,benxi_pcu,grt on routed views before repair,func,-371.7,-7575.3,-14.5,0,,,

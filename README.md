@@ -27,9 +27,13 @@ printed SIGNOFF FAIL only on the pending row for the record, which that run
 filled and which is now removed, so every other failure is on the pending
 list with its figure: 9 router markers, one short in LVS, one port register
 0.7 ps over its skew bar, and a bench assertion that fires before reset in
-the netlist simulations. The top
-has its clock tree and global route on interim partition views (run
-`benxi_pcu_route_first`); its detailed route, GDS and sign-off are not done.
+the netlist simulations.
+
+The top has its clock tree on the partition's routed views, with 97.2 ps of
+`core_clk` skew across both levels and 512.8 ps of insertion at SS, and a
+global route on interim views (run `benxi_pcu_route_first`). Its global
+route on the routed views stopped in the repair (GRT-0228), and its detailed
+route, GDS and sign-off are not done.
 
 The partition's figures come from run `pcu_port_route_second`, built with
 the flow of commit 35cadd6, and from `signoff run signoff/pcu_port.toml` on
@@ -51,12 +55,12 @@ interim partition views, so they are estimates.
 | Throughput, slowest port | at least 0.999 words/cycle | 0.99972 (`tb/run_bench.sh`), 0.99953 (sign-off bench) | bench `workload` | met |
 | SLVT share | at most 25% | 0% (LVT and RVT only) | `make targets` on the routed partition | met |
 | Skew within the partition, apart from offsets | 80 ps | 32.3 ps `core_clk`, 30.4 ps `rx_clk` at SS | `pcu_port_route_second` | met |
-| Skew across the hierarchy | 100 ps | 128.2 ps `core_clk` at SS, set by the top's own tree | `make targets`, top on global routes | open, estimate |
+| Skew across the hierarchy | 100 ps | 97.2 ps `core_clk` at SS after the top's tree on routed partition views; 128.2 ps from `make targets` with the top on global routes on interim views | `benxi_pcu_route_first` | open, estimate |
 | Insertion, partition | 600 ps `core_clk`, 350 ps `rx_clk` | 305.7 ps, 291.7 ps at SS | `pcu_port_route_second` | met |
-| Insertion, top port to any flop | 600 ps `core_clk` | 557.7 ps at SS | `make targets`, top on global routes | met so far, estimate |
+| Insertion, top port to any flop | 600 ps `core_clk` | 512.8 ps at SS after the tree on routed partition views | `benxi_pcu_route_first` | met so far, estimate |
 | Skew schedule, within 15 ps of plan | PHY -150 ps, A2 +50 ps, SRAM -100 ps | -142.1 ps, +46.5 ps routed at SS; SRAM -101.5 ps on global routes. At FF -84.7 ps and +26.1 ps | `pcu_port_route_second`, `benxi_pcu_route_first` | met at SS only |
 | Hold buffers, partition | under 10% of cell area | 6.5% | `pcu_port_route_second` | met |
-| Hold buffers, top | under 10% of cell area | 8.3% on global routes | `benxi_pcu_route_first` | met so far, estimate |
+| Hold buffers, top | under 10% of cell area | 8.3% on global routes on interim views; 9.3% after the tree on routed partition views | `benxi_pcu_route_first` | met so far, estimate |
 | Static IR drop | 1% partition, 2% top, 3% in all | 0.26% partition (sign-off); top not analysed | sign-off of `pcu_port` | open at the top |
 | Flat timing across the hierarchy | met | -250.5 ps func at SS, -24.9 ps hold at FF, with the top on global routes | `make flat-timing` | open, estimate |
 | Scan shift simulation, every chain | passes | passes on the routed partition and the placed top | `make scan-shift-*` | met on the partition |
