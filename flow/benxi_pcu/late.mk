@@ -14,6 +14,7 @@ define top_tree_rule
 build/benxi_pcu/stamps/$(1): FORCE
 	@mkdir -p $$(@D)
 	@$(STAMP) $$@ $(FLOW_DIR)/benxi_pcu/$(benxi_pcu_script_$(1)) $(FLOW_DIR)/benxi_pcu/offset_report.tcl \
+	  $(FLOW_DIR)/common/lockup_clock.tcl \
 	  $(FLOW_DIR)/common/setup.tcl constraints/benxi_pcu.func.sdc $(benxi_pcu_reads_$(1)) -- "$(call level_env,benxi_pcu)"
 
 build/benxi_pcu/$(1).odb: build/benxi_pcu/$(input_$(1)).odb build/benxi_pcu/stamps/$(1)

@@ -314,6 +314,10 @@ dict for {group iterms} $sram_groups {
     [arrival $pins] $target]
 }
 
+# Lockup latches on the tree level nearest their clock's mean arrival
+source $::env(BENXI_ROOT)/flow/common/lockup_clock.tcl
+place_lockup_clocks scan_lockup_*
+
 # Legalize the new buffers
 detailed_placement
 check_placement -verbose

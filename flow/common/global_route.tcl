@@ -42,13 +42,17 @@ repair_timing -setup -repair_tns 100
 # The platform bars every fractional-drive cell, these among them. One HB
 # cell gives the delay of several BUFx2, so hold repair needs far fewer cells.
 unset_dont_use [get_lib_cells HB*]
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
+# The partition keeps 8 ps, since hold inside a block can read a few ps
+# worse in flat timing across the hierarchy than in the block alone, and
+# the first routed partition kept only 1.6 ps of the 5 ps asked for here.
+set hold_margin [expr {$::env(BENXI_LEVEL) eq "pcu_port" ? 8 : 5}]
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
   puts "hold repair stopped: $message"
 }
 read_constraints $::env(BENXI_SDC_SHIFT)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5} message]} {
   puts "hold repair stopped: $message"
 }
 detailed_placement

@@ -457,15 +457,38 @@ module pcu_aligner (
     cw_tag      <= emitted[T_TAG +: 3];
   end
 
+  // Checks start once this block has been held in reset for four cycles.
+  // From a random start its state means nothing until then, and the reset
+  // synchronizers can give short false pulses first. Only the assertions
+  // read these, so synthesis, which ignores assertions, drops them.
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+
+  initial begin
+    reset_cycles = 3'd0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_reset_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The early first-word signals match the word sent
   next_first_check: assert property (@(posedge core_clk)
-    !core_reset_n
+    !checks_on || !core_reset_n
     || (next_first == (emitted_valid && emitted[T_FIRST] && emitted[T_REF_OK] && !emitted[T_LOST])
         && (!next_first || (source_tag[3*next_source +: 3] == emitted[T_TAG +: 3]
                             && source_ptr[8*next_source +: 8] == emitted[T_REF_PTR +: 8]))));
 
   // The queue never overfills
   queue_check: assert property (@(posedge core_clk)
-    !core_reset_n || queue_next_count <= 3'(QUEUE_DEPTH));
+    !checks_on || !core_reset_n || queue_next_count <= 3'(QUEUE_DEPTH));
 
 endmodule

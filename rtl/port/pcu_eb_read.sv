@@ -598,8 +598,31 @@ module pcu_eb_read #(
     run_prev       <= run && settled;
   end
 
+  // Checks start once this block has been held in reset for four cycles.
+  // From a random start its state means nothing until then, and the reset
+  // synchronizers can give short false pulses first. Only the assertions
+  // read these, so synthesis, which ignores assertions, drops them.
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+
+  initial begin
+    reset_cycles = 3'd0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_reset_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   gray_step_check: assert property (@(posedge core_clk)
-    !(core_reset_n && run_prev && run)
+    !(checks_on && core_reset_n && run_prev && run)
     || sync_gray == sync_gray_prev
     || sync_gray == gray_of(step(count_of(sync_gray_prev), 5'd1))
     || sync_gray == gray_of(step(count_of(sync_gray_prev), 5'd2)));

@@ -149,7 +149,30 @@ module pcu_result (
     end
   end
 
+  // Checks start once this block has been held in reset for four cycles.
+  // From a random start its state means nothing until then, and the reset
+  // synchronizers can give short false pulses first. Only the assertions
+  // read these, so synthesis, which ignores assertions, drops them.
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+
+  initial begin
+    reset_cycles = 3'd0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_reset_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // One result per cycle at most
-  result_check: assert property (@(posedge core_clk) !core_reset_n || !(pass && fail));
+  result_check: assert property (@(posedge core_clk) !checks_on || !core_reset_n || !(pass && fail));
 
 endmodule

@@ -639,9 +639,32 @@ module pcu_tracker (
     end
   end
 
+  // Checks start once this block has been held in reset for four cycles.
+  // From a random start its state means nothing until then, and the reset
+  // synchronizers can give short false pulses first. Only the assertions
+  // read these, so synthesis, which ignores assertions, drops them.
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+
+  initial begin
+    reset_cycles = 3'd0;
+    checks_on = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_reset_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The early pick matches the beat that the next word needs
   arrival_check: assert property (@(posedge core_clk)
-    !core_reset_n || use_arrival_next == (flight_valid[1] && flight_tag[1] == need_tag_next
+    !checks_on || !core_reset_n || use_arrival_next == (flight_valid[1] && flight_tag[1] == need_tag_next
                                           && flight_ptr[1] == need_ptr_next));
 
   // Compare the returning beats with each place the next packet's first
@@ -834,7 +857,7 @@ module pcu_tracker (
 
   // The start queue never overfills
   start_queue_check: assert property (@(posedge core_clk)
-    !core_reset_n || (queue_count <= 3'(START_DEPTH) && 3'(queue_pops) <= queue_count));
+    !checks_on || !core_reset_n || (queue_count <= 3'(START_DEPTH) && 3'(queue_pops) <= queue_count));
 
   // A read decided in cycle s is in the request register in s+1 and its
   // beat reaches C1 in s+4, the four-cycle queue read
@@ -849,20 +872,20 @@ module pcu_tracker (
   end
 
   queue_read_check: assert property (@(posedge core_clk)
-    !core_reset_n || !flight_valid[2] || request_history[2]);
+    !checks_on || !core_reset_n || !flight_valid[2] || request_history[2]);
 
   // A packet's first beat is ready when its first word reaches C1
   first_beat_check: assert property (@(posedge core_clk)
-    !core_reset_n || !token_first || found || ring_full);
+    !checks_on || !core_reset_n || !token_first || found || ring_full);
 
   // The registered start flag and the one-hot slots agree with their sources
   start_check: assert property (@(posedge core_clk)
-    !core_reset_n || (cw_start[0] == (cw_valid && cw_first && cw_ref_ok && !cw_lost)
+    !checks_on || !core_reset_n || (cw_start[0] == (cw_valid && cw_first && cw_ref_ok && !cw_lost)
                       && sel_onehot[2] == (RING'(1) << sel_slot) && head_onehot == (RING'(1) << head[2:0])));
 
   // A continuing word looks up the ring at the head
   slot_check: assert property (@(posedge core_clk)
-    !core_reset_n || token_first || sel_slot == head[2:0]);
+    !checks_on || !core_reset_n || token_first || sel_slot == head[2:0]);
 
   // The release pointer never moves back
   logic [7:0] release_prev;
@@ -872,6 +895,6 @@ module pcu_tracker (
   end
 
   release_check: assert property (@(posedge core_clk)
-    !core_reset_n || (xq_release_ptr - release_prev) < 8'd128);
+    !checks_on || !core_reset_n || (xq_release_ptr - release_prev) < 8'd128);
 
 endmodule

@@ -64,9 +64,32 @@ module pcu_record_fifo (
     end
   end
 
-  // check against overflow and underflow
+  // Checks start once this block has been held in reset for four cycles.
+  // From a random start its state means nothing until then, and the reset
+  // synchronizers can give short false pulses first. Only the assertions
+  // read these, so synthesis, which ignores assertions, drops them.
+  logic [2:0] reset_cycles;
+  logic       checks_on;
+
+  initial begin
+    reset_cycles = 3'd0;
+    checks_on = 1'b0;
+  end
+
   always @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // check against overflow and underflow
+  always @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (count <= 3'd4);
       assert (!(pop && count == 3'd0));
     end
