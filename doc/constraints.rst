@@ -112,7 +112,13 @@ In ``shift`` the functional ports keep their functional budgets in ps, the
 PHY data counted from the mean arrival of their clock like every other port.
 In ``func`` the scan ports get 500 ps in and 300 ps out on their chain's
 clock. The output budget is short because each chain ends in a lockup latch
-that opens on the falling edge.
+that opens on the falling edge. ``scan_out[4]`` gets 130 ps: chain 4 ends in
+the last partition's lockup latch, whose own budget is 200 ps, and the top's
+wire and port buffer from the partition pin took about 70 ps at SS on the
+global routes of run ``benxi_pcu_route_first``. The top alone sees no
+``rx_clk3`` register, so its flow counts the budget from the clock's edge and
+reads the port about one partition insertion (about 290 ps at SS) worse than
+flat timing does: at 300 ps it read -370.5 ps after the top's tree.
 
 The reset pins are asynchronous. ``rx_rst_n0`` to ``rx_rst_n3`` reach only the
 partitions' synchronizers and are timed by their bound alone. ``core_rst_n``
@@ -329,8 +335,9 @@ which leaves on the east edge because the receive chain ends in the last
 partition. The top routes signals on M2 to M7 and over the partitions on M6
 and M7.
 
-The grid has followpins in the top's own rows, M5 and M6 straps at 5.4 um, M7
-straps of 0.544 um and an M8 and M9 mesh of 1.6 um straps, all at 21.6 um.
+The grid has followpins in the top's own rows, M5 straps at 5.4 um, M6 straps
+at 10.8 um, M7 straps of 0.544 um and an M8 and M9 mesh of 1.6 um straps, all
+at 21.6 um.
 The partitions' M5 straps join the M6 straps that cross them, and the SRAMs'
 M4 rails join the M5 straps. The M6 to M7 vias are spaced at 0.34 by 0.08 um
 and the M8 to M9 vias at 0.114 um, as the DRC deck needs. The M9 straps are

@@ -18,6 +18,15 @@ set_routing_layers -signal M2-$::env(BENXI_TOP_LAYER) -clock M4-$::env(BENXI_TOP
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$::env(BENXI_TOP_LAYER) 0.15
+# At the top, M6 and M7 are the only layers over the partitions. With 15%
+# reserved, the first detailed-route pass left 26,057 markers, most of them
+# end-of-line keep-outs and shorts on M6, beside the grid's straps (run
+# benxi_pcu_route_first). Reserving more sends wire round the partitions
+# through the top's own rows.
+if {$::env(BENXI_LEVEL) eq "benxi_pcu"} {
+  set_global_routing_layer_adjustment M6 0.3
+  set_global_routing_layer_adjustment M7 0.25
+}
 file mkdir $build/reports
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion.rpt -verbose
 
@@ -35,7 +44,16 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-global_route -start_incremental
+# The top repairs on placement estimates and then routes every net again.
+# Its repair on incremental global routes stopped with GRT-0228, an edge
+# usage of 65,535 (the counter's limit) where the limit was 3,300: the
+# incremental update lost count at one edge (run benxi_pcu_route_first).
+set incremental [expr {$::env(BENXI_LEVEL) ne "benxi_pcu"}]
+if {$incremental} {
+  global_route -start_incremental
+} else {
+  estimate_parasitics -placement
+}
 repair_design
 repair_timing -setup -repair_tns 100
 # Free the HB delay cells for hold repair
@@ -51,7 +69,11 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 }
 read_constraints $::env(BENXI_SDC_SHIFT)
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+if {$incremental} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5} message]} {
   puts "hold repair stopped: $message"
 }
@@ -60,7 +82,11 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 check_supplies 1
-global_route -end_incremental -congestion_report_file $build/reports/congestion_incremental.rpt
+if {$incremental} {
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_incremental.rpt
+} else {
+  global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion_after_repair.rpt -verbose
+}
 
 # Report timing on the global routes after repair
 read_constraints $::env(BENXI_SDC_FUNC)
