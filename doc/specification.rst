@@ -367,9 +367,25 @@ chain ends on a synchronizer's first stage.
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit 125a74b, its last change. The
-partition was then routed with setup and hold met in the flow's own
-extraction (run record ``pcu_port_route_second``), and no run asked for an
-RTL change. A later change under ``rtl/`` needs a reason from a report, a
-review finding or a failing test, given in its commit message and in a run
-record.
+The RTL of both levels was frozen at commit 125a74b. The partition was then
+routed with setup and hold met in the flow's own extraction (run record
+``pcu_port_route_second``). A later change under ``rtl/`` needs a reason from
+a report, a review finding or a failing test, given in its commit message and
+in a run record.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 6b41b6a
+     - Each module's assertions are armed once the module has been held in
+       reset for four cycles (``checks_on``); only the assertions read it, so
+       the netlists do not change.
+     - A failing test: the sign-off gate-level simulation from random and
+       all-ones starts stopped at 0 ns in ``pcu_record_fifo`` and
+       ``pcu_tracker``, before the reset had acted (run record
+       ``rtl_assertion_arming``).
