@@ -55,7 +55,7 @@ script_2_5_tap = common/tap.tcl
 script_2_6_pdn = $(1)/pdn.tcl
 script_3_1_global = common/global_place.tcl
 script_3_2_stitch = common/scan_stitch.tcl $(1)/scan_chains.tcl
-script_3_3_resize = common/resize.tcl
+script_3_3_resize = $(if $(filter benxi_pcu,$(1)),benxi_pcu/resize.tcl,common/resize.tcl)
 script_3_4_repair = common/repair.tcl
 script_3_5_detail = common/detail_place.tcl
 

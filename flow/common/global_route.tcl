@@ -21,11 +21,10 @@ set_global_routing_layer_adjustment M4-$::env(BENXI_TOP_LAYER) 0.15
 # At the top, M6 and M7 are the only layers over the partitions. With 15%
 # reserved, the first detailed-route pass left 26,057 markers, most of them
 # end-of-line keep-outs and shorts on M6, beside the grid's straps (run
-# benxi_pcu_route_first). Reserving more sends wire round the partitions
-# through the top's own rows.
+# benxi_pcu_route_first). Reserving 30% of M6 sends wire round the
+# partitions through the top's own rows; 25% of M7 as well overflowed.
 if {$::env(BENXI_LEVEL) eq "benxi_pcu"} {
   set_global_routing_layer_adjustment M6 0.3
-  set_global_routing_layer_adjustment M7 0.25
 }
 file mkdir $build/reports
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion.rpt -verbose
