@@ -3,8 +3,10 @@
 # Planned SRAM clock offset in ps, against the mean arrival at the top's core_clk flops
 set sram_offset_plan -100
 
-# Give the clock pins of the top's own registers of a clock, macros left out
-# A receive clock reaches no register of the top, so its partition pin stands in.
+# Give the clock pins of the top's own flip-flops of a clock, macros left out
+# A receive clock reaches no register of the top, so its partition pin stands
+# in. Lockup latches are left out: they open on the falling edge and hang
+# higher in the tree (lockup_clock.tcl), so their rising arrival is no skew.
 proc unscheduled_clock_pins {clock} {
   set pins {}
   set macro_pins {}
@@ -14,7 +16,7 @@ proc unscheduled_clock_pins {clock} {
       if {$clock in [lmap object [get_property $pin clocks] {get_property $object name}]} {
         lappend macro_pins $pin
       }
-    } else {
+    } elseif {[string match "*DF*" [[$inst getMaster] getName]]} {
       lappend pins $pin
     }
   }
