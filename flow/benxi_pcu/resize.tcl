@@ -47,7 +47,12 @@ puts "port buffers on partition pins: [llength $removed]"
 if {[llength $removed] > 0} {
   remove_buffers {*}$removed
 }
-repair_design
+# Buffer high-fanout nets as trees by gain before the slew repair
+# Without it, repair_design strung the top's scan_en (about 3,000 SE pins
+# over 660 um) as one chain of some 60 BUFx24, 6 ns long, and shift missed
+# setup by 793 ps on the global routes. With a gain of 4, the partition pins'
+# scan_en arrived within 470 ps of the port on the placement.
+repair_design -buffer_gain 4.0
 report_design_area
 
 save_stage 3_3_resize.odb

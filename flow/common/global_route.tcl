@@ -48,6 +48,9 @@ foreach inst [$block getInsts] {
 # usage of 65,535 (the counter's limit) where the limit was 3,300: the
 # incremental update lost count at one edge (run benxi_pcu_route_first).
 set incremental [expr {$::env(BENXI_LEVEL) ne "benxi_pcu"}]
+if {[info exists ::env(BENXI_GRT_INCREMENTAL)]} {
+  set incremental $::env(BENXI_GRT_INCREMENTAL)
+}
 if {$incremental} {
   global_route -start_incremental
 } else {
