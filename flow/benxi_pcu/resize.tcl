@@ -32,6 +32,7 @@ proc partition_only {net buffer} {
   return [expr {$count > 0}]
 }
 set removed {}
+set unbuffered {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set port_net [$bterm getNet]
   foreach iterm [$port_net getITerms] {
@@ -40,12 +41,26 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     set other [expr {[$iterm isInputSignal] ? [[$inst findITerm Y] getNet] : [[$inst findITerm A] getNet]}]
     if {$other ne "NULL" && [partition_only $other $inst]} {
       lappend removed [$inst getName]
+      lappend unbuffered [$bterm getName]
     }
   }
 }
 puts "port buffers on partition pins: [llength $removed]"
 if {[llength $removed] > 0} {
   remove_buffers {*}$removed
+}
+# Keep those nets as they are, so that no later repair buffers them again
+set held 0
+foreach name $unbuffered {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  if {[partition_only $net NULL]} {
+    $net setDoNotTouch 1
+    incr held
+  }
+}
+puts "nets held between ports and partition pins: $held"
+if {$held < [llength $removed]} {
+  error "only $held of [llength $removed] unbuffered port nets were found again"
 }
 # Buffer high-fanout nets as trees by gain before the slew repair
 # Without it, repair_design strung the top's scan_en (about 3,000 SE pins
