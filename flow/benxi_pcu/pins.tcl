@@ -57,8 +57,10 @@ foreach name [concat [ports phy_*] [ports rx_clk*] [ports rx_rst_n*]] {
     utl::error FLW 70 "$name does not reach a partition pin"
   }
   lassign [$target getAvgXY] found x y
+  # The pin is pushed inside the die: centred on the edge, these pins and
+  # the clocks stood half outside it (GRT-0036 on 1,001 pins)
   place_pin -pin_name $name -layer M5 -location [list [expr {$x / double($dbu)}] 0] \
-    -pin_size {0.072 0.288}
+    -pin_size {0.072 0.288} -force_to_die_boundary
   incr placed
 }
 puts "placed $placed south pins under their partition pins"
@@ -84,8 +86,8 @@ foreach partition $partitions {
 }
 
 # Bring the clocks in at the middle of the north edge, the core reset beside them
-place_pin -pin_name core_clk -layer M5 -location [list [expr {$middle - 2}] $height] -pin_size {0.072 0.288}
-place_pin -pin_name cfg_clk -layer M5 -location [list [expr {$middle + 2}] $height] -pin_size {0.072 0.288}
+place_pin -pin_name core_clk -layer M5 -location [list [expr {$middle - 2}] $height] -pin_size {0.072 0.288} -force_to_die_boundary
+place_pin -pin_name cfg_clk -layer M5 -location [list [expr {$middle + 2}] $height] -pin_size {0.072 0.288} -force_to_die_boundary
 set_io_pin_constraint -pin_names core_rst_n -region top:[expr {$middle - 6}]-[expr {$middle + 6}]
 
 # Put the register interface, its reset and scan on the west edge
