@@ -230,6 +230,7 @@ script_4_2_offsets = $(1)/offsets.tcl $(1)/offset_report.tcl common/lockup_clock
 script_4_3_repair = common/post_cts.tcl
 script_4_4_shift = common/post_cts.tcl
 script_5_1_grt = common/global_route.tcl
+script_5_3_eco = pcu_port/eco.tcl
 script_5_2_route = $(if $(filter benxi_pcu,$(1)),benxi_pcu/detail_route.tcl,common/detail_route.tcl)
 script_6_final = common/final.tcl $(1)/offset_report.tcl
 
@@ -242,6 +243,7 @@ input_4_3_repair = 4_2_offsets
 input_4_4_shift = 4_3_repair
 input_5_1_grt = 4_cts
 input_5_2_route = 5_1_grt
+input_5_3_eco = 5_2_route
 input_6_final = 5_route
 
 # One OpenROAD session per stage after placement
@@ -261,12 +263,12 @@ build/$(1)/$(2).odb: build/$(1)/$(input_$(2)).odb build/$(1)/stamps/$(2)
 	@tail -3 build/$(1)/logs/$(2).log
 endef
 
-$(foreach stage,$(CTS_STAGES) $(ROUTE_STAGES) 6_final,$(eval $(call late_stage_rule,pcu_port,$(stage))))
+$(foreach stage,$(CTS_STAGES) $(ROUTE_STAGES) 5_3_eco 6_final,$(eval $(call late_stage_rule,pcu_port,$(stage))))
 
 build/pcu_port/4_cts.odb: build/pcu_port/4_4_shift.odb
 	cp $< $@
 
-build/pcu_port/5_route.odb: build/pcu_port/5_2_route.odb
+build/pcu_port/5_route.odb: build/pcu_port/5_3_eco.odb
 	cp $< $@
 
 # Stream the final layout with the platform's layer map, cells kept as instances
