@@ -1,0 +1,99 @@
+Third route of the partition, and its ECO
+=========================================
+
+This run took ``pcu_port`` from synthesis to GDS with ``make final-pcu_port``
+on 8 threads, with the flow of commit 6b41b6a. Its global-routing script is
+the one of the commit after it, whose changes act on the top alone. The
+routed database then went through the scripted ECO stage ``5_3_eco`` (4
+threads), and fill, extraction, GDS and views were made again.
+
+Changes
+-------
+
+* The RTL assertions are armed after four reset cycles (run record
+  ``rtl_assertion_arming``). The netlist's cells do not depend on them, but
+  the source line numbers in the names order the netlist differently:
+  synthesis gave 30,477 cells against 31,037.
+* The reset pins stand 1 um from the clock pins, which the second route had
+  put on neighbouring M5 tracks (two spacing markers).
+* The offset stage hangs each lockup latch on the tree level where its
+  falling edge is nearest its clock's mean arrival
+  (``flow/common/lockup_clock.tcl``). ``scan_lockup_4`` went from +51.4 ps
+  to -8.5 ps on the placed tree; the core latches, within 25 ps, stayed.
+* Global-route hold repair keeps 8 ps instead of 5 ps.
+
+Flow figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Synthesis
+     - 30,477 cells, 11 min
+   * - Offsets as built
+     - PHY capture -145.1 ps (plan -150), aligner +50.0 ps (plan +50)
+   * - Repair after the tree
+     - setup +6.4 ps, hold +2.8 ps on placement estimates; 3,291 hold
+       buffers in ``func`` (6.14% of cell area) and 119 in ``shift``
+   * - Global routing
+     - no overflow; M2 60.8%, M3 52.1%, M4 37.5%, M5 13.3% used; setup
+       -16.9 ps (one endpoint) and hold +5.7 ps after repair, 469 cells
+       added
+   * - Detailed routing
+     - 1 h 40 min; markers after each pass 13,186, 2,420, 1,891, 67, 5, 5,
+       0
+   * - Final, flow's own extraction
+     - ``func`` SS setup -22.5 ps (``flag_fail``), ``shift`` SS +17.7 ps,
+       hold at FF +2.2 ps; insertion 306.6 ps ``core_clk`` and 289.4 ps
+       ``rx_clk``, skew 27.3 and 37.6 ps at SS
+
+A sign-off run on this database (stopped after its timing checks, since
+the ECO replaced the database) found LVS clean, and these misses::
+
+   fail slew/func/SS: 2 pins over; worst input4194/A 0.3311 ns (at most 0.32), hold5446/Y 0.329 ns (at most 0.32)
+   fail setup/func/SS: -0.007058 ns (at least 0), u_eb_read.rp_slot[3][1]$_DFFE_PP_/QN to u_sop_search.e1_match[8]$_DFFE_PN_/D; 5 of 12503 endpoints miss, by 0.02399 ns in all
+   fail output_setup/func/SS: -0.017327 ns (at least 0), u_result.fail_valid$_SDFF_PN0_/QN to flag_fail; 1 of 175 endpoints miss, by 0.01733 ns in all
+
+``input4194`` is the port buffer of ``xq_rd_mask[3]``; a hold cell
+(``HB4xp67``) 12 um west of it drives it. ``flag_fail`` is driven through a
+BUFx3, an INVx2 with three loads and a BUFx2 port buffer.
+
+ECO
+---
+
+The ECO stage (``flow/pcu_port/eco.tcl``) extracts the routed database with
+the platform's rules, which gave the same slew at ``input4194/A`` as
+sign-off (331.11 ps), and the flow's STA then read setup at SS -12.0 ps
+(TNS -36.0 ps) and hold +2.2 ps.
+
+A first version repaired slew with ``repair_design``, setup by sizing, pin
+swap and Vt swap, and hold with an 8 ps margin (83 hold buffers). After
+detailed placement 687 cells had moved; their 1,368 nets were unrouted, and
+the detailed router then routed the whole block again, with 60,963 markers
+at 30% of its first pass. It was stopped.
+
+The stage now swaps RVT cells to their LVT twins only, which share the
+footprint and the pins, so nothing is placed or routed again: the RVT
+driver of the two slow pins (``hold5446``, an ``HB4xp67``), then the RVT
+cells on every failing setup path. 49 cells were swapped in one round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's extraction, SS
+     - Before
+     - After
+   * - Setup WNS
+     - -12.0 ps
+     - +7.9 ps
+   * - Setup TNS
+     - -36.0 ps
+     - 0
+   * - Hold WNS (FF)
+     - +2.2 ps
+     - +2.2 ps
+   * - Pins over the slew limit
+     - 2
+     - 0
