@@ -3,9 +3,10 @@ Third route of the partition, and its ECO
 
 This run took ``pcu_port`` from synthesis to GDS with ``make final-pcu_port``
 on 8 threads, with the flow of commit 6b41b6a. Its global-routing script is
-the one of the commit after it, whose changes act on the top alone. The
-routed database then went through the scripted ECO stage ``5_3_eco`` (4
-threads), and fill, extraction, GDS and views were made again.
+the one of commit 211044c, whose changes act on the top alone, as do the
+later changes to that script. The routed database then went through the
+scripted ECO stage ``5_3_eco`` of commit 9386065 (4 threads), and fill,
+extraction, GDS and views were made again.
 
 Changes
 -------

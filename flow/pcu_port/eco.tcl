@@ -6,7 +6,8 @@
 # own extraction. An RVT cell and its LVT twin share footprint and pins, so
 # swapping one for the other needs no placement and no new routing. This
 # stage swaps RVT cells on the failing paths to LVT, and the RVT drivers of
-# the pins over the slew limit, on the extracted routes.
+# the pins over the slew limit, on the extracted routes, and a second
+# session applies the swaps to the routed database.
 #
 # A first version also sized cells and added hold buffers; after detailed
 # placement 687 cells had moved, and the detailed router began routing the
@@ -55,12 +56,15 @@ proc lvt_twin {master} {
 }
 
 set swapped 0
+set swaps {}
 proc swap_to_lvt {inst} {
   global swapped
   set twin [lvt_twin [get_property $inst ref_name]]
   if {$twin eq ""} {
     return 0
   }
+  global swaps
+  lappend swaps [[sta::sta_to_db_inst $inst] getName] $twin
   replace_cell $inst $twin
   incr swapped
   return 1
@@ -106,4 +110,12 @@ puts "swapped $swapped cells to LVT in $rounds rounds"
 
 report_state "after the ECO"
 
-save_stage 5_3_eco.odb
+# Apply the swaps to the routed database in a session of its own
+# Extraction drops the detailed router's patches from the database, so the
+# database of this session is not saved; the list of swaps is.
+set list [open $build/reports/5_3_eco_swaps.txt w]
+foreach {name master} $swaps {
+  puts $list [list $name $master]
+}
+close $list
+exec openroad -exit -no_splash -threads 1 $::env(BENXI_ROOT)/flow/pcu_port/eco_apply.tcl >@ stdout 2>@ stderr

@@ -1,0 +1,97 @@
+Second route of the top level
+=============================
+
+This run took ``benxi_pcu`` from synthesis to GDS with
+``make final-benxi_pcu`` on 10 threads, on the views of the partition of
+run ``pcu_port_route_third`` (written from its routed database before the
+ECO, with the LEF unchanged by it), with the flow of commit 8ef0233.
+Every figure rests on the SRAMs' typical-only views and on the partition's
+Liberty view, so the flow's figures are estimates; sign-off's are in its
+own section.
+
+A trial on the partition views of run ``pcu_port_route_second`` came first,
+and is described where it decided something.
+
+Changes
+-------
+
+``scan_out[4]`` budget
+   Chain 4 ends in the last partition's lockup latch, whose own budget is
+   200 ps. The top's ``func`` budget went from 300 to 130 ps (the
+   constraints guide gives the derivation). The top alone sees no
+   ``rx_clk3`` register, so the flow still counts that budget from the
+   clock's edge and reads the port about one partition insertion too
+   pessimistic; so does ``scan_in[4]``'s hold.
+
+Port buffers on partition pins
+   With 30% of M6 reserved, the trial's global route overflowed (118 edges,
+   M5 and M7) in the strip between the south die edge and the partitions:
+   the top's port buffers on the PHY inputs stood north of the partitions,
+   since the top has no rows under them, and each PHY net ran up over the
+   partition and back. The resize stage (``flow/benxi_pcu/resize.tcl``) now
+   removes the 593 port buffers whose only other pins are partition pins
+   and holds those nets with dont-touch. The global route then had no
+   overflow.
+
+``scan_en`` tree
+   ``repair_design`` had strung ``scan_en`` (about 3,000 SE pins over
+   660 um) as one chain of some 60 BUFx24, and the trial's shift mode missed
+   setup by 793 ps on the global routes. With ``-buffer_gain 4`` it is a
+   tree; that also buffered other nets, 2,163 buffers in all.
+
+M6
+   The first detailed-route pass of the first top run left 26,057 markers,
+   most on M6. The M6 straps now stand every 10.8 um instead of 5.4 um, and
+   global routing reserves 30% of M6. The trial's first pass still left
+   23,034 markers in 45 min on 6 threads, 8,562 of them end-of-line
+   keep-outs on M6::
+
+      Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+      CutSpcTbl            0      0      0      0    143      0    111      0     13      0   1678      0
+      EOL                  0    180      0     55      0     62      0     13      0   1693      0      0
+      Metal Spacing        4    145      0    342      0    326      0     64      0   1149      0     15
+      Recheck              6   1708      0   1131      0    364      0     79      0     38      0      7
+      Short                0    481     13     93     11    226     22     88      3   1322    215    214
+      eolKeepOut           0   1332      0    162      0    313      0     57      0   8562      0    594
+
+   The top's detailed route (``flow/benxi_pcu/detail_route.tcl``) is
+   therefore capped at five passes, so that the stage ends in a known time.
+
+Repair after global routing
+   On incremental global routes the repair stopped again, now with
+   GRT-0229 (``(11, 118) usage=65535 limit=3400``), also with the
+   ``scan_out[4]`` net held. The top therefore repairs on placement
+   estimates and routes every net again. Its pins had stood half outside
+   the die (GRT-0036 on 1,001 pins), since ``place_pin`` centres a pin on
+   the point given; they are now pushed inside. Whether that was the cause
+   of the incremental router's miscount is not yet tried.
+
+Lockup latches
+   Hung by their falling edge, the top's latches went from 52 to 83 ps
+   after their clock's mean arrival to 8 to 21 ps.
+
+Flow figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Offsets after the tree, SS
+     - SRAMs -94.2 ps (plan -100), partition pins -201.1 ps (plan
+       -202.3), ``cfg_clk`` 5.5 ps before ``core_clk``; ``core_clk`` across
+       both levels 116.8 ps (top flops 401.0 to 517.8 ps, partition flops
+       418.6 to 503.7 ps)
+   * - Hold buffers after the tree
+     - 2,308 in ``func`` (5.57% of cell area), 55 in ``shift`` (0.13%)
+   * - Global routing
+     - no overflow, 8.7% of the derated resources used
+   * - Global routes, SS ``func``
+     - setup -314.3 ps (``scan_out[4]``, see above), then -184.7 ps from
+       ``axis3_tvalid`` to the start-entry clock gates of ``u_intake3`` and
+       -71.4 ps from the core reset synchronizer to the register clock
+       gates of port 3; ``core_clk`` across both levels 131.3 ps
+   * - Global routes, FF ``func``
+     - hold -89.8 ps (``scan_in[4]``, see above), then -56.6 ps between
+       two ``cfg_clk`` registers of ``u_registers``
