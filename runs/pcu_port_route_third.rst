@@ -78,7 +78,10 @@ at 30% of its first pass. It was stopped.
 The stage now swaps RVT cells to their LVT twins only, which share the
 footprint and the pins, so nothing is placed or routed again: the RVT
 driver of the two slow pins (``hold5446``, an ``HB4xp67``), then the RVT
-cells on every failing setup path. 49 cells were swapped in one round:
+cells on every failing setup path. 48 cells were swapped in one round, and a
+second session applies the list to the routed database, since extraction
+drops the router's patches from the database of the first (a GDS streamed
+from it lacked five M2 patches, sign-off lvs, gds/wires):
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +101,43 @@ cells on every failing setup path. 49 cells were swapped in one round:
    * - Pins over the slew limit
      - 2
      - 0
+
+Sign-off
+--------
+
+``signoff run signoff/pcu_port.toml -j 5 --record`` on the database after
+the ECO printed::
+
+   SIGNOFF PASS pcu_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+and wrote its figures to ``runs/signoff.csv``. Among them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, worst of ``func`` and ``shift`` at SS, TT and FF
+     - +2.6 ps (``func`` SS); ``shift`` SS +33.1 ps
+   * - Hold slack, worst
+     - +2.2 ps (FF)
+   * - Mean ``core_clk`` and ``rx_clk`` arrival at SS
+     - 235.6 ps, 232.8 ps
+   * - Die, core
+     - 149.04 x 59.13 um (8,812.7 um2), 146.88 x 56.97 um (8,367.8 um2)
+   * - Cells placed, cell area, utilization
+     - 35,290, 5,534.3 um2, 66.5%
+   * - Router markers, DRC beyond the stock classes
+     - 0, 0
+   * - IR drop
+     - 0.42% (2.9 mV)
+   * - Power, the bench's workload at TT
+     - 15.38 mW
+   * - Coverage, lines and branches
+     - 99.5%, 98.1%
+   * - Mutants caught, all and control logic
+     - 27 of 30, 14 of 20
+
+The die is 1.08 x 0.27 um smaller than in run ``pcu_port_route_second``: the
+floorplan sizes the core from the synthesized cell area, which fell with the
+cell count.

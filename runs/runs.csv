@@ -41,3 +41,11 @@ pcu_port_route_second,pcu_port,routed TT,shift,270.3,0.0,7.3,0,9,5573,
 pcu_port_route_second,pcu_port,routed FF,shift,399.8,0.0,1.6,0,9,5573,
 benxi_pcu_route_first,benxi_pcu,route pass 1,,,,,,26057,44457,25106
 benxi_pcu_route_first,benxi_pcu,grt on routed views before repair,func,-371.7,-7575.3,-14.5,0,,,
+pcu_port_route_third,pcu_port,grt after repair,func,-16.9,-16.9,5.7,0,,5562,
+pcu_port_route_third,pcu_port,routed before ECO (flow extraction) SS,func,-22.5,-46.5,18.3,0,0,,
+pcu_port_route_third,pcu_port,routed after ECO (sign-off) SS,func,2.6,0.0,18.3,0,0,5534,35290
+pcu_port_route_third,pcu_port,routed after ECO (sign-off) FF,func,140.3,0.0,2.2,0,0,5534,35290
+pcu_port_route_third,pcu_port,routed after ECO (sign-off) SS,shift,33.1,0.0,18.3,0,0,5534,35290
+benxi_pcu_route_second,benxi_pcu,grt on the third partition views SS,func,-314.3,-5270.8,-122.9,0,,,
+benxi_pcu_route_second,benxi_pcu,grt on the third partition views FF,func,-73.8,-73.8,-89.8,0,,,
+benxi_pcu_route_second,benxi_pcu,route pass 1,,,,,,22043,,
