@@ -19,62 +19,66 @@ of each port above it, and the two fail logs above the channels between ports
 
 ## Status
 
-This block is not signed off. The RTL is frozen at commit 125a74b (see the
-specification, RTL freeze). The partition `pcu_port` is routed to GDS and
-has had its whole sign-off run, recorded in `runs/signoff.csv`. 22 checks
-pass, and setup and hold are met in both modes at every corner. The run
-printed SIGNOFF FAIL only on the pending row for the record, which that run
-filled and which is now removed, so every other failure is on the pending
-list with its figure: 9 router markers, one short in LVS, one port register
-0.7 ps over its skew bar, and a bench assertion that fires before reset in
-the netlist simulations.
+This block is not signed off. The partition `pcu_port` is: its whole
+sign-off run on the routed database of run `pcu_port_route_third`, after a
+scripted ECO that swapped 48 cells to LVT, printed SIGNOFF PASS (26 checks;
+setup +2.6 ps, hold +2.2 ps, IR drop 0.42%), recorded in `runs/signoff.csv`.
 
-The top has its clock tree on the partition's routed views, with 97.2 ps of
-`core_clk` skew across both levels and 512.8 ps of insertion at SS, and a
-global route on interim views (run `benxi_pcu_route_first`). Its global
-route on the routed views stopped in the repair (GRT-0228), and its detailed
-route, GDS and sign-off are not done.
+The top `benxi_pcu` is being routed on that partition's views (run
+`benxi_pcu_route_second`, flow of commit 8ef0233); it has no GDS or sign-off
+run yet. On its global routes, as the flow times it, it misses setup at SS
+on the start-entry clock gates of `u_intake3` (-184.7 ps from
+`axis3_tvalid`) and on the register clock gates of port 3 (-71.4 ps from
+the core reset synchronizer), and hold at FF between two `cfg_clk`
+registers (-56.6 ps). `scan_out[4]` (-314.3 ps setup) and `scan_in[4]`
+(-89.8 ps hold) read one partition insertion too pessimistic there, since
+the top alone sees no receive-clock register. `core_clk` spreads 131.3 ps
+across both levels against 100 ps.
 
-The partition's figures come from run `pcu_port_route_second`, built with
-the flow of commit 35cadd6, and from `signoff run signoff/pcu_port.toml` on
-that database. Top-level figures rest on the SRAMs' typical-only views and on
-interim partition views, so they are estimates.
+The RTL was frozen at commit 125a74b; one change followed, for a failing
+test: the assertions are armed after four reset cycles (see the
+specification, RTL freeze). The partition's figures come from run
+`pcu_port_route_third`: flow of commit 6b41b6a, ECO of commit 9386065,
+sign-off at commit 62bbb4a. Top-level figures rest on the SRAMs'
+typical-only views and on the partition's Liberty views, so they are
+estimates.
 
 | Target (requirements) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, SS 0.63 V 100 C, partition | 1.0 GHz | setup +2.2 ps, hold +17.6 ps at SS; hold +1.6 ps at FF (func, routed, sign-off extraction) | `pcu_port_route_second` | met |
-| Scan shift mode, partition | 100 MHz | setup +25.1 ps, hold +1.6 ps at FF (routed) | `pcu_port_route_second` | met |
-| Clock, top | 1.0 GHz | -418 ps func at SS on global routes (`scan_out[4]` budget), hold -7.9 ps at FF | `benxi_pcu_route_first` | open, estimate |
-| Utilization, partition | 58% | 58.0% at floorplan; 65.8% of the core after the tree, repair and hold buffers | `pcu_port_route_second` | met at floorplan |
-| Utilization, top (cells, SRAMs, partitions over core) | 52% | 51.9% at floorplan | `place_first_rtl` | met at floorplan |
-| Channels between partitions | at most 10 um | 9.96 um | `benxi_pcu_route_first` | met |
-| Cells, partition (estimate) | 22,000 | 31,037 after synthesis, 35,375 placed | `pcu_port_route_second` | above the estimate, see below |
-| Cells, top (estimate) | 15,000 | 17,070 after synthesis | `place_first_rtl` | above the estimate, see below |
+| Clock, SS 0.63 V 100 C, partition | 1.0 GHz | setup +2.6 ps at SS, hold +2.2 ps at FF (func, sign-off) | `pcu_port_route_third` | met |
+| Scan shift mode, partition | 100 MHz | setup +33.1 ps at SS, hold +2.2 ps at FF (sign-off) | `pcu_port_route_third` | met |
+| Clock, top | 1.0 GHz | setup -184.7 ps at SS, hold -56.6 ps at FF on global routes (see above) | `benxi_pcu_route_second` | open, estimate |
+| Utilization, partition | 58% | 58.0% at floorplan; 66.5% of the core routed (sign-off) | `pcu_port_route_third` | met at floorplan |
+| Utilization, top (cells, SRAMs, partitions over core) | 52% | 51.8% at floorplan | `benxi_pcu_route_second` | met at floorplan |
+| Channels between partitions | at most 10 um | 9.98 um | `benxi_pcu_route_second` | met |
+| Cells, partition (estimate) | 22,000 | 30,477 after synthesis, 35,290 placed | `pcu_port_route_third` | above the estimate, see below |
+| Cells, top (estimate) | 15,000 | 17,113 after synthesis | `benxi_pcu_route_second` | above the estimate, see below |
 | Expected-queue read | at most 4 cycles | 4 cycles, RTL assertion in every bench run | bench | met |
 | Fail flag from EB read | at most 10 cycles | 7 or 8 at the minimum packet gap; the bench's bound of 15 cycles from the pins holds on every flag of every run | bench | met at the minimum gap |
 | Throughput, slowest port | at least 0.999 words/cycle | 0.99972 (`tb/run_bench.sh`), 0.99953 (sign-off bench) | bench `workload` | met |
-| SLVT share | at most 25% | 0% (LVT and RVT only) | `make targets` on the routed partition | met |
-| Skew within the partition, apart from offsets | 80 ps | 32.3 ps `core_clk`, 30.4 ps `rx_clk` at SS | `pcu_port_route_second` | met |
-| Skew across the hierarchy | 100 ps | 97.2 ps `core_clk` at SS after the top's tree on routed partition views; 128.2 ps from `make targets` with the top on global routes on interim views | `benxi_pcu_route_first` | open, estimate |
-| Insertion, partition | 600 ps `core_clk`, 350 ps `rx_clk` | 305.7 ps, 291.7 ps at SS | `pcu_port_route_second` | met |
-| Insertion, top port to any flop | 600 ps `core_clk` | 512.8 ps at SS after the tree on routed partition views | `benxi_pcu_route_first` | met so far, estimate |
-| Skew schedule, within 15 ps of plan | PHY -150 ps, A2 +50 ps, SRAM -100 ps | -142.1 ps, +46.5 ps routed at SS; SRAM -101.5 ps on global routes. At FF -84.7 ps and +26.1 ps | `pcu_port_route_second`, `benxi_pcu_route_first` | met at SS only |
-| Hold buffers, partition | under 10% of cell area | 6.5% | `pcu_port_route_second` | met |
-| Hold buffers, top | under 10% of cell area | 8.3% on global routes on interim views; 9.3% after the tree on routed partition views | `benxi_pcu_route_first` | met so far, estimate |
-| Static IR drop | 1% partition, 2% top, 3% in all | 0.26% partition (sign-off); top not analysed | sign-off of `pcu_port` | open at the top |
-| Flat timing across the hierarchy | met | -250.5 ps func at SS, -24.9 ps hold at FF, with the top on global routes | `make flat-timing` | open, estimate |
-| Scan shift simulation, every chain | passes | passes on the routed partition and the placed top | `make scan-shift-*` | met on the partition |
+| SLVT share | at most 25% | 0% (LVT and RVT only) | flow settings | met |
+| Skew within the partition, apart from offsets | 80 ps | 27.3 ps `core_clk`, 37.6 ps `rx_clk` at SS (flow's extraction) | `pcu_port_route_third` | met |
+| Skew across the hierarchy | 100 ps | 131.3 ps `core_clk` at SS on the top's global routes; 116.8 ps after the top's tree | `benxi_pcu_route_second` | open, estimate |
+| Insertion, partition | 600 ps `core_clk`, 350 ps `rx_clk` | 306.6 ps, 289.4 ps at SS (flow's extraction) | `pcu_port_route_third` | met |
+| Insertion, top port to any flop | 600 ps `core_clk` | 545.1 ps at SS on global routes | `benxi_pcu_route_second` | met so far, estimate |
+| Skew schedule, within 15 ps of plan | PHY -150 ps, A2 +50 ps, SRAM -100 ps | -141.6 ps, +48.4 ps routed at SS; SRAM -109.1 ps on global routes. At FF -83.6 ps and +27.2 ps | `pcu_port_route_third`, `benxi_pcu_route_second` | met at SS only |
+| Hold buffers, partition | under 10% of cell area | 7.10% | `pcu_port_route_third` | met |
+| Hold buffers, top | under 10% of cell area | 5.70% after the tree | `benxi_pcu_route_second` | met so far, estimate |
+| Static IR drop | 1% partition, 2% top, 3% in all | 0.42% partition (sign-off); top not analysed | sign-off of `pcu_port` | open at the top |
+| Flat timing across the hierarchy | met | not run on this pair of levels; the top is not routed | `make flat-timing` | open |
+| Scan shift simulation, every chain | passes | passes on the routed partition (Verilator and Icarus); the top is not routed | `make scan-shift-*` | met on the partition |
 | Four-state reset simulation | no unknown control output | passes | `make reset-sim` | met |
-| Bench coverage, top | 90% lines and branches | 99.5% lines, 98.0% branches | sign-off coverage | met |
-| Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off mutants | met |
+| Bench coverage, top | 90% lines and branches | 99.6% lines, 98.6% branches | sign-off coverage in CI, commit c106e19 | met |
+| Bench coverage, partition | 90% lines and branches | 99.5% lines, 98.1% branches | sign-off coverage | met |
+| Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off mutants in CI, commit c106e19 | met |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30, 14 of 20 | sign-off mutants | met, control logic at the bar |
-| Sign-off (`signoff run`) | SIGNOFF PASS | partition: 22 checks pass, the rest on the pending list (see above); top: not run | sign-off of `pcu_port` | open |
+| Sign-off (`signoff run`) | SIGNOFF PASS | partition: SIGNOFF PASS; top: not run | sign-off of `pcu_port` | partition met, top open |
 
-The partition has 31,037 cells after synthesis against the specification's
+The partition has 30,477 cells after synthesis against the specification's
 estimate of 22,000, with `EB_DEPTH` at 12, the value that the lane-skew
 budget needs (design review DR-1). Its flops alone are 6,239 (1,728 of them
 the elastic buffer entries, 1,296 the beat ring of the prefetch FIFO and
-landing buffer). Nothing was padded or cut. The top has 17,070 cells against
+landing buffer). Nothing was padded or cut. The top has 17,113 cells against
 15,000, with the SRAMs and partitions counted as one cell each.
 
 With gaps shorter than the 16 fill bytes that the interface specification
