@@ -246,8 +246,9 @@ Floorplan
 The design specification sets the shapes and the targets: a 5:1 strip, 58%
 utilization in the partitions and 52% at the top, channels of at most 10 um
 between partitions.
-The flow computes the sizes from the first synthesis of each level, so the
-numbers below come from the run recorded in ``runs/place_first_rtl.rst``.
+The flow computes the sizes from each synthesis of each level, so the
+numbers below come from the runs recorded in ``runs/pcu_port_route_third.rst``
+and ``runs/benxi_pcu_route_second.rst``.
 
 Partition
 ~~~~~~~~~
@@ -263,13 +264,13 @@ so that the edge rails keep their vias to the M5 straps.
    * - Step
      - Value
    * - Cells after synthesis
-     - 30,869 (estimate 22,000, ceiling 66,000)
+     - 30,477 (estimate 22,000, ceiling 66,000)
    * - Cell area after the scan flop swap
-     - 4,880.5 um2
+     - 4,853.2 um2
    * - Core at 58%
-     - 147.096 x 57.240 um, 212 rows
+     - 146.880 x 56.970 um, 211 rows
    * - Die
-     - 149.256 x 59.400 um
+     - 149.040 x 59.130 um
 
 Data flow north. The PHY pins sit on the south edge in lane order, lanes 0
 and 1 west of ``rx_clk`` and lanes 2 and 3 east of it, with ``rx_clk`` at the
@@ -300,19 +301,19 @@ from the area, the strip is widened and the utilization falls below 52%.
    * - Step
      - Value
    * - Cells after synthesis
-     - 17,070 (estimate 15,000, ceiling 45,000), 14 SRAMs and 4 partitions
+     - 17,113 (estimate 15,000, ceiling 45,000), 14 SRAMs and 4 partitions
    * - Top cells after the scan flop swap
-     - 3,017.8 um2
+     - 3,022.0 um2
    * - SRAMs
      - 4,775.2 um2 (12 x 8.36 x 33.6 um and 2 x 16.72 x 42 um)
    * - Partition footprints
-     - 35,463.2 um2
+     - 35,250.9 um2
    * - Core at 52%
-     - 654.264 x 127.440 um, 51.9% after rounding to whole rows
+     - 653.184 x 127.170 um, 51.8% after rounding to whole rows
    * - Die
-     - 658.800 x 131.760 um
+     - 657.504 x 131.490 um
    * - Partition row
-     - 20 + 4 x 149.256 + 3 x 10 + 4 = 651.0 um, within the core's 654.3 um
+     - 20 + 4 x 149.04 + 3 x 10 + 4 = 650.2 um, within the core's 653.2 um
 
 The partitions sit in R0 along the south edge of the core, in name order from
 west to east, starting 20 um from the core's west edge with 10 um channels.
