@@ -95,3 +95,27 @@ Flow figures
    * - Global routes, FF ``func``
      - hold -89.8 ps (``scan_in[4]``, see above), then -56.6 ps between
        two ``cfg_clk`` registers of ``u_registers``
+
+Detailed routing
+----------------
+
+Five passes took 2 h 16 min on 10 threads and left 9,317 markers, from
+22,043 after the first pass (11,185, 10,609, 9,530, 9,317 after the
+others)::
+
+   Viol/Layer          M2     V3     M4     M5     M6     V6     M7
+   CutSpcTbl            0      1      0      0      0    919      0
+   EOL                  0      0      3      0    379      0      5
+   Metal Spacing        5      0      0     10    347      0     42
+   Short                0      0      0   2051   1137     43    109
+   eolKeepOut           9      0      9      0   4146      0    102
+
+All but 103 of them lie over the partitions, where the top has M6 and M7
+alone: 5,973 on M6, 949 on V6 and 251 on M7 between the top's own signal
+nets (fail-log records, queue read data, the ports' configuration buses),
+and 2,041 M5 shorts between top nets and a partition's obstruction, where
+the router dropped to a partition pin. The top's wiring over the partitions
+needs more than two layers or a shorter path round them; that is a
+floorplan question for the next pass (which layers the partitions leave to
+the top, and where the top's logic and SRAMs stand against the partition
+pins they feed).

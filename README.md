@@ -14,8 +14,10 @@ slow corner (SS, 0.63 V, 100 C).
 The picture is the placed top level of run `place_first_rtl` (commit 5e740d0):
 the four `pcu_port` partitions in a row along the south edge, the queue SRAMs
 of each port above it, and the two fail logs above the channels between ports
-0 and 1 and between ports 2 and 3. The routed partition is in
-`runs/pcu_port_route.png`.
+0 and 1 and between ports 2 and 3. The routed partition of run
+`pcu_port_route_third` is in `runs/pcu_port_route.png`, and the routed top
+of run `benxi_pcu_route_second`, with 9,317 router markers left, in
+`runs/benxi_pcu_route.png`.
 
 ## Status
 
