@@ -60,9 +60,9 @@ set_output_delay {*}$cfg_outside -min 0 $axil_outputs
 # Chains 0 to 3 are on core_clk, chain 4 on the partitions' rx clocks and chain 5
 # on cfg_clk. Each ends in a lockup latch that opens on the falling edge, so
 # only half a cycle is left for the scan_out budget. Chain 4 ends in the last
-# partition's lockup latch, whose own scan_out budget is 200 ps; the top's
-# wire and port buffer from that pin to scan_out[4] took about 70 ps at SS on
-# the global routes, so 130 ps are left outside.
+# partition's lockup latch, and the top has no rx_clk3 register to count the
+# budget from, so scan_out[4] misses its 300 ps; sign-off takes no budget
+# under 300 ps for a port that the limits do not list.
 set rx0_outside [at_mean_arrival rx_clk0]
 set rx3_outside [at_mean_arrival rx_clk3]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
@@ -75,7 +75,7 @@ set_input_delay {*}$cfg_outside -max 500 [get_ports {scan_in[5]}]
 set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[5]}]
 set_output_delay {*}$core_outside -max 300 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_output_delay {*}$rx3_outside -max 130 [get_ports {scan_out[4]}]
+set_output_delay {*}$rx3_outside -max 300 [get_ports {scan_out[4]}]
 set_output_delay {*}$rx3_outside -min 0 [get_ports {scan_out[4]}]
 set_output_delay {*}$cfg_outside -max 300 [get_ports {scan_out[5]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[5]}]

@@ -112,13 +112,13 @@ In ``shift`` the functional ports keep their functional budgets in ps, the
 PHY data counted from the mean arrival of their clock like every other port.
 In ``func`` the scan ports get 500 ps in and 300 ps out on their chain's
 clock. The output budget is short because each chain ends in a lockup latch
-that opens on the falling edge. ``scan_out[4]`` gets 130 ps: chain 4 ends in
-the last partition's lockup latch, whose own budget is 200 ps, and the top's
-wire and port buffer from the partition pin took about 70 ps at SS on the
-global routes of run ``benxi_pcu_route_first``. The top alone sees no
-``rx_clk3`` register, so its flow counts the budget from the clock's edge and
-reads the port about one partition insertion (about 290 ps at SS) worse than
-flat timing does: at 300 ps it read -370.5 ps after the top's tree.
+that opens on the falling edge. ``scan_out[4]`` misses its 300 ps: chain 4 ends in the last partition's
+lockup latch, and the top has no ``rx_clk3`` register, so the top counts the
+budget from the clock's edge and the partition's insertion (about 233 ps at
+SS) falls inside it. Sign-off read -252.7 ps at SS with a budget of 130 ps
+(run ``benxi_pcu_route_second``), and takes no budget under 300 ps for a port
+that the limits do not list, so the budget stays at 300 ps and the port is
+an open item. ``scan_in[4]`` misses hold for the same reason (-124.9 ps).
 
 The reset pins are asynchronous. ``rx_rst_n0`` to ``rx_rst_n3`` reach only the
 partitions' synchronizers and are timed by their bound alone. ``core_rst_n``
