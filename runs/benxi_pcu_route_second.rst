@@ -119,3 +119,84 @@ needs more than two layers or a shorter path round them; that is a
 floorplan question for the next pass (which layers the partitions leave to
 the top, and where the top's logic and SRAMs stand against the partition
 pins they feed).
+
+Fill, GDS and scan shift
+------------------------
+
+The final stage filled and extracted the routed top; ``make`` then went on
+to rebuild the partition from its global route, because the partition's
+stamp of that stage predates later, top-only edits of
+``flow/common/global_route.tcl``. It was stopped at once and the top's GDS
+streamed with the partition's GDS held (``make -o build/pcu_port/6_final.gds
+build/benxi_pcu/6_final.gds``). The scan shift simulation passes through
+all six chains of the routed top with the routed partitions (30,810 scan
+flops).
+
+Sign-off
+--------
+
+``signoff run signoff/benxi_pcu.toml -j 12 --record`` on this database and
+GDS printed::
+
+   SIGNOFF FAIL benxi_pcu (not signed off): 7 passed; failed: gatesim, equiv, rtl, structure, crossings, placement, macros, grid, antenna, power, corners, parasitics, constrained, exceptions, levels, record; open: routing, ir, drc, lvs, slack, clocks, electrical, sdc
+
+Each of the 16 failed checks failed only on its pending row, which nothing
+failed under any longer (the rows dated from the placed top); they are
+removed. The levels check found the partition's run on the same GDS and RTL
+passed. The open checks are the design's misses, now on the pending list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Misses
+   * - routing
+     - 9,327 markers, nearly all at the partitions' north edge (y about
+       61.2 um), where the top's vias come down to the partition's 510
+       north pins, 96 nm apart on M5: 919 V6 cut-spacing, 43 V6 cut shorts,
+       M6 end-of-line and spacing
+   * - drc
+     - 977 markers beyond the stock classes (394 M6.S.2, M7.S.1, M7.S.2,
+       M4.S.2), on the same wires
+   * - lvs
+     - 535 shorts between PHY port nets, not yet diagnosed
+   * - ir
+     - 8.95% on VDD, 8.82% on VSS (62.6 mV at ``u_queue2.u_ram_info``),
+       against 2%
+   * - slack
+     - setup -141.0 ps at SS from ``axis3_tvalid`` to ``u_intake3``'s
+       start-entry clock gates (49 endpoints); ``scan_out[4]`` -252.7 ps;
+       hold -124.9 ps at SS and -90.7 ps at FF from ``scan_in[4]``
+   * - clocks
+     - port registers up to 76.5 ps from the mean ``core_clk`` arrival at
+       SS (322 of 688 over 50 ps); clock slew 150.65 ps at TT on five
+       ``cfg_clk`` register pins
+   * - electrical
+     - 30 pins over the 320 ps slew limit at SS (clock-gate SE pins of
+       port 3's registers, the SRAM clock delay buffers); 593 ports meet a
+       partition pin with no buffer, since the resize stage took those
+       port buffers off
+   * - sdc
+     - ``scan_out[4]``'s 130 ps budget, under the 300 ps that sign-off
+       takes for a port the limits do not list; the budget is 300 ps again
+
+Among its figures: 17,095 cells after synthesis, 25,875 placed, 4,274.5 um2
+of top cells (53.6% with the SRAMs and partitions), 127,660 logic cells over
+both levels, 200.1 mW at TT for the bench's workload (the SRAMs at their
+listed macro power), coverage 99.6% lines and 98.6% branches, 28 of 30 and
+16 of 20 mutants.
+
+What this run shows for the next
+--------------------------------
+
+* The partition's north and south pins need a pitch that the top can reach
+  from M6 and M7, or the partitions must leave M5 to the top.
+* Port buffers are required at every top port, so the top needs rows, or
+  another place, for the buffers of the PHY, receive-clock and flag ports
+  under and beside the partitions.
+* The receive-clock scan ports need a top register on their clock, so that
+  their budgets count from a mean arrival.
+* The inputs that feed clock-gate enables through a shared stem got hold
+  buffers that cost their setup; the SE pins of port 3's register clock
+  gates and the SRAM clock delay buffers need drive.
+* The SRAMs' supply connection drops 8.95%.

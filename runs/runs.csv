@@ -49,3 +49,9 @@ pcu_port_route_third,pcu_port,routed after ECO (sign-off) SS,shift,33.1,0.0,18.3
 benxi_pcu_route_second,benxi_pcu,grt on the third partition views SS,func,-314.3,-5270.8,-122.9,0,,,
 benxi_pcu_route_second,benxi_pcu,grt on the third partition views FF,func,-73.8,-73.8,-89.8,0,,,
 benxi_pcu_route_second,benxi_pcu,route pass 1,,,,,,22043,,
+benxi_pcu_route_second,benxi_pcu,route 5 passes,,,,,,9317,,
+benxi_pcu_route_second,benxi_pcu,routed (sign-off) SS,func,-252.7,,-124.9,,9327,4275,25875
+benxi_pcu_route_second,benxi_pcu,routed (sign-off) SS,shift,98.0,,-124.9,,9327,4275,25875
+benxi_pcu_route_second,benxi_pcu,routed (sign-off) FF,func,,,-90.7,,9327,4275,25875
+benxi_pcu_route_second,both,flat timing SS,func,-154.2,-3435.0,-7.1,,,,
+benxi_pcu_route_second,both,flat timing FF,func,-36.2,-36.2,-42.4,,,,

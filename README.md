@@ -26,22 +26,28 @@ sign-off run on the routed database of run `pcu_port_route_third`, after a
 scripted ECO that swapped 48 cells to LVT, printed SIGNOFF PASS (26 checks;
 setup +2.6 ps, hold +2.2 ps, IR drop 0.42%), recorded in `runs/signoff.csv`.
 
-The top `benxi_pcu` is being routed on that partition's views (run
-`benxi_pcu_route_second`, flow of commit 8ef0233); it has no GDS or sign-off
-run yet. On its global routes, as the flow times it, it misses setup at SS
-on the start-entry clock gates of `u_intake3` (-184.7 ps from
-`axis3_tvalid`) and on the register clock gates of port 3 (-71.4 ps from
-the core reset synchronizer), and hold at FF between two `cfg_clk`
-registers (-56.6 ps). `scan_out[4]` (-314.3 ps setup) and `scan_in[4]`
-(-89.8 ps hold) read one partition insertion too pessimistic there, since
-the top alone sees no receive-clock register. `core_clk` spreads 131.3 ps
-across both levels against 100 ps.
+The top `benxi_pcu` is routed on that partition's views and has had its
+whole sign-off run (run `benxi_pcu_route_second`, flow of commit 8ef0233,
+SIGNOFF FAIL, recorded in `runs/signoff.csv`). 16 checks failed only on
+pending rows that dated from the placed top and are now removed; 7 passed,
+among them bench, coverage and mutants. The open misses, each on the
+pending list with its figure: 9,327 router markers and 977 DRC markers
+where the top's vias meet the partitions' north pins (96 nm apart on M5);
+535 LVS shorts between PHY port nets; IR drop 8.95% against 2%; setup at SS
+-141.0 ps from `axis3_tvalid` to `u_intake3`'s clock gates; `scan_out[4]`
+and `scan_in[4]`, which have no top register on their receive clock to
+count from (-252.7 ps setup, -124.9 ps hold); port registers up to 76.5 ps
+from the mean clock arrival; 30 pins over the slew limit; and 593 ports
+without a port buffer, which the resize stage had removed. The scan shift
+simulation passes through every chain of the routed top.
 
 The RTL was frozen at commit 125a74b; one change followed, for a failing
 test: the assertions are armed after four reset cycles (see the
 specification, RTL freeze). The partition's figures come from run
 `pcu_port_route_third`: flow of commit 6b41b6a, ECO of commit 9386065,
-sign-off at commit 62bbb4a. Top-level figures rest on the SRAMs'
+sign-off at commit 62bbb4a. The top's sign-off ran on the database of
+commit 8ef0233 with the func SDC of commit 211044c (`scan_out[4]` at
+130 ps; it is 300 ps again since). Top-level figures rest on the SRAMs'
 typical-only views and on the partition's Liberty views, so they are
 estimates.
 
@@ -49,38 +55,38 @@ estimates.
 |---|---|---|---|---|
 | Clock, SS 0.63 V 100 C, partition | 1.0 GHz | setup +2.6 ps at SS, hold +2.2 ps at FF (func, sign-off) | `pcu_port_route_third` | met |
 | Scan shift mode, partition | 100 MHz | setup +33.1 ps at SS, hold +2.2 ps at FF (sign-off) | `pcu_port_route_third` | met |
-| Clock, top | 1.0 GHz | setup -184.7 ps at SS, hold -56.6 ps at FF on global routes (see above) | `benxi_pcu_route_second` | open, estimate |
+| Clock, top | 1.0 GHz | setup -141.0 ps at SS (`axis3_tvalid` to clock gates), `scan_out[4]` -252.7 ps; hold -124.9 ps at SS from `scan_in[4]` (sign-off) | `benxi_pcu_route_second` | open |
 | Utilization, partition | 58% | 58.0% at floorplan; 66.5% of the core routed (sign-off) | `pcu_port_route_third` | met at floorplan |
-| Utilization, top (cells, SRAMs, partitions over core) | 52% | 51.8% at floorplan | `benxi_pcu_route_second` | met at floorplan |
+| Utilization, top (cells, SRAMs, partitions over core) | 52% | 51.8% at floorplan, 53.6% routed (sign-off) | `benxi_pcu_route_second` | met at floorplan |
 | Channels between partitions | at most 10 um | 9.98 um | `benxi_pcu_route_second` | met |
 | Cells, partition (estimate) | 22,000 | 30,477 after synthesis, 35,290 placed | `pcu_port_route_third` | above the estimate, see below |
-| Cells, top (estimate) | 15,000 | 17,113 after synthesis | `benxi_pcu_route_second` | above the estimate, see below |
+| Cells, top (estimate) | 15,000 | 17,095 after synthesis, 25,875 placed | `benxi_pcu_route_second` | above the estimate, see below |
 | Expected-queue read | at most 4 cycles | 4 cycles, RTL assertion in every bench run | bench | met |
 | Fail flag from EB read | at most 10 cycles | 7 or 8 at the minimum packet gap; the bench's bound of 15 cycles from the pins holds on every flag of every run | bench | met at the minimum gap |
 | Throughput, slowest port | at least 0.999 words/cycle | 0.99972 (`tb/run_bench.sh`), 0.99953 (sign-off bench) | bench `workload` | met |
-| SLVT share | at most 25% | 0% (LVT and RVT only) | flow settings | met |
+| SLVT share | at most 25% | 0% on both levels | `make targets` | met |
 | Skew within the partition, apart from offsets | 80 ps | 27.3 ps `core_clk`, 37.6 ps `rx_clk` at SS (flow's extraction) | `pcu_port_route_third` | met |
-| Skew across the hierarchy | 100 ps | 131.3 ps `core_clk` at SS on the top's global routes; 116.8 ps after the top's tree | `benxi_pcu_route_second` | open, estimate |
+| Skew across the hierarchy | 100 ps | 142.3 ps `core_clk`, 163.9 ps `cfg_clk` at SS, routed (`make targets`); 37.6 ps on the receive clocks | `make targets` on both routed levels | open |
 | Insertion, partition | 600 ps `core_clk`, 350 ps `rx_clk` | 306.6 ps, 289.4 ps at SS (flow's extraction) | `pcu_port_route_third` | met |
-| Insertion, top port to any flop | 600 ps `core_clk` | 545.1 ps at SS on global routes | `benxi_pcu_route_second` | met so far, estimate |
-| Skew schedule, within 15 ps of plan | PHY -150 ps, A2 +50 ps, SRAM -100 ps | -141.6 ps, +48.4 ps routed at SS; SRAM -109.1 ps on global routes. At FF -83.6 ps and +27.2 ps | `pcu_port_route_third`, `benxi_pcu_route_second` | met at SS only |
-| Hold buffers, partition | under 10% of cell area | 7.10% | `pcu_port_route_third` | met |
-| Hold buffers, top | under 10% of cell area | 5.70% after the tree | `benxi_pcu_route_second` | met so far, estimate |
-| Static IR drop | 1% partition, 2% top, 3% in all | 0.42% partition (sign-off); top not analysed | sign-off of `pcu_port` | open at the top |
-| Flat timing across the hierarchy | met | not run on this pair of levels; the top is not routed | `make flat-timing` | open |
-| Scan shift simulation, every chain | passes | passes on the routed partition (Verilator and Icarus); the top is not routed | `make scan-shift-*` | met on the partition |
+| Insertion, top port to any flop | 600 ps `core_clk` | 518.5 ps at SS, routed | `make targets` on both routed levels | met |
+| Skew schedule, within 15 ps of plan | PHY -150 ps, A2 +50 ps, SRAM -100 ps | -141.6 ps, +48.4 ps, -98.6 ps routed at SS; at FF -83.6, +27.2 and -52.0 ps | `make targets` on both routed levels | met at SS only |
+| Hold buffers, partition | under 10% of cell area | 7.14% | `make targets` | met |
+| Hold buffers, top | under 10% of cell area | 5.76% | `make targets` | met |
+| Static IR drop | 1% partition, 2% top, 3% in all | 0.42% partition, 8.95% top (sign-off) | sign-off of both levels | open at the top |
+| Flat timing across the hierarchy | met | func SS setup -154.2 ps, hold -7.1 ps; func FF hold -42.4 ps; shift SS setup +33.1 ps | `make flat-timing` on both routed levels | open |
+| Scan shift simulation, every chain | passes | passes on the routed partition (Verilator and Icarus) and the routed top (Verilator) | `make scan-shift-*` | met |
 | Four-state reset simulation | no unknown control output | passes | `make reset-sim` | met |
 | Bench coverage, top | 90% lines and branches | 99.6% lines, 98.6% branches | sign-off coverage in CI, commit c106e19 | met |
 | Bench coverage, partition | 90% lines and branches | 99.5% lines, 98.1% branches | sign-off coverage | met |
 | Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off mutants in CI, commit c106e19 | met |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30, 14 of 20 | sign-off mutants | met, control logic at the bar |
-| Sign-off (`signoff run`) | SIGNOFF PASS | partition: SIGNOFF PASS; top: not run | sign-off of `pcu_port` | partition met, top open |
+| Sign-off (`signoff run`) | SIGNOFF PASS | partition: SIGNOFF PASS; top: SIGNOFF FAIL, 8 checks open | sign-off of both levels | partition met, top open |
 
 The partition has 30,477 cells after synthesis against the specification's
 estimate of 22,000, with `EB_DEPTH` at 12, the value that the lane-skew
 budget needs (design review DR-1). Its flops alone are 6,239 (1,728 of them
 the elastic buffer entries, 1,296 the beat ring of the prefetch FIFO and
-landing buffer). Nothing was padded or cut. The top has 17,113 cells against
+landing buffer). Nothing was padded or cut. The top has 17,095 cells against
 15,000, with the SRAMs and partitions counted as one cell each.
 
 With gaps shorter than the 16 fill bytes that the interface specification
