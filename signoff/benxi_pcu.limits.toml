@@ -93,3 +93,8 @@ macro_mw.fakeram_256x64 = 3.0
 [[goal]]
 figure = "bench_words_per_cycle"
 min = 0.999
+
+# Outline at 52% utilization of the top's cells, SRAMs and partition footprints, frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max = 87000

@@ -31,3 +31,8 @@ ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M5"
+
+# Outline at 58% utilization of the frozen RTL's synthesized, scan-swapped cells
+[[goal]]
+figure = "die_area_um2"
+max = 8860
