@@ -28,6 +28,59 @@ proc ports {pattern} {
   return [lmap item $sorted {lindex $item 2}]
 }
 
+# M5 track grid and the power strap pattern shared with the top
+# The partition's M5 straps and the top's M5 straps above and below it both
+# repeat every 5.472 um from 1.32 um (pdn.tcl of each level), so a pin track
+# clear of one is clear of the other.
+set track_offset 0.012
+set track_pitch 0.048
+set strap_pitch 5.472
+set strap_first 1.32
+set strap_span 0.312
+set strap_clearance 0.096
+
+# List the free M5 tracks between two x positions in um
+proc free_tracks {from to} {
+  global track_offset track_pitch strap_pitch strap_first strap_span strap_clearance
+  set tracks {}
+  set first [expr {int(ceil(($from - $track_offset) / $track_pitch))}]
+  set last [expr {int(floor(($to - $track_offset) / $track_pitch))}]
+  for {set track $first} {$track <= $last} {incr track} {
+    set x [expr {$track_offset + $track * $track_pitch}]
+    set phase [expr {fmod($x - $strap_first + $strap_clearance, $strap_pitch)}]
+    if {$phase < 0} { set phase [expr {$phase + $strap_pitch}] }
+    if {$phase <= $strap_span + 2 * $strap_clearance} continue
+    lappend tracks $x
+  }
+  return $tracks
+}
+
+# Spread pins in order over the free tracks of an edge range
+# Pins stand at least four tracks apart, so that the top can reach each one
+# with a V5 and a short M6 jog to its own M7 track without blocking the next.
+set minimum_tracks 4
+set pin_length 0.192
+proc spread {pins side from to} {
+  global track_pitch minimum_tracks pin_length height
+  set tracks [free_tracks $from $to]
+  set count [llength $pins]
+  set ratio [expr {([llength $tracks] - 1) / double(max($count - 1, 1))}]
+  if {$ratio < $minimum_tracks} {
+    utl::error FLW 22 "$count pins do not fit $minimum_tracks tracks apart between $from and $to um"
+  }
+  set y [expr {$side eq "top" ? $height : 0}]
+  set index 0
+  foreach pin $pins {
+    set x [lindex $tracks [expr {int(round($index * $ratio))}]]
+    place_pin -pin_name $pin -layer M5 -location [list $x $y] -pin_size [list 0.024 $pin_length] \
+      -force_to_die_boundary
+    incr index
+  }
+  set last [lindex $tracks [expr {int(round(($count - 1) * $ratio))}]]
+  puts [format "%-6s %3d pins from %7.3f to %7.3f um, %.1f tracks apart" $side $count \
+    [lindex $tracks 0] $last [expr {$ratio * 1.0}]]
+}
+
 # Order the PHY pins by lane, 32 data bits then 4 control flags
 set lanes {}
 for {set lane 0} {$lane < 4} {incr lane} {
@@ -44,41 +97,37 @@ if {[llength [concat {*}$lanes]] != [llength [ports phy_*]]} {
   utl::error FLW 21 "the PHY pins are not 4 lanes of 36"
 }
 
-# Put lanes 0 and 1 west of rx_clk and lanes 2 and 3 east of it
-set edge_margin 2.0
-set clock_gap 2.0
-set west_end [expr {$middle - $clock_gap}]
-set east_start [expr {$middle + $clock_gap}]
-set east_end [expr {$width - $edge_margin}]
-set_io_pin_constraint -pin_names [concat [lindex $lanes 0] [lindex $lanes 1]] \
-  -region bottom:$edge_margin-$west_end -group -order
-set_io_pin_constraint -pin_names [concat [lindex $lanes 2] [lindex $lanes 3]] \
-  -region bottom:$east_start-$east_end -group -order
-
-# Keep each reset pin 1 um west of its clock pin
-# The clock pins are wider than the placer's own, and a reset pin on the
-# next track broke M5 spacing to them.
-set reset_end [expr {$middle - 1.0}]
-set_io_pin_constraint -pin_names rx_rst_n -region bottom:$west_end-$reset_end
-
-# Keep configuration and status west of core_clk on the north edge
-set_io_pin_constraint -pin_names [concat [ports config_*] [ports status_*]] \
-  -region top:$edge_margin-$west_end -group -order
-set_io_pin_constraint -pin_names core_rst_n -region top:$west_end-$reset_end
-
-# Put the queue, fail records and flags east of core_clk, under the queue SRAMs
-set_io_pin_constraint -pin_names [concat [ports xq_*] [ports fail_*] [ports flag_*]] \
-  -region top:$east_start-$east_end -group -order
-
-# Let scan enter on the west edge and leave on the east edge, in row order
-set_io_pin_constraint -pin_names [concat [ports scan_en] [ports scan_in*]] -region left:*
-set_io_pin_constraint -pin_names [ports scan_out*] -region right:*
-
-# Fix the clock pins at the middle of their edges
+# Fix the clock pins at the middle of their edges, each reset 1 um west
+# The clock pins are wider than the others, and a reset pin on the next
+# track broke M5 spacing to them.
 place_pin -pin_name rx_clk -layer M5 -location [list $middle 0] -pin_size {0.072 0.288}
 place_pin -pin_name core_clk -layer M5 -location [list $middle $height] -pin_size {0.072 0.288}
+set reset_x [lindex [free_tracks [expr {$middle - 1.2}] [expr {$middle - 1.0}]] end]
+place_pin -pin_name rx_rst_n -layer M5 -location [list $reset_x 0] -pin_size [list 0.024 $pin_length] \
+  -force_to_die_boundary
+place_pin -pin_name core_rst_n -layer M5 -location [list $reset_x $height] -pin_size [list 0.024 $pin_length] \
+  -force_to_die_boundary
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# Put lanes 0 and 1 west of rx_clk and lanes 2 and 3 east of it, eight tracks apart
+set clock_gap 2.0
+set phy_span [expr {72 * 8 * $track_pitch}]
+spread [concat [lindex $lanes 0] [lindex $lanes 1]] bottom [expr {$middle - $clock_gap - $phy_span}] \
+  [expr {$middle - $clock_gap}]
+spread [concat [lindex $lanes 2] [lindex $lanes 3]] bottom [expr {$middle + $clock_gap}] \
+  [expr {$middle + $clock_gap + $phy_span}]
+
+# Spread configuration and status over the north edge west of core_clk
+set edge_margin 1.5
+spread [concat [ports config_*] [ports status_*]] top $edge_margin [expr {$middle - $clock_gap}]
+
+# Spread the queue under the SRAMs, then fail records and flags, east of core_clk
+spread [concat [ports xq_*] [ports fail_*] [ports flag_*]] top [expr {$middle + $clock_gap}] \
+  [expr {$width - $edge_margin}]
+
+# Let scan enter on the west edge and leave on the east edge
+set_io_pin_constraint -pin_names [concat [ports scan_en] [ports scan_in*]] -region left:*
+set_io_pin_constraint -pin_names [ports scan_out*] -region right:*
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 
 # Stop on a signal pin left unplaced
 foreach bterm [$block getBTerms] {
