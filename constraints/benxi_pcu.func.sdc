@@ -58,11 +58,10 @@ set_output_delay {*}$cfg_outside -min 0 $axil_outputs
 
 # Scan
 # Chains 0 to 3 are on core_clk, chain 4 on the partitions' rx clocks and chain 5
-# on cfg_clk. Each ends in a lockup latch that opens on the falling edge, so
-# only half a cycle is left for the scan_out budget. Chain 4 ends in the last
-# partition's lockup latch, and the top has no rx_clk3 register to count the
-# budget from, so scan_out[4] misses its 300 ps; sign-off takes no budget
-# under 300 ps for a port that the limits do not list.
+# on cfg_clk. Chains 0 to 3 and 5 end in a lockup latch that opens on the
+# falling edge, so only half a cycle is left for their scan_out budget. Chain 4
+# starts in a top register on rx_clk0 and ends in one on rx_clk3, and its
+# budgets count from those.
 set rx0_outside [at_mean_arrival rx_clk0]
 set rx3_outside [at_mean_arrival rx_clk3]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]

@@ -111,14 +111,13 @@ PHY data, which are timed against their ``rx_clkN`` pin.
 In ``shift`` the functional ports keep their functional budgets in ps, the
 PHY data counted from the mean arrival of their clock like every other port.
 In ``func`` the scan ports get 500 ps in and 300 ps out on their chain's
-clock. The output budget is short because each chain ends in a lockup latch
-that opens on the falling edge. ``scan_out[4]`` misses its 300 ps: chain 4 ends in the last partition's
-lockup latch, and the top has no ``rx_clk3`` register, so the top counts the
-budget from the clock's edge and the partition's insertion (about 233 ps at
-SS) falls inside it. Sign-off read -252.7 ps at SS with a budget of 130 ps
-(run ``benxi_pcu_route_second``), and takes no budget under 300 ps for a port
-that the limits do not list, so the budget stays at 300 ps and the port is
-an open item. ``scan_in[4]`` misses hold for the same reason (-124.9 ps).
+clock. The output budget is short because chains 0 to 3 and 5 end in a
+lockup latch that opens on the falling edge. Chain 4 starts and ends in a top
+register on ``rx_clk0`` and ``rx_clk3``, which the budgets count from. Before
+those registers, chain 4 began and ended inside the partitions, and sign-off
+read -252.7 ps of setup at ``scan_out[4]`` and -124.9 ps of hold at
+``scan_in[4]`` (run ``benxi_pcu_route_second``), because the partitions'
+receive insertion of about 290 ps fell inside the budgets.
 
 The reset pins are asynchronous. ``rx_rst_n0`` to ``rx_rst_n3`` reach only the
 partitions' synchronizers and are timed by their bound alone. ``core_rst_n``
@@ -274,16 +273,66 @@ so that the edge rails keep their vias to the M5 straps.
 
 Data flow north. The PHY pins sit on the south edge in lane order, lanes 0
 and 1 west of ``rx_clk`` and lanes 2 and 3 east of it, with ``rx_clk`` at the
-middle of the edge and ``rx_rst_n`` beside it. On the north edge,
-``config_`` and ``status_`` are west of the middle, where the top keeps its
-per-port register copies, ``core_clk`` and ``core_rst_n`` are at the middle,
-and ``xq_``, ``fail_`` and ``flag_`` are east of it, under the port's queue
-SRAMs. ``scan_en`` and ``scan_in`` enter on the west edge and ``scan_out``
+middle of the edge and ``rx_rst_n`` 1 um west of it. On the north edge,
+``config_`` and ``status_`` are west of the middle, toward the top's register
+block at the west end, ``core_clk`` and ``core_rst_n`` are at the middle, and
+``xq_`` is east of it under the port's queue SRAMs, followed by ``fail_`` and
+``flag_``. ``scan_en`` and ``scan_in`` enter on the west edge and ``scan_out``
 leaves on the east edge, so that the top joins the chains from one partition
 to the next. Signals route on M2 to M5, pins are on M4 and M5.
 
-The grid has M1 and M2 followpins and M5 straps of 0.12 um at a 5.4 um pitch,
-which are the block's supply pins.
+The fail records of ports 0 and 2 end about 10 um from their log, over the
+next channel. Ports 1 and 3 share the same pin plan, so their records cross
+their own partition's width at the top to reach the log to their west.
+
+Pin pitch. The top reaches a north pin in one of two ways: down M5 from its
+own rows north of the partition, or from an M7 track over the partition by
+a V6, a short M6 jog and a V5. In the second case each pin needs an M7 track
+of its own (64 nm pitch), and the M6 landings of neighbouring pins must keep
+their 40 nm line-end spacing. Four M5 tracks (192 nm, three M7 tracks) is the
+least pitch that gives both, and it is taken as a floor. Each group is spread
+evenly over its part of the edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Span (um)
+     - Pins
+     - Pitch (M5 tracks)
+   * - ``config_``, ``status_``
+     - north
+     - 1.74 to 72.35
+     - 264
+     - 5.1
+   * - ``xq_``, ``fail_``, ``flag_``
+     - north
+     - 76.52 to 147.52
+     - 244
+     - 5.6
+   * - PHY lanes 0 and 1
+     - south
+     - 44.89 to 72.35
+     - 72
+     - 7.4
+   * - PHY lanes 2 and 3
+     - south
+     - 76.52 to 104.12
+     - 72
+     - 7.4
+
+The earlier plan packed each group end to end at two tracks (96 nm). The
+top then had to come down to most pins by V5 and V6 over the partition, and
+its detailed route left 9,327 markers there (run ``benxi_pcu_route_second``).
+
+The pins stay off the tracks of the partition's M5 straps, with 96 nm to
+spare on either side. The top's M5 straps stand on the same tracks north and
+south of every partition (see Top level), so no strap stands in front of a
+pin. A pin is 24 nm wide and 192 nm long, on M5 at the die edge.
+
+The grid has M1 and M2 followpins and M5 straps of 0.12 um at a 5.472 um
+pitch (114 tracks), which are the block's supply pins.
 
 Top level
 ~~~~~~~~~
@@ -292,8 +341,11 @@ The top's utilization counts its own cells, the SRAMs and the four partition
 footprints over its core. The die is 5:1 with the core 2.16 um inside it, so
 that for a core area A the die height h solves (5h - 4.32)(h - 4.32) = A. The
 partition row needs a width of 20 um at the west end, four partitions, three
-10 um channels and 4 um at the east end. Where that is wider than the strip
+channels and 4 um at the east end. Where that is wider than the strip
 from the area, the strip is widened and the utilization falls below 52%.
+The partitions repeat every 29 M5 strap pitches (158.688 um), the smallest
+whole number of pitches that leaves a channel of at least 9 um, so the
+channels are 9.648 um.
 
 .. list-table::
    :header-rows: 1
@@ -313,10 +365,14 @@ from the area, the strip is widened and the utilization falls below 52%.
    * - Die
      - 657.504 x 131.490 um
    * - Partition row
-     - 20 + 4 x 149.04 + 3 x 10 + 4 = 650.2 um, within the core's 653.2 um
+     - 20 + 4 x 149.04 + 3 x 9.648 + 4 = 649.1 um, within the core's 653.2 um
 
 The partitions sit in R0 along the south edge of the core, in name order from
-west to east, starting 20 um from the core's west edge with 10 um channels.
+west to east, starting 20 um from the core's west edge with 9.648 um channels.
+They stand 2.16 um (eight rows) above the core's south edge. Four rows of
+that, the rest being the partitions' keep-out, hold the port buffers of the
+PHY and receive pins, which meet partition pins only. 2.16 um keeps the
+partitions on both the rows and the M4 tracks.
 The AXI4-Lite slave and the registers fill the west end. Each port's three
 queue SRAMs sit on the north edge over the east half of their partition, in
 R0 with a 12 um gap to the west of each, since their pins are on the west
@@ -336,11 +392,17 @@ which leaves on the east edge because the receive chain ends in the last
 partition. The top routes signals on M2 to M7 and over the partitions on M6
 and M7.
 
-The grid has followpins in the top's own rows, M5 straps at 5.4 um, M6 straps
-at 10.8 um, M7 straps of 0.544 um and an M8 and M9 mesh of 1.6 um straps, all
-at 21.6 um.
-The partitions' M5 straps join the M6 straps that cross them, and the SRAMs'
-M4 rails join the M5 straps. The M6 to M7 vias are spaced at 0.34 by 0.08 um
+The grid has followpins in the top's own rows, M5 straps at 5.472 um, M6
+straps at 10.8 um, M7 straps of 0.544 um and an M8 and M9 mesh of 1.6 um
+straps, all at 21.6 um. The M5 straps are offset so that they stand on the
+partitions' own strap tracks, which the pin plan keeps free, and the power
+stage stops if one does not.
+The partitions' M5 straps join the M6 straps that cross them. Each SRAM has
+a grid of its own: M5 straps every 2.16 um over the macro with vias to every
+M4 rail, M6 and M7 straps every 4.32 um, and vias from M7 to the M8 straps,
+which cross every macro. With only the core grid's M5 straps over its rails,
+one or two to a macro, an SRAM saw 8.95% of static drop (run
+``benxi_pcu_route_second``). The M6 to M7 vias are spaced at 0.34 by 0.08 um
 and the M8 to M9 vias at 0.114 um, as the DRC deck needs. The M9 straps are
 the level's supply pins.
 
@@ -357,8 +419,11 @@ ASAP7. After global placement the chains are stitched by location:
   from south to north, one per chain 0 to 3, and the ``rx_clk`` flops form
   chain 4. Each chain runs west to east in 2 um columns, up and down in turn.
 * Top: chains 0 to 3 run through the partitions in row order, then through a
-  band of top ``core_clk`` flops from east to west. Chain 4 runs through the
-  partitions only. The ``cfg_clk`` flops form chain 5.
+  band of top ``core_clk`` flops from east to west. Chain 4 starts in a top
+  register on ``rx_clk0`` (``scan_rx_head``) followed by a lockup latch, runs
+  through the partitions, and ends in a top register on ``rx_clk3``
+  (``scan_rx_tail``), so that the ``scan_in[4]`` and ``scan_out[4]`` budgets
+  count from registers at the top. The ``cfg_clk`` flops form chain 5.
 
 Every chain ends in a ``DLLx1_ASAP7_75t_R`` lockup latch on its clock, placed
 beside its ``scan_out`` pin. A synchronizer's first stage never ends a chain:

@@ -288,6 +288,13 @@ Top level
   register.
 * Flags: the partitions' C2 registers drive ``flag_pass`` and ``flag_fail``
   through wire and buffers only.
+* Stream intake: every AXI4-Stream input lands in a port register before it
+  is used, and every clock-gate enable of the intake comes from a register.
+  An input that drove a gate's enable directly met the gate's early clock and
+  the hold buffers of its shared input stem (setup -141.0 ps at SS from
+  ``axis3_tvalid``, run ``benxi_pcu_route_second``).
+* Port rows: the partitions stand 2.16 um above the core's south edge, and
+  the rows below them hold the port buffers of the PHY and receive pins.
 
 Wrappers
 ~~~~~~~~
@@ -335,6 +342,18 @@ Each clock has one tree at its level. The partition's ``core_clk`` pin is at
 the middle of its north edge and its ``rx_clk`` pin at the middle of its south
 edge. Paths between ``cfg_clk`` and ``core_clk`` are timed in full. There are
 no clock groups.
+
+At the top, ``core_clk`` is built in three parts. A buffer chain of its own
+runs from the port to each partition's ``core_clk`` pin, matched at its head
+so that every pin leads the top's flops by the partition's insertion. The
+top's own flops hang on a tree that the tree builder balances, after which
+each leaf whose flops arrive more than 12 ps before the clock's 95th
+percentile gets delay stages at its driver, so that the top's flops, the port
+registers among them, arrive as one group. Each SRAM hangs on a buffer of its
+own, fed from a node of that tree at its planned offset. ``cfg_clk`` is
+balanced the same way, and its mean is held within 12 ps of ``core_clk``'s.
+``rx_clk0`` and ``rx_clk3`` clock one top register each, the ends of scan
+chain 4.
 
 Every reset input goes through a two-flop synchronizer in its own domain, and
 every flop has a synchronous reset, because no ASAP7 scan flop has an

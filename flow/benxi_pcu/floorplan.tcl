@@ -35,10 +35,17 @@ set core_area [expr {($cell_area + $sram_area + $partition_area) / $utilization}
 set height [expr {(12 * $margin + sqrt(144 * $margin ** 2 - 20 * (4 * $margin ** 2 - $core_area))) / 10}]
 
 # Widen the strip if the partition row does not fit
-# The row starts 20 um from the core's west edge, has 10 um channels and 4 um
-# to spare at the east end.
+# The row starts 20 um from the core's west edge and has 4 um to spare at the
+# east end. The partitions repeat at a whole number of M5 strap pitches, so
+# that the top's straps stand on the same tracks over every partition edge,
+# with channels of 9 to 10 um.
 set west_end 20.0
-set channel 10.0
+set strap_pitch 5.472
+set partition_pitch [expr {ceil(($partition_width + 9.0) / $strap_pitch) * $strap_pitch}]
+set channel [expr {$partition_pitch - $partition_width}]
+if {$channel > 10.0} {
+  utl::error FLW 63 [format "channels of %.3f um are over 10 um" $channel]
+}
 set row_width [expr {$west_end + 4 * $partition_width + 3 * $channel + 4.0}]
 if {5 * $height - 2 * $margin < $row_width} {
   set height [expr {($row_width + 2 * $margin) / 5.0}]
@@ -64,6 +71,8 @@ odb::dbDoubleProperty_create $block floorplan_cell_area [expr {$cell_area + $sra
 odb::dbDoubleProperty_create $block floorplan_utilization $utilization
 odb::dbDoubleProperty_create $block floorplan_west_end $west_end
 odb::dbDoubleProperty_create $block floorplan_channel $channel
+odb::dbDoubleProperty_create $block floorplan_partition_pitch $partition_pitch
+odb::dbDoubleProperty_create $block floorplan_strap_pitch $strap_pitch
 
 # Spread tie cells so that one tie does not feed the whole level
 repair_tie_fanout -separation 0.5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]

@@ -12,6 +12,7 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 set west_end [[odb::dbDoubleProperty_find $block floorplan_west_end] getValue]
 set channel [[odb::dbDoubleProperty_find $block floorplan_channel] getValue]
+set partition_pitch [[odb::dbDoubleProperty_find $block floorplan_partition_pitch] getValue]
 
 # Find the instances of a master, in name order
 proc instances_of {master_name} {
@@ -71,18 +72,29 @@ proc served_partition {sram} {
 }
 
 # Put the four partitions in R0 along the south edge, in name order
+# They stand 2.16 um (eight rows) above the core's south edge, so that the
+# top's port buffers for the PHY pins have rows between the pins and the
+# partitions. 2.16 um keeps the partitions on the rows and on the M4 tracks.
 set partitions [instances_of pcu_port]
 if {[llength $partitions] != 4} {
   utl::error FLW 60 "expected 4 pcu_port instances, found [llength $partitions]"
 }
 set partition_width [expr {[[[lindex $partitions 0] getMaster] getWidth] / double($dbu)}]
-# Each partition starts a track pitch short of the channel after the one before, so
-# that the move onto the tracks cannot widen the channel.
+set port_rows 2.16
 set x [expr {$core_left + $west_end}]
 foreach partition $partitions {
-  place $partition $x $core_bottom R0
+  place $partition $x [expr {$core_bottom + $port_rows}] R0
   dict set column $partition [expr {[[$partition getBBox] xMin] / double($dbu)}]
-  set x [expr {[[$partition getBBox] xMax] / double($dbu) + $channel - 0.05}]
+  set x [expr {[dict get $column [lindex $partitions 0]] + [llength [dict keys $column]] * $partition_pitch}]
+}
+
+# Stop unless the partitions repeat at exactly the strap pattern's pitch
+set first [dict get $column [lindex $partitions 0]]
+foreach partition $partitions index {0 1 2 3} {
+  set offset [expr {[dict get $column $partition] - $first - $index * $partition_pitch}]
+  if {abs($offset) > 0.001} {
+    utl::error FLW 64 [format "%s is %.3f um off the partition pitch" [$partition getName] $offset]
+  }
 }
 
 # Put each port's queue SRAMs on the north edge over its partition's east half

@@ -145,6 +145,70 @@ foreach pin [partition_clock_pins] {
 }
 set partition_pins [partition_clock_pins]
 
+# Raise the early leaves of each tree toward its late flops
+# The tree builder left the top's core_clk flops spread over 117 ps along the
+# strip (401 to 518 ps, run benxi_pcu_route_second), most of the skew across
+# both levels and the port registers' distance from the mean. Each leaf net
+# that drives register clock pins only, with a mean arrival more than 12 ps
+# before its clock's 95th percentile, gets BUFx12 stages at its driver, one
+# for each 20 ps that it lacks. A second pass corrects the first.
+proc leaf_nets {pins} {
+  set leaves {}
+  foreach pin $pins {
+    set iterm [db_iterm $pin]
+    dict lappend leaves [[$iterm getNet] getName] $pin
+  }
+  set pure {}
+  dict for {name leaf_pins} $leaves {
+    set net [[ord::get_db_block] findNet $name]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT"} {
+        incr loads
+      }
+    }
+    if {$loads == [llength $leaf_pins] && ![llength [$net getBTerms]]} {
+      dict set pure $name $leaf_pins
+    }
+  }
+  return $pure
+}
+proc balance_leaves {clock pins} {
+  global block dbu
+  set stage_delay 20.0
+  set tolerance 12.0
+  set added 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    estimate_parasitics -placement
+    set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+    set target [lindex $arrivals [expr {int(0.95 * ([llength $arrivals] - 1))}]]
+    set raised 0
+    dict for {name leaf_pins} [leaf_nets $pins] {
+      set lack [expr {$target - [average_arrival $leaf_pins]}]
+      if {$lack <= $tolerance} continue
+      set net [$block findNet $name]
+      set stages [expr {max(1, int(round($lack / $stage_delay)))}]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set driver [lindex [lmap iterm [$net getITerms] {
+          expr {[$iterm getIoType] eq "OUTPUT" ? $iterm : [continue]}
+        }] 0]
+        lassign [[$driver getInst] getLocation] x y
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "OUTPUT" ? [continue] : $iterm}}]
+        set net [add_stage ${clock}_leaf_delay_$added [expr {$x + 1.0 * $dbu}] $y $net $loads]
+        incr added
+      }
+      incr raised
+    }
+    puts [format "%s leaves, pass %d: %d raised toward %.1f ps" $clock $pass $raised $target]
+  }
+  estimate_parasitics -placement
+  lassign [arrival_range $pins] earliest latest
+  puts [format "%s flops after %d leaf stages: mean %.1f ps, %.1f to %.1f ps" $clock $added \
+    [average_arrival $pins] $earliest $latest]
+}
+balance_leaves core_clk $core_flops
+balance_leaves cfg_clk $configuration_flops
+
 # Delay the core_clk tree until the partitions' flops can meet the top's
 # The pins must lead the top's flops by the partition's own insertion, and
 # the chains cannot be faster than their wire, so the tree waits for them.
@@ -233,8 +297,14 @@ proc driver_location {net} {
   }
 }
 
+# The feed stands halfway to the SRAM's own buffer. Beside the tree's
+# driver, it drove up to 150 um of wire, and the SRAM buffers' inputs saw
+# 420 ps of slew at TT (run benxi_pcu_route_second).
 proc hang {buffer net} {
-  $buffer setLocation {*}[driver_location $net]
+  global sram_buffer_location
+  lassign [driver_location $net] driver_x driver_y
+  lassign $sram_buffer_location sram_x sram_y
+  $buffer setLocation [expr {round(($driver_x + $sram_x) / 2.0)}] [expr {round(($driver_y + $sram_y) / 2.0)}]
   set input [$buffer findITerm A]
   $input disconnect
   $input connect $net
@@ -276,6 +346,7 @@ dict for {group iterms} $sram_groups {
     utl::error FLW 74 "no core_clk flop is clocked from the port through buffers only"
   }
 
+  set sram_buffer_location [list $x $y]
   set feed [add_buffer ${group}_sram_clk_feed {*}[driver_location [lindex $nets 0]] [lindex $nets 0]]
   set net [add_buffer ${group}_sram_clk $x $y $feed $sram_buffer]
   foreach iterm $iterms {

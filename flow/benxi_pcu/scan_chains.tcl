@@ -37,14 +37,42 @@ for {set chain 0} {$chain < 4} {incr chain} {
   puts "chain $chain: partitions, then [llength $segment] core_clk flops"
 }
 
-# Carry the rx chain from the last partition to its port through a buffer
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out4_buffer]
-[$buffer findITerm A] connect [pin_net $last "scan_out\[4\]"]
+# Start and end the rx chain in a top register on its first and last rx clock
+# The scan_in[4] and scan_out[4] budgets then count from a register at the
+# top, whose clock arrives about 300 ps before the partitions' own flops.
+# The head register is followed by a lockup latch, since its data would
+# otherwise race the partition's later clock. Both registers take D and SI
+# from the same net, so that they shift in either mode.
+set scan_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
+proc rx_register {name clock_net data_net x y} {
+  global block scan_master
+  set register [odb::dbInst_create $block $scan_master $name]
+  [$register findITerm D] connect $data_net
+  [$register findITerm SI] connect $data_net
+  [$register findITerm SE] connect [port scan_en]
+  [$register findITerm CLK] connect $clock_net
+  $register setLocation $x $y
+  $register setPlacementStatus PLACED
+  return $register
+}
+set first [lindex $partitions 0]
+set input_net [port "scan_in\[4\]"]
+[$first findITerm "scan_in\[4\]"] disconnect
+set head [rx_register scan_rx_head [port rx_clk0] $input_net {*}[$first getLocation]]
+set head_output [odb::dbNet_create $block scan_rx_head_q]
+[$head findITerm QN] connect $head_output
+set latch [odb::dbInst_create $block $lockup_master scan_lockup_rx_head]
+[$latch findITerm D] connect $head_output
+[$latch findITerm CLK] connect [port rx_clk0]
+[$latch findITerm Q] connect [odb::dbNet_create $block scan_rx_head_lockup]
+[$first findITerm "scan_in\[4\]"] connect [[$latch findITerm Q] getNet]
+$latch setLocation {*}[$first getLocation]
+$latch setPlacementStatus PLACED
+
+set tail [rx_register scan_rx_tail [port rx_clk3] [pin_net $last "scan_out\[4\]"] {*}[$last getLocation]]
 free_net [port "scan_out\[4\]"]
-[$buffer findITerm Y] connect [port "scan_out\[4\]"]
-$buffer setLocation {*}[$last getLocation]
-$buffer setPlacementStatus PLACED
-puts "chain 4: partitions only"
+[$tail findITerm QN] connect [port "scan_out\[4\]"]
+puts "chain 4: rx_clk0 register and lockup, partitions, rx_clk3 register"
 
 set segment [serpentine [dict get $flops cfg_clk] 0]
 set tail [stitch $segment [port "scan_in\[5\]"]]

@@ -76,6 +76,11 @@ if {$incremental} {
 } else {
   estimate_parasitics -placement
 }
+# Repair slew again where scan_en is live
+# Under the functional case analysis scan_en is a constant, and at the top
+# the clock gates' SE pins at the end of its tree reached 438 ps of slew
+# against 320 ps (run benxi_pcu_route_second).
+repair_design
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5} message]} {
   puts "hold repair stopped: $message"
 }
