@@ -1,0 +1,547 @@
+Benxi-PCU integration notes
+===========================
+
+``benxi_pcu`` is delivered as a hard block in ASAP7 for 1.0 GHz at SS
+(0.63 V, 100 C). It is a 5:1 strip that sits between the PHY on its south
+edge and the sequencer and pattern memory controller on its north edge, with
+the AXI4-Lite register interface entering on its west edge. Inside, four
+hardened ``pcu_port`` partitions (``u_port0`` to ``u_port3``) stand in a row
+along the south edge, each under its own three queue SRAMs, and two fail-log
+SRAMs stand on the north edge over the channels between ports 0 and 1 and
+between ports 2 and 3.
+
+What the block does at its ports and registers is specified in the interface
+specification. Every figure in this guide names the run it comes from, and
+the run records are in ``runs/``. The block is not signed off, and the top
+level's open misses are listed under Open items. The floorplan scripts have
+changed since the top's last routed run (``benxi_pcu_route_second``). Where
+this guide describes the layout, it follows the scripts, and where a figure
+comes from that run, it says so.
+
+
+Outline and placement
+---------------------
+
+The top's routed die in run ``benxi_pcu_route_second`` is 657.504 by
+131.490 um (86,455.2 um2), with the core 2.16 um inside it. The floorplan
+stage sizes the die from the synthesized cell area of each run, at 52%
+utilization of the top's cells, SRAMs and partition footprints, so the die
+changes when the netlist does. The specification's limit on the
+die area is 87,000 um2. The block is built for R0, with the PHY to its south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Object
+     - Place
+   * - Partitions
+     - 149.04 by 59.13 um each (run ``pcu_port_route_third``), in R0, in
+       name order from west to east. The first starts 20 um from the core's
+       west edge (x = 22.176 um in run ``benxi_pcu_route_second``), and each
+       next one 158.688 um further east (29 pitches of the M5 straps), which
+       leaves channels of 9.648 um. They stand 2.16 um above the core's south
+       edge, over four rows that hold the port buffers of the PHY and receive
+       pins.
+   * - Queue SRAMs
+     - Three ``fakeregfile_128x64`` for each port, in R0 on the north edge
+       over the east half of their partition, each with a 12 um gap to its
+       west, where its pins are.
+   * - Fail logs
+     - ``fakeram_256x64``, mirrored (MY), on the north edge over the channel
+       between ports 0 and 1 (log 0) and between ports 2 and 3 (log 1).
+   * - Register interface
+     - The AXI4-Lite slave and the registers fill the 20 um west end.
+
+Pins
+~~~~
+
+The pins of the north and south edges are on M5, those of the west and east
+edges on M4. The PHY, receive clock and receive reset pins and the top's
+clock pins are 0.072 by 0.288 um and stand inside the die. Every PHY and
+receive pin stands straight below the partition pin that it feeds, so its
+position follows the partition's own pin plan (constraints guide, Floorplan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 32 58
+
+   * - Edge
+     - Pins
+     - Order and position
+   * - South
+     - ``phy_dataN``, ``phy_ctrlN``, ``rx_clkN``, ``rx_rst_nN``
+     - Under partition N. ``rx_clkN`` is at the middle of the partition and
+       ``rx_rst_nN`` 1 um west of it. Lanes 0 and 1 are west of the clock and
+       lanes 2 and 3 east of it, each lane as its 32 data bits and then its
+       4 control flags, in lane order from west to east. The partition's plan
+       spreads them from 44.89 to 72.35 um and from 76.52 to 104.12 um of its
+       own width, 7.4 M5 tracks apart.
+   * - North
+     - ``axisN_*``, ``flag_pass[N]``, ``flag_fail[N]``
+     - Over the queue SRAMs of port N, from 2 um east of the partition's
+       middle to 2 um before its east edge, in this order from west to east:
+       ``tdata[0]`` to ``tdata[127]``, ``tlast``, ``tready``, ``tuser[0]`` to
+       ``tuser[20]``, ``tvalid``, ``flag_pass[N]``, ``flag_fail[N]``.
+   * - North
+     - ``core_clk``, ``core_rst_n``, ``cfg_clk``
+     - ``core_clk`` 2 um west of the middle of the edge, ``cfg_clk`` 2 um
+       east of it and ``core_rst_n`` within 6 um of it (326.75, 330.73 and
+       328.76 um in run ``benxi_pcu_route_second``).
+   * - West
+     - ``axil_*``, ``cfg_rst_n``, ``scan_en``, ``scan_in[5:0]``,
+       ``scan_out[3:0]``, ``scan_out[5]``
+     - Anywhere on the edge, placed by the pin placer at least two tracks
+       apart (between y = 60 and 131 um in run ``benxi_pcu_route_second``).
+   * - East
+     - ``scan_out[4]``
+     - Anywhere on the edge (y = 65.72 um in run ``benxi_pcu_route_second``),
+       since chain 4 ends at the east end.
+   * - Supply
+     - ``VDD``, ``VSS``
+     - M9 straps over the whole core (see Power).
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The partitions route signals on M2 to M5 and the top on M2 to M7, and over
+the partitions the top has only M6 and M7. M8 and M9 carry the block's power
+mesh and no signal, and they are the layers left to you for the chip's power
+grid. Route no chip signal over the block.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Source and relation
+   * - ``core_clk``
+     - 1,000 ps
+     - 10,000 ps
+     - Tester PLL. Clocks both levels.
+   * - ``cfg_clk``
+     - 2,000 ps
+     - 10,000 ps
+     - Same PLL, synchronous 2:1 with ``core_clk``, rising edges aligned.
+       Clocks the register interface and the registers.
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 999.7 ps
+     - 10,000 ps
+     - One from each PHY port, 1.0 GHz within 300 ppm, asynchronous to
+       ``core_clk`` and to each other. ``rx_clkN`` clocks the receive side
+       of partition N.
+
+Setup uncertainty is 30 ps (60 ps on ``cfg_clk``) and hold uncertainty
+10 ps. The receive clocks are constrained at their fastest, 999.7 ps.
+
+You must bring ``cfg_clk`` to its pin with its rising edges aligned to every
+other rising edge of ``core_clk``. The paths between the two clocks are timed
+in full, with no clock groups, so any phase error between the two pins comes
+straight off those paths. Inside the block, the ``cfg_clk`` tree is balanced
+to the ``core_clk`` arrival at the top's registers (``cfg_clk`` 5.5 ps ahead
+after the tree, run ``benxi_pcu_route_second``).
+
+The receive clocks need no relation to anything else. Every crossing between
+``rx_clkN`` and ``core_clk`` lies inside partition N, where the elastic
+buffers cross on Gray pointers with a bound of 800 ps. In mode ``shift``
+every clock pin runs at 100 MHz, and you must then drive all six from one
+source with their rising edges aligned, because the scan paths between them
+are timed as synchronous.
+
+.. list-table:: Clock figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - ``core_clk`` insertion, top pin to the latest flop of either level, SS
+     - 518.5 ps (limit 600 ps)
+     - ``make targets`` on the routed levels of runs ``pcu_port_route_third``
+       and ``benxi_pcu_route_second``
+   * - ``rx_clk`` insertion inside a partition, SS
+     - 289.4 ps (limit 350 ps)
+     - ``pcu_port_route_third``, flow's extraction
+   * - Skew across both levels, SS
+     - 142.3 ps ``core_clk``, 163.9 ps ``cfg_clk`` (limit 100 ps, open)
+     - ``make targets``, as above
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget below is the specification's. The PHY data are timed against
+their ``rx_clkN`` pin, with no clock latency. Every other budget counts from
+the mean clock arrival at the block's registers of that clock. The SDC takes
+as its reference the register clock pin whose arrival is nearest that mean,
+so a budget reads as if the clock reached the port at the registers' mean
+insertion. The hand-off SDC holds these delays as numbers, resolved against
+the built tree. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs drive
+10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Ports
+     - Clock
+     - Input (ps)
+     - Output (ps)
+     - Counted from
+   * - ``phy_dataN``, ``phy_ctrlN``
+     - ``rx_clkN``
+     - 0 to 400
+     -
+     - the ``rx_clkN`` pin
+   * - ``axisN_tvalid``, ``axisN_tdata``, ``axisN_tuser``, ``axisN_tlast``
+     - ``core_clk``
+     - 0 to 450
+     -
+     - mean arrival
+   * - ``axisN_tready``, ``flag_pass``, ``flag_fail``
+     - ``core_clk``
+     -
+     - 0 to 500
+     - mean arrival
+   * - ``axil_*``
+     - ``cfg_clk``
+     - 0 to 900
+     - 0 to 1,000
+     - mean arrival
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - ``cfg_clk``
+     - 0 to 100
+     -
+     - mean arrival
+   * - ``rx_rst_nN``
+     - ``rx_clkN``
+     - 0
+     -
+     - the clock's edge
+   * - ``scan_in[3:0]``, ``scan_out[3:0]`` in ``func``
+     - ``core_clk``
+     - 0 to 500
+     - 0 to 300
+     - mean arrival
+   * - ``scan_in[4]``, ``scan_out[4]`` in ``func``
+     - ``rx_clk0``, ``rx_clk3``
+     - 0 to 500
+     - 0 to 300
+     - mean arrival
+   * - ``scan_in[5]``, ``scan_out[5]`` in ``func``
+     - ``cfg_clk``
+     - 0 to 500
+     - 0 to 300
+     - mean arrival
+   * - ``scan_*`` and ``scan_en`` in ``shift``
+     - chain's clock, ``core_clk`` for ``scan_en``
+     - 0 to 4,000
+     - 0 to 4,000
+     - mean arrival
+
+In ``shift`` the functional ports keep their functional budgets, the PHY
+data counted from the mean arrival of their clock like every other port.
+The reset pins are asynchronous. Their paths into registers are bounded at
+800 ps without clock latency and have no hold check, and their input delay
+only anchors the paths to the ready and valid outputs, which fall with the
+pin. That leaves 370 ps from ``core_rst_n`` to ``axisN_tready``, and 840 ps
+from either reset to the AXI4-Lite outputs.
+
+
+Resets
+------
+
+The six reset pins are asynchronous and active low, and each goes through a
+two-flop synchronizer in its own domain. Every flop has a synchronous reset,
+so the clocks must run while a reset is low. A reset pulse must last at least
+two ``cfg_clk`` cycles. The ``cfg_clk`` and receive logic leaves reset on the
+second or third edge of its clock after the pin rises, and every ``core_clk``
+register of both levels on the fourth or fifth ``core_clk`` edge.
+
+The resets need no order between them. At power-up, hold all six low with
+every clock running, then release them. A receive side that leaves reset
+before the ``core_clk`` logic waits in its reset handshake until the core
+side has left reset as well, so no pointer of an elastic buffer jumps. The
+testbench releases all six together after 12 ``core_clk`` cycles, and the
+four-state reset simulation releases ``cfg_rst_n``, then ``core_rst_n``,
+then each ``rx_rst_nN`` in turn. Each reset is also tested alone in
+mid-traffic (bench runs ``reset_core``, ``reset_cfg`` and ``reset_rx``).
+
+No port takes a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - What it does alone
+   * - ``core_rst_n``
+     - Empties every expected-packet queue, start FIFO and fail-log FIFO,
+       sets both log levels to 0, clears the counters, packet numbers and
+       ``STATUS`` of every port, ends every packet in progress and restarts
+       deskew. ``axisN_tready`` falls with the pin, as do ``axil_awready``,
+       ``axil_wready`` and ``axil_arready``, which stay low until the release
+       has reached the ``cfg_clk`` side. Register values are kept.
+   * - ``cfg_rst_n``
+     - Returns every register to its reset value, so every port is disabled
+       and ends its packet in progress. ``axil_bvalid`` and ``axil_rvalid``
+       fall with the pin, and the response in progress is lost. Queues, logs
+       and counters are kept.
+   * - ``rx_rst_nN``
+     - Resets the receive side of port N. The port treats its elastic
+       buffers as empty, ends its packet in progress and deskews again after
+       the release. The other ports, the queues and the registers are not
+       affected.
+
+The interface specification (Resets) gives the cases at the edges, such as a
+log read cut by ``core_rst_n``.
+
+
+Scan
+----
+
+The block has full scan and two modes. In ``func``, ``scan_en`` must be held
+low. In ``shift``, ``scan_en`` is high while the chains shift, every clock pin
+runs at 100 MHz, and a capture between shifts is timed at the same 100 MHz.
+Every clock gate is an ``ICGx1`` whose test enable is ``scan_en``, so the gated
+clocks run while the chains shift.
+
+Every flop is an ``SDFH`` scan flop, which has only an inverting output, so
+a chain with an odd number of flops inverts. Each partition has four
+``core_clk`` chains and one ``rx_clk`` chain, each ending in a
+``DLLx1_ASAP7_75t_R`` lockup latch that opens on the falling edge of its
+clock. At the top, chains 0 to 3 run through the same segment of the four
+partitions in row order, west to east, and then through a band of the top's
+``core_clk`` flops to a lockup latch beside ``scan_out``. Chain 4 runs
+through the partitions' ``rx_clk`` chains, each on its own ``rx_clkN``. The
+top's ``cfg_clk`` flops form chain 5.
+
+.. list-table:: Chains of the routed top, run ``benxi_pcu_route_second``
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Lockup latches
+     - Inverts
+   * - 0, 1, 2
+     - ``core_clk``
+     - 5,493 each (4 x 1,085 in the partitions, 1,153 at the top)
+     - 5
+     - yes
+   * - 3
+     - ``core_clk``
+     - 5,489 (4 x 1,084, 1,153)
+     - 5
+     - yes
+   * - 4
+     - ``rx_clk0`` to ``rx_clk3``
+     - 7,600 (4 x 1,900)
+     - 4
+     - no
+   * - 5
+     - ``cfg_clk``
+     - 1,242
+     - 1
+     - no
+
+The lengths were traced with ``scripts/scan_trace.py`` on the routed
+netlists of runs ``benxi_pcu_route_second`` and ``pcu_port_route_third``
+(30,810 scan flops, all on chains), and the scan shift simulation passes
+through all six chains of that top. A full load takes as many shift cycles
+as the longest chain has flops, 7,600 for chain 4. The committed scan script
+now starts chain 4 in a top register on ``rx_clk0`` (``scan_rx_head``),
+followed by a lockup latch, and ends it in a top register on ``rx_clk3``
+(``scan_rx_tail``), which drives ``scan_out[4]``. That adds two flops and
+one latch to chain 4, which no routed run has yet.
+
+
+Power
+-----
+
+The supply pins are the M9 straps of ``VDD`` and ``VSS``, 1.6 um wide and
+21.6 um apart for each net, running over the whole core height. In run
+``benxi_pcu_route_second`` there are 30 of each, ``VSS`` at x = 8.16 um and
+``VDD`` at x = 10.16 um and every 21.6 um east of them. Connect your grid to
+every strap. Below them the block has M8 straps at the same pitch, M7
+straps at 21.6 um, M6 straps at 10.8 um, M5 straps at 5.472 um that stand on
+the partitions' own strap tracks, and followpins in its own rows. Each
+partition's supply pins are its M5 straps, which the top's M6 straps join.
+Each SRAM has a grid of its own from its M4 rails up to the M8 straps.
+
+The static IR-drop limit is 3% of the supply on each rail for the whole
+block. Because the drops of the two levels add, the specification shares it
+out as 2% at the top and 1% in each partition. The analysis takes 4 mW for
+each ``fakeregfile_128x64`` and 3 mW for each ``fakeram_256x64``, 54 mW for
+the 14 SRAMs. The drop of your own grid up to the M9 straps is outside these
+shares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured, worst rail
+     - Run
+   * - ``pcu_port``
+     - 1%
+     - 0.42% (2.9 mV)
+     - ``pcu_port_route_third``, sign-off
+   * - ``benxi_pcu``
+     - 2%
+     - 8.95% on ``VDD`` (62.6 mV at ``u_queue2.u_ram_info.u_ram``), 8.82%
+       on ``VSS``, open
+     - ``benxi_pcu_route_second``, sign-off
+   * - Both, added
+     - 3%
+     - 9.37%, open
+     - both runs above
+
+The top's drop was measured with only the core grid's M5 straps over each
+SRAM's rails. The committed power grid gives each SRAM the grid of its own
+described above, and no run has measured it yet. Sign-off reported 15.38 mW
+for a partition (run ``pcu_port_route_third``) and 200.1 mW for the top
+(run ``benxi_pcu_route_second``), both at TT for the bench's workload.
+
+
+Views
+-----
+
+``make handoff`` gathers the views of both levels into ``build/handoff/``,
+with a manifest, ``manifest.csv``, that gives each file's level, kind,
+corner or mode, size, SHA-256, and the run and commit it came from. It takes
+the routed views of each level, which ``make views-pcu_port`` and
+``make views-benxi_pcu`` write under ``build/NAME/views``, and reads them
+back once written. Name the runs that built the two databases, for example
+``make handoff HANDOFF_PORT_RUN=pcu_port_route_third
+HANDOFF_TOP_RUN=benxi_pcu_route_second``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``NAME.gds``
+     - Layout. ``benxi_pcu.gds`` holds the partition's layout in each of the
+       four copies. The kit's SRAMs have LEF views only, so their cells are
+       empty in the GDS and must be filled from your SRAM library.
+   * - ``NAME.lef``
+     - Abstract of the level, with its pins and obstructions.
+   * - ``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``
+     - Timing model of the level at each corner, written from the routed
+       database with its extracted parasitics and propagated clocks. The
+       scan arcs are kept, so one model serves both modes.
+   * - ``NAME.v``
+     - Netlist. ``benxi_pcu.v`` instantiates ``pcu_port`` four times and the
+       SRAMs, and ``pcu_port.v`` holds the partition. Filler cells are left
+       out.
+   * - ``NAME_ss.spef``, ``NAME_tt.spef``, ``NAME_ff.spef``
+     - Parasitics. The platform has one set of extraction rules for every
+       corner, so the three files of a level are the same extraction.
+   * - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - Constraints of each mode, with the port delays as numbers.
+
+To time the block flat, link ``benxi_pcu.v`` with ``pcu_port.v``, read the
+top's SPEF and the partition's SPEF once for each copy
+(``read_spef -path u_portN``), and read the top's SDC of the mode. The
+crossings between ``rx_clkN`` and ``core_clk`` lie inside the partitions,
+where the top's SDC cannot name them, so bound them as the partition's SDC
+does (800 ps, no hold check). ``make flat-timing`` does all of this, and the
+constraints guide (Flat timing and the project's targets) describes it.
+
+Estimates
+~~~~~~~~~
+
+The SRAMs' Liberty files have a typical view only, and the top's SDC derates
+them by 10% at every corner. Every figure that depends on them is therefore
+an estimate:
+
+* every top-level timing figure through an SRAM, the queue read above all,
+  and the flat timing of both levels
+* the top's timing models (``benxi_pcu_*.lib``)
+* the SRAM clock offset of the skew schedule (-98.6 ps at SS against a plan
+  of -100 ps, ``make targets`` on run ``benxi_pcu_route_second``)
+* the partition's ``xq_rd_*`` input budget of 450 ps, derived from the
+  SRAMs' clock to output
+* the top's IR drop and power, which take the SRAM powers given above rather
+  than a model
+
+The top's own figures also rest on the partition's Liberty views, which are
+estimates of the partition for the same reason.
+
+
+Open items
+----------
+
+The partition ``pcu_port`` is signed off (SIGNOFF PASS, run
+``pcu_port_route_third``). The top ``benxi_pcu`` is not: its sign-off printed
+SIGNOFF FAIL with eight checks open (run ``benxi_pcu_route_second``). Every
+miss stands in ``signoff/pending`` with its figure. Several were made by the
+layout that the committed scripts have since changed, as the last column
+says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Item
+     - Figure (run ``benxi_pcu_route_second`` unless named)
+     - Change in the committed scripts, not yet run
+   * - Routing, DRC
+     - 9,327 router markers and 977 DRC markers beyond the stock classes,
+       where the top's vias come down to the partitions' north pins, 96 nm
+       apart on M5
+     - The partition's pins are at least four M5 tracks apart, clear of the
+       straps of both levels.
+   * - LVS
+     - 535 shorts between PHY port nets, not yet diagnosed
+     - None aimed at it.
+   * - IR drop
+     - 8.95% at the top against 2%
+     - Each SRAM has a grid of its own.
+   * - Setup at SS
+     - -141.0 ps from ``axis3_tvalid`` to the start-entry clock gates of
+       ``u_intake3``
+     - The specification requires every stream input to land in a port
+       register first. The RTL does not do so yet.
+   * - Scan ports of chain 4
+     - ``scan_out[4]`` -252.7 ps setup, ``scan_in[4]`` -124.9 ps hold at SS
+       and -90.7 ps at FF
+     - Chain 4 starts and ends in a top register on its clock.
+   * - Clocks
+     - Port registers up to 76.5 ps from the mean ``core_clk`` arrival, and
+       150.65 ps of clock slew on five ``cfg_clk`` register pins
+     - Early leaves of the top's trees get delay stages.
+   * - Electrical
+     - 30 pins over the 320 ps slew limit, and 593 ports with no port buffer
+     - The PHY and receive ports keep their buffers, in rows under the
+       partitions, slew is repaired under the ``shift`` constraints, and each
+       SRAM clock feed stands halfway to its SRAM.
+   * - Skew across both levels
+     - 142.3 ps ``core_clk`` and 163.9 ps ``cfg_clk`` against 100 ps
+       (``make targets``)
+     - Early leaves of the top's trees get delay stages.
+   * - Flat timing
+     - ``func`` SS setup -154.2 ps, hold -7.1 ps, ``func`` FF hold -42.4 ps
+       (``make flat-timing``)
+     - None aimed at it.
+   * - Skew schedule
+     - Within 15 ps of plan at SS only. At FF the PHY capture offset is
+       -83.6 ps, the aligner +27.2 ps and the SRAMs -52.0 ps
+       (``make targets``)
+     - None.
+   * - Cell counts
+     - 30,477 per partition (run ``pcu_port_route_third``) and 17,095 at the
+       top after synthesis, against estimates of 22,000 and 15,000
+     - The specification plans these sizes (Sizes, Planned size).
+
+Two limits of the function concern the link and stay as they are. The link
+must leave at least 16 fill bytes between packets, and with a shorter gap a
+flag can take 10 or 11 cycles and a second start in one word is missed. The
+link must also send a skip column at least once every 3,000 words. The
+interface specification gives both.
