@@ -25,8 +25,9 @@ The script builds the bench with Verilator (``--binary --timing``) in
 ``build/bench/``, runs each run with ``+test=NAME +period_ns=1.0``, prints
 one line per run with its wall time and any ``FIGURE`` line, and ends with
 ``N passed, N failed``. It exits non-zero when a run fails. The log of run
-NAME is ``build/bench/NAME.log``. Set ``BENCH_BUILD`` to another folder under
-``build/`` to keep your build apart from a shared one.
+NAME is ``build/bench/NAME.log``. Set ``BENCH_BUILD`` to another folder to
+keep your build apart from a shared one, and ``BENCH_JOBS`` to limit
+Verilator's build threads (8 by default).
 
 A run passes when its last line is ``BENCH PASS``. Each failed check prints a
 line that starts with ``BENCH FAIL``, and the run then ends with
@@ -83,6 +84,9 @@ carries any backlog in the elastic buffers forward, so a port that reads
 late is not excused. A flag earlier than T + 9 also fails. Each run's log
 ends with the smallest margin to the bound for each port and the result that
 had it. A result ended by a reset or a disable must flag within 60 cycles.
+This bound is counted from the pins. The specification's own target counts
+from the elastic-buffer read and is checked as described under Fail-flag
+latency below.
 
 The fail logs are read in full at the end of each run and held against the
 model's records, field by field, in each port's own order. When no log was
@@ -109,6 +113,68 @@ straddles two received words can be compared in two cycles, depending on
 bubbles. The record must therefore hold every differing byte of the beat
 from the failing word, and no byte that matched. When only one byte of the
 beat differs, as in most runs, the check is exact.
+
+Fail-flag latency
+-----------------
+
+The specification's target is at most 10 core cycles from the elastic-buffer
+read to the flag at the block edge. A result is decided by the read of the
+word that holds its byte or event, cycle E of the interface specification's
+Result timing. That word holds the failing byte, or the idle or pattern match
+that ends the packet, because the port marks a packet's end from the idle
+bytes of the same word and never from the lookahead. From E1 the decision
+passes through S1, S2, A1, A2 and C1 to the C2 register of the partition,
+whose ``flag_pass`` and ``flag_fail`` pins drive the top's pins through wire
+only.
+
+The bench times every flag of every run from that read. ``tb/pcu_flag_probe.sv``
+binds a probe into ``benxi_pcu`` which, three quarters into every
+``core_clk`` cycle, samples for each port the read decision of
+``pcu_eb_read`` (``pass``, ``drop``, ``locked`` and ``hold``), the word read,
+and the partition's flag pins. The bench places each read in the stream it
+sent. The first word passed after a lock is the last alignment word sent, and
+each later read takes the next word, or the word after a dropped skip column.
+A placed read must equal the bench's copy of that word, or the port stays
+unplaced until it locks again. When the scoreboard matches a flag at the pins
+to the model's result, it looks up the read of the result's word and requires
+
+   7 <= F - E <= 10
+
+in ``core_clk`` cycles, where F is the cycle in which the flag is high. The
+lower limit is the pipeline's own length and catches a read placed on the
+wrong word. A flag whose word has no placed read fails the run, and so does a
+partition flag that differs from its top pin. A result ended by a reset or a
+disable has no deciding word and is only counted.
+
+A pass is also timed from the read of the word that holds the packet's last
+byte. That is the deciding word itself, or an earlier one when the ending
+idle opens the next word. This figure is reported but has no bound, because
+it includes the link's delivery of the idle.
+
+Each log ends with, for each port, the flags timed, the worst latency with
+the result that had it and the hold cycles of E1 in between, and, for all
+ports together, the number of flags at each latency. Each run also prints
+``FIGURE flag_latency_cycles`` and ``FIGURE pass_latency_last_byte_cycles``,
+which ``tb/run_bench.sh`` shows beside the run's result. The figures of the
+current RTL are in the run record ``fail_flag_latency``.
+
+The probes reach into the RTL hierarchy, which a netlist does not have, and
+the sign-off command requires a bench that stays outside ``dut``. The probe
+file is therefore not among the bench files of ``design.json``, and only
+``tb/run_bench.sh`` compiles it. The script passes ``+require_probes``, so a
+build of it without the probes fails every run. Every other build, such as
+the sign-off command's RTL and netlist runs, ends each run with the line
+
+   flag latency from the EB read: not checked, since this build has no RTL probes
+
+and holds the flags only to the pin bound above.
+
+The bound can be changed with ``+flag_latency_bound=N``, which
+``tb/run_bench.sh`` passes on when you set ``BENCH_PLUSARGS``.
+``tests/cases/flag_latency_bad.sh`` runs ``queues`` with a bound of 6, which
+must fail on the bound. It then builds the bench without the probes, which
+must fail with ``+require_probes`` and must pass without it, printing the
+line above. It takes about three minutes.
 
 Throughput figure
 -----------------
@@ -608,6 +674,10 @@ Misses of the bench on the current RTL are listed in the open items of the
 sign-off configuration (``signoff/pending``), under the check ``bench``.
 
 The following is not checked:
+
+* The flag latency from the elastic-buffer read in the sign-off command's
+  bench runs, on RTL and on netlists, which have no probes. It is checked
+  only in ``tb/run_bench.sh``.
 
 * Results while the port is unlocked after an overflow. The overflow runs
   send no packets then.

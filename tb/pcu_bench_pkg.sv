@@ -75,6 +75,9 @@ package pcu_bench_pkg;
   int      error_lines = 0;
   bit      gates [64] = '{default: 1'b0};
 
+  // Set by the RTL probes when they are bound into the design
+  bit      probes_bound = 1'b0;
+
   function automatic void bench_error(string text);
     errors++;
     if (error_lines < 40) begin
@@ -174,6 +177,7 @@ package pcu_bench_pkg;
     realtime          period;
     int               planned_tokens;
     bit               reset_level;
+    int               lock_index;
     bit [127:0]       lane_data;
     bit [15:0]        lane_flags;
 
@@ -195,6 +199,7 @@ package pcu_bench_pkg;
       period = 1.0;
       planned_tokens = 0;
       reset_level = 1'b0;
+      lock_index = -1;
       lane_data = '0;
       lane_flags = '1;
     endfunction
@@ -371,6 +376,7 @@ package pcu_bench_pkg;
       ring_flags[index % 64] = flags;
       ring_column[index % 64] = column;
       ring_restart[index % 64] = lock || !model.locked;
+      if (lock) lock_index = index;
       model.push_word(data, flags, index, lock);
       if (column) columns_sent++;
 
@@ -426,6 +432,12 @@ package pcu_bench_pkg;
         if (chained > limit) limit = chained;
       end
       bound[slot] = limit;
+    endfunction
+
+    // Stream words sent in the last 64 cycles are kept
+    function bit holds_word(int index, bit [127:0] data, bit [15:0] flags);
+      if (index < 0 || index >= next_index || next_index - index > 64) return 1'b0;
+      return ring_data[index % 64] == data && ring_flags[index % 64] == flags;
     endfunction
 
     function bit timing(int index, output realtime edge_time, output realtime limit);
@@ -735,10 +747,213 @@ package pcu_bench_pkg;
     endtask
   endclass
 
+  // Elastic-buffer reads as the RTL probes see them, placed in the stream
+  // and held against the flags. The probes bind into the RTL hierarchy, so a
+  // netlist run has none and this check then only says so.
+  class eb_read_log;
+    rx_driver       rx [4];
+    expected_packet packets [int];
+    bit             required;
+    int             limit;
+    realtime        read_time [4][4096];
+    int             read_word [4][4096];
+    int             read_holds [4][4096];
+    int             holds [4];
+    int             next_word [4];
+    bit             relock [4];
+    int             reads [4];
+    int             unplaced [4];
+    int             timed [4];
+    int             untimed [4];
+    int             worst [4];
+    string          worst_text [4];
+    int             worst_last [4];
+    string          worst_last_text [4];
+    int             spread [32];
+    int             last_spread [32];
+    int             held_flags;
+    int             held_worst;
+
+    function new();
+      required = 1'b0;
+      limit = 10;
+      foreach (read_word[port, slot]) read_word[port][slot] = -1;
+      foreach (next_word[port]) begin
+        next_word[port] = -1;
+        relock[port] = 1'b1;
+        holds[port] = 0;
+        reads[port] = 0;
+        unplaced[port] = 0;
+        timed[port] = 0;
+        untimed[port] = 0;
+        worst[port] = -1;
+        worst_text[port] = "none";
+        worst_last[port] = -1;
+        worst_last_text[port] = "none";
+      end
+      foreach (spread[cycles]) begin
+        spread[cycles] = 0;
+        last_spread[cycles] = 0;
+      end
+      held_flags = 0;
+      held_worst = -1;
+    endfunction
+
+    // The first word passed after a lock is the alignment word sent last,
+    // and each later read takes the next word, or the one after it when a
+    // skip column is dropped. A read that does not hold the expected word
+    // leaves the port unplaced until it locks again.
+    function void sample(int port, realtime edge_time, bit pass, bit drop, bit locked, bit hold,
+                         bit [127:0] data, bit [15:0] flags);
+      int word;
+      if (hold) holds[port]++;
+      if (!locked) relock[port] = 1'b1;
+      if (!pass) return;
+      reads[port]++;
+      if (relock[port]) begin
+        relock[port] = 1'b0;
+        word = rx[port].lock_index;
+      end else if (next_word[port] >= 0) begin
+        word = next_word[port] + (drop ? 1 : 0);
+      end else begin
+        unplaced[port]++;
+        return;
+      end
+      if (!rx[port].holds_word(word, data, flags)) begin
+        unplaced[port]++;
+        next_word[port] = -1;
+        return;
+      end
+      read_time[port][word % 4096] = edge_time;
+      read_word[port][word % 4096] = word;
+      read_holds[port][word % 4096] = holds[port];
+      next_word[port] = word + 1;
+    endfunction
+
+    // Word of a passing packet's last byte: the end's word when the packet
+    // has bytes in it, else the latest earlier word in which its count grew
+    function int last_byte_word(packet_result result);
+      port_model model;
+      int length;
+      int word;
+      model = rx[result.port].model;
+      word = result.event_word;
+      if (!packets.exists(result.serial)) return -1;
+      length = packets[result.serial].length;
+      if (model.word_start_byte[word % HISTORY] != length) return word;
+      for (int back = word - 1; back >= 0 && back > word - HISTORY / 2; back--) begin
+        if (model.word_start_byte[back % HISTORY] < length) return back;
+      end
+      return -1;
+    endfunction
+
+    function int cycles_since(int port, int word, realtime edge_time);
+      if (word < 0 || read_word[port][word % 4096] != word) return -1;
+      return int'((edge_time - read_time[port][word % 4096]) / core_period);
+    endfunction
+
+    // Time one flag from the read of the word that decides it
+    function void check(packet_result result, realtime edge_time, realtime present);
+      int port;
+      int word;
+      int cycles;
+      int last_word;
+      int last_cycles;
+      if (!probes_bound) return;
+      port = result.port;
+      word = result.event_word;
+      if (word < 0) begin
+        untimed[port]++;
+        return;
+      end
+      cycles = cycles_since(port, word, edge_time);
+      if (cycles < 0) begin
+        bench_error($sformatf("%s: no EB read of word %0d seen before its flag", result.describe(), word));
+        return;
+      end
+      timed[port]++;
+      spread[cycles > 31 ? 31 : cycles]++;
+      if (holds[port] != read_holds[port][word % 4096]) begin
+        held_flags++;
+        if (cycles > held_worst) held_worst = cycles;
+      end
+      if (cycles > limit) begin
+        bench_error($sformatf("%s: flag %0d cycles after the EB read of word %0d, bound %0d",
+                              result.describe(), cycles, word, limit));
+      end
+      if (cycles < 7) begin
+        bench_error($sformatf("%s: flag only %0d cycles after the EB read of word %0d",
+                              result.describe(), cycles, word));
+      end
+      if (cycles > worst[port]) begin
+        worst[port] = cycles;
+        worst_text[port] = $sformatf("%s, word %0d read at %0.1f ns, flag %0d cycles later with %0d hold cycles between, %0.1f after the pins",
+                                     result.describe(), word, read_time[port][word % 4096], cycles,
+                                     holds[port] - read_holds[port][word % 4096], (edge_time - present) / core_period);
+      end
+
+      // A pass is known only at its end, so also time it from its last byte
+      if (result.pass) begin
+        last_word = last_byte_word(result);
+        last_cycles = cycles_since(port, last_word, edge_time);
+        if (last_cycles < 0) begin
+          bench_error($sformatf("%s: no EB read seen of word %0d, which holds the last byte before word %0d",
+                                result.describe(), last_word, word));
+          return;
+        end
+        last_spread[last_cycles > 31 ? 31 : last_cycles]++;
+        if (last_cycles > worst_last[port]) begin
+          worst_last[port] = last_cycles;
+          worst_last_text[port] = $sformatf("%s, last byte in word %0d, end in word %0d, flag %0d cycles after the last byte's read",
+                                            result.describe(), last_word, word, last_cycles);
+        end
+      end
+    endfunction
+
+    function string spread_text(int counts [32]);
+      string text;
+      text = "";
+      foreach (counts[cycles]) begin
+        if (counts[cycles] > 0) text = {text, $sformatf(" %0d:%0d", cycles, counts[cycles])};
+      end
+      return (text == "") ? " none" : text;
+    endfunction
+
+    function void report();
+      int most;
+      int most_last;
+      if (!probes_bound) begin
+        if (required) bench_error("flag latency: no RTL probe is bound, so no flag can be timed from its EB read");
+        else note("flag latency from the EB read: not checked, since this build has no RTL probes (they bind into the RTL hierarchy, which a netlist lacks, and only tb/run_bench.sh loads them)");
+        return;
+      end
+      most = -1;
+      most_last = -1;
+      for (int port = 0; port < 4; port++) begin
+        note($sformatf("flag latency: port %0d, %0d flags timed from the EB read, %0d ended by a reset or disable, %0d reads, %0d unplaced",
+                       port, timed[port], untimed[port], reads[port], unplaced[port]));
+        note($sformatf("flag latency: port %0d worst %0d cycles, %s", port, worst[port], worst_text[port]));
+        note($sformatf("flag latency: port %0d pass from its last byte worst %0d cycles, %s",
+                       port, worst_last[port], worst_last_text[port]));
+        if (worst[port] > most) most = worst[port];
+        if (worst_last[port] > most_last) most_last = worst_last[port];
+      end
+      note($sformatf("flag latency: cycles from the deciding EB read, cycles:flags%s", spread_text(spread)));
+      note($sformatf("flag latency: pass flags from the last byte's EB read, cycles:flags%s", spread_text(last_spread)));
+      note($sformatf("flag latency: %0d flags had E1 hold cycles after their read, worst %0d cycles", held_flags, held_worst));
+      $display("FIGURE flag_latency_cycles %0d", most);
+      $display("FIGURE pass_latency_last_byte_cycles %0d", most_last);
+    endfunction
+  endclass
+
+  // The probes report through this handle
+  eb_read_log read_log = null;
+
   // Flag checker: every pulse against the model's next result, within its bound
   class scoreboard;
     port_model          models [4];
     rx_driver           rx [4];
+    eb_read_log         reads;
     int                 flagged [4];
     bit                 enabled;
     int                 pass_words [4][$];
@@ -809,6 +1024,7 @@ package pcu_bench_pkg;
           bench_error($sformatf("%s: flag %0.1f ns after the reset or disable", result.describe(),
                                 edge_time - result.cut_time));
         end
+        reads.check(result, edge_time, 0.0);
         return;
       end
       if (!rx[result.port].timing(result.event_word, present, limit)) begin
@@ -821,6 +1037,7 @@ package pcu_bench_pkg;
                               result.describe(), (edge_time - present) / core_period,
                               result.event_word, (limit - present) / core_period));
       end
+      reads.check(result, edge_time, present);
       if (edge_time < present + 9.0 * core_period - 0.001) begin
         bench_error($sformatf("%s: flag only %0.1f cycles after word %0d at the pins",
                               result.describe(), (edge_time - present) / core_period, result.event_word));
@@ -920,6 +1137,7 @@ package pcu_bench_pkg;
     axis_driver         axis [4];
     axil_master         axil;
     scoreboard          board;
+    eb_read_log         reads;
     reset_monitor       resets;
     int                 serial;
     bit [31:0]          interim_value [int];
@@ -930,6 +1148,9 @@ package pcu_bench_pkg;
       board = new();
       axil = new();
       resets = new();
+      reads = new();
+      read_log = reads;
+      board.reads = reads;
       for (int port = 0; port < 4; port++) begin
         models[port] = new(port);
         rx[port] = new(port, models[port]);
@@ -937,6 +1158,7 @@ package pcu_bench_pkg;
         axis[port].board = board;
         board.models[port] = models[port];
         board.rx[port] = rx[port];
+        reads.rx[port] = rx[port];
       end
       serial = 0;
       core_reset_level = 1'b0;
@@ -1101,6 +1323,7 @@ package pcu_bench_pkg;
       settings = models[port].settings;
       serial++;
       packet = new(serial, length);
+      reads.packets[serial] = packet;
 
       // Bytes 0 to 3 carry the pattern where its mask is set
       for (int k = 0; k < 4 && k < packet.data.size(); k++) begin

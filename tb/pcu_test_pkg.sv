@@ -57,6 +57,7 @@ package pcu_test_pkg;
                      env.board.latest_margin[0], env.board.latest_margin[1],
                      env.board.latest_margin[2], env.board.latest_margin[3]));
       for (int port = 0; port < 4; port++) note($sformatf("flag latency: tightest %s", env.board.tightest[port]));
+      env.reads.report();
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL %0d errors", errors);
       $finish;

@@ -19,11 +19,18 @@ rtl="$rtl $(ls rtl/lib/*.sv rtl/port/*.sv rtl/top/*.sv | grep -v '_pkg\.sv$')"
 kit_cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 bench="model/pcu_model_pkg.sv tb/pcu_bench_pkg.sv tb/pcu_test_pkg.sv tb/tb_benxi_pcu.sv"
 
+# The flag-latency probes bind into the RTL hierarchy, so they are loaded
+# here and not in the bench that sign-off also runs on netlists. Every run
+# requires them, so a build with BENCH_PROBES empty fails.
+probes=${BENCH_PROBES-tb/pcu_flag_probe.sv}
+jobs=${BENCH_JOBS:-8}
+extra=${BENCH_PLUSARGS:-}
+
 echo "bench: building with Verilator"
 export TMPDIR=/tmp
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1fs \
-     --top-module tb_benxi_pcu -Mdir "$build/obj" -o tb_benxi_pcu -j 8 \
-     $rtl tb/macros/*.sv "$kit_cells" $bench > "$build/build.log" 2>&1; then
+     --top-module tb_benxi_pcu -Mdir "$build/obj" -o tb_benxi_pcu -j "$jobs" \
+     $rtl tb/macros/*.sv "$kit_cells" $bench $probes > "$build/build.log" 2>&1; then
   grep -m 20 "%Error" "$build/build.log"
   echo "bench: build failed, see $build/build.log"
   echo "0 passed, ${#runs[@]} failed"
@@ -36,7 +43,7 @@ failed=0
 for run in "${runs[@]}"; do
   log="$build/$run.log"
   start=$(date +%s.%N)
-  "$build/obj/tb_benxi_pcu" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
+  "$build/obj/tb_benxi_pcu" "+test=$run" +require_probes $extra "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -n 1)

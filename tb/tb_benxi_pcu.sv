@@ -209,6 +209,7 @@ module tb_benxi_pcu;
     real     period_ns;
     string   test;
     realtime limit;
+    int      latency_bound;
 
     // Take the core_clk period from the run's plusargs
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
@@ -216,6 +217,10 @@ module tb_benxi_pcu;
     core_period = period_ns;
     env = new();
     tests = new(env);
+
+    // Fail-flag bound in cycles from the EB read, and whether the RTL probes must be there
+    if ($value$plusargs("flag_latency_bound=%d", latency_bound)) env.reads.limit = latency_bound;
+    env.reads.required = $test$plusargs("require_probes");
 
     // Start each receive clock at its nominal period and its own phase
     for (int port = 0; port < 4; port++) begin
