@@ -59,8 +59,11 @@ foreach name [concat [ports phy_*] [ports rx_clk*] [ports rx_rst_n*]] {
   lassign [$target getAvgXY] found x y
   # The pin is pushed inside the die: centred on the edge, these pins and
   # the clocks stood half outside it (GRT-0036 on 1,001 pins)
+  # Signal pins are of the minimum width, since a 72 nm pin counts as a wide
+  # wire and the router went round it on M6 and M7
+  set pin_width [expr {[string match "rx_clk*" $name] ? 0.072 : 0.024}]
   place_pin -pin_name $name -layer M5 -location [list [expr {$x / double($dbu)}] 0] \
-    -pin_size {0.072 0.288} -force_to_die_boundary
+    -pin_size [list $pin_width 0.288] -force_to_die_boundary
   incr placed
 }
 puts "placed $placed south pins under their partition pins"

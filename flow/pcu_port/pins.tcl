@@ -100,8 +100,13 @@ if {[llength [concat {*}$lanes]] != [llength [ports phy_*]]} {
 # Fix the clock pins at the middle of their edges, each reset 1 um west
 # The clock pins are wider than the others, and a reset pin on the next
 # track broke M5 spacing to them.
-place_pin -pin_name rx_clk -layer M5 -location [list $middle 0] -pin_size {0.072 0.288}
-place_pin -pin_name core_clk -layer M5 -location [list $middle $height] -pin_size {0.072 0.288}
+# Both are pushed inside the die. Centred on the edge, they stood 144 nm
+# outside it, the abstract's M5 blockage grew by as much along every edge,
+# and the top could reach the pins only from one M6 track: 535 shorts in the
+# top's routing (run benxi_pcu_route_second).
+place_pin -pin_name rx_clk -layer M5 -location [list $middle 0] -pin_size {0.072 0.288} -force_to_die_boundary
+place_pin -pin_name core_clk -layer M5 -location [list $middle $height] -pin_size {0.072 0.288} \
+  -force_to_die_boundary
 set reset_x [lindex [free_tracks [expr {$middle - 1.2}] [expr {$middle - 1.0}]] end]
 place_pin -pin_name rx_rst_n -layer M5 -location [list $reset_x 0] -pin_size [list 0.024 $pin_length] \
   -force_to_die_boundary
