@@ -290,8 +290,12 @@ own rows north of the partition, or from an M7 track over the partition by
 a V6, a short M6 jog and a V5. In the second case each pin needs an M7 track
 of its own (64 nm pitch), and the M6 landings of neighbouring pins must keep
 their 40 nm line-end spacing. Four M5 tracks (192 nm, three M7 tracks) is the
-least pitch that gives both, and it is taken as a floor. Each group is spread
-evenly over its part of the edge:
+least pitch that gives both, and it is taken as a floor. Since the pitch is
+at least three M7 tracks, each pin has an M7 track within half a track of it
+whatever the partition's offset against the top's M7 grid, which differs
+between ports 0 and 2 and ports 1 and 3 by half a track. Each group is spread
+evenly over the free tracks of its part of the edge (the strap tracks are
+left out, see below), so the pitch varies within a group:
 
 .. list-table::
    :header-rows: 1
@@ -300,27 +304,32 @@ evenly over its part of the edge:
      - Edge
      - Span (um)
      - Pins
-     - Pitch (M5 tracks)
+     - Least pitch (M5 tracks)
+     - Mean pitch (M5 tracks)
    * - ``config_``, ``status_``
      - north
-     - 1.74 to 72.35
+     - 1.740 to 72.348
      - 264
-     - 5.1
+     - 5
+     - 5.6
    * - ``xq_``, ``fail_``, ``flag_``
      - north
-     - 76.52 to 147.52
+     - 76.524 to 147.516
      - 244
-     - 5.6
+     - 5
+     - 6.1
    * - PHY lanes 0 and 1
      - south
-     - 44.89 to 72.35
+     - 44.892 to 72.348
      - 72
-     - 7.4
+     - 7
+     - 8.1
    * - PHY lanes 2 and 3
      - south
-     - 76.52 to 104.12
+     - 76.524 to 104.124
      - 72
-     - 7.4
+     - 7
+     - 8.1
 
 The earlier plan packed each group end to end at two tracks (96 nm). The
 top then had to come down to most pins by V5 and V6 over the partition, and
@@ -345,7 +354,9 @@ channels and 4 um at the east end. Where that is wider than the strip
 from the area, the strip is widened and the utilization falls below 52%.
 The partitions repeat every 29 M5 strap pitches (158.688 um), the smallest
 whole number of pitches that leaves a channel of at least 9 um, so the
-channels are 9.648 um.
+channels are 9.648 um. The first partition is placed on the M5 track grid
+(22.176 um), and since the step is a whole number of tracks (3,306), every
+partition pin lies on a top M5 track. The macro stage stops if one does not.
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +413,15 @@ a grid of its own: M5 straps every 2.16 um over the macro with vias to every
 M4 rail, M6 and M7 straps every 4.32 um, and vias from M7 to the M8 straps,
 which cross every macro. With only the core grid's M5 straps over its rails,
 one or two to a macro, an SRAM saw 8.95% of static drop (run
-``benxi_pcu_route_second``). The M6 to M7 vias are spaced at 0.34 by 0.08 um
+``benxi_pcu_route_second``). The port rows are fed by their own followpins,
+which the top's M5 straps on the partitions' strap tracks cross every
+5.472 um.
+
+The specification's limit of 3% static drop on each rail is the sum over
+both levels, since a partition's drop adds to the top's at its pins. It is
+shared as 2% at the top, measured with the partitions' and SRAMs' power
+taken from the workload, and 1% inside the partition, measured at its own
+M5 pins. The M6 to M7 vias are spaced at 0.34 by 0.08 um
 and the M8 to M9 vias at 0.114 um, as the DRC deck needs. The M9 straps are
 the level's supply pins.
 

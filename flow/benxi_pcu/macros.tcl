@@ -88,12 +88,18 @@ foreach partition $partitions {
   set x [expr {[dict get $column [lindex $partitions 0]] + [llength [dict keys $column]] * $partition_pitch}]
 }
 
-# Stop unless the partitions repeat at exactly the strap pattern's pitch
+# Stop unless the partitions repeat at exactly the strap pattern's pitch,
+# each on the top's M5 track grid, where the partition's own pins lie
 set first [dict get $column [lindex $partitions 0]]
 foreach partition $partitions index {0 1 2 3} {
   set offset [expr {[dict get $column $partition] - $first - $index * $partition_pitch}]
   if {abs($offset) > 0.001} {
     utl::error FLW 64 [format "%s is %.3f um off the partition pitch" [$partition getName] $offset]
+  }
+  set tracks [expr {[dict get $column $partition] / 0.048}]
+  if {abs($tracks - round($tracks)) > 0.001} {
+    utl::error FLW 65 [format "%s is off the M5 track grid by %.3f tracks" [$partition getName] \
+      [expr {$tracks - round($tracks)}]]
   }
 }
 
