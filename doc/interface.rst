@@ -508,7 +508,7 @@ Order where requests meet
    * - Packet needs a beat not yet written
      - The packet fails as late. The beat is not awaited.
    * - Queue empties and fills in one cycle
-     - A beat written in cycle t can be read from cycle t+2.
+     - A beat written in cycle t can be read from cycle t+3.
    * - Reset during a transfer
      - See Resets. A beat taken before the ``core_rst_n`` pin fell is lost
        with the queue.

@@ -29,15 +29,17 @@ module pcu_stream_intake (
   input  logic [7:0]   release_ptr
 );
 
-  logic        accept;
-  logic        first_beat;
   logic        tready_q;
+  logic        offer_valid;
+  logic        offer_ready;
+  logic        port_clk;
   logic [4:0]  last_count;
   logic        count_is_full;
-  logic [4:0]  byte_count;
-  logic        beat_clk;
+  logic        first_beat;
+  logic        first_next;
   logic [7:0]  release_q;
   logic [7:0]  occupancy;
+  logic [7:0]  queue_claim;
   logic        queue_full_next;
   logic        push;
   logic        pop;
@@ -45,52 +47,65 @@ module pcu_stream_intake (
   logic [4:0]  start_wr;
   logic [4:0]  start_rd;
   logic [4:0]  start_total;
+  logic [4:0]  start_claim;
   logic        start_full_next;
   logic [15:0] entry_clk;
   logic [7:0]  start_entry [16];
-
-  assign accept = axis_tvalid & tready_q;
 
   // Gate TREADY with the raw pin, so that it falls with core_rst_n before
   // the synchronized reset arrives. A beat taken internally in that window
   // is erased by the reset that follows.
   assign axis_tready = tready_q & rst_pin_n;
 
+  // Land every stream input in a register before any decision reads it.
+  // The input budget leaves too little of the cycle for a clock-gate enable,
+  // so the transfer is judged one cycle later from the registered pair.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_ready <= 1'b0;
+    end else begin
+      offer_ready <= tready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_valid <= axis_tvalid;
+  end
+
+  // load the beat only at edges where a transfer can happen
+  pcu_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (tready_q),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    beat_data  <= axis_tdata;
+    beat_mask  <= axis_tuser[15:0];
+    last_count <= axis_tuser[20:16];
+    beat_last  <= axis_tlast;
+  end
+
+  assign beat_valid = offer_valid & offer_ready;
+
   // count beats and mark the first beat of each packet
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr  <= 8'd0;
       first_beat <= 1'b1;
-      beat_valid <= 1'b0;
-    end else begin
-      beat_valid <= accept;
-      if (accept) begin
-        write_ptr  <= write_ptr + 8'd1;
-        first_beat <= axis_tlast;
-      end
+    end else if (beat_valid) begin
+      write_ptr  <= write_ptr + 8'd1;
+      first_beat <= beat_last;
     end
   end
 
+  assign beat_addr  = write_ptr[6:0];
+  assign first_next = beat_valid ? beat_last : first_beat;
+
   // normalize the byte count, 16 on every beat but the last
-  assign last_count    = axis_tuser[20:16];
   assign count_is_full = (last_count == 5'd0) | (last_count > 5'd16);
-  assign byte_count    = (axis_tlast & ~count_is_full) ? last_count : 5'd16;
-
-  // register the beat at the port
-  pcu_clock_gate u_beat_gate (
-    .clk       (clk),
-    .enable    (accept),
-    .scan_en   (scan_en),
-    .gated_clk (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
-    beat_addr  <= write_ptr[6:0];
-    beat_data  <= axis_tdata;
-    beat_mask  <= axis_tuser[15:0];
-    beat_count <= byte_count;
-    beat_last  <= axis_tlast;
-  end
+  assign beat_count    = (beat_last & ~count_is_full) ? last_count : 5'd16;
 
   // Take the release pointer into a register first. The occupancy is then
   // one cycle pessimistic, which only delays TREADY by a cycle.
@@ -102,11 +117,15 @@ module pcu_stream_intake (
     end
   end
 
+  // Count the beat in the port register and, while TREADY is high, one
+  // more at this edge. The pin is not read, so an edge without a transfer
+  // still counts, and TREADY can drop for a cycle at 127 beats.
   assign occupancy       = write_ptr - release_q;
-  assign queue_full_next = (occupancy == 8'd128) | ((occupancy == 8'd127) & accept);
+  assign queue_claim     = occupancy + 8'(beat_valid) + 8'(tready_q);
+  assign queue_full_next = queue_claim >= 8'd128;
 
   // push the start of each packet at its first beat
-  assign push      = accept & first_beat;
+  assign push      = beat_valid & first_beat;
   assign pop       = start_valid & start_ready;
   assign head_load = (~start_valid | pop) & (start_wr != start_rd);
 
@@ -153,8 +172,11 @@ module pcu_stream_intake (
     end
   end
 
-  // A pop in this cycle is left out, so TREADY rises a cycle after it.
-  assign start_full_next = (start_total == 5'd16) | ((start_total == 5'd15) & push);
+  // Count a start for the beat that may be taken at this edge when it would
+  // open a packet. A pop in this cycle is left out, so TREADY rises a cycle
+  // after it.
+  assign start_claim     = start_total + 5'(push) + 5'(tready_q & first_next);
+  assign start_full_next = start_claim >= 5'd16;
 
   // compute TREADY for the next cycle
   always_ff @(posedge clk) begin
@@ -188,12 +210,14 @@ module pcu_stream_intake (
     end
   end
 
-  // check the queue and start FIFO bounds
+  // check the queue and start FIFO bounds, beats in flight included
   always @(posedge clk) begin
     if (rst_n && checks_on) begin
       assert (occupancy <= 8'd128);
-      assert (!(accept && occupancy == 8'd128));
+      assert (queue_claim <= 8'd128);
+      assert (!(beat_valid && occupancy == 8'd128));
       assert (start_total <= 5'd16);
+      assert (start_claim <= 5'd16);
       assert (!(push && start_total == 5'd16));
       assert (5'(start_wr - start_rd) + 5'(start_valid) == start_total);
     end
