@@ -150,8 +150,11 @@ set partition_pins [partition_clock_pins]
 # strip (401 to 518 ps, run benxi_pcu_route_second), most of the skew across
 # both levels and the port registers' distance from the mean. Each leaf net
 # that drives register clock pins only, with a mean arrival more than 12 ps
-# before its clock's 95th percentile, gets BUFx12 stages at its driver, one
-# for each 20 ps that it lacks. A second pass corrects the first.
+# before its clock's 95th percentile, gets BUFx12 stages ahead of its
+# driver's input. A stage after the driver would speed up a leaf behind a
+# weak clock gate instead. Early flops on a net that also drives clock cells
+# are first moved behind a buffer of their own. The first pass takes 24 ps a
+# stage and rounds down, the second the mean that the first measured.
 proc leaf_nets {pins} {
   set leaves {}
   foreach pin $pins {
@@ -159,6 +162,7 @@ proc leaf_nets {pins} {
     dict lappend leaves [[$iterm getNet] getName] $pin
   }
   set pure {}
+  set mixed {}
   dict for {name leaf_pins} $leaves {
     set net [[ord::get_db_block] findNet $name]
     set loads 0
@@ -169,39 +173,85 @@ proc leaf_nets {pins} {
     }
     if {$loads == [llength $leaf_pins] && ![llength [$net getBTerms]]} {
       dict set pure $name $leaf_pins
+    } else {
+      dict set mixed $name $leaf_pins
     }
   }
-  return $pure
+  return [list $pure $mixed]
+}
+
+# Move the flops of a net that also drives clock cells behind a buffer of their own
+proc split_mixed {clock pins target tolerance} {
+  global block dbu
+  set split 0
+  dict for {name leaf_pins} [lindex [leaf_nets $pins] 1] {
+    if {[average_arrival $leaf_pins] >= $target - $tolerance} continue
+    set net [$block findNet $name]
+    set flops [lmap pin $leaf_pins {db_iterm $pin}]
+    lassign [[lindex $flops 0] getAvgXY] found x y
+    add_stage ${clock}_leaf_split_$split $x $y $net $flops
+    incr split
+  }
+  puts "$clock: $split leaves split from nets that also drive clock cells"
+}
+proc driver_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    foreach name {A CLK} {
+      set input [$inst findITerm $name]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return $input
+      }
+    }
+  }
+  return NULL
 }
 proc balance_leaves {clock pins} {
   global block dbu
-  set stage_delay 20.0
+  set stage_delay 24.0
   set tolerance 12.0
   set added 0
+  estimate_parasitics -placement
+  set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  set target [lindex $arrivals [expr {int(0.95 * ([llength $arrivals] - 1))}]]
+  split_mixed $clock $pins $target $tolerance
+  estimate_parasitics -placement
+  lassign [arrival_range $pins] earliest latest
+  puts [format "%s flops before the leaf stages: mean %.1f ps, %.1f to %.1f ps, target %.1f ps" $clock \
+    [average_arrival $pins] $earliest $latest $target]
   for {set pass 0} {$pass < 2} {incr pass} {
-    estimate_parasitics -placement
-    set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
-    set target [lindex $arrivals [expr {int(0.95 * ([llength $arrivals] - 1))}]]
-    set raised 0
-    dict for {name leaf_pins} [leaf_nets $pins] {
-      set lack [expr {$target - [average_arrival $leaf_pins]}]
+    set raised {}
+    dict for {name leaf_pins} [lindex [leaf_nets $pins] 0] {
+      set before [average_arrival $leaf_pins]
+      set lack [expr {$target - $before}]
       if {$lack <= $tolerance} continue
-      set net [$block findNet $name]
-      set stages [expr {max(1, int(round($lack / $stage_delay)))}]
+      set input [driver_input [$block findNet $name]]
+      if {$input eq "NULL"} continue
+      set stages [expr {$pass == 0 ? int(floor($lack / $stage_delay)) : int(round($lack / $stage_delay))}]
+      if {$stages < 1} continue
+      lassign [[$input getInst] getLocation] x y
       for {set stage 0} {$stage < $stages} {incr stage} {
-        set driver [lindex [lmap iterm [$net getITerms] {
-          expr {[$iterm getIoType] eq "OUTPUT" ? $iterm : [continue]}
-        }] 0]
-        lassign [[$driver getInst] getLocation] x y
-        set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "OUTPUT" ? [continue] : $iterm}}]
-        set net [add_stage ${clock}_leaf_delay_$added [expr {$x + 1.0 * $dbu}] $y $net $loads]
+        add_stage ${clock}_leaf_delay_$added [expr {$x - (1 + $stage) * 0.5 * $dbu}] $y [$input getNet] [list $input]
         incr added
       }
-      incr raised
+      lappend raised [list $leaf_pins $before $stages]
     }
-    puts [format "%s leaves, pass %d: %d raised toward %.1f ps" $clock $pass $raised $target]
+    estimate_parasitics -placement
+    set gained 0.0
+    set count 0
+    foreach item $raised {
+      lassign $item leaf_pins before stages
+      set gained [expr {$gained + ([average_arrival $leaf_pins] - $before)}]
+      incr count $stages
+    }
+    if {$count > 0} {
+      set stage_delay [expr {max(5.0, $gained / $count)}]
+    }
+    puts [format "%s leaves, pass %d: %d raised toward %.1f ps, %.1f ps a stage" $clock $pass \
+      [llength $raised] $target $stage_delay]
   }
-  estimate_parasitics -placement
   lassign [arrival_range $pins] earliest latest
   puts [format "%s flops after %d leaf stages: mean %.1f ps, %.1f to %.1f ps" $clock $added \
     [average_arrival $pins] $earliest $latest]
@@ -297,17 +347,19 @@ proc driver_location {net} {
   }
 }
 
-# The feed stands halfway to the SRAM's own buffer. Beside the tree's
-# driver, it drove up to 150 um of wire, and the SRAM buffers' inputs saw
-# 420 ps of slew at TT (run benxi_pcu_route_second).
+# The feed stands beside the tree's driver, so that the tree net carries no
+# long wire, and a repeater halfway to the SRAM's own buffer splits the wire
+# after it. With the feed alone driving up to 150 um, the SRAM buffers' inputs
+# saw 420 ps of slew at TT (run benxi_pcu_route_second).
 proc hang {buffer net} {
-  global sram_buffer_location
-  lassign [driver_location $net] driver_x driver_y
-  lassign $sram_buffer_location sram_x sram_y
-  $buffer setLocation [expr {round(($driver_x + $sram_x) / 2.0)}] [expr {round(($driver_y + $sram_y) / 2.0)}]
+  global sram_buffer_location sram_repeater
+  $buffer setLocation {*}[driver_location $net]
   set input [$buffer findITerm A]
   $input disconnect
   $input connect $net
+  lassign [$buffer getLocation] feed_x feed_y
+  lassign $sram_buffer_location sram_x sram_y
+  $sram_repeater setLocation [expr {round(($feed_x + $sram_x) / 2.0)}] [expr {round(($feed_y + $sram_y) / 2.0)}]
 }
 
 set sram_groups {}
@@ -352,6 +404,8 @@ dict for {group iterms} $sram_groups {
   foreach iterm $iterms {
     $iterm connect $net
   }
+  add_stage ${group}_sram_clk_repeater $x $y $feed [list [[$block findInst ${group}_sram_clk] findITerm A]]
+  set sram_repeater [$block findInst ${group}_sram_clk_repeater]
   set buffer [$block findInst ${group}_sram_clk_feed]
   set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
 

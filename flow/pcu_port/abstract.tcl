@@ -15,8 +15,11 @@ set without_drivers [open $views/pcu_port.views.sdc w]
 puts $without_drivers [join [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*set_driving_cell}] "\n"]
 close $without_drivers
 set routed [expr {$stage eq "6_final"}]
+set tree_built [expr {$routed || [string match {[45]_*} $stage]}]
 if {$routed} {
   read_spef $build/6_final.spef
+}
+if {$tree_built} {
   set ::clock_tree_built 1
 }
 read_constraints $views/pcu_port.views.sdc
@@ -24,11 +27,15 @@ read_constraints $views/pcu_port.views.sdc
 # Keep the scan arcs, so that one view serves both modes at the top
 unset_case_analysis [get_ports scan_en]
 
-# Take the built tree, or placement estimates with ideal clocks
+# Take the built tree with extracted or estimated wires, or ideal clocks
+# A view of the tree stage or the global routes lets the top build its tree
+# while the partition is routed. Its wires are placement estimates.
 set_routing_layers -signal M2-M5 -clock M4-M5
-if {$routed} {
+if {$tree_built} {
   set_propagated_clock [all_clocks]
-} else {
+}
+if {!$routed} {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
