@@ -37,4 +37,5 @@ signoff-early: place-pcu_port synth-benxi_pcu
 	signoff run signoff/pcu_port.toml --early build/pcu_port/3_place.odb
 	signoff run signoff/benxi_pcu.toml --early build/benxi_pcu/1_synth.v
 include flow/checks.mk
+include flow/handoff.mk
 include flow/sims.mk
