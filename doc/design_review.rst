@@ -197,3 +197,113 @@ Cases of the second review
      - The start is queued at the first beat and beats are freed as they are
        read. A beat read before it is written fails the packet as late.
      - Bench run ``queues``, a 200-beat packet written while it is received.
+
+Findings of the floorplan and clock review
+------------------------------------------
+
+The pin plan, the port rows, the top's power grid, the ends of scan chain 4,
+the stream-input port registers and the top's clock construction were
+written into the plan first and then read against the requirements alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The plan aligns the partitions to the strap pitch but not to the top's
+       M5 track grid. With the origin at 22.16 um every partition pin would
+       lie 32 nm off a top track, and the M7 grid falls half a track apart
+       between ports 0 and 2 and ports 1 and 3.
+     - high
+     - The first partition is placed at 22.176 um (462 tracks), the step is a
+       whole number of tracks, and the macro stage stops if a partition is off
+       the grid. At a pitch of at least three M7 tracks each pin keeps an M7
+       track within half a track whatever the offset.
+     - Macro stage of the top (error FLW 65), and the top's detailed route.
+   * - R3-2
+     - The plan gives no share of the 3% static-drop limit to either level and
+       no figure for the new grid.
+     - high
+     - 2% at the top and 1% in the partition, each measured by its own
+       sign-off run. Each SRAM has a grid of its own up to M8.
+     - Sign-off ir of both levels, and the IR sum of ``make targets``.
+   * - R3-3
+     - The changed plan does not say what each reset alone does, so a port
+       could take a transfer while the logic behind it is in reset.
+     - medium
+     - No change. The interface specification (Resets) gives what each reset
+       does alone and that no port takes a transfer while its logic is in
+       reset. ``axisN_tready`` is a register of the intake, which leaves reset
+       with the rest of the ``core_clk`` logic.
+     - Bench runs ``reset_core``, ``reset_cfg`` and ``reset_rx``.
+   * - R3-4
+     - The partitions' chains and the top's tree share only the clock port, so
+       the 5% derate applies to their whole latency, and delays matched at SS
+       need not hold at FF. The clock port stands inside port 1's SRAM and pin
+       area.
+     - medium
+     - The chains are matched at the tree stage, and the skew schedule now
+       holds every offset, the partitions' pins included, to its plan at SS
+       and at FF, with the plan of each corner taken from the tree stage.
+       Flat timing covers the derate on the paths across the boundary. The
+       clock pins stay at the middle of the north edge, as the plan sets them,
+       and no common trunk is built.
+     - ``make targets`` (skew schedule at SS and FF) and ``make flat-timing``.
+       The common trunk is not tried.
+   * - R3-5
+     - The flag outputs' 500 ps budget is not shown against the clock
+       latency of the partitions' C2 registers.
+     - medium
+     - No change. The flags are timed by sign-off from the mean clock arrival
+       at the top, and the partition's flag budget is derived from it
+       (Port budgets of the partition).
+     - Sign-off slack of the top, func mode at SS.
+   * - R3-6
+     - A stream port register can break the handshake: a beat in the register
+       may not be counted against the free entries, or a registered TVALID
+       may be combined with the current TREADY.
+     - medium
+     - The register holds TVALID and the TREADY that the source saw, and a
+       beat is written only when both were high. TREADY counts the beat in
+       the port register and one more while it is high, and two RTL
+       assertions check both counts.
+     - Bench runs ``queues`` and ``packet_ends``, in which each assertion was
+       seen to fail with its term removed.
+   * - R3-7
+     - 58% and 52% leave no room for the cells that the tree, repair and hold
+       buffers add.
+     - medium
+     - The targets are met at the floorplan, from the synthesized and
+       scan-swapped cells, which is where the floorplan check measures them.
+       The growth after it is reported in each run record.
+     - ``scripts/check_floorplan.tcl`` in CI.
+   * - R3-8
+     - The strip is sized from area, not from the PHY lane pitch.
+     - medium
+     - No change. The requirements give no lane pitch in figures, so the top's
+       PHY pins stand under the partition pins that they feed, and the
+       integration notes give their positions.
+     - Open: a lane pitch from the chip would set the partition step.
+   * - R3-9
+     - Input hold is not budgeted against the port registers' clock latency.
+     - low
+     - No change. Every input has a minimum delay of 0 ps from the mean clock
+       arrival in the SDC, and hold repair meets it. The hold-buffer area is
+       reported for each level.
+     - Sign-off slack (hold at FF) and the hold-buffer targets.
+   * - R3-10
+     - The synthesized cells exceed the estimated size.
+     - low
+     - The specification gives the planned size with its derivation by unit.
+     - Sizes, planned size table (``scripts/unit_size.sh``).
+   * - R3-11
+     - The pin pitch table did not follow from its own spans.
+     - low
+     - The table gives the least and the mean pitch, and says that the strap
+       tracks are left out.
+     - Pin pitch table, measured from the partition's LEF.
