@@ -45,8 +45,9 @@ Findings of the first review
      - high
      - Two aligner stages, the queue request from S1, and the C2 register
        driving ``flag_`` through wire only. Nominal 7 cycles, worst 9.
-     - Bench latency bound on every flag in every run, with straddling words,
-       bubbles and holds in run ``sop_offsets``.
+     - Bench check of every flag in every run against 10 cycles from the
+       elastic-buffer read that decides it (``runs/fail_flag_latency.rst``):
+       worst 9 in ``sop_offsets``, 8 at the minimum packet gap.
    * - DR-4
      - ``rx_rst_n0`` alone clears the write pointer while the status crosses
        separately, so the core side reads stale words and a stale start.

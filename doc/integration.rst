@@ -507,8 +507,8 @@ says.
    * - Setup at SS
      - -141.0 ps from ``axis3_tvalid`` to the start-entry clock gates of
        ``u_intake3``
-     - The specification requires every stream input to land in a port
-       register first. The RTL does not do so yet.
+     - Every stream input now lands in a port register first, and the
+       clock-gate enables come from registers.
    * - Scan ports of chain 4
      - ``scan_out[4]`` -252.7 ps setup, ``scan_in[4]`` -124.9 ps hold at SS
        and -90.7 ps at FF

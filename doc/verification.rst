@@ -388,7 +388,7 @@ run catches them.
 
    * - Mutant
      - Reason
-   * - ``pcu_stream_intake.sv:76``, port 2, ``last_count > 5'd16`` compared
+   * - ``pcu_stream_intake.sv:107``, port 2, ``last_count > 5'd16`` compared
        with 18
      - Redundant logic. The tracker again takes a count of 0 or above 16 as
        16 when it reads the beat back, so a count of 17 or 18 stored in the
