@@ -207,7 +207,10 @@ starts from that FIFO ahead of the packets it receives, so up to 20 packets
 can be queued and not yet started. ``tready`` rises in the second cycle after
 space is freed. It falls in the same cycle as the ``core_rst_n``
 pin, with no clock edge needed. A beat that the controller offers while
-``tready`` is 0 is not taken and must be held.
+``tready`` is 0 is not taken and must be held. Because every beat first lands
+in a port register, ``tready`` also counts one beat in flight: with 127 beats
+queued, or 15 starts, it can fall for one cycle after a cycle in which it was
+1 and no beat was offered.
 
 
 Comparison and results
