@@ -39,6 +39,13 @@ TARGET_PORT_IR ?= build/signoff/pcu_port/report.json
 TARGET_OFFSET_PLAN ?= $(FLOW_DIR)/pcu_port/offset_report.tcl
 TARGET_TOP_OFFSET_PLAN ?= $(FLOW_DIR)/benxi_pcu/offset_report.tcl
 
+# Offsets measured on each level's tree at each corner, which are the routed offsets' plan,
+# and the top's offsets on the inputs checked, which give the partitions' clock pins
+# The late timing rules write them (make timing-cts-pcu_port timing-cts-benxi_pcu timing-final-benxi_pcu).
+TARGET_PORT_TREE_REPORT ?= build/pcu_port/reports/clock_offsets_4_cts_{corner}.txt
+TARGET_TOP_TREE_REPORT ?= build/benxi_pcu/reports/clock_offsets_4_cts_{corner}.txt
+TARGET_TOP_FINAL_REPORT ?= build/benxi_pcu/reports/clock_offsets_$(if $(filter estimate,$(CHECK_INPUTS)),5_1_grt,6_final)_{corner}.txt
+
 flat_env = FLOW_HOME=$(FLOW_HOME) FLAT_ESTIMATE=$(CHECK_ESTIMATE) FLAT_PORT_SDC=$(PORT_SDC) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PORT_NETLIST=$(FLAT_PORT_NETLIST) \
   FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" FLAT_PORT_SPEF="$(FLAT_PORT_SPEF)"
@@ -105,7 +112,7 @@ $(CHECKS)/targets/clock_partition_%.log: FORCE
 	@echo "partition clock targets at $*"
 	@rm -f $(CHECKS)/targets/clock_partition_$*.txt
 	@$(call run_session,$@,$(flat_env) FLAT_SCOPE=partition FLAT_CORNER=$* FLAT_OUT=$(CHECKS)/targets \
-	  FLAT_SDC=$(PORT_SDC) TARGET_OFFSET_PLAN=$(TARGET_OFFSET_PLAN) \
+	  FLAT_SDC=$(PORT_SDC) TARGET_OFFSET_PLAN=$(TARGET_OFFSET_PLAN) TARGET_PORT_TREE_REPORT="$(TARGET_PORT_TREE_REPORT)" \
 	  TARGET_OUT=$(CHECKS)/targets/clock_partition_$*.txt $(STA) -no_splash -exit scripts/targets_clock.tcl)
 
 $(CHECKS)/targets/clock_flat_%.log: FORCE
@@ -114,11 +121,13 @@ $(CHECKS)/targets/clock_flat_%.log: FORCE
 	@rm -f $(CHECKS)/targets/clock_flat_$*.txt
 	@$(call run_session,$@,$(flat_env) FLAT_SCOPE=flat FLAT_CORNER=$* FLAT_OUT=$(CHECKS)/targets \
 	  FLAT_SDC=$(subst {mode},func,$(FLAT_SDC)) TARGET_OFFSET_PLAN=$(TARGET_OFFSET_PLAN) \
-	  TARGET_TOP_OFFSET_PLAN=$(TARGET_TOP_OFFSET_PLAN) \
+	  TARGET_TOP_OFFSET_PLAN=$(TARGET_TOP_OFFSET_PLAN) TARGET_TOP_TREE_REPORT="$(TARGET_TOP_TREE_REPORT)" \
+	  TARGET_TOP_FINAL_REPORT="$(TARGET_TOP_FINAL_REPORT)" \
 	  TARGET_OUT=$(CHECKS)/targets/clock_flat_$*.txt $(STA) -no_splash -exit scripts/targets_clock.tcl)
 
-target_logs = $(CHECKS)/targets/level_pcu_port.log $(CHECKS)/targets/level_benxi_pcu.log \
-  $(foreach corner,$(TARGET_CORNERS),$(CHECKS)/targets/clock_partition_$(corner).log $(CHECKS)/targets/clock_flat_$(corner).log)
+clock_logs = $(foreach corner,$(TARGET_CORNERS),$(CHECKS)/targets/clock_partition_$(corner).log \
+  $(CHECKS)/targets/clock_flat_$(corner).log)
+target_logs = $(CHECKS)/targets/level_pcu_port.log $(CHECKS)/targets/level_benxi_pcu.log $(clock_logs)
 
 # Judge every figure, and fail on any session that did not end cleanly
 targets: $(target_logs)
@@ -126,11 +135,20 @@ targets: $(target_logs)
 	  --ir pcu_port=$(TARGET_PORT_IR) --ir benxi_pcu=$(TARGET_TOP_IR) --summary $(CHECKS)/targets/summary.txt \
 	  --sessions $(target_logs)
 
+# Table of the skew schedule in the documentation, from the clock sessions of a routed run
+# SCHEDULE_RUNS names the runs that built the databases, for the table's heading.
+SCHEDULE_RUNS ?=
+SCHEDULE_DOC ?= doc/skew_schedule.rst
+
+skew-schedule: $(clock_logs)
+	$(PYTHON) scripts/skew_schedule.py --runs "$(SCHEDULE_RUNS)" --doc $(SCHEDULE_DOC) \
+	  --sessions $(clock_logs) --figures $(clock_logs:.log=.txt)
+
 # Each check must fail on its bad inputs
 test-flat-timing:
 	$(flat_env) tests/cases/flat_timing_bad.sh
 
 test-targets:
-	$(flat_env) tests/cases/targets_bad.sh
+	$(flat_env) CHECKS=$(CHECKS) tests/cases/targets_bad.sh
 
-.PHONY: flat-estimate flat-timing targets test-flat-timing test-targets
+.PHONY: flat-estimate flat-timing targets skew-schedule test-flat-timing test-targets

@@ -1,5 +1,60 @@
 # Clock targets of both levels
 
+# Read the offsets that a level's report gives at a corner
+# Lines other than offsets must be one of the two other kinds that the
+# report writes.
+proc offset_report {variable corner} {
+  if {![info exists ::env($variable)]} {
+    error "$variable is not set"
+  }
+  set path [string map [list "{corner}" $corner] $::env($variable)]
+  if {$path eq "" || ![file readable $path]} {
+    error "$variable: cannot read '$path'"
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set number {-?[0-9]+(?:\.[0-9]+)?}
+  set offset_line "^offset (\\w+) clock (\\w+) sinks (\\d+) planned_ps ($number) measured_ps ($number) error_ps $number"
+  append offset_line " reference_ps $number sink_spread_ps ${number}(?: inside_ps $number-$number from \\S+(?: timing)?)?\$"
+  set offsets {}
+  foreach line [split $text \n] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp $offset_line $line -> name clock sinks target measured]} {
+      if {[dict exists $offsets $name]} {
+        error "$path: offset $name is given twice"
+      }
+      dict set offsets $name [dict create clock $clock sinks $sinks target $target measured $measured path $path]
+    } elseif {![regexp "^hierarchy clock \\w+ top_flops_ps |^balance \\w+ against \\w+ planned_ps " $line]} {
+      error "$path: unparsed line: $line"
+    }
+  }
+  if {![dict size $offsets]} {
+    error "$path holds no offset"
+  }
+  return $offsets
+}
+
+# Take the plan from the tree stage's report, and for the flat design the top's routed report
+# These are read before the design, so that a missing or broken report
+# stops the session before the long reads. The routed report gives the
+# partitions' core_clk pins, which have no arrival in a flat design.
+set scope [expr {[info exists ::env(FLAT_SCOPE)] ? $::env(FLAT_SCOPE) : "flat"}]
+if {$scope eq "partition"} {
+  set reports {tree_offsets TARGET_PORT_TREE_REPORT}
+} else {
+  set reports {tree_offsets TARGET_TOP_TREE_REPORT top_routed TARGET_TOP_FINAL_REPORT}
+}
+foreach {name variable} $reports {
+  if {[catch {offset_report $variable $::env(FLAT_CORNER)} $name]} {
+    puts "FAIL [set $name]"
+    exit 1
+  }
+}
+dict for {name entry} $tree_offsets {
+  puts "plan of $name at $::env(FLAT_CORNER): [dict get $entry measured] ps from [dict get $entry path]"
+}
+
 source [file join [file dirname [info script]] flat_design.tcl]
 set output $::env(TARGET_OUT)
 set lines {}
@@ -66,7 +121,37 @@ proc split_pins {clock scheduled} {
   return [list $balanced $groups]
 }
 
-# Take the partition's offsets from its plan
+# Give an offset's plan, held against the clock and sinks found here and its design value
+proc planned_offset {name clock sinks design} {
+  global tree_offsets
+  if {![dict exists $tree_offsets $name]} {
+    stop "offset $name: the tree stage's report gives no plan for it"
+  }
+  set entry [dict get $tree_offsets $name]
+  if {[dict get $entry clock] ne $clock} {
+    stop "offset $name: planned on [dict get $entry clock], measured on $clock"
+  }
+  if {[dict get $entry sinks] != $sinks} {
+    stop "offset $name: [dict get $entry sinks] sinks at the tree stage, $sinks here"
+  }
+  if {$design ne "" && abs([dict get $entry target] - $design) > 0.5} {
+    stop "offset $name: the tree was built for [dict get $entry target] ps, the design value is now $design ps"
+  }
+  dict unset tree_offsets $name
+  return $entry
+}
+
+# Write an offset's figures: design value, plan, routed value and its error against the plan
+proc offset_figures {level name entry measured sinks} {
+  set planned [dict get $entry measured]
+  figure offset_target $level $name [dict get $entry target] ps
+  figure offset_plan $level $name $planned ps
+  figure offset $level $name $measured ps
+  figure offset_error $level $name [expr {$measured - $planned}] ps
+  figure offset_sinks $level $name $sinks count
+}
+
+# Take the partition's offsets and design values from its offset report
 source $::env(TARGET_OFFSET_PLAN)
 
 if {$scope eq "partition"} {
@@ -80,14 +165,15 @@ if {$scope eq "partition"} {
     figure insertion_partition pcu_port $clock [tcl::mathfunc::max {*}$everything] ps
 
     # Measure each offset of this clock against the mean of the balanced flops
-    foreach {name offset_clock planned pattern} $offset_plan {
+    foreach {name offset_clock design pattern} $offset_plan {
       if {$offset_clock ne $clock} continue
       if {![dict exists $groups $name]} {
         stop "offset $name: no flop matches $pattern"
       }
-      set measured [expr {[mean [arrivals [dict get $groups $name]]] - [mean $times]}]
-      figure offset pcu_port $name $measured ps
-      figure offset_error pcu_port $name [expr {$measured - $planned}] ps
+      set sinks [dict get $groups $name]
+      set measured [expr {[mean [arrivals $sinks]] - [mean $times]}]
+      set entry [planned_offset $name $clock [llength $sinks] $design]
+      offset_figures pcu_port $name $entry $measured [llength $sinks]
     }
   }
 } else {
@@ -138,11 +224,29 @@ if {$scope eq "partition"} {
     stop "found [llength $sram_pins] SRAM clock pins, expected 26"
   }
   set sram_times [arrivals $sram_pins]
-  set planned $sram_offset_plan
   set measured [expr {[mean $sram_times] - [mean $top_times]}]
-  figure offset benxi_pcu sram $measured ps
-  figure offset_error benxi_pcu sram [expr {$measured - $planned}] ps
-  figure offset_spread benxi_pcu sram [spread $sram_times] ps
+  set entry [planned_offset srams core_clk [llength $sram_pins] $sram_offset_plan]
+  offset_figures benxi_pcu srams $entry $measured [llength $sram_pins]
+  figure offset_spread benxi_pcu srams [spread $sram_times] ps
+
+  # Take the partitions' core_clk pins from the top's routed report, once it is shown to be of this database
+  # Its SRAM offset must match the one measured here, since both count the
+  # same pins against the same flops on the same parasitics.
+  if {![dict exists $top_routed srams] || ![dict exists $top_routed partitions]} {
+    stop "[dict get [lindex [dict values $top_routed] 0] path] lacks the srams or the partitions offset"
+  }
+  set routed_srams [dict get $top_routed srams measured]
+  if {abs($routed_srams - $measured) > 1.0} {
+    stop "the top's routed report gives the SRAMs $routed_srams ps, this session [format %.1f $measured] ps"
+  }
+  set pins [dict get $top_routed partitions]
+  set entry [planned_offset partitions core_clk [dict get $pins sinks] ""]
+  offset_figures benxi_pcu partitions $entry [dict get $pins measured] [dict get $pins sinks]
+}
+
+# Stop on an offset that the tree stage planned and this session did not measure
+if {[dict size $tree_offsets]} {
+  stop "offsets planned at the tree stage but not measured: [dict keys $tree_offsets]"
 }
 
 set file [open $output w]

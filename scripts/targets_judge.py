@@ -25,13 +25,18 @@ JUDGED = {
     ("skew_hierarchy", "benxi_pcu", "core_clk", "SS"): ("max", 100.0),
     ("skew_hierarchy", "benxi_pcu", "cfg_clk", "SS"): ("max", 100.0),
     ("insertion", "benxi_pcu", "core_clk", "SS"): ("max", 600.0),
-    ("offset_error", "pcu_port", "phy_capture", "SS"): ("abs", 15.0),
-    ("offset_error", "pcu_port", "aligner", "SS"): ("abs", 15.0),
-    ("offset_error", "benxi_pcu", "sram", "SS"): ("abs", 15.0),
 }
 for port in range(4):
     JUDGED[("skew_hierarchy", "benxi_pcu", f"rx_clk{port}", "SS")] = ("max", 100.0)
     JUDGED[("insertion", "benxi_pcu", f"rx_clk{port}", "SS")] = ("max", 350.0)
+
+# Each scheduled offset, routed, lies within 15 ps of its plan at the tree stage of the same corner
+# TT is judged whenever its sessions ran, and is listed as not measured otherwise.
+OFFSETS = [("pcu_port", "phy_capture"), ("pcu_port", "aligner"), ("benxi_pcu", "srams"), ("benxi_pcu", "partitions")]
+for level, name in OFFSETS:
+    for corner in ("SS", "FF"):
+        JUDGED[("offset_error", level, name, corner)] = ("abs", 15.0)
+JUDGED_WHEN_MEASURED = {("offset_error", level, name, "TT"): ("abs", 15.0) for level, name in OFFSETS}
 
 IR_LIMITS = {"pcu_port": 1.0, "benxi_pcu": 2.0}
 IR_TOTAL = 3.0
@@ -129,7 +134,14 @@ def main():
     failed = 0
 
     # Judge each figure, and the ones that are missing
-    for key, (rule, limit) in JUDGED.items():
+    notes = []
+    judged = dict(JUDGED)
+    for key, rule in JUDGED_WHEN_MEASURED.items():
+        if key in figures:
+            judged[key] = rule
+        else:
+            notes.append(f"note {' '.join(key)} not measured, so not judged")
+    for key, (rule, limit) in judged.items():
         if key not in figures:
             problems.append(f"missing figure: {' '.join(key)}")
             continue
@@ -138,7 +150,7 @@ def main():
         failed += verdict == "FAIL"
         rows.append((verdict, *key, f"{value:.2f} {unit}", limit_text(rule, limit), estimate))
     for key, (value, unit, estimate) in sorted(figures.items()):
-        if key not in JUDGED:
+        if key not in judged:
             rows.append(("info", *key, f"{value:.2f} {unit}", "", estimate))
 
     # Add the levels' drops, which share one budget
@@ -162,14 +174,15 @@ def main():
                      f"<= {IR_TOTAL:g}", False))
 
     order = ["utilization", "slvt_share", "hold_buffer_share", "skew_partition", "skew_hierarchy", "insertion",
-             "insertion_partition", "earliest_flop", "latest_flop", "offset_error", "offset", "offset_spread",
-             "ir_drop", "ir_drop_sum"]
+             "insertion_partition", "earliest_flop", "latest_flop", "offset_error", "offset", "offset_plan",
+             "offset_target", "offset_sinks", "offset_spread", "ir_drop", "ir_drop_sum"]
     rows.sort(key=lambda row: (order.index(row[1]) if row[1] in order else len(order), row[0] == "info",
                                row[2], row[4], row[3]))
     lines = []
     for verdict, target, level, scope, corner, figure, limit, estimate in rows:
         note = " (estimate)" if estimate else ""
         lines.append(f"{verdict:4} {target:18} {level:9} {scope:12} {corner:4} {figure:>14} {limit:>12}{note}")
+    lines.extend(notes)
     for problem in problems:
         lines.append(f"FAIL {problem}")
     failed += len(problems)
