@@ -45,6 +45,8 @@ step mutants-pcu_port signoff_step build/ci/mutants-pcu_port.log signoff/pcu_por
   --only mutants --out build/signoff/ci-mutants-pcu_port -j "${THREADS}"
 step mutants-benxi_pcu signoff_step build/ci/mutants-benxi_pcu.log signoff/benxi_pcu.toml \
   --only mutants --out build/signoff/ci-mutants-benxi_pcu -j "${THREADS}"
+step bench-flag-latency make bench
+step flag-latency-fails tests/cases/flag_latency_bad.sh
 step reset-sim make reset-sim
 step reset-sim-fails make test-reset-sim
 step place-pcu_port make place-pcu_port NUM_CORES="${THREADS}"
