@@ -50,7 +50,16 @@ step scan-shift-benxi_pcu make scan-shift-benxi_pcu SCAN_DB_pcu_port=build/pcu_p
   SCAN_DB_benxi_pcu=build/benxi_pcu/6_final.odb
 step reset-sim make reset-sim
 step flat-timing make flat-timing
+
+# Time the tree stage and the routed top at each corner, which the skew
+# schedule takes its plan and routed offsets from
+step offset-reports make timing-cts-pcu_port timing-cts-benxi_pcu timing-final-benxi_pcu NUM_CORES="${THREADS}"
 step targets make targets
+step skew-schedule make skew-schedule
+
+# Gather the hand-off views and read them back
+step handoff make handoff NUM_CORES="${THREADS}" HANDOFF_PORT_RUN="${HANDOFF_PORT_RUN:-signoff}" \
+  HANDOFF_TOP_RUN="${HANDOFF_TOP_RUN:-signoff}"
 
 if ((failed > 0)); then
   echo "failed steps: ${failures[*]}"
