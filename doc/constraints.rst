@@ -380,10 +380,11 @@ partition pin lies on a top M5 track. The macro stage stops if one does not.
 
 The partitions sit in R0 along the south edge of the core, in name order from
 west to east, starting 20 um from the core's west edge with 9.648 um channels.
-They stand 2.16 um (eight rows) above the core's south edge. Four rows of
-that, the rest being the partitions' keep-out, hold the port buffers of the
-PHY and receive pins, which meet partition pins only. 2.16 um keeps the
-partitions on both the rows and the M4 tracks.
+They stand 4.32 um (sixteen rows) above the core's south edge. The tap
+stage cuts the rows within 2 um of a macro, so eight rows stay below the
+partitions, and they hold the port buffers of the PHY and receive pins,
+which meet partition pins only. A multiple of 2.16 um keeps the partitions
+on both the rows and the M4 tracks.
 The AXI4-Lite slave and the registers fill the west end. Each port's three
 queue SRAMs sit on the north edge over the east half of their partition, in
 R0 with a 12 um gap to the west of each, since their pins are on the west

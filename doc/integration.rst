@@ -40,8 +40,8 @@ die area is 87,000 um2. The block is built for R0, with the PHY to its south.
        name order from west to east. The first starts 20 um from the core's
        west edge (x = 22.176 um in run ``benxi_pcu_route_second``), and each
        next one 158.688 um further east (29 pitches of the M5 straps), which
-       leaves channels of 9.648 um. They stand 2.16 um above the core's south
-       edge, over four rows that hold the port buffers of the PHY and receive
+       leaves channels of 9.648 um. They stand 4.32 um above the core's south
+       edge, over eight rows that hold the port buffers of the PHY and receive
        pins.
    * - Queue SRAMs
      - Three ``fakeregfile_128x64`` for each port, in R0 on the north edge

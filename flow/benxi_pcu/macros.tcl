@@ -72,15 +72,18 @@ proc served_partition {sram} {
 }
 
 # Put the four partitions in R0 along the south edge, in name order
-# They stand 2.16 um (eight rows) above the core's south edge, so that the
+# They stand 4.32 um (sixteen rows) above the core's south edge, so that the
 # top's port buffers for the PHY pins have rows between the pins and the
-# partitions. 2.16 um keeps the partitions on the rows and on the M4 tracks.
+# partitions. The tap stage cuts the rows within 2 um of a macro, which
+# leaves eight. At 2.16 um none were left, and of the 576 PHY port buffers
+# 235 stood above the partition row. A multiple of 2.16 um keeps the
+# partitions on the rows and on the M4 tracks.
 set partitions [instances_of pcu_port]
 if {[llength $partitions] != 4} {
   utl::error FLW 60 "expected 4 pcu_port instances, found [llength $partitions]"
 }
 set partition_width [expr {[[[lindex $partitions 0] getMaster] getWidth] / double($dbu)}]
-set port_rows 2.16
+set port_rows 4.32
 set x [expr {$core_left + $west_end}]
 foreach partition $partitions {
   place $partition $x [expr {$core_bottom + $port_rows}] R0
