@@ -3,9 +3,9 @@ Benxi-PCU interface specification
 
 Benxi-PCU compares the packets that the tester receives on 16 lanes, grouped as
 four ports of four lanes, with the packets that the pattern memory controller
-expects. This document gives everything that is seen at the ports and in the
-registers, fully enough to verify the block from. The internal structure is in
-the design specification.
+expects. Everything that is seen at the ports and in the registers is given
+here, fully enough to verify the block from, and the design specification
+gives the internal structure.
 
 Every time in this document is counted in ``core_clk`` cycles unless it says
 otherwise. A cycle number such as "cycle t+2" counts rising edges of
@@ -132,8 +132,8 @@ must arrive within 6 words of each other. A lane that leads by more than that
 overwrites a word that was not yet read, which sets that lane's bit of
 ``STATUS.overflow`` and restarts the deskew.
 
-Rate compensation: a column of 16 skip symbols, one word on every lane, may be
-dropped when the elastic buffers are more than half full. Each dropped column
+For rate compensation, a column of 16 skip symbols (one word on every lane)
+may be dropped when the elastic buffers are more than half full. Each dropped column
 counts in ``SKIP_DROPS``. The link must send such a column at least once every
 3,000 words, so that a ``rx_clkN`` 300 ppm faster than ``core_clk`` cannot
 overflow the buffers.
@@ -147,7 +147,7 @@ Packets
 
 A packet starts at a start-of-packet pattern. Two patterns are configured
 (``SOP0`` and ``SOP1``). Each pattern has four bytes and four control flags,
-compared under a mask: bits 31:0 of ``SOPn_VALUE`` are bytes 0 to 3 (byte 0 in
+compared under a mask. Bits 31:0 of ``SOPn_VALUE`` are bytes 0 to 3 (byte 0 in
 bits 7:0), bits 3:0 of ``SOPn_CTRL`` are their flags, and the matching mask
 fields select the bits that must be equal. A pattern whose data and flag masks
 are both zero is disabled. The pattern is tested at each of the 16 byte offsets
@@ -197,8 +197,9 @@ of ``core_clk`` at which ``axisN_tvalid`` and ``axisN_tready`` are both 1.
      - 1 on the last beat of the packet
 
 The expected length is 16 times the number of beats before the last, plus the
-last beat's count. A packet may be longer than the queue of 128 beats: its
-start is queued at its first beat, and its beats are freed as they are read.
+last beat's count. A packet may be longer than the queue of 128 beats,
+because its start is queued at its first beat and its beats are freed as they
+are read.
 
 ``axisN_tready`` is 0 while the queue holds 128 beats, while the port's
 start FIFO of 16 packets is full, and while ``core_rst_n`` is low or its
@@ -208,7 +209,7 @@ can be queued and not yet started. ``tready`` rises in the second cycle after
 space is freed. It falls in the same cycle as the ``core_rst_n``
 pin, with no clock edge needed. A beat that the controller offers while
 ``tready`` is 0 is not taken and must be held. Because every beat first lands
-in a port register, ``tready`` also counts one beat in flight: with 127 beats
+in a port register, ``tready`` also counts one beat in flight. With 127 beats
 queued, or 15 starts, it can fall for one cycle after a cycle in which it was
 1 and no beat was offered.
 
@@ -257,11 +258,11 @@ Each packet has exactly one result, which pulses one of ``flag_pass[N]`` and
        oldest expected packet, if one is queued, and fails it, and discards
        bytes up to the next idle or pattern match. ``LOST_RUN`` of 0 turns this
        off. Runs are counted from the first kept byte after an idle or a
-       match, so set ``LOST_RUN`` to 16 or more.
+       match, so you should set ``LOST_RUN`` to 16 or more.
 
 A packet passes when it ends exactly at its expected length and every compared
-byte matched. ``flag_pass`` then pulses for the byte or event that ends it: the
-idle byte, the new match, or the disable or reset.
+byte matched. ``flag_pass`` then pulses for the byte or event that ends it,
+which is the idle byte, the new match, or the disable or reset.
 
 Once a packet has failed, later failures of the same packet are not reported.
 After a short or late failure, or at the end of a packet that failed early,
@@ -315,20 +316,21 @@ than its FIFO can absorb.
      - Beat of the expected packet at the failure, counted from 0, 4,095 at most
    * - 43:28
      - For a mismatch, the bytes of that beat that differ among those compared
-       in the failing cycle; else 0
+       in the failing cycle, and 0 otherwise
    * - 46:44
      - Reason code
    * - 54:47
-     - For a mismatch, the received byte at the lowest differing position; else 0
+     - For a mismatch, the received byte at the lowest differing position, and
+       0 otherwise
    * - 62:55
-     - For a mismatch, the expected byte there; else 0
+     - For a mismatch, the expected byte there, and 0 otherwise
    * - 63
-     - Port within the pair: 0 for ports 0 and 2, 1 for ports 1 and 3
+     - Port within the pair (0 for ports 0 and 2, 1 for ports 1 and 3)
 
 Entry i of log n is read at ``0x1000 + 0x800 n + 8 i`` (bits 31:0) and four
 bytes above (bits 63:32). An entry at or above ``LOGn_LEVEL`` reads as 0.
 A read and a write of the same entry in one cycle cannot happen, because the
-read takes the RAM first: a record whose write has not finished reads as 0.
+read takes the RAM first. A record whose write has not finished reads as 0.
 Writing 1 to ``LOG_CTRL.clearN`` sets ``LOGn_LEVEL`` to 0, and the old entries
 then read as 0.
 
@@ -339,7 +341,7 @@ Registers
 The registers are on ``cfg_clk``. Addresses are byte addresses, and every
 register is 32 bits wide. Bits not listed read as 0 and ignore writes. A write
 updates only the bytes whose ``wstrb`` bit is 1. Reads of unused addresses give
-0, and writes to them are ignored; both end with OKAY.
+0, and writes to them are ignored. Both end with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -364,11 +366,11 @@ updates only the bytes whose ``wstrb`` bit is 1. Reads of unused addresses give
    * - 0x018
      - ``LOG_CTRL``
      - WO
-     - 0 ``clear0``, 1 ``clear1``: write 1 to empty a log
+     - 0 ``clear0``, 1 ``clear1`` (write 1 to empty a log)
    * - 0x100 + 0x40 N
      - ``CTRL``
      - RW
-     - 0 ``enable`` (0). Bit 1 ``clear`` is write-only: write 1 to clear the
+     - 0 ``enable`` (0). Bit 1 ``clear`` is write-only. Writing 1 clears the
        port's counters, packet number and ``STATUS.overflow``.
    * - 0x104 + 0x40 N
      - ``CODES``
@@ -397,7 +399,7 @@ updates only the bytes whose ``wstrb`` bit is 1. Reads of unused addresses give
    * - 0x124 + 0x40 N
      - ``STATUS``
      - RO
-     - 3:0 ``overflow`` per lane, sticky; 4 ``locked``; 5 ``rx_reset``
+     - 3:0 ``overflow`` per lane (sticky), 4 ``locked``, 5 ``rx_reset``
    * - 0x128 + 0x40 N
      - ``PASS_COUNT``
      - RO
@@ -426,8 +428,8 @@ updates only the bytes whose ``wstrb`` bit is 1. Reads of unused addresses give
 A register write takes effect at the ``cfg_clk`` edge after the handshake.
 Its configuration reaches ports 0 to 3 one, two, two and three ``core_clk``
 cycles later, and a status or counter read shows values at most three
-``core_clk`` cycles older than the read handshake. Change ``CODES``, ``SOPn_*`` and
-``LOST_RUN`` only while the port is disabled. ``rx_reset`` is 1 while the
+``core_clk`` cycles older than the read handshake. You must change ``CODES``,
+``SOPn_*`` and ``LOST_RUN`` only while the port is disabled. ``rx_reset`` is 1 while the
 receive side of the port is in reset or has not yet finished its reset
 handshake.
 
@@ -438,8 +440,8 @@ The slave takes a write when ``awvalid`` and ``wvalid`` are both 1, raising
 ``awready`` and ``wready`` together for one cycle, and answers with
 ``bvalid`` in the next cycle. It takes a read when ``arvalid`` is 1 and answers
 with ``rvalid`` two ``cfg_clk`` cycles later for a register, and at most four
-for a log entry. It holds one write and one read at a time: no new address is
-taken until ``bready`` or ``rready`` has ended the previous response.
+for a log entry. It holds one write and one read at a time, and no new address
+is taken until ``bready`` or ``rready`` has ended the previous response.
 
 A write and a read of the same register taken in the same cycle are both
 served, and the read returns the value from before the write.
@@ -470,8 +472,8 @@ transfer while the logic behind it is in reset.
        has reached the ``cfg_clk`` side. A log read that the slave took before
        the pin fell ends with SLVERR and data 0, unless its data had already
        reached the ``cfg_clk`` side, in which case it ends with OKAY. Register values on
-       ``cfg_clk`` are kept. A packet that arrives during reset is lost; the
-       elastic buffers are empty after it.
+       ``cfg_clk`` are kept. A packet that arrives during reset is lost, and
+       the elastic buffers are empty after the reset.
    * - ``cfg_rst_n``
      - Returns every register to its reset value, so every port is disabled
        and ends its packet in progress. ``axil_bvalid`` and ``axil_rvalid``
