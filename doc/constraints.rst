@@ -5,9 +5,7 @@ Benxi-PCU is built at two levels, the partition ``pcu_port`` and the top level
 ``benxi_pcu``, each in two modes, ``func`` and ``shift``. Each level and mode
 has its own SDC in ``constraints/``. Times are in ps and capacitances in fF,
 as in the ASAP7 Liberty files. Setup is timed at SS (0.63 V, 100 C) and hold
-at FF. This guide gives the clocks, the port budgets and where they come from,
-every timing exception with its reason, and how the floorplan is sized and
-laid out.
+at FF.
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +61,8 @@ Clocks
 
 ``cfg_clk`` comes from the same PLL as ``core_clk`` with rising edges aligned,
 so paths between the two are timed in full. The receive clocks are
-asynchronous to ``core_clk`` and to each other. There are no clock groups:
-every crossing keeps a bound (see Exceptions).
+asynchronous to ``core_clk`` and to each other. There are no clock groups,
+because every crossing keeps a bound (see Exceptions).
 
 Every SDC sets 5% derates, early and late, on cells and nets. The SRAM
 Liberty files have a typical view only, so the top's SDC derates
@@ -136,13 +134,13 @@ The partition's budgets are derived from the top's budgets and from what lies
 between the two levels. Every path that crosses the boundary falls in one of
 four groups:
 
-* the PHY data enter the partition's south edge straight from the top's south
-  edge, a few um away, beside the ``rx_clk`` pin;
+* The PHY data enter the partition's south edge straight from the top's
+  south edge, a few um away, beside the ``rx_clk`` pin.
 * ``flag_`` is driven by the partition's C2 register through wire and buffers
-  only, up to the top's north edge;
-* the queue read crosses from the SRAMs on the north edge down into the
-  partition's input register;
-* configuration, status, queue requests and fail records are ``core_clk``
+  only, up to the top's north edge.
+* The queue read crosses from the SRAMs on the north edge down into the
+  partition's input register.
+* Configuration, status, queue requests and fail records are ``core_clk``
   register-to-register paths between the levels, which share the period
   equally.
 
@@ -246,8 +244,8 @@ The design specification sets the shapes and the targets: a 5:1 strip, 58%
 utilization in the partitions and 52% at the top, channels of at most 10 um
 between partitions.
 The flow computes the sizes from each synthesis of each level, so the
-numbers below come from the runs recorded in ``runs/pcu_port_route_third.rst``
-and ``runs/benxi_pcu_route_second.rst``.
+numbers below come from runs ``pcu_port_route_third`` and
+``benxi_pcu_route_second`` (see their run records).
 
 Partition
 ~~~~~~~~~
@@ -446,8 +444,8 @@ ASAP7. After global placement the chains are stitched by location:
   count from registers at the top. The ``cfg_clk`` flops form chain 5.
 
 Every chain ends in a ``DLLx1_ASAP7_75t_R`` lockup latch on its clock, placed
-beside its ``scan_out`` pin. A synchronizer's first stage never ends a chain:
-a flop that samples a raw reset pin or another clock's flop, or that the
+beside its ``scan_out`` pin. A synchronizer's first stage never ends a chain.
+A flop that samples a raw reset pin or another clock's flop, or that the
 synchronizer wrappers name ``stage1``, is moved back in its chain. The
 chains invert at every ``SDFH``, since it has only ``QN``.
 
@@ -468,14 +466,14 @@ before it was redone.
    * - ``make synth-pcu_port``, ``make synth-benxi_pcu``
      - ``1_synth.v``, the top with ``pcu_port`` as a black box
    * - ``make floorplan-NAME``
-     - ``2_floorplan.odb``: scan swap, floorplan, macros (top), pins, taps,
-       power grid
+     - ``2_floorplan.odb`` after the scan swap, floorplan, macros (top),
+       pins, taps and power grid
    * - ``make gpl-pcu_port``
      - ``3_1_global.odb``, through global placement
    * - ``make place-NAME``
-     - ``3_place.odb``: global placement, stitching, port buffers and
-       electrical repair, setup repair, detailed placement; timing reports
-       at SS in both modes under ``build/NAME/reports``
+     - ``3_place.odb`` after global placement, stitching, port buffers and
+       electrical repair, setup repair and detailed placement, with timing
+       reports at SS in both modes under ``build/NAME/reports``
    * - ``make abstract-pcu_port``
      - LEF and SS, TT and FF Liberty views of the placed partition, each
        written in a session of its own, which the top reads. They hold no
@@ -506,7 +504,7 @@ Flat timing and the project's targets
 -------------------------------------
 
 Sign-off times the top with the partition's Liberty view, so it never sees
-a path inside a partition from the top's clock ports, and it does not
+a path inside a partition from the top's clock ports. It also does not
 measure several of the specification's targets. Two make targets cover
 them. Both read the final views by default, and both end with a non-zero
 exit on any failure, including a missing file, an unread report, a failed
@@ -536,7 +534,7 @@ session or a time-out (30 minutes a session, ``CHECK_TIMEOUT``).
    * - ``make test-flat-timing``, ``make test-targets``
      - Runs each check on the bad inputs in ``tests/cases/``, on which it
        must fail. The bad inputs are made from the same inputs as the
-       checks, so before routing add ``CHECK_INPUTS=estimate``.
+       checks, so before routing you must add ``CHECK_INPUTS=estimate``.
 
 The flat run adds one group of exceptions to the top's SDC. The crossings
 between ``rx_clk`` and ``core_clk`` lie inside the partition, and the top's
