@@ -107,7 +107,7 @@ Routing layers
 The partitions route signals on M2 to M5 and the top on M2 to M7, and over
 the partitions the top has only M6 and M7. M8 and M9 carry the block's power
 mesh and no signal, and they are the layers left to you for the chip's power
-grid. Route no chip signal over the block.
+grid. You must not route any chip signal over the block.
 
 
 Clocks
@@ -479,7 +479,7 @@ Open items
 ----------
 
 The partition ``pcu_port`` is signed off (SIGNOFF PASS, run
-``pcu_port_route_third``). The top ``benxi_pcu`` is not: its sign-off printed
+``pcu_port_route_third``). The top ``benxi_pcu`` is not. Its sign-off printed
 SIGNOFF FAIL with eight checks open (run ``benxi_pcu_route_second``). Every
 miss stands in ``signoff/pending`` with its figure. Several were made by the
 layout that the committed scripts have since changed, as the last column
