@@ -5,9 +5,9 @@ The top-level testbench ``tb_benxi_pcu`` instantiates ``benxi_pcu`` once, as
 ``dut``, with the project's simulation models of the two SRAM macros, and
 tests the four ``pcu_port`` partitions where they stand. It was written from
 the interface specification. Every result that the design reports is
-predicted by a reference model, ``pcu_model_pkg``, which reads only what the
-bench sends: the byte stream of each port after deskew and the expected
-packets taken by each AXI4-Stream.
+predicted by a reference model, ``pcu_model_pkg``. The model reads only what
+the bench sends, which is the byte stream of each port after deskew and the
+expected packets taken by each AXI4-Stream.
 
 Every pin is driven and sampled by the top module at fixed points of each
 cycle. The bench's classes compute what to drive and check what was sampled,
@@ -38,7 +38,7 @@ The bench needs a timescale of ``1ns/1fs``, because a receive clock 300 ppm
 off ``core_clk`` differs from it by 0.3 ps. The clock gate wrapper
 instantiates the kit cell ``ICGx1_ASAP7_75t_R``, so your own Verilator builds
 must add ``asap7sc7p5t_SEQ_RVT_TT_220101.v`` from the ASAP7 platform's
-``verilog/stdcell`` folder, where it lies.
+``verilog/stdcell`` folder.
 
 Clocks and timing
 -----------------
@@ -229,9 +229,10 @@ Test plan
        of all ports start together once 120 of their beats are queued, so
        each still has about 120 words to go when its last beat is written.
        Ports 0 and 1 have a full start FIFO with a beat waiting, ports 2 and
-       3 offer a first beat in the cycle the pin falls. First round: a log
-       read taken just before the pin falls. Second round: a write offered in
-       the cycle the pin falls and a log read offered during the reset.
+       3 offer a first beat in the cycle the pin falls. The first round has a
+       log read taken just before the pin falls. The second round has a write
+       offered in the cycle the pin falls and a log read offered during the
+       reset.
      - Readies low with the pin, the cut log read ends with SLVERR and 0, the
        other accesses complete after the release, STATUS, counters and log
        levels cleared, the beat held across the reset is the first queued
@@ -283,7 +284,7 @@ Test plan
        dropped (16 or 17 of 24 per port in the run with seed 1).
      - DR-3, DR-8, case 1
    * - ``packet_ends``
-     - On every port, first after the core reset: a damaged start with
+     - On every port, first after the core reset, a damaged start with
        ``LOST_RUN`` of 20 closely followed by a good packet. Then short,
        long, mismatching and beat-aligned short packets
        each followed at the minimum gap by a good one. 36 of 40 bytes with
@@ -296,7 +297,7 @@ Test plan
        first 200 beats), each followed at the minimum gap by an unexpected
        packet, with every ``rx_clk`` at the ``core_clk`` rate. A final
        17-byte packet with its last byte wrong followed by a long idle. A
-       disable in mid-packet. Then, with ``LOST_RUN`` of 20: damaged starts
+       disable in mid-packet. Then, with ``LOST_RUN`` of 20, damaged starts
        followed by good packets, a start pattern among the discarded bytes, a
        lost start with nothing queued, runs of 20 and 21 kept bytes that
        follow an idle in mid-word or at byte 15, a lost start and a match in
@@ -368,9 +369,9 @@ failed on the RTL of that time.
      - ``packet_ends`` (flag latency bound)
    * - A read one to four beats ahead of the write pointer taken as written
      - ``packet_ends`` (no late failure where one was due), ``reset_core``
-   * - The RTL before the fix of the lost start's read stop: after a reset
-       the compare tag and the first read's tag are both 0, so a lost start
-       ended the next packet's reads
+   * - The RTL before the fix of the lost start's read stop. After a reset
+       the compare tag and the first read's tag were both 0, so a lost start
+       ended the next packet's reads.
      - ``packet_ends`` (the packet after the first lost start failed as late)
 
 Mutation check
@@ -444,9 +445,8 @@ depends on the draw and can be lost when the run changes.
 
 With these cases the partition check caught 27 of 30 mutants over all
 modules and 14 of 20 in control logic, against bars of 26 and 14. The nine
-survivors are below. The first has no effect at the ports. The others were
-not traced to a test in the time available, and each row says how far the
-analysis went.
+survivors are below. The first has no effect at the ports. The others have
+not been traced to a test, and each row says how far the analysis went.
 
 .. list-table::
    :header-rows: 1
@@ -524,9 +524,9 @@ clock pin on one 100 MHz clock as in the shift mode's constraints, and holds
 every other input at 0. The design has no test-mode input, because the clock
 gates take their test enable from ``scan_en``. The bench shifts a
 pseudo-random stream into each chain for the longest chain's length plus 256
-cycles, and samples ``scan_out`` before each rising edge. A chain passes when every bit after its traced length is
-the bit shifted in that many cycles before, inverted for an odd number of
-inversions, and is never unknown. For a failing chain the bench names the
+cycles, and samples ``scan_out`` before each rising edge. A chain passes when
+every bit after its traced length is the bit shifted in that many cycles
+before, inverted for an odd number of inversions, and is never unknown. For a failing chain the bench names the
 length and polarity that the output does follow, if any.
 
 Verilator runs the netlist from two random starts of every flop. The cells
@@ -612,10 +612,10 @@ finding below. The whole target takes about 6 minutes.
      - the trace stops at the undriven net
    * - ``scan_enable``
      - ``SE`` tied low, chain 2
-     - Verilator: chain 2 follows its input at no length
+     - chain 2 follows its input at no length (Verilator)
    * - ``clock``
      - ``CLK`` tied low, chain 3
-     - Icarus: chain 3's ``scan_out`` unknown after the flush
+     - chain 3's ``scan_out`` unknown after the flush (Icarus)
 
 The simulation has no delays, so it shows the order and connection of the
 chains, not their hold timing, which the shift mode's timing checks cover.
@@ -678,7 +678,6 @@ The following is not checked:
 * The flag latency from the elastic-buffer read in the sign-off command's
   bench runs, on RTL and on netlists, which have no probes. It is checked
   only in ``tb/run_bench.sh``.
-
 * Results while the port is unlocked after an overflow. The overflow runs
   send no packets then.
 * The exact ``SKIP_DROPS`` count, which depends on the buffer fill. Only its
