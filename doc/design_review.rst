@@ -6,7 +6,7 @@ reviewers who had no part in it, and again later by a reading of the plan and
 the requirements alone. Each finding below is a case that failed on the plan as
 it then stood. The fix is in the design specification or the interface
 specification, and the last column names the bench run or flow run that covers
-it. Bench runs are described in the verification plan.
+it. Bench runs are described in the verification guide (Test plan).
 
 Findings of the first review
 ----------------------------
@@ -46,13 +46,14 @@ Findings of the first review
      - Two aligner stages, the queue request from S1, and the C2 register
        driving ``flag_`` through wire only. Nominal 7 cycles, worst 9.
      - Bench check of every flag in every run against 10 cycles from the
-       elastic-buffer read that decides it (``runs/fail_flag_latency.rst``):
-       worst 9 in ``sop_offsets``, 8 at the minimum packet gap.
+       elastic-buffer read that decides it (run record
+       ``fail_flag_latency``), worst 9 in ``sop_offsets`` and 8 at the
+       minimum packet gap.
    * - DR-4
      - ``rx_rst_n0`` alone clears the write pointer while the status crosses
        separately, so the core side reads stale words and a stale start.
      - high
-     - Reset handshake: the side in reset raises its status, holds its
+     - A reset handshake. The side in reset raises its status, holds its
        pointer, and clears it only when the peer answers. The reader treats
        the buffers as empty from the peer's status.
      - Bench runs ``reset_core`` and ``reset_rx``: each reset alone in
@@ -134,7 +135,7 @@ Findings of the first review
    * - DR-14
      - The locked cell ceilings are twice the estimates.
      - high
-     - No change: the ceiling only stops a runaway netlist. The count is
+     - No change, since the ceiling only stops a runaway netlist. The count is
        measured at every synthesis against 22,000 and 15,000.
      - Cell count per level in every run record.
 
@@ -262,7 +263,7 @@ written into the plan first and then read against the requirements alone.
      - medium
      - No change. The flags are timed by sign-off from the mean clock arrival
        at the top, and the partition's flag budget is derived from it
-       (Port budgets of the partition).
+       (constraints guide, Port budgets of the partition).
      - Sign-off slack of the top, func mode at SS.
    * - R3-6
      - A stream port register can break the handshake: a beat in the register
@@ -301,10 +302,11 @@ written into the plan first and then read against the requirements alone.
      - The synthesized cells exceed the estimated size.
      - low
      - The specification gives the planned size with its derivation by unit.
-     - Sizes, planned size table (``scripts/unit_size.sh``).
+     - Design specification, Planned size (``scripts/unit_size.sh``).
    * - R3-11
      - The pin pitch table did not follow from its own spans.
      - low
      - The table gives the least and the mean pitch, and says that the strap
        tracks are left out.
-     - Pin pitch table, measured from the partition's LEF.
+     - Pin pitch table of the constraints guide (Floorplan), measured from
+       the partition's LEF.
