@@ -1,6 +1,5 @@
 # Floorplan and scan check
 
-# Usage: openroad -exit scripts/check_floorplan.tcl, with CHECK_LEVEL and CHECK_DB set
 set level $::env(CHECK_LEVEL)
 set database $::env(CHECK_DB)
 puts "checking $level in $database"
@@ -34,7 +33,7 @@ proc um {value} {
   return [expr {$value / double($dbu)}]
 }
 
-# Check utilization as the plan defines it
+# Check utilization
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set basis [odb::dbDoubleProperty_find $block floorplan_cell_area]
@@ -56,7 +55,7 @@ foreach inst [$block getInsts] {
 puts [format "note: %.1f%% of the core is filled after placement, taps and repair included" \
   [expr {100.0 * $placed_area / $core_area}]]
 
-# Check macros: masters, orientation and keep-outs
+# Check macros and keep-outs
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -100,7 +99,7 @@ if {![llength [dict get $target macros]]} {
   pass "macros: [llength $macros] macros in allowed orientations, keep-outs clear"
 }
 
-# Check the channels between neighbouring partitions
+# Check channel widths
 set partitions {}
 foreach inst $macros {
   if {[[$inst getMaster] getName] eq "pcu_port"} {
@@ -119,7 +118,7 @@ for {set index 1} {$index < [llength $partitions]} {incr index} {
   }
 }
 
-# Find the side of the die that a pin lies on
+# Find the edge of a pin
 set die [$block getDieArea]
 proc side {bterm} {
   global die
@@ -184,7 +183,7 @@ if {!$wrong} {
   pass "pin sides"
 }
 
-# Check the clock pins sit at the middle of their edges
+# Check clock pin positions
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 set clock_pins [expr {$level eq "pcu_port" ? {rx_clk core_clk} : {core_clk cfg_clk}}]
 foreach name $clock_pins {
@@ -194,7 +193,7 @@ foreach name $clock_pins {
   }
 }
 
-# Check the PHY lanes run west to east in order on the partition
+# Check PHY lane order
 if {$level eq "pcu_port"} {
   set previous -1
   for {set lane 0} {$lane < 4} {incr lane} {
@@ -213,7 +212,7 @@ if {$level eq "pcu_port"} {
   }
 }
 
-# Check the routing layer setting of the flow
+# Check the routing layer
 set flow_layer [expr {[info exists ::env(CHECK_TOP_LAYER)] ? $::env(CHECK_TOP_LAYER) : ""}]
 if {$flow_layer ne [dict get $target top_layer]} {
   fail "routing: the flow routes to '$flow_layer', the target is [dict get $target top_layer]"
@@ -221,7 +220,7 @@ if {$flow_layer ne [dict get $target top_layer]} {
   pass "routing: signals up to $flow_layer"
 }
 
-# Check every flop is a scan flop
+# Check scan flops
 set plain 0
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -238,7 +237,7 @@ if {$plain} {
   pass "scan: all [dict size $scan_flops] flops are SDFH"
 }
 
-# Trace each chain from scan_out back to scan_in through SI pins
+# Trace the scan chains
 proc driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -300,6 +299,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       break
     }
   }
+  # The top's chain 4 ends in the register scan_rx_tail, so it has no latch at its end.
   set expect_latch [expr {!($level eq "benxi_pcu" && $chain == 4)}]
   if {$reached ne "scan_in"} {
     fail "chain $chain: stops at $reached after $flops flops"

@@ -8,13 +8,13 @@ set partitions {u_port0 u_port1 u_port2 u_port3}
 file mkdir $out
 sta::set_thread_count 1
 
-# Stop with a reason, so that make sees the failure
+# Stop with a reason
 proc stop {message} {
   puts "FAIL $message"
   exit 1
 }
 
-# Give an input path with the corner filled in, and stop on a missing file
+# Resolve an input path
 proc input_file {name} {
   global corner
   if {![info exists ::env($name)]} {
@@ -27,7 +27,7 @@ proc input_file {name} {
   return $path
 }
 
-# Run a command and give what it printed, stopping on an error
+# Capture a command's output
 proc captured {args} {
   sta::redirect_string_begin
   set failed [catch {uplevel 1 $args} message]
@@ -39,7 +39,7 @@ proc captured {args} {
   return $text
 }
 
-# Stop on any warning in a tool's output, apart from those that match a pattern given
+# Stop on unexpected warnings
 proc no_warnings {label text {allowed ""}} {
   set warnings {}
   set skipped 0
@@ -61,7 +61,7 @@ proc no_warnings {label text {allowed ""}} {
   }
 }
 
-# Read the kit views of the corner, every Vt flavor, and the SRAMs' typical views
+# Read the corner's libraries
 puts "reading $corner libraries"
 set flavors {LVT RVT SLVT}
 foreach flavor $flavors {
@@ -75,7 +75,7 @@ foreach macro {fakeregfile_128x64 fakeram_256x64} {
   captured read_liberty $platform/lib/NLDM/$macro.lib
 }
 
-# Link the top with the partition's netlist, or the partition alone
+# Link the design
 # Taps, fill and decap have no Liberty view, so the linker makes them black
 # boxes with a warning. A black box of any other module stops the run.
 set physical_cells {module (TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+ not found}
@@ -96,7 +96,7 @@ if {$scope eq "partition"} {
   captured read_verilog $port_netlist
   no_warnings "link" [captured link_design benxi_pcu] $physical_cells
 
-  # Check that every partition copy is there, with both clock pins connected
+  # Check the partition copies
   foreach instance $partitions {
     set cell [get_cells -quiet $instance]
     if {[llength $cell] != 1} {
@@ -117,7 +117,7 @@ if {$scope eq "partition"} {
     stop "the top holds $copies pcu_port instances, expected [llength $partitions]"
   }
 
-  # Read the top's parasitics, then the partition's for each copy
+  # Read the parasitics
   set top_spef [input_file FLAT_TOP_SPEF]
   puts "reading $top_spef"
   no_warnings "top parasitics" [captured read_spef $top_spef]
@@ -127,7 +127,7 @@ if {$scope eq "partition"} {
   }
 }
 
-# Stop on any loaded net left without parasitics
+# Check parasitic annotation
 # Drivers with nothing on their net (spare SRAM outputs, clock-tree dummy
 # loads, unread inputs) carry no wire, so they are counted apart.
 set annotation [captured report_parasitic_annotation -report_unannotated]
@@ -158,7 +158,7 @@ if {$loaded + $partial > 0} {
   stop "parasitics: $loaded loaded nets without parasitics, $partial partly annotated"
 }
 
-# Read the constraints of the mode with the tree built
+# Read the mode's constraints
 # The port budgets then count from the mean arrival at the registers of both levels.
 set sdc [input_file FLAT_SDC]
 puts "reading $sdc"
@@ -166,7 +166,7 @@ set ::clock_tree_built 1
 no_warnings "constraints" [captured read_sdc $sdc]
 set_propagated_clock [all_clocks]
 
-# Carry the partition's crossing bound into each copy
+# Bound the partition crossings
 # The top's sign-off sees the partition through its Liberty view, which has
 # no path between rx_clk and core_clk, so the top's SDC cannot name these
 # crossings. Each copy keeps its own SDC's bound, named by register as in

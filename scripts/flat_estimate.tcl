@@ -1,13 +1,12 @@
-# Netlist and estimated parasitics of an unrouted level
+# Estimated parasitics of an unrouted level
 
-# Usage: openroad -exit scripts/flat_estimate.tcl, with ESTIMATE_DB, ESTIMATE_NETLIST and ESTIMATE_SPEF set
 set database $::env(ESTIMATE_DB)
 set netlist $::env(ESTIMATE_NETLIST)
 set spef $::env(ESTIMATE_SPEF)
 set platform $::env(FLOW_HOME)/platforms/asap7
 puts "estimating parasitics of $database"
 
-# Read the slow views, which only serve the parasitic estimate
+# Read the slow libraries
 foreach vt {L R SL} {
   set flavor [dict get {L LVT R RVT SL SLVT} $vt]
   foreach group [list AO_${flavor}_SS_nldm_211120.lib.gz INVBUF_${flavor}_SS_nldm_220122.lib.gz \
@@ -22,7 +21,7 @@ foreach lib [concat $::env(ESTIMATE_MACRO_LIBS)] {
 read_db $database
 source $platform/setRC.tcl
 
-# Clock wires as the flow estimates them
+# Set the clock wire layer
 set_wire_rc -clock -layer M5
 
 # Rename nets that share a name with an instance
@@ -40,7 +39,7 @@ foreach net [$block getNets] {
 }
 puts "renamed $renamed nets that share a name with an instance"
 
-# Take the global routes where the database has them
+# Estimate the parasitics
 set routed 0
 foreach net [$block getNets] {
   if {[llength [$net getGuides]]} {
@@ -56,7 +55,7 @@ if {$routed} {
   estimate_parasitics -placement -spef_file $spef
 }
 
-# Leave fill and taps out of the netlist, as the final stage does
+# Write the netlist without fill and taps
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {

@@ -5,14 +5,14 @@ source [file join [file dirname [info script]] flat_design.tcl]
 set name ${mode}_$corner
 set report $out/$name.rpt
 
-# Stop on endpoints that no constraint reaches
+# Check for unconstrained endpoints
 set problems [captured check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]
 if {[string trim $problems] ne ""} {
   puts [join [lrange [split $problems \n] 0 20] \n]
   stop "$name: check_setup reports problems"
 }
 
-# Report the worst endpoints and paths of both checks
+# Report the worst paths
 puts "timing $mode at $corner"
 sta::redirect_file_begin $report
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
@@ -22,7 +22,7 @@ report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -dig
 report_check_types -max_slew -max_capacitance -violators
 sta::redirect_file_end
 
-# Summarize slack per check, and judge it
+# Summarize and judge the slack
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -36,7 +36,7 @@ puts $file $summary
 close $file
 puts $summary
 
-# Show the worst path of each check in the log
+# Log the worst path of each check
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
 if {$verdict ne "PASS"} {

@@ -8,7 +8,8 @@ file mkdir $views $logs
 load_stage $build/6_final.odb
 read_spef $build/6_final.spef
 
-# Drop the port drivers, which write_timing_model would count into every arc
+# Drop the port drivers
+# write_timing_model would otherwise count the driving cells into every arc.
 set sdc [open $::env(BENXI_SDC_FUNC)]
 set text [read $sdc]
 close $sdc
@@ -19,11 +20,11 @@ close $file
 set ::clock_tree_built 1
 read_constraints $without_drivers
 
-# Keep the scan arcs, so that one view serves both modes
+# Keep the scan arcs for both modes
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
-# Write the layout view once, from the slow session
+# Write the LEF and Liberty views
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   puts "wrote $views/$level.lef"

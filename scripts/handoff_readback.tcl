@@ -12,14 +12,14 @@ set name ${tool}_${form}_${mode}_$corner
 set partitions {u_port0 u_port1 u_port2 u_port3}
 file mkdir $out
 
-# Stop with a reason, so that the caller sees the failure
+# Stop with a reason
 proc stop {message} {
   global name
   puts "FAIL $name: $message"
   exit 1
 }
 
-# Run a command and give what it printed, stopping on an error
+# Capture a command's output
 proc captured {args} {
   sta::redirect_string_begin
   set failed [catch {uplevel 1 $args} message]
@@ -31,7 +31,7 @@ proc captured {args} {
   return $text
 }
 
-# Stop on any warning in a tool's output, apart from those that match a pattern given
+# Stop on unexpected warnings
 proc no_warnings {label text {allowed ""}} {
   set warnings {}
   foreach line [regexp -all -inline -line {^\[?(?:Warning|WARNING).*$} $text] {
@@ -68,7 +68,7 @@ foreach line [lrange $lines 1 end] {
   dict set views $level,$view,$scope $folder/$file_name
 }
 
-# Give the path of a view that the manifest lists, and stop on one that is not there
+# Find a view in the manifest
 proc view {level view scope} {
   global views manifest
   if {![dict exists $views $level,$view,$scope]} {
@@ -92,7 +92,7 @@ if {$openroad && $form eq "netlist"} {
 }
 puts "read-back $name: $top from [file normalize $folder]"
 
-# Read the kit's layout views, the SRAMs' and those of both levels
+# Read the layout views
 if {$openroad} {
   puts "reading LEF"
   captured read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -107,7 +107,7 @@ if {$openroad} {
   }
 }
 
-# Read the kit's timing views of the corner, the SRAMs' typical views, and the partition's model
+# Read the corner's libraries
 puts "reading $corner libraries"
 if {$openroad} {
   suppress_message STA 1212
@@ -128,7 +128,7 @@ if {$form eq "model"} {
   no_warnings "pcu_port Liberty" [captured read_liberty [view pcu_port liberty $scope]]
 }
 
-# Link the top with the partition's netlist or its model, or the partition alone
+# Link the design
 # Taps have a layout view only, which each tool reports with a warning.
 set netlists [expr {$form eq "netlist" ? "benxi_pcu pcu_port" : $top}]
 foreach level $netlists {
@@ -147,7 +147,7 @@ if {[llength $missing]} {
 }
 no_warnings "link" $text {TAPCELL_ASAP7_75t_\w+ (not found|has no liberty cell)}
 
-# Stop on an instance that no view defines
+# Check for undefined instances
 set leaves 0
 set taps 0
 set unlinked {}
@@ -169,7 +169,7 @@ if {[llength $unlinked]} {
 }
 puts "link: $leaves leaf instances, $taps of them taps without a timing view"
 
-# Check that every partition copy is there, as a module or as its model
+# Check the partition copies
 if {$top eq "benxi_pcu"} {
   foreach instance $partitions {
     set cell [get_cells -quiet $instance]
@@ -191,7 +191,7 @@ if {$top eq "benxi_pcu"} {
   puts "partitions: [join $partitions {, }] linked [expr {$form eq "model" ? "to pcu_port_$scope" : "to the pcu_port netlist"}]"
 }
 
-# Stop on an input pin without a net, or on a net that nothing drives
+# Check for open inputs and undriven nets
 # write_timing_model lists the supplies as signal inputs (VDD, VSS), which
 # no netlist connects, so they are left out here and below.
 set supplies {VDD VSS}
@@ -246,7 +246,7 @@ if {[llength $open_inputs] || [llength $undriven]} {
 set top_inputs [llength [get_ports -quiet -filter "direction == input" *]]
 puts "connections: [dict size $loads] loaded nets, every one driven; $open_outputs cell outputs left open"
 
-# Compare the pins of each level's views
+# Compare the view pins
 # The Liberty model is the reference, and the netlist and the LEF must name
 # the same pins, apart from the LEF's supplies.
 proc liberty_pins {library cell} {
@@ -333,7 +333,7 @@ foreach level [expr {$form eq "partition" ? "pcu_port" : "benxi_pcu pcu_port"}] 
 }
 puts "pins agree: [join $pin_views {; }]"
 
-# Read the parasitics of the corner, the partition's once for each copy
+# Read the parasitics
 puts "reading [view $top spef $scope]"
 no_warnings "$top parasitics" [captured read_spef [view $top spef $scope]]
 if {$form eq "netlist"} {
@@ -343,7 +343,7 @@ if {$form eq "netlist"} {
   }
 }
 
-# Stop on any loaded net left without parasitics
+# Check parasitic annotation
 # Drivers with nothing on their net (spare SRAM outputs, clock-tree dummy
 # loads, unread inputs) carry no wire, so they are counted apart.
 set annotation [captured report_parasitic_annotation -report_unannotated]
@@ -388,7 +388,7 @@ if {[llength $loaded] + $partial > 0} {
   stop "unannotated nets: [llength $loaded] loaded nets without parasitics, $partial partly annotated"
 }
 
-# Read the mode's constraints, which hold the port budgets as numbers
+# Read the mode's constraints
 # The top's SDC was written with the partitions as models, whose input pins
 # are endpoints. Linked as modules, those pins are hierarchical, and the
 # exceptions that name them are dropped with a warning each.
@@ -404,7 +404,7 @@ if {$form eq "netlist"} {
   no_warnings "constraints" $text
 }
 
-# Carry the partition's crossing bound into each copy
+# Bound the partition crossings
 # The top's SDC sees the partition as its model, so it cannot name the
 # crossings between rx_clk and core_clk inside it. Each copy takes the
 # bound of the partition's own func SDC, named by register.
@@ -431,14 +431,14 @@ if {$form eq "netlist"} {
   puts "crossings: bounded at $bound ps in each copy"
 }
 
-# Stop on endpoints that no constraint reaches
+# Check for unconstrained endpoints
 set problems [captured check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]
 if {[string trim $problems] ne ""} {
   puts [join [lrange [split $problems \n] 0 20] \n]
   stop "check_setup reports problems"
 }
 
-# Time it, and keep the worst paths of both checks
+# Report the worst paths
 puts "timing $mode at $corner"
 sta::redirect_file_begin $out/$name.rpt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end

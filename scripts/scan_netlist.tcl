@@ -2,7 +2,7 @@
 
 read_db $::env(SCAN_DB)
 
-# Leave out cells with no signal pin, such as taps and fillers
+# Find the physical-only cells
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -18,5 +18,6 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
+# Write the netlist
 write_verilog -remove_cells $physical $::env(SCAN_NETLIST)
 puts "wrote $::env(SCAN_NETLIST) from $::env(SCAN_DB), without [llength $physical] physical-only cell types"

@@ -1,8 +1,7 @@
 # Clock targets of both levels
 
-# Read the offsets that a level's report gives at a corner
-# Lines other than offsets must be one of the two other kinds that the
-# report writes.
+# Read an offset report
+# Every line that is not an offset must be one of the report's two other kinds.
 proc offset_report {variable corner} {
   if {![info exists ::env($variable)]} {
     error "$variable is not set"
@@ -35,7 +34,7 @@ proc offset_report {variable corner} {
   return $offsets
 }
 
-# Take the plan from the tree stage's report, and for the flat design the top's routed report
+# Read the offset reports
 # These are read before the design, so that a missing or broken report
 # stops the session before the long reads. The routed report gives the
 # partitions' core_clk pins, which have no arrival in a flat design.
@@ -65,8 +64,8 @@ proc figure {target level scope value unit} {
     $target $level $scope $corner $value $unit [expr {$estimate ? "yes" : "no"}]]
 }
 
-# Give the clock pins of the flip-flops that a clock reaches
-# Lockup latches and clock gates are no flops, so they are left out.
+# Find the flop clock pins of a clock
+# Lockup latches and clock gates are not flops, so they are left out.
 proc flop_pins {clock} {
   set pins {}
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -92,7 +91,7 @@ proc spread {values} {
   return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
 
-# Give the flop clock pins of the planned offsets under an instance path
+# Find the offset sinks of an instance
 proc scheduled_pins {prefix} {
   global offset_plan
   set found {}
@@ -106,7 +105,7 @@ proc scheduled_pins {prefix} {
   return $found
 }
 
-# Split a clock's flop pins into the balanced ones and those of each offset
+# Split balanced and offset sinks
 proc split_pins {clock scheduled} {
   set balanced {}
   set groups {}
@@ -121,7 +120,7 @@ proc split_pins {clock scheduled} {
   return [list $balanced $groups]
 }
 
-# Give an offset's plan, held against the clock and sinks found here and its design value
+# Look up an offset's plan
 proc planned_offset {name clock sinks design} {
   global tree_offsets
   if {![dict exists $tree_offsets $name]} {
@@ -141,7 +140,7 @@ proc planned_offset {name clock sinks design} {
   return $entry
 }
 
-# Write an offset's figures: design value, plan, routed value and its error against the plan
+# Write an offset's figures
 proc offset_figures {level name entry measured sinks} {
   set planned [dict get $entry measured]
   figure offset_target $level $name [dict get $entry target] ps
@@ -151,11 +150,11 @@ proc offset_figures {level name entry measured sinks} {
   figure offset_sinks $level $name $sinks count
 }
 
-# Take the partition's offsets and design values from its offset report
+# Read the partition's offsets
 source $::env(TARGET_OFFSET_PLAN)
 
 if {$scope eq "partition"} {
-  # Measure skew and insertion inside the partition, from its own clock pins
+  # Measure skew inside the partition
   set scheduled [scheduled_pins ""]
   foreach clock {core_clk rx_clk} {
     lassign [split_pins $clock $scheduled] balanced groups
@@ -164,7 +163,7 @@ if {$scope eq "partition"} {
     set everything [concat $times {*}[lmap {name pins} $groups {arrivals $pins}]]
     figure insertion_partition pcu_port $clock [tcl::mathfunc::max {*}$everything] ps
 
-    # Measure each offset of this clock against the mean of the balanced flops
+    # Measure this clock's offsets
     foreach {name offset_clock design pattern} $offset_plan {
       if {$offset_clock ne $clock} continue
       if {![dict exists $groups $name]} {
@@ -177,13 +176,13 @@ if {$scope eq "partition"} {
     }
   }
 } else {
-  # Collect the offsets of every partition copy
+  # Collect the partition offsets
   set scheduled {}
   foreach instance $partitions {
     set scheduled [dict merge $scheduled [scheduled_pins $instance/]]
   }
 
-  # Measure skew over the flops of both levels and insertion from the top's clock ports
+  # Measure skew and insertion across levels
   set top_times {}
   foreach clock [lmap object [all_clocks] {get_full_name $object}] {
     lassign [split_pins $clock $scheduled] balanced groups
@@ -192,7 +191,7 @@ if {$scope eq "partition"} {
     set everything [concat $times {*}[lmap {name pins} $groups {arrivals $pins}]]
     figure insertion benxi_pcu $clock [tcl::mathfunc::max {*}$everything] ps
 
-    # Show where each level's balanced flops lie, to tell which level sets the skew
+    # Print each level's earliest and latest flop
     set level_times {benxi_pcu {} pcu_port {}}
     foreach pin $balanced time $times {
       dict lappend level_times [expr {[string match "u_port*/*" [get_full_name $pin]] ? "pcu_port" : "benxi_pcu"}] $time
@@ -211,7 +210,7 @@ if {$scope eq "partition"} {
     stop "core_clk reaches no flop of the top"
   }
 
-  # Measure the SRAM clock offset against the top's own core_clk flops, as the top's plan counts it
+  # Measure the SRAM clock offset
   source $::env(TARGET_TOP_OFFSET_PLAN)
   set sram_pins {}
   foreach cell [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *] {
@@ -229,7 +228,7 @@ if {$scope eq "partition"} {
   offset_figures benxi_pcu srams $entry $measured [llength $sram_pins]
   figure offset_spread benxi_pcu srams [spread $sram_times] ps
 
-  # Take the partitions' core_clk pins from the top's routed report, once it is shown to be of this database
+  # Take the partition pin offsets from the routed report
   # Its SRAM offset must match the one measured here, since both count the
   # same pins against the same flops on the same parasitics.
   if {![dict exists $top_routed srams] || ![dict exists $top_routed partitions]} {
@@ -244,7 +243,7 @@ if {$scope eq "partition"} {
   offset_figures benxi_pcu partitions $entry [dict get $pins measured] [dict get $pins sinks]
 }
 
-# Stop on an offset that the tree stage planned and this session did not measure
+# Check every planned offset was measured
 if {[dict size $tree_offsets]} {
   stop "offsets planned at the tree stage but not measured: [dict keys $tree_offsets]"
 }

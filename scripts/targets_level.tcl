@@ -1,6 +1,5 @@
 # Area targets of one level
 
-# Usage: openroad -exit scripts/targets_level.tcl, with TARGET_LEVEL, TARGET_DB and TARGET_OUT set
 set level $::env(TARGET_LEVEL)
 set database $::env(TARGET_DB)
 set output $::env(TARGET_OUT)
@@ -27,7 +26,7 @@ proc figure {target scope value unit} {
     $target $level $scope $value $unit [expr {$estimate ? "yes" : "no"}]]
 }
 
-# Sort the instances by the LEF class of their masters
+# Sort instances by class
 # Standard cells are class CORE, as the flow counts them. Taps and fill are
 # CORE subclasses and stay out of every share below.
 set core_area 0.0
@@ -53,7 +52,7 @@ foreach inst [$block getInsts] {
     incr slvt_count
   }
 
-  # Count the cells that hold repair inserted
+  # Count hold buffers
   # repair_timing -hold names every buffer it adds holdN, and no other step
   # uses that prefix, so the name alone picks them out.
   if {[regexp {^hold[0-9]+$} [$inst getName]]} {
@@ -75,9 +74,9 @@ puts [format "%d standard cells, %.2f um2; %d SLVT; %d hold buffers, %.2f um2; m
 figure slvt_share cells [expr {100.0 * $slvt_count / $core_count}] pct
 figure hold_buffer_share cell_area [expr {100.0 * $hold_area / $core_area}] pct
 
-# Measure utilization as the floorplan sized it, and as the database fills the core
-# The floorplan stage records its cell area; at the top that area holds the
-# SRAMs and the partition footprints as well.
+# Measure utilization
+# The floorplan stage records its cell area, which at the top also holds the
+# SRAMs and the partition footprints.
 set core [$block getCoreArea]
 set core_size [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set basis [odb::dbDoubleProperty_find $block floorplan_cell_area]

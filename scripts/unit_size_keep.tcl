@@ -1,6 +1,6 @@
 # Unit hierarchy for the size table
 
-# Keep every RTL unit of the level as a module of its own
+# Keep each unit's hierarchy
 # read_slang names each instance's module NAME$PATH, so a unit is matched by
 # its name with any suffix. The wrappers of rtl/lib are left to flatten into
 # the unit that uses them.
