@@ -9,7 +9,7 @@ passed=0
 failed=0
 failures=()
 
-# Run one step and record its verdict
+# Run one step
 step() {
   local name=$1
   shift
@@ -25,7 +25,7 @@ step() {
   fi
 }
 
-# Require a verdict of PASS, OPEN or PARTIAL, which signoff ends with exit 0
+# Require PASS, OPEN or PARTIAL from signoff
 signoff_step() {
   local log=$1
   shift

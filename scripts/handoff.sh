@@ -19,7 +19,7 @@ stop() {
   exit 1
 }
 
-# Check the inputs before anything is written
+# Check the inputs
 [[ -n ${HANDOFF_PORT_RUN:-} ]] || stop "HANDOFF_PORT_RUN must name the partition's run"
 [[ -n ${HANDOFF_TOP_RUN:-} ]] || stop "HANDOFF_TOP_RUN must name the top's run"
 [[ ${BENXI_LEVEL:-} == benxi_pcu ]] || stop "the top's flow settings are not set (BENXI_LEVEL is '${BENXI_LEVEL:-}')"
@@ -29,7 +29,7 @@ for input in "${inputs[@]}"; do
   [[ -s ${input} ]] || stop "missing or empty input ${input}"
 done
 
-# Remove the views of an earlier hand-off, as its manifest names them
+# Remove the previous hand-off
 mkdir -p "${out}/logs"
 if [[ -f ${out}/manifest.csv ]]; then
   tail -n +2 "${out}/manifest.csv" | cut -d, -f1 | while read -r file; do
@@ -38,7 +38,7 @@ if [[ -f ${out}/manifest.csv ]]; then
   rm "${out}/manifest.csv"
 fi
 
-# Write the top's LEF and Liberty, one session per corner
+# Write the top's views
 # Each corner has its own session, because with several corners loaded
 # write_timing_model gives every view the slow corner's delays.
 echo "handoff: writing the benxi_pcu abstract at SS, TT and FF"
@@ -59,7 +59,7 @@ for corner in SS TT FF; do
 done
 ((failed == 0)) || stop "the top's abstract was not written"
 
-# Copy the views of each level
+# Copy the views
 # The platform's extraction rules hold one set for every corner, so the one
 # SPEF of a level is handed over under each corner's name.
 echo "handoff: copying the views into ${out}"
@@ -75,9 +75,9 @@ done
 cp "${port_views}/pcu_port.lef" "${port_views}"/pcu_port_{ss,tt,ff}.lib "${out}/"
 
 # Write the manifest
-# view and scope name each file's kind and its corner or mode, run and
-# run_commit say which database it came from, and handoff_commit which
-# scripts gathered it.
+# The columns view and scope give each file's kind and its corner or mode,
+# run and run_commit the database it came from, and handoff_commit the
+# scripts that gathered it.
 manifest=${out}/manifest.csv
 echo "file,level,view,scope,bytes,sha256,run,run_commit,handoff_commit" > "${manifest}"
 for level in pcu_port benxi_pcu; do

@@ -16,7 +16,7 @@ stop() {
   exit 1
 }
 
-# Check that the manifest lists every view of both levels exactly once
+# Check the manifest
 [[ -s ${manifest} ]] || stop "missing file ${manifest}"
 header=$(head -n 1 "${manifest}")
 [[ ${header} == "file,level,view,scope,bytes,sha256,run,run_commit,handoff_commit" ]] \
@@ -29,7 +29,7 @@ for level in pcu_port benxi_pcu; do
   done
 done
 
-# Check each file against its size and checksum
+# Check sizes and checksums
 rows=0
 while IFS=, read -r file level view scope bytes sum run run_commit handoff_commit; do
   [[ -n ${handoff_commit} ]] || stop "${manifest}: cannot read the row of '${file}'"
@@ -42,7 +42,7 @@ while IFS=, read -r file level view scope bytes sum run run_commit handoff_commi
 done < <(tail -n +2 "${manifest}")
 echo "handoff_readback: ${rows} files match their sizes and checksums"
 
-# Check the layout of each level against its LEF outline
+# Check the layouts
 mkdir -p "${logs}"
 klayout -b -r scripts/handoff_gds.py -rd gds="${folder}/pcu_port.gds" -rd lef="${folder}/pcu_port.lef" \
   -rd level=pcu_port > "${logs}/gds_pcu_port.log" 2>&1
@@ -56,10 +56,10 @@ status=$?
 cat "${logs}/gds_benxi_pcu.log"
 ((status == 0)) || stop "the benxi_pcu GDS check failed"
 
-# Read the views back in fresh sessions, one for each tool, form, mode and corner
-# sta links the top with the partition's netlist (netlist form) and with its
-# Liberty model (model form), and the partition alone; OpenROAD, which also
-# reads the LEF, the last two.
+# Read back the views
+# sta links the top with the partition's netlist (netlist form), the top with
+# its Liberty model (model form), and the partition alone. OpenROAD also reads
+# the LEF and links the last two.
 sessions=()
 for reader in "sta netlist" "sta model" "openroad model" "sta partition" "openroad partition"; do
   for corner in SS TT FF; do
@@ -100,7 +100,7 @@ for session in "${sessions[@]}"; do
 done
 wait
 
-# Fail unless every session ended with 0, and say how the others ended
+# Collect the session results
 failed=0
 : > "${logs}/summary.txt"
 for session in "${sessions[@]}"; do

@@ -12,7 +12,8 @@ echo "lint: verilator -Wall on $(wc -w <<<"${rtl}") files"
 verilator --lint-only -Wall -Wno-fatal --timescale 1ns/1ps --top-module benxi_pcu \
   ${rtl} tb/macros/*.sv -v "${cells}" > build/lint.log 2>&1 || true
 
-# Judge only the project's own files; the kit's cell model is read as a library
+# Judge the project's own files
+# The kit's cell model is read as a library and gives warnings of its own.
 own=$(grep -E '^%(Warning|Error)' build/lint.log | grep -v "${cells}" || true)
 if grep -q '^%Error' build/lint.log && [[ -z ${own} ]]; then
   own=$(grep -m 5 '^%Error' build/lint.log)

@@ -10,7 +10,7 @@ limit=${RESET_TIMEOUT:-120}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "${out}"
 
-# Stop when the simulator or the kit's clock gate model is missing
+# Check the tools and cell model
 for tool in iverilog vvp; do
   if ! command -v "${tool}" > /dev/null; then
     echo "reset_sim: FAIL, ${tool} not found (apt package iverilog)"
@@ -22,7 +22,7 @@ if [[ ! -f ${cells} ]]; then
   exit 1
 fi
 
-# Compile the RTL with the SRAM models and the kit's clock gate
+# Compile the RTL
 # Icarus supports only immediate assertions, so the concurrent ones are left out.
 echo "reset_sim: compiling $(wc -w <<<"${rtl}") RTL files with iverilog"
 if ! iverilog -g2012 -gsupported-assertions -o "${out}/reset_sim.vvp" -s reset_sim_tb \
@@ -32,7 +32,7 @@ if ! iverilog -g2012 -gsupported-assertions -o "${out}/reset_sim.vvp" -s reset_s
   exit 1
 fi
 
-# Run, and require the bench's verdict with no failed assertion of the RTL
+# Run the simulation
 echo "reset_sim: running, log in ${out}/run.log"
 timeout "${limit}" vvp -n "${out}/reset_sim.vvp" > "${out}/run.log" 2>&1
 status=$?

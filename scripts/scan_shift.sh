@@ -21,7 +21,7 @@ fail() {
   exit 1
 }
 
-# Take the final database of a level when it exists, else the placed one
+# Pick a level's database
 database() {
   if [[ -f build/$1/6_final.odb ]]; then
     echo "build/$1/6_final.odb"
@@ -37,12 +37,12 @@ if [[ ${level} == pcu_port ]]; then
   port_given=${SCAN_NETLIST:-}
 fi
 
-# Stop on a missing tool
+# Check the tools
 for tool in python3 yosys ${simulators/icarus/iverilog vvp}; do
   command -v "${tool}" > /dev/null || fail "${tool} not found"
 done
 
-# Write the netlist of a database, unless one is given
+# Write the netlists
 netlist() {
   local name=$1 database=$2 given=$3
   if [[ -n ${given} ]]; then
@@ -59,7 +59,8 @@ netlist() {
   echo "${out}/${name}.v"
 }
 
-# Derive cell models from the kit's Liberty, which gives the logic of every cell but the clock gate
+# Derive the cell models
+# The kit's Liberty gives the logic of every cell except the clock gate.
 echo "scan_shift: cell models from the ASAP7 Liberty"
 reads=""
 for vt in L R SL; do
@@ -72,7 +73,7 @@ TMPDIR=/tmp yosys -q -p "${reads} write_verilog -noattr ${out}/cells.v" > "${out
   || { tail -5 "${out}/cells.log"; fail "read_liberty"; }
 models=("${out}/cells.v" tb/scan/asap7_clock_gate.v)
 
-# Trace the partition's chains, then this level's
+# Trace the chains
 port_netlist=$(netlist pcu_port "${port_db}" "${port_given}") || exit 1
 sources=("${port_netlist}")
 mkdir -p "${out}/pcu_port"
@@ -89,7 +90,7 @@ if [[ ${level} == benxi_pcu ]]; then
   trace=${out}/benxi_pcu
 fi
 
-# Require the bench's verdict in the log of a run
+# Check a run's verdict
 verdict() {
   local log=$1 status=$2
   grep -E "^scan_shift: chain" "${log}"

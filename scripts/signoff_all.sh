@@ -9,7 +9,7 @@ passed=0
 failed=0
 failures=()
 
-# Run one step and record its verdict
+# Run one step
 step() {
   local name=$1
   shift
@@ -25,7 +25,7 @@ step() {
   fi
 }
 
-# Run signoff on one level and print its verdict
+# Sign off one level
 # Only SIGNOFF PASS passes. OPEN is counted as a miss here, since every item
 # on the pending list is still open.
 signoff_level() {
@@ -35,7 +35,7 @@ signoff_level() {
   grep -qE '^SIGNOFF PASS' <(tail -n 1 "build/full/signoff-${level}.log")
 }
 
-# Build and sign off the partition, then the top on its routed views
+# Build and sign off both levels
 step final-pcu_port make final-pcu_port NUM_CORES="${THREADS}"
 step views-pcu_port make views-pcu_port VIEW_STAGE=6_final NUM_CORES="${THREADS}"
 step signoff-pcu_port signoff_level pcu_port
@@ -43,7 +43,7 @@ step final-benxi_pcu make final-benxi_pcu NUM_CORES="${THREADS}"
 step views-benxi_pcu make views-benxi_pcu NUM_CORES="${THREADS}"
 step signoff-benxi_pcu signoff_level benxi_pcu
 
-# Run the project's own checks on the routed levels
+# Run the project's own checks
 step scan-shift-pcu_port make scan-shift-pcu_port SCAN_DB_pcu_port=build/pcu_port/6_final.odb
 step scan-shift-fails make test-scan-shift SCAN_DB_pcu_port=build/pcu_port/6_final.odb
 step scan-shift-benxi_pcu make scan-shift-benxi_pcu SCAN_DB_pcu_port=build/pcu_port/6_final.odb \
@@ -51,13 +51,13 @@ step scan-shift-benxi_pcu make scan-shift-benxi_pcu SCAN_DB_pcu_port=build/pcu_p
 step reset-sim make reset-sim
 step flat-timing make flat-timing
 
-# Time the tree stage and the routed top at each corner, which the skew
-# schedule takes its plan and routed offsets from
+# Report offsets at each corner
+# The skew schedule takes its plan from the tree stage and its routed values from the top.
 step offset-reports make timing-cts-pcu_port timing-cts-benxi_pcu timing-final-benxi_pcu NUM_CORES="${THREADS}"
 step targets make targets
 step skew-schedule make skew-schedule
 
-# Gather the hand-off views and read them back
+# Build and read back the hand-off
 step handoff make handoff NUM_CORES="${THREADS}" HANDOFF_PORT_RUN="${HANDOFF_PORT_RUN:-signoff}" \
   HANDOFF_TOP_RUN="${HANDOFF_TOP_RUN:-signoff}"
 

@@ -18,7 +18,7 @@ for tool in yosys make python3; do
   fi
 done
 
-# Read a variable of the flow's own makefile, so that files and cell lists match the flow
+# Read a flow variable
 flow_variable() {
   make -s --no-print-directory -f flow/flow.mk --eval "unit-size-show: ; @echo \$($1)" unit-size-show
 }
@@ -28,8 +28,7 @@ units=$(basename -s .sv rtl/port/*.sv rtl/top/*.sv | tr '\n' ' ')
 echo "unit_size: units ${units}"
 echo "unit_size: cells barred in synthesis: ${dont_use}"
 
-# Synthesize one level through ORFS with the flow's settings
-# $1 level, $2 work folder, then any further ORFS settings
+# Synthesize one level
 synthesize() {
   local level=$1 folder=$2
   shift 2
@@ -40,7 +39,7 @@ synthesize() {
     "${folder}/results/asap7/${level}/base/1_2_yosys.v" > "${folder}/make.log" 2>&1
 }
 
-# Synthesize each level flat, as the flow does, and with every unit kept
+# Synthesize flat and by unit
 # The two runs of a level go side by side, one thread each.
 for level in ${levels}; do
   files=$(for file in $(flow_variable "${level}_FILES"); do realpath "${file}"; done | tr '\n' ' ')
@@ -68,7 +67,7 @@ for level in ${levels}; do
   echo "unit_size: ${level} done in $((SECONDS - start)) s"
 done
 
-# Write the table, each unit summed over its instances
+# Write the table
 table_args=()
 for level in ${levels}; do
   table_args+=("${level}" "${work}/${level}_flat/reports/asap7/${level}/base/synth_stat.txt" \
