@@ -25,7 +25,7 @@ if tops != [level]:
     fail(f"top cells {tops}, expected [{level}]")
 top = layout.top_cells()[0]
 
-# Stop on an empty cell, apart from those with a layout view only
+# Check for empty cells
 allowed = globals().get("allow_empty", "").split()
 empty = [layout.cell(index).name for index in top.called_cells() if layout.cell(index).is_empty()]
 unexpected = [name for name in empty if name not in allowed]
@@ -42,7 +42,7 @@ if globals().get("partition"):
         fail(f"{placed} instances of {partition}, expected {copies}")
     print(f"gds {level}: {placed} copies of {partition}, {len(list(cell.each_inst()))} instances in each")
 
-# Compare the extent with the LEF outline, and name the layers beyond it
+# Compare the extent with the LEF outline
 box = top.dbbox()
 print(f"gds {level}: top cell {level}, extent {box}, LEF outline {width} x {height} um, empty cells {' '.join(empty) or 'none'}")
 outline = pya.DBox(0, 0, width, height)

@@ -14,7 +14,7 @@ from targets_judge import JUDGED, JUDGED_WHEN_MEASURED, LINE, OFFSETS  # noqa: E
 BEGIN = ".. Begin of the table that scripts/skew_schedule.py writes"
 END = ".. End of the table that scripts/skew_schedule.py writes"
 
-# What each offset is for: name, sign, sinks and reason
+# Offset descriptions
 DESCRIPTIONS = {
     ("pcu_port", "phy_capture"): (
         "PHY capture", "early",
@@ -76,7 +76,7 @@ def read_figures(paths, sessions):
     return figures
 
 
-# Give every figure of an offset at a corner, or None when the corner was not measured
+# Collect an offset's figures at a corner
 def offset_row(figures, level, name, corner, required):
     targets = ["offset_target", "offset_plan", "offset", "offset_error", "offset_sinks"]
     keys = [(target, level, name, corner) for target in targets]
@@ -120,7 +120,7 @@ def schedule_text(figures, runs):
         label, sign, sinks, reason = DESCRIPTIONS[(level, name)]
         sinks = sinks.format(sinks=int(slow["offset_sinks"]))
 
-        # Give the design value once when the corners share it, as the fixed offsets do
+        # Merge a shared design value
         if abs(slow["offset_target"] - fast["offset_target"]) < 0.05:
             design = f"{slow['offset_target']:+.1f}"
         else:
@@ -187,7 +187,7 @@ def main():
     figures = read_figures(args.figures, args.sessions)
     table = schedule_text(figures, runs)
 
-    # Replace the generated part of the document, and nothing else
+    # Replace the generated table
     with open(args.doc) as handle:
         text = handle.read()
     pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END), re.DOTALL)

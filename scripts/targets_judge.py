@@ -30,7 +30,7 @@ for port in range(4):
     JUDGED[("skew_hierarchy", "benxi_pcu", f"rx_clk{port}", "SS")] = ("max", 100.0)
     JUDGED[("insertion", "benxi_pcu", f"rx_clk{port}", "SS")] = ("max", 350.0)
 
-# Each scheduled offset, routed, lies within 15 ps of its plan at the tree stage of the same corner
+# Offset errors against the plan
 # TT is judged whenever its sessions ran, and is listed as not measured otherwise.
 OFFSETS = [("pcu_port", "phy_capture"), ("pcu_port", "aligner"), ("benxi_pcu", "srams"), ("benxi_pcu", "partitions")]
 for level, name in OFFSETS:
@@ -81,7 +81,7 @@ def read_figures(paths, problems):
     return figures
 
 
-# Give a level's worst static drop from its sign-off report
+# Read a level's worst IR drop
 def read_ir(level, path, problems):
     try:
         with open(path) as handle:
@@ -117,7 +117,7 @@ def main():
     parser.add_argument("--sessions", nargs="*", default=[], metavar="LOG")
     args = parser.parse_args()
 
-    # Fail on every session that did not end cleanly, whatever it wrote
+    # Fail unfinished sessions
     problems = []
     for log in args.sessions:
         try:
@@ -133,7 +133,7 @@ def main():
     rows = []
     failed = 0
 
-    # Judge each figure, and the ones that are missing
+    # Judge each figure
     notes = []
     judged = dict(JUDGED)
     for key, rule in JUDGED_WHEN_MEASURED.items():
@@ -153,7 +153,7 @@ def main():
         if key not in judged:
             rows.append(("info", *key, f"{value:.2f} {unit}", "", estimate))
 
-    # Add the levels' drops, which share one budget
+    # Judge the IR drop of each level and in sum
     drops = {}
     for entry in args.ir:
         level, _, path = entry.partition("=")

@@ -10,7 +10,7 @@ CELLS = re.compile(r"^\s+(\d+)\s+\S+\s+cells$")
 CELL_TYPE = re.compile(r"^\s+(\d+)\s+\S+\s+(\S+)$")
 
 
-# Count cells, flops and macros in each module section of a Yosys report
+# Read a Yosys statistics report
 def read_sections(path):
     sections = {}
     name = None
@@ -43,12 +43,12 @@ def read_sections(path):
     return sections
 
 
-# Leave out SRAMs and partitions, as sign-off does
+# Exclude SRAMs and partitions
 def standard_cells(counts):
     return counts["cells"] - counts["macros"]
 
 
-# Sum each unit over its instances, then add the totals of the level
+# Sum the units
 def level_rows(level, flat_path, unit_path):
     flat = read_sections(flat_path)
     if level not in flat:
