@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work by
-reviewers who had no part in it, and again later by a reading of the plan and
+Before any design work, the plan was reviewed against the requirements
+independently of its writing. It was reviewed again later from the plan and
 the requirements alone. Each finding below is a case that failed on the plan as
 it then stood. The fix is in the design specification or the interface
 specification, and the last column names the bench run or flow run that covers
