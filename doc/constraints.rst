@@ -3,7 +3,7 @@ Benxi-PCU constraints and floorplan
 
 Benxi-PCU is built at two levels, the partition ``pcu_port`` and the top level
 ``benxi_pcu``, each in two modes, ``func`` and ``shift``. Each level and mode
-has its own SDC in ``constraints/``. Times are in ps and capacitances in fF,
+has a separate SDC in ``constraints/``. Times are in ps and capacitances in fF,
 as in the ASAP7 Liberty files. Setup is timed at SS (0.63 V, 100 C) and hold
 at FF.
 
@@ -402,7 +402,7 @@ which leaves on the east edge because the receive chain ends in the last
 partition. The top routes signals on M2 to M7 and over the partitions on M6
 and M7.
 
-The grid has followpins in the top's own rows, M5 straps at 5.472 um, M6
+The grid has followpins in the top's rows, M5 straps at 5.472 um, M6
 straps at 10.8 um, M7 straps of 0.544 um and an M8 and M9 mesh of 1.6 um
 straps, all at 21.6 um. The M5 straps are offset so that they stand on the
 partitions' own strap tracks, which the pin plan keeps free, and the power
@@ -565,7 +565,7 @@ Run ``make -j4`` to take four sessions at once. A flat session needs about
      - ``constraints/benxi_pcu.{mode}.sdc``
 
 ``{corner}`` in a SPEF path stands for SS, TT or FF, so that you can time
-sign-off's own extraction, for example
+the sign-off extraction, for example
 ``FLAT_TOP_SPEF=build/signoff/benxi_pcu/parasitics/{corner}.spef`` with
 ``FLAT_TOP_NETLIST=build/signoff/benxi_pcu/layout/final.v``.
 
@@ -610,7 +610,7 @@ Targets
      - 80 ps
      - SS
      - The spread of clock arrivals over the partition's flip-flops of each
-       clock, timed alone from its own clock pins with its own SDC.
+       clock, timed alone from its clock pins with the partition's SDC.
    * - Skew across the hierarchy
      - 100 ps
      - SS

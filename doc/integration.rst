@@ -6,7 +6,7 @@ Benxi-PCU integration notes
 edge and the sequencer and pattern memory controller on its north edge, with
 the AXI4-Lite register interface entering on its west edge. Inside, four
 hardened ``pcu_port`` partitions (``u_port0`` to ``u_port3``) stand in a row
-along the south edge, each under its own three queue SRAMs, and two fail-log
+along the south edge, each under its three queue SRAMs, and two fail-log
 SRAMs stand on the north edge over the channels between ports 0 and 1 and
 between ports 2 and 3.
 
@@ -60,7 +60,7 @@ The pins of the north and south edges are on M5, those of the west and east
 edges on M4. The PHY, receive clock and receive reset pins and the top's
 clock pins are 0.072 by 0.288 um and stand inside the die. Every PHY and
 receive pin stands straight below the partition pin that it feeds, so its
-position follows the partition's own pin plan (constraints guide, Floorplan).
+position follows the partition's pin plan (constraints guide, Floorplan).
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +76,7 @@ position follows the partition's own pin plan (constraints guide, Floorplan).
        lanes 2 and 3 east of it, each lane as its 32 data bits and then its
        4 control flags, in lane order from west to east. The partition's plan
        spreads them from 44.89 to 72.35 um and from 76.52 to 104.12 um of its
-       own width, 7.4 M5 tracks apart.
+       width, 7.4 M5 tracks apart.
    * - North
      - ``axisN_*``, ``flag_pass[N]``, ``flag_fail[N]``
      - Over the queue SRAMs of port N, from 2 um east of the partition's
@@ -369,7 +369,7 @@ The supply pins are the M9 straps of ``VDD`` and ``VSS``, 1.6 um wide and
 ``VDD`` at x = 10.16 um and every 21.6 um east of them. Connect your grid to
 every strap. Below them the block has M8 straps at the same pitch, M7
 straps at 21.6 um, M6 straps at 10.8 um, M5 straps at 5.472 um that stand on
-the partitions' own strap tracks, and followpins in its own rows. Each
+the partitions' strap tracks, and followpins in the top's rows. Each
 partition's supply pins are its M5 straps, which the top's M6 straps join.
 Each SRAM has a grid of its own from its M4 rails up to the M8 straps.
 
