@@ -378,10 +378,28 @@ Mutation check
 --------------
 
 The sign-off mutation check (``signoff run signoff/benxi_pcu.toml --only
-mutants``) draws 30 mutants over all modules and 20 in control logic, and the
-bench must catch 26 and 14 of them. On the bench as described here it caught
-28 of 30 and 16 of 20. The six survivors are below, with the reason that no
-run catches them.
+mutants``) draws 30 mutants over all modules and 20 in control logic. The
+results on the bench as described here are given below, for the top and for
+the partition (Partition mutants).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules, caught
+     - Control logic, caught
+     - Required
+   * - ``benxi_pcu``
+     - 28 of 30
+     - 16 of 20
+     - 26 and 14
+   * - ``pcu_port``
+     - 27 of 30
+     - 14 of 20
+     - 26 and 14
+
+The six survivors of the top's check are below, with the reason that no run
+catches them.
 
 .. list-table::
    :header-rows: 1
@@ -443,9 +461,8 @@ caught by the earlier case of a start pattern among discarded bytes, which
 draws different random packets since the cases above were added. That catch
 depends on the draw and can be lost when the run changes.
 
-With these cases the partition check caught 27 of 30 mutants over all
-modules and 14 of 20 in control logic, against bars of 26 and 14. The nine
-survivors are below. The first has no effect at the ports. The others have
+With these cases the partition check reached the counts in the table under
+Mutation check. The nine survivors are below. The first has no effect at the ports. The others have
 not been traced to a test, and each row says how far the analysis went.
 
 .. list-table::
