@@ -492,7 +492,7 @@ macro that is unfixed, off the die or grid, overlapping another or in an
 orientation other than R0 or MY, a supply pin off its net or a grid that
 leaves a pin unreached, and a placement that ``check_placement`` rejects.
 
-The floorplan check holds a placed level to the plan: utilization at the
+The floorplan check holds a placed level to its targets: utilization at the
 floorplan within 0.5 points of the target, macro orientations and keep-outs,
 channels of at most 10 um, pin sides and the middle positions of the clock
 pins, the PHY lane order, the routing layer, every flop a scan flop, and
