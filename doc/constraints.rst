@@ -628,7 +628,9 @@ Targets
        their clock in the partition, with the plan of
        ``flow/pcu_port/offset_report.tcl``. The SRAM offset is the mean
        arrival at the 26 SRAM clock pins against the top's own ``core_clk``
-       flip-flops, with the plan of ``flow/benxi_pcu/offset_report.tcl``.
+       flip-flops, and the reset synchronizer offset the arrival at its
+       output flop, both with the plan of
+       ``flow/benxi_pcu/offset_report.tcl``.
    * - Static IR drop
      - 1% partition, 2% top, 3% in sum
      - sign-off's
@@ -638,10 +640,13 @@ Targets
 
 Skew and offsets leave out the scheduled sinks: the PHY capture flip-flops
 (``u_eb_write.entry_data``), the aligner's A2 accumulator
-(``u_aligner.acc_data``) and the SRAM clock pins. Insertion counts them.
+(``u_aligner.acc_data``), the SRAM clock pins and the output flop of the
+core reset synchronizer (``u_reset.u_core_sync.rst_n``). Insertion counts
+them.
 Lockup latches and clock gates are not flip-flops and are left out of
 both. Arrivals include the SDC's 5% late derate. For each clock, the
 earliest and latest flip-flop of each level are printed as well, so that
-you can see which level sets the skew. Skew, insertion and the
-offsets are also printed at TT and FF, unjudged, because the offsets are
-made of buffers and scale with the corner.
+you can see which level sets the skew. Skew and insertion are also printed
+at TT and FF, unjudged. The offsets are made of buffers and scale with the
+corner, so each is planned at every corner from the tree stage and judged
+at SS and FF against that corner's plan.

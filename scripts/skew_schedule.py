@@ -33,6 +33,11 @@ DESCRIPTIONS = {
         "Partition pins", "early",
         "The ``core_clk`` pins of ``u_port0`` to ``u_port3`` ({sinks} pins)",
         "Each pin leads by the partition's own insertion, so that the flops of both levels meet."),
+    ("benxi_pcu", "reset_sync"): (
+        "Core reset synchronizer", "early",
+        "The output flop of the ``core_clk`` reset synchronizer ({sinks} pin)",
+        "``core_clk`` launches it between two ``cfg_clk`` edges, and it reaches the register fields' clock "
+        "gates of every port in half a ``cfg_clk`` period."),
 }
 
 

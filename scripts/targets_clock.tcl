@@ -176,11 +176,18 @@ if {$scope eq "partition"} {
     }
   }
 } else {
-  # Collect the partition offsets
+  # Collect the partition offsets and the top's scheduled flop
   set scheduled {}
   foreach instance $partitions {
     set scheduled [dict merge $scheduled [scheduled_pins $instance/]]
   }
+  source $::env(TARGET_TOP_OFFSET_PLAN)
+  set reset_cells [get_cells -quiet $reset_offset_cell]
+  if {[llength $reset_cells] != 1} {
+    stop "found [llength $reset_cells] cells for $reset_offset_cell, expected 1"
+  }
+  set reset_pin [get_pins -of_objects $reset_cells -filter "name == CLK"]
+  dict set scheduled [get_full_name $reset_pin] reset_sync
 
   # Measure skew and insertion across levels
   set top_times {}
@@ -210,8 +217,12 @@ if {$scope eq "partition"} {
     stop "core_clk reaches no flop of the top"
   }
 
+  # Measure the core reset synchronizer's offset
+  set measured [expr {[get_property $reset_pin arrival_max_rise] - [mean $top_times]}]
+  set entry [planned_offset reset_sync core_clk 1 $reset_offset_plan]
+  offset_figures benxi_pcu reset_sync $entry $measured 1
+
   # Measure the SRAM clock offset
-  source $::env(TARGET_TOP_OFFSET_PLAN)
   set sram_pins {}
   foreach cell [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *] {
     lappend sram_pins [get_pins [get_full_name $cell]/rclk] [get_pins [get_full_name $cell]/wclk]

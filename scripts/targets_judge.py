@@ -32,7 +32,8 @@ for port in range(4):
 
 # Offset errors against the plan
 # TT is judged whenever its sessions ran, and is listed as not measured otherwise.
-OFFSETS = [("pcu_port", "phy_capture"), ("pcu_port", "aligner"), ("benxi_pcu", "srams"), ("benxi_pcu", "partitions")]
+OFFSETS = [("pcu_port", "phy_capture"), ("pcu_port", "aligner"), ("benxi_pcu", "srams"), ("benxi_pcu", "partitions"),
+           ("benxi_pcu", "reset_sync")]
 for level, name in OFFSETS:
     for corner in ("SS", "FF"):
         JUDGED[("offset_error", level, name, corner)] = ("abs", 15.0)

@@ -3,6 +3,12 @@
 # Planned SRAM clock offset in ps, against the mean arrival at the top's core_clk flops
 set sram_offset_plan -100
 
+# Planned offset of the core reset synchronizer's output flop, in ps
+# Its output reaches the register fields' clock gates of every port in half
+# a cfg_clk period, since core_clk launches it between two cfg_clk edges.
+set reset_offset_plan -100
+set reset_offset_cell {u_reset.u_core_sync.rst_n*}
+
 # Give the clock pins of the top's own flip-flops of a clock, macros left out
 # A receive clock reaches no register of the top, so its partition pin stands
 # in. Lockup latches are left out: they open on the falling edge and hang
@@ -16,7 +22,8 @@ proc unscheduled_clock_pins {clock} {
       if {$clock in [lmap object [get_property $pin clocks] {get_property $object name}]} {
         lappend macro_pins $pin
       }
-    } elseif {[string match "*DF*" [[$inst getMaster] getName]]} {
+    } elseif {[string match "*DF*" [[$inst getMaster] getName]]
+              && ![string match $::reset_offset_cell [$inst getName]]} {
       lappend pins $pin
     }
   }
@@ -39,6 +46,10 @@ proc macro_clock_pins {master_names pin_names} {
     }
   }
   return $pins
+}
+
+proc reset_offset_pins {} {
+  return [get_pins -of_objects [get_cells $::reset_offset_cell] -filter "name == CLK"]
 }
 
 proc sram_clock_pins {} {
@@ -104,7 +115,7 @@ proc partition_insertion {} {
 
 # Give one line per offset or balance: planned and measured, and the error
 proc offset_lines {} {
-  global sram_offset_plan
+  global sram_offset_plan reset_offset_plan
   set flops [unscheduled_clock_pins core_clk]
   set reference [average_arrival $flops]
   set lines {}
@@ -114,6 +125,11 @@ proc offset_lines {} {
   lassign [arrival_range $srams] earliest latest
   lappend lines [format "offset srams clock core_clk sinks %d planned_ps %.0f measured_ps %.1f error_ps %.1f reference_ps %.1f sink_spread_ps %.1f" \
     [llength $srams] $sram_offset_plan $measured [expr {$measured - $sram_offset_plan}] $reference [expr {$latest - $earliest}]]
+
+  set reset [reset_offset_pins]
+  set measured [expr {[average_arrival $reset] - $reference}]
+  lappend lines [format "offset reset_sync clock core_clk sinks %d planned_ps %.0f measured_ps %.1f error_ps %.1f reference_ps %.1f sink_spread_ps 0.0" \
+    [llength $reset] $reset_offset_plan $measured [expr {$measured - $reset_offset_plan}] $reference]
 
   lassign [partition_insertion] stage inside_earliest inside_latest
   set inside_mean [expr {($inside_earliest + $inside_latest) / 2}]

@@ -256,6 +256,66 @@ proc balance_leaves {clock pins} {
   puts [format "%s flops after %d leaf stages: mean %.1f ps, %.1f to %.1f ps" $clock $added \
     [average_arrival $pins] $earliest $latest]
 }
+# Drive the flops of each small clock gate from the gate itself
+# The tree builder put one or two buffer levels under every register field's
+# gate, and the leaf stages then went in below the gate, so the gate's clock
+# pin stood 220 ps before its flops. The enables from the core reset
+# synchronizer to the gates of ports 2 and 3 missed setup by up to 107 ps at
+# SS after repair. With the flops on the gate's output, the leaf stages go in
+# ahead of the gate and its clock pin follows its flops.
+proc gate_subtree {gate} {
+  set output [[$gate findITerm GCLK] getNet]
+  set cells {}
+  set flops {}
+  set nets [list $output]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set driven NULL
+      if {[$inst findITerm Y] ne "NULL"} {
+        set driven [[$inst findITerm Y] getNet]
+      }
+      if {[string match "BUF*" $master] && $driven ne "NULL"} {
+        lappend cells $inst
+        lappend nets $driven
+      } elseif {[string match "INV*" $master] && ($driven eq "NULL" || [llength [$driven getITerms]] == 1)} {
+        lappend cells $inst
+      } elseif {[string match "*DF*" $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend flops $iterm
+      } else {
+        return {}
+      }
+    }
+  }
+  return [list $output $cells [lrange $nets 1 end] $flops]
+}
+
+set flattened 0
+foreach gate [$block getInsts] {
+  if {![string match "ICGx*" [[$gate getMaster] getName]]} continue
+  set subtree [gate_subtree $gate]
+  if {![llength $subtree]} continue
+  lassign $subtree output cells nets flops
+  if {![llength $cells] || [llength $flops] > 16} continue
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  foreach cell $cells {
+    odb::dbInst_destroy $cell
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  if {[llength $flops] > 4} {
+    $gate swapMaster [[ord::get_db] findMaster [string map {ICGx1_ ICGx2_} [[$gate getMaster] getName]]]
+  }
+  incr flattened
+}
+puts "$flattened clock gates drive their flops directly"
+
 balance_leaves core_clk $core_flops
 balance_leaves cfg_clk $configuration_flops
 
@@ -438,6 +498,56 @@ dict for {group iterms} $sram_groups {
   puts [format "%s SRAM clocks from %s and %d stages: %.1f ps, plan %.1f ps" $group [$chosen getName] $stages \
     [arrival $pins] $target]
 }
+
+# Hang the core reset synchronizer's output flop early
+# core_clk launches it between two cfg_clk edges, so its paths to the
+# register fields' clock gates of ports 2 and 3, across the strip, have half
+# a cfg_clk period. They missed setup by 188 ps at SS on the global routes
+# with the gates' clock pins early, and by 11 ps after repair at the tree
+# stage with the gates' leaf stages ahead of them. The flop takes its clock
+# from the latest net of its tree path that is not later than plan, through
+# a buffer beside that net's driver and a repeater halfway.
+set reset_pins [reset_offset_pins]
+if {[llength $reset_pins] != 1} {
+  utl::error FLW 76 "found [llength $reset_pins] core reset synchronizer output flops, expected 1"
+}
+set reset_iterm [db_iterm [lindex $reset_pins 0]]
+set nets [tree_nets $reset_iterm]
+if {![llength $nets]} {
+  utl::error FLW 77 "the core reset synchronizer's output flop is not clocked through buffers only"
+}
+set target [expr {[arrival $core_flops] + $reset_offset_plan}]
+set sram_buffer_location [[$reset_iterm getInst] getLocation]
+set feed [add_buffer core_reset_sync_clk_feed {*}[driver_location [lindex $nets end]] [lindex $nets end]]
+$reset_iterm disconnect
+$reset_iterm connect $feed
+add_stage core_reset_sync_clk_repeater {*}$sram_buffer_location $feed [list $reset_iterm]
+set sram_repeater [$block findInst core_reset_sync_clk_repeater]
+set buffer [$block findInst core_reset_sync_clk_feed]
+set low 0
+set high [expr {[llength $nets] - 1}]
+while {$low < $high} {
+  set middle [expr {($low + $high + 1) / 2}]
+  hang $buffer [lindex $nets $middle]
+  if {[arrival $reset_pins] <= $target + 8} {
+    set low $middle
+  } else {
+    set high [expr {$middle - 1}]
+  }
+}
+set chosen [lindex $nets $low]
+hang $buffer $chosen
+set stages 0
+set head $buffer
+while {[arrival $reset_pins] < $target - 8 && $stages < 10} {
+  lassign [$head getLocation] x y
+  set head_input [$head findITerm A]
+  add_stage core_reset_sync_clk_delay_$stages $x [expr {$y + (1 + $stages) * $dbu}] [$head_input getNet] [list $head_input]
+  set head [$block findInst core_reset_sync_clk_delay_$stages]
+  incr stages
+}
+puts [format "core reset synchronizer clock from %s and %d stages: %.1f ps, plan %.1f ps" [$chosen getName] $stages \
+  [arrival $reset_pins] $target]
 
 # Lockup latches on the tree level nearest their clock's mean arrival
 source $::env(BENXI_ROOT)/flow/common/lockup_clock.tcl
