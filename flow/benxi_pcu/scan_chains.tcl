@@ -29,11 +29,25 @@ set partitions [lsort -command {apply {{a b} {
 }}} $partitions]
 set last [lindex $partitions end]
 
+# Move a chain's lockup latch beside its scan_out port
+# The latch opens on the falling edge, so its path to the port has half a
+# cycle less the port's 300 ps budget. Beside the last flop, 140 um from the
+# west edge, it missed that by 70 ps at SS after repair at the tree stage. The
+# flop's path to it has the whole cycle.
+proc beside_port {latch name} {
+  global block
+  set box [[$block findBTerm $name] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax], [$box xMin])) + 2 * [$block getDbUnitsPerMicron]}]
+  set y [expr {max([$core yMin], min([$core yMax], [$box yMin]))}]
+  $latch setLocation $x $y
+}
+
 set core_bands [bands [dict get $flops core_clk] 4]
 for {set chain 0} {$chain < 4} {incr chain} {
   set segment [serpentine [lindex $core_bands $chain] 1]
   set tail [stitch $segment [pin_net $last "scan_out\[$chain\]"]]
-  lockup $tail [port core_clk] [port "scan_out\[$chain\]"] scan_lockup_$chain
+  beside_port [lockup $tail [port core_clk] [port "scan_out\[$chain\]"] scan_lockup_$chain] "scan_out\[$chain\]"
   puts "chain $chain: partitions, then [llength $segment] core_clk flops"
 }
 
@@ -41,13 +55,16 @@ for {set chain 0} {$chain < 4} {incr chain} {
 # The scan_in[4] and scan_out[4] budgets then count from a register at the
 # top, whose clock arrives about 300 ps before the partitions' own flops.
 # The head register is followed by a lockup latch, since its data would
-# otherwise race the partition's later clock. Both registers take D and SI
-# from the same net, so that they shift in either mode.
+# otherwise race the partition's later clock. The head register takes D and
+# SI from scan_in[4]. The tail register's D is tied low: the partition's
+# chain ends in a lockup latch, which opens on the falling edge, so a D path
+# from it would have half a cycle in func mode (-155 ps at SS after repair
+# at the tree stage) for data that no function uses.
 set scan_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
-proc rx_register {name clock_net data_net x y} {
+proc rx_register {name clock_net data_net x y {capture_net ""}} {
   global block scan_master
   set register [odb::dbInst_create $block $scan_master $name]
-  [$register findITerm D] connect $data_net
+  [$register findITerm D] connect [expr {$capture_net eq "" ? $data_net : $capture_net}]
   [$register findITerm SI] connect $data_net
   [$register findITerm SE] connect [port scan_en]
   [$register findITerm CLK] connect $clock_net
@@ -69,14 +86,19 @@ set latch [odb::dbInst_create $block $lockup_master scan_lockup_rx_head]
 $latch setLocation {*}[$first getLocation]
 $latch setPlacementStatus PLACED
 
-set tail [rx_register scan_rx_tail [port rx_clk3] [pin_net $last "scan_out\[4\]"] {*}[$last getLocation]]
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] scan_rx_tail_tie]
+set tie_net [odb::dbNet_create $block scan_rx_tail_low]
+[$tie findITerm L] connect $tie_net
+$tie setLocation {*}[$last getLocation]
+$tie setPlacementStatus PLACED
+set tail [rx_register scan_rx_tail [port rx_clk3] [pin_net $last "scan_out\[4\]"] {*}[$last getLocation] $tie_net]
 free_net [port "scan_out\[4\]"]
 [$tail findITerm QN] connect [port "scan_out\[4\]"]
 puts "chain 4: rx_clk0 register and lockup, partitions, rx_clk3 register"
 
 set segment [serpentine [dict get $flops cfg_clk] 0]
 set tail [stitch $segment [port "scan_in\[5\]"]]
-lockup $tail [port cfg_clk] [port "scan_out\[5\]"] scan_lockup_5
+beside_port [lockup $tail [port cfg_clk] [port "scan_out\[5\]"] scan_lockup_5] "scan_out\[5\]"
 puts "chain 5: [llength $segment] cfg_clk flops"
 
 # Stop on flops of any other clock
