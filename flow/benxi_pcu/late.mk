@@ -27,12 +27,15 @@ build/benxi_pcu/$(1).odb: build/benxi_pcu/$(input_$(1)).odb build/benxi_pcu/stam
 endef
 
 $(foreach stage,4_1_cts 4_2_offsets,$(eval $(call top_tree_rule,$(stage))))
-$(foreach stage,4_3_repair 4_4_shift $(ROUTE_STAGES) 6_final,$(eval $(call late_stage_rule,benxi_pcu,$(stage))))
+$(foreach stage,4_3_repair 4_4_shift $(ROUTE_STAGES) 5_3_eco 6_final,$(eval $(call late_stage_rule,benxi_pcu,$(stage))))
 
 build/benxi_pcu/4_cts.odb: build/benxi_pcu/4_4_shift.odb
 	cp $< $@
 
-build/benxi_pcu/5_route.odb: build/benxi_pcu/$(lastword $(ROUTE_STAGES)).odb
+# Swap RVT cells of the failing paths to LVT on the routed database
+# The partition's ECO scripts serve both levels: an LVT twin has the same
+# footprint and pins, so nothing is placed or routed again.
+build/benxi_pcu/5_route.odb: build/benxi_pcu/5_3_eco.odb
 	cp $< $@
 
 # Stream the final layout with the partition's GDS merged in

@@ -180,28 +180,93 @@ proc leaf_nets {pins} {
   return [list $pure $mixed]
 }
 
-# Move the flops of a net that also drives clock cells behind a buffer of their own
+# Move the flops of a net behind buffers of their own, one for each cluster
+# The tree builder left cfg_clk leaves whose flops span 230 um, and the split
+# buffer of such a leaf, at its first flop, reached the far flops 136 ps late
+# at FF, with 411 ps of slew. Flops of one leaf are therefore grouped by
+# location, each group within 40 um in x and y, behind a buffer at its centre.
+proc split_clusters {clock net flops name_index} {
+  global dbu
+  set span [expr {40 * $dbu}]
+  set sorted [lsort -command {apply {{a b} {
+    expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+  }}} $flops]
+  set groups {}
+  set group {}
+  foreach iterm $sorted {
+    lassign [$iterm getAvgXY] found x y
+    if {[llength $group]} {
+      lassign [[lindex $group 0] getAvgXY] found x0 y0
+      if {$x - $x0 > $span || abs($y - $y0) > $span} {
+        lappend groups $group
+        set group {}
+      }
+    }
+    lappend group $iterm
+  }
+  lappend groups $group
+  set index $name_index
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    add_stage ${clock}_leaf_split_$index [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] $net $group
+    incr index
+  }
+  return $index
+}
+
+# Split each early leaf that also drives clock cells, and each leaf wider than 40 um
 proc split_mixed {clock pins target tolerance} {
   global block dbu
   set split 0
-  dict for {name leaf_pins} [lindex [leaf_nets $pins] 1] {
-    if {[average_arrival $leaf_pins] >= $target - $tolerance} continue
-    set net [$block findNet $name]
-    set flops [lmap pin $leaf_pins {db_iterm $pin}]
-    lassign [[lindex $flops 0] getAvgXY] found x y
-    add_stage ${clock}_leaf_split_$split $x $y $net $flops
-    incr split
+  set nets 0
+  lassign [leaf_nets $pins] pure mixed
+  set candidates {}
+  dict for {name leaf_pins} $mixed {
+    if {[average_arrival $leaf_pins] < $target - $tolerance} {
+      dict set candidates $name $leaf_pins
+    }
   }
-  puts "$clock: $split leaves split from nets that also drive clock cells"
+  dict for {name leaf_pins} $pure {
+    set input [driver_input [$block findNet $name]]
+    if {$input ne "NULL" && [string match "ICG*" [[[$input getInst] getMaster] getName]]} continue
+    set xs [lmap pin $leaf_pins {lindex [[db_iterm $pin] getAvgXY] 1}]
+    set ys [lmap pin $leaf_pins {lindex [[db_iterm $pin] getAvgXY] 2}]
+    set width [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {$width > 40 * $dbu} {
+      dict set candidates $name $leaf_pins
+    }
+  }
+  dict for {name leaf_pins} $candidates {
+    set net [$block findNet $name]
+    set split [split_clusters $clock $net [lmap pin $leaf_pins {db_iterm $pin}] $split]
+    incr nets
+  }
+  puts "$clock: $nets leaves split into $split groups"
 }
+# Give the input ahead of a net's driver, or of its clock gate
+# A buffer that a clock gate drives alone counts as part of the gate.
 proc driver_input {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "OUTPUT"} continue
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
     foreach name {A CLK} {
       set input [$inst findITerm $name]
       if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set feeding [$input getNet]
+        if {$name eq "A" && [llength [$feeding getITerms]] == 2} {
+          foreach other [$feeding getITerms] {
+            if {[$other isOutputSignal] && [string match "ICG*" [[[$other getInst] getMaster] getName]]} {
+              return [[$other getInst] findITerm CLK]
+            }
+          }
+        }
         return $input
       }
     }
@@ -293,6 +358,7 @@ proc gate_subtree {gate} {
 }
 
 set flattened 0
+set buffered 0
 foreach gate [$block getInsts] {
   if {![string match "ICGx*" [[$gate getMaster] getName]]} continue
   set subtree [gate_subtree $gate]
@@ -312,9 +378,21 @@ foreach gate [$block getInsts] {
   if {[llength $flops] > 4} {
     $gate swapMaster [[ord::get_db] findMaster [string map {ICGx1_ ICGx2_} [[$gate getMaster] getName]]]
   }
+
+  # Give a gate whose flops span more than 40 um one buffer beside it
+  # A register field's flops stand beside the partition pins they drive, up
+  # to 160 um apart, and an ICGx2 driving them directly stood 143 to 178 ps
+  # before them on the global routes.
+  set xs [lmap iterm $flops {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $flops {lindex [$iterm getAvgXY] 2}]
+  if {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) > 40 * $dbu} {
+    add_stage clock_gate_buffer_$buffered {*}[$gate getLocation] $output $flops
+    incr buffered
+  }
   incr flattened
 }
-puts "$flattened clock gates drive their flops directly"
+puts "$flattened clock gates drive their flops directly, $buffered of them through one buffer"
 
 balance_leaves core_clk $core_flops
 balance_leaves cfg_clk $configuration_flops
@@ -499,55 +577,70 @@ dict for {group iterms} $sram_groups {
     [arrival $pins] $target]
 }
 
+# Hang one flop on its tree path at a target arrival
+# The flop takes its clock from the latest net of its tree path that is not
+# later than the target, through a buffer beside that net's driver and a
+# repeater halfway, with delay stages at the buffer if it is still early.
+proc hang_flop {name iterm target} {
+  global block dbu sram_buffer_location sram_repeater
+  set nets [tree_nets $iterm]
+  if {![llength $nets]} {
+    utl::error FLW 77 "[[$iterm getInst] getName] is not clocked through buffers only"
+  }
+  set pin [get_pins [[$iterm getInst] getName]/CLK]
+  set sram_buffer_location [[$iterm getInst] getLocation]
+  set feed [add_buffer ${name}_clk_feed {*}[driver_location [lindex $nets end]] [lindex $nets end]]
+  $iterm disconnect
+  $iterm connect $feed
+  add_stage ${name}_clk_repeater {*}$sram_buffer_location $feed [list $iterm]
+  set sram_repeater [$block findInst ${name}_clk_repeater]
+  set buffer [$block findInst ${name}_clk_feed]
+  set low 0
+  set high [expr {[llength $nets] - 1}]
+  while {$low < $high} {
+    set middle [expr {($low + $high + 1) / 2}]
+    hang $buffer [lindex $nets $middle]
+    if {[arrival [list $pin]] <= $target + 8} {
+      set low $middle
+    } else {
+      set high [expr {$middle - 1}]
+    }
+  }
+  set chosen [lindex $nets $low]
+  hang $buffer $chosen
+  set stages 0
+  set head $buffer
+  while {[arrival [list $pin]] < $target - 8 && $stages < 10} {
+    lassign [$head getLocation] x y
+    set head_input [$head findITerm A]
+    add_stage ${name}_clk_delay_$stages $x [expr {$y + (1 + $stages) * $dbu}] [$head_input getNet] [list $head_input]
+    set head [$block findInst ${name}_clk_delay_$stages]
+    incr stages
+  }
+  puts [format "%s clock from %s and %d stages: %.1f ps, target %.1f ps" $name [$chosen getName] $stages \
+    [arrival [list $pin]] $target]
+}
+
 # Hang the core reset synchronizer's output flop early
 # core_clk launches it between two cfg_clk edges, so its paths to the
 # register fields' clock gates of ports 2 and 3, across the strip, have half
 # a cfg_clk period. They missed setup by 188 ps at SS on the global routes
 # with the gates' clock pins early, and by 11 ps after repair at the tree
-# stage with the gates' leaf stages ahead of them. The flop takes its clock
-# from the latest net of its tree path that is not later than plan, through
-# a buffer beside that net's driver and a repeater halfway.
+# stage with the gates' leaf stages ahead of them.
 set reset_pins [reset_offset_pins]
 if {[llength $reset_pins] != 1} {
   utl::error FLW 76 "found [llength $reset_pins] core reset synchronizer output flops, expected 1"
 }
-set reset_iterm [db_iterm [lindex $reset_pins 0]]
-set nets [tree_nets $reset_iterm]
-if {![llength $nets]} {
-  utl::error FLW 77 "the core reset synchronizer's output flop is not clocked through buffers only"
+hang_flop core_reset_sync [db_iterm [lindex $reset_pins 0]] [expr {[arrival $core_flops] + $reset_offset_plan}]
+
+# Hang the first stage of each reset synchronizer at its clock's mean arrival
+# The resize stage puts it beside its pin, away from the other flops, where
+# its split leaf came 90 ps after the mean arrival.
+foreach {name cell flops} [list core_sync_first u_reset.u_core_sync.stage1* $core_flops \
+                              cfg_sync_first u_reset.u_cfg_sync.stage1* $configuration_flops] {
+  set pin [get_pins -of_objects [get_cells $cell] -filter "name == CLK"]
+  hang_flop $name [db_iterm $pin] [arrival [lsearch -all -inline -not -exact $flops $pin]]
 }
-set target [expr {[arrival $core_flops] + $reset_offset_plan}]
-set sram_buffer_location [[$reset_iterm getInst] getLocation]
-set feed [add_buffer core_reset_sync_clk_feed {*}[driver_location [lindex $nets end]] [lindex $nets end]]
-$reset_iterm disconnect
-$reset_iterm connect $feed
-add_stage core_reset_sync_clk_repeater {*}$sram_buffer_location $feed [list $reset_iterm]
-set sram_repeater [$block findInst core_reset_sync_clk_repeater]
-set buffer [$block findInst core_reset_sync_clk_feed]
-set low 0
-set high [expr {[llength $nets] - 1}]
-while {$low < $high} {
-  set middle [expr {($low + $high + 1) / 2}]
-  hang $buffer [lindex $nets $middle]
-  if {[arrival $reset_pins] <= $target + 8} {
-    set low $middle
-  } else {
-    set high [expr {$middle - 1}]
-  }
-}
-set chosen [lindex $nets $low]
-hang $buffer $chosen
-set stages 0
-set head $buffer
-while {[arrival $reset_pins] < $target - 8 && $stages < 10} {
-  lassign [$head getLocation] x y
-  set head_input [$head findITerm A]
-  add_stage core_reset_sync_clk_delay_$stages $x [expr {$y + (1 + $stages) * $dbu}] [$head_input getNet] [list $head_input]
-  set head [$block findInst core_reset_sync_clk_delay_$stages]
-  incr stages
-}
-puts [format "core reset synchronizer clock from %s and %d stages: %.1f ps, plan %.1f ps" [$chosen getName] $stages \
-  [arrival $reset_pins] $target]
 
 # Lockup latches on the tree level nearest their clock's mean arrival
 source $::env(BENXI_ROOT)/flow/common/lockup_clock.tcl
