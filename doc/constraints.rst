@@ -261,7 +261,7 @@ so that the edge rails keep their vias to the M5 straps.
    * - Step
      - Value
    * - Cells after synthesis
-     - 30,477 (estimate 22,000, ceiling 66,000)
+     - 30,477 (estimate 22,000, ceiling 44,000)
    * - Cell area after the scan flop swap
      - 4,853.2 um2
    * - Core at 58%
@@ -362,7 +362,7 @@ partition pin lies on a top M5 track. The macro stage stops if one does not.
    * - Step
      - Value
    * - Cells after synthesis
-     - 17,113 (estimate 15,000, ceiling 45,000), 14 SRAMs and 4 partitions
+     - 17,113 (estimate 15,000, ceiling 30,000), 14 SRAMs and 4 partitions
    * - Top cells after the scan flop swap
      - 3,022.0 um2
    * - SRAMs

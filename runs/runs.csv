@@ -55,3 +55,8 @@ benxi_pcu_route_second,benxi_pcu,routed (sign-off) SS,shift,98.0,,-124.9,,9327,4
 benxi_pcu_route_second,benxi_pcu,routed (sign-off) FF,func,,,-90.7,,9327,4275,25875
 benxi_pcu_route_second,both,flat timing SS,func,-154.2,-3435.0,-7.1,,,,
 benxi_pcu_route_second,both,flat timing FF,func,-36.2,-36.2,-42.4,,,,
+pcu_port_route_fourth,pcu_port,grt after repair,func,-0.1,-0.1,7.0,0,,5578,
+pcu_port_route_fourth,pcu_port,routed (flow extraction) SS,func,3.4,0.0,19.0,0,0,,
+pcu_port_route_fourth,pcu_port,routed (sign-off) SS,func,3.4,0.0,19.0,0,0,5550,35422
+pcu_port_route_fourth,pcu_port,routed (sign-off) FF,func,174.5,0.0,5.2,0,0,5550,35422
+pcu_port_route_fourth,pcu_port,routed (sign-off) SS,shift,10.9,0.0,19.0,0,0,5550,35422

@@ -633,6 +633,24 @@ if {[llength $reset_pins] != 1} {
 }
 hang_flop core_reset_sync [db_iterm [lindex $reset_pins 0]] [expr {[arrival $core_flops] + $reset_offset_plan}]
 
+# Feed each reset synchronizer's first stage from a buffer of its own at its pin
+# The reset pin also gates the ready outputs of every port, and the port
+# buffer's tree reached the first stage, beside the pin, at the end of a
+# chain of three buffers: -89 ps against the 800 ps max delay at SS after
+# repair at the tree stage.
+foreach {port cell} {core_rst_n u_reset.u_core_sync.stage1* cfg_rst_n u_reset.u_cfg_sync.stage1*} {
+  set data [db_iterm [get_pins -of_objects [get_cells $cell] -filter "name == D"]]
+  set pin_net [port_net $port]
+  set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] ${port}_sync_buffer]
+  $feed setLocation {*}[[$data getInst] getLocation]
+  $feed setPlacementStatus PLACED
+  set fed [odb::dbNet_create $block ${port}_sync_buffer_net]
+  $data disconnect
+  $data connect $fed
+  [$feed findITerm A] connect $pin_net
+  [$feed findITerm Y] connect $fed
+}
+
 # Hang the first stage of each reset synchronizer at its clock's mean arrival
 # The resize stage puts it beside its pin, away from the other flops, where
 # its split leaf came 90 ps after the mean arrival.
