@@ -27,11 +27,12 @@ step() {
 
 # Sign off one level
 # Only SIGNOFF PASS passes. OPEN is counted as a miss here, since every item
-# on the pending list is still open.
+# on the pending list is still open. The run records its figures in
+# runs/signoff.csv, so that the table holds this build.
 signoff_level() {
   local level=$1
   mkdir -p build/full
-  signoff run "signoff/${level}.toml" -j "${THREADS}" 2>&1 | tee "build/full/signoff-${level}.log"
+  signoff run "signoff/${level}.toml" -j "${THREADS}" --record 2>&1 | tee "build/full/signoff-${level}.log"
   grep -qE '^SIGNOFF PASS' <(tail -n 1 "build/full/signoff-${level}.log")
 }
 
