@@ -56,7 +56,8 @@ step flat-timing make flat-timing
 # The skew schedule takes its plan from the tree stage and its routed values from the top.
 step offset-reports make timing-cts-pcu_port timing-cts-benxi_pcu timing-final-benxi_pcu NUM_CORES="${THREADS}"
 step targets make targets
-step skew-schedule make skew-schedule
+step skew-schedule make skew-schedule \
+  SCHEDULE_RUNS="${SCHEDULE_RUNS:-${HANDOFF_PORT_RUN:-signoff} ${HANDOFF_TOP_RUN:-signoff}}"
 
 # Build and read back the hand-off
 step handoff make handoff NUM_CORES="${THREADS}" HANDOFF_PORT_RUN="${HANDOFF_PORT_RUN:-signoff}" \

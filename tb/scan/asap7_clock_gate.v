@@ -31,3 +31,33 @@ module ICGx1_ASAP7_75t_SL (output GCLK, input ENA, input SE, input CLK);
 
   assign GCLK = CLK & enable;
 endmodule
+
+module ICGx2_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+  reg enable;
+
+  always @*
+    if (!CLK)
+      enable = ENA | SE;
+
+  assign GCLK = CLK & enable;
+endmodule
+
+module ICGx2_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+  reg enable;
+
+  always @*
+    if (!CLK)
+      enable = ENA | SE;
+
+  assign GCLK = CLK & enable;
+endmodule
+
+module ICGx2_ASAP7_75t_SL (output GCLK, input ENA, input SE, input CLK);
+  reg enable;
+
+  always @*
+    if (!CLK)
+      enable = ENA | SE;
+
+  assign GCLK = CLK & enable;
+endmodule
