@@ -12,17 +12,17 @@ between ports 2 and 3.
 
 What the block does at its ports and registers is specified in the interface
 specification. Every figure in this guide names the run it comes from, and
-the run records are in ``runs/``. The block is not signed off, and the top
-level's open misses are listed under Open items. The floorplan scripts have
-changed since the top's last routed run (``benxi_pcu_route_second``). Where
-this guide describes the layout, it follows the scripts, and where a figure
-comes from that run, it says so.
+the run records are in ``runs/``. The figures come from release 1.0 (commit
+e1923a5): the partition of run ``pcu_port_route_fourth`` and the top of run
+``benxi_pcu_route_third``, unless a figure names another run. The block is
+not signed off, and the top level's open misses are listed under Open
+items.
 
 
 Outline and placement
 ---------------------
 
-The top's routed die in run ``benxi_pcu_route_second`` is 657.504 by
+The top's routed die in run ``benxi_pcu_route_third`` is 657.504 by
 131.490 um (86,455.2 um2), with the core 2.16 um inside it. The floorplan
 stage sizes the die from the synthesized cell area of each run, at 52%
 utilization of the top's cells, SRAMs and partition footprints, so the die
@@ -36,9 +36,9 @@ die area is 87,000 um2. The block is built for R0, with the PHY to its south.
    * - Object
      - Place
    * - Partitions
-     - 149.04 by 59.13 um each (run ``pcu_port_route_third``), in R0, in
+     - 149.04 by 59.13 um each (run ``pcu_port_route_fourth``), in R0, in
        name order from west to east. The first starts 20 um from the core's
-       west edge (x = 22.176 um in run ``benxi_pcu_route_second``), and each
+       west edge (x = 22.176 um in run ``benxi_pcu_route_third``), and each
        next one 158.688 um further east (29 pitches of the M5 straps), which
        leaves channels of 9.648 um. They stand 4.32 um above the core's south
        edge, over eight rows that hold the port buffers of the PHY and receive
@@ -86,8 +86,8 @@ position follows the partition's pin plan (constraints guide, Floorplan).
    * - North
      - ``core_clk``, ``core_rst_n``, ``cfg_clk``
      - ``core_clk`` 2 um west of the middle of the edge, ``cfg_clk`` 2 um
-       east of it and ``core_rst_n`` within 6 um of it (326.75, 330.73 and
-       328.76 um in run ``benxi_pcu_route_second``).
+       east of it and ``core_rst_n`` within 6 um of it (326.71, 330.70 and
+       328.75 um in run ``benxi_pcu_route_third``).
    * - West
      - ``axil_*``, ``cfg_rst_n``, ``scan_en``, ``scan_in[5:0]``,
        ``scan_out[3:0]``, ``scan_out[5]``
@@ -144,8 +144,8 @@ You must bring ``cfg_clk`` to its pin with its rising edges aligned to every
 other rising edge of ``core_clk``. The paths between the two clocks are timed
 in full, with no clock groups, so any phase error between the two pins comes
 straight off those paths. Inside the block, the ``cfg_clk`` tree is balanced
-to the ``core_clk`` arrival at the top's registers (``cfg_clk`` 5.5 ps ahead
-after the tree, run ``benxi_pcu_route_second``).
+to the ``core_clk`` arrival at the top's registers (``cfg_clk`` 14.7 ps
+behind after the tree, run ``benxi_pcu_route_third``).
 
 The receive clocks need no relation to anything else. Every crossing between
 ``rx_clkN`` and ``core_clk`` lies inside partition N, where the elastic
@@ -161,14 +161,14 @@ are timed as synchronous.
      - Value
      - Run
    * - ``core_clk`` insertion, top pin to the latest flop of either level, SS
-     - 518.5 ps (limit 600 ps)
-     - ``make targets`` on the routed levels of runs ``pcu_port_route_third``
-       and ``benxi_pcu_route_second``
-   * - ``rx_clk`` insertion inside a partition, SS
-     - 289.4 ps (limit 350 ps)
-     - ``pcu_port_route_third``, flow's extraction
+     - 599.8 ps (limit 600 ps)
+     - ``make targets`` on the routed levels of release 1.0
+   * - ``rx_clkN`` insertion, top pin to the latest flop, SS
+     - 314.7 ps at most (limit 350 ps)
+     - ``make targets``, as above
    * - Skew across both levels, SS
-     - 142.3 ps ``core_clk``, 163.9 ps ``cfg_clk`` (limit 100 ps, open)
+     - 120.6 ps ``core_clk``, 107.1 ps ``cfg_clk``, 182.7 ps ``rx_clk0`` and
+       252.3 ps ``rx_clk3`` (limit 100 ps, open)
      - ``make targets``, as above
 
 Port budgets
@@ -307,8 +307,8 @@ Scan
 The block has full scan and two modes. In ``func``, ``scan_en`` must be held
 low. In ``shift``, ``scan_en`` is high while the chains shift, every clock pin
 runs at 100 MHz, and a capture between shifts is timed at the same 100 MHz.
-Every clock gate is an ``ICGx1`` whose test enable is ``scan_en``, so the gated
-clocks run while the chains shift.
+Every clock gate is an ``ICGx1`` or ``ICGx2`` whose test enable is
+``scan_en``, so the gated clocks run while the chains shift.
 
 Every flop is an ``SDFH`` scan flop, which has only an inverting output, so
 a chain with an odd number of flops inverts. Each partition has four
@@ -316,11 +316,13 @@ a chain with an odd number of flops inverts. Each partition has four
 ``DLLx1_ASAP7_75t_R`` lockup latch that opens on the falling edge of its
 clock. At the top, chains 0 to 3 run through the same segment of the four
 partitions in row order, west to east, and then through a band of the top's
-``core_clk`` flops to a lockup latch beside ``scan_out``. Chain 4 runs
-through the partitions' ``rx_clk`` chains, each on its own ``rx_clkN``. The
-top's ``cfg_clk`` flops form chain 5.
+``core_clk`` flops to a lockup latch beside its ``scan_out`` pin. Chain 4
+starts in a top register on ``rx_clk0`` (``scan_rx_head``) and its lockup
+latch, runs through the partitions' ``rx_clk`` chains, each on its own
+``rx_clkN``, and ends in a top register on ``rx_clk3`` (``scan_rx_tail``),
+which drives ``scan_out[4]``. The top's ``cfg_clk`` flops form chain 5.
 
-.. list-table:: Chains of the routed top, run ``benxi_pcu_route_second``
+.. list-table:: Chains of the routed top, run ``benxi_pcu_route_third``
    :header-rows: 1
 
    * - Chain
@@ -330,18 +332,18 @@ top's ``cfg_clk`` flops form chain 5.
      - Inverts
    * - 0, 1, 2
      - ``core_clk``
-     - 5,493 each (4 x 1,085 in the partitions, 1,153 at the top)
+     - 5,487 each (4 x 1,085 in the partitions, 1,147 at the top)
      - 5
      - yes
    * - 3
      - ``core_clk``
-     - 5,489 (4 x 1,084, 1,153)
+     - 5,483 (4 x 1,084, 1,147)
      - 5
      - yes
    * - 4
      - ``rx_clk0`` to ``rx_clk3``
-     - 7,600 (4 x 1,900)
-     - 4
+     - 7,602 (4 x 1,900, and the two top registers)
+     - 5
      - no
    * - 5
      - ``cfg_clk``
@@ -350,14 +352,10 @@ top's ``cfg_clk`` flops form chain 5.
      - no
 
 The lengths were traced with ``scripts/scan_trace.py`` on the routed
-netlists of runs ``benxi_pcu_route_second`` and ``pcu_port_route_third``
-(30,810 scan flops, all on chains), and the scan shift simulation passes
-through all six chains of that top. A full load takes as many shift cycles
-as the longest chain has flops, 7,600 for chain 4. The committed scan script
-now starts chain 4 in a top register on ``rx_clk0`` (``scan_rx_head``),
-followed by a lockup latch, and ends it in a top register on ``rx_clk3``
-(``scan_rx_tail``), which drives ``scan_out[4]``. That adds two flops and
-one latch to chain 4, which no routed run has yet.
+netlists of release 1.0 (30,788 scan flops, all on chains). A full load
+takes as many shift cycles as the longest chain has flops, 7,602 for chain
+4. The tail register's D is tied low and it shifts through SI, so it holds
+0 in functional mode.
 
 
 Power
@@ -389,23 +387,25 @@ shares.
      - Run
    * - ``pcu_port``
      - 1%
-     - 0.42% (2.9 mV)
-     - ``pcu_port_route_third``, sign-off
+     - 0.28% (1.95 mV)
+     - ``pcu_port_route_fourth``, sign-off
    * - ``benxi_pcu``
      - 2%
-     - 8.95% on ``VDD`` (62.6 mV at ``u_queue2.u_ram_info.u_ram``), 8.82%
+     - 6.94% on ``VDD`` (48.6 mV at ``u_queue2.u_ram_high.u_ram``), 4.51%
        on ``VSS``, open
-     - ``benxi_pcu_route_second``, sign-off
+     - ``benxi_pcu_route_third``, sign-off
    * - Both, added
      - 3%
-     - 9.37%, open
+     - 7.22%, open
      - both runs above
 
-The top's drop was measured with only the core grid's M5 straps over each
-SRAM's rails. The committed power grid gives each SRAM the grid of its own
-described above, and no run has measured it yet. Sign-off reported 15.38 mW
-for a partition (run ``pcu_port_route_third``) and 200.1 mW for the top
-(run ``benxi_pcu_route_second``), both at TT for the bench's workload.
+Each SRAM's own grid took the top's drop from 8.95% (run
+``benxi_pcu_route_second``, core grid alone) to 6.94%. The worst drop still
+stands at the SRAMs, so their grids and the path from them to the M9 straps
+are where the next change must act. Sign-off reported 15.44 mW for a
+partition (run ``pcu_port_route_fourth``) and 208.3 mW for the top, 188.1 mW
+of it in the SRAMs (run ``benxi_pcu_route_third``), both at TT for the
+bench's workload.
 
 
 Views
@@ -417,8 +417,8 @@ corner or mode, size, SHA-256, and the run and commit it came from. It takes
 the routed views of each level, which ``make views-pcu_port`` and
 ``make views-benxi_pcu`` write under ``build/NAME/views``, and reads them
 back once written. Name the runs that built the two databases, for example
-``make handoff HANDOFF_PORT_RUN=pcu_port_route_third
-HANDOFF_TOP_RUN=benxi_pcu_route_second``.
+``make handoff HANDOFF_PORT_RUN=pcu_port_route_fourth
+HANDOFF_TOP_RUN=benxi_pcu_route_third``.
 
 .. list-table::
    :header-rows: 1
@@ -464,8 +464,9 @@ an estimate:
 * every top-level timing figure through an SRAM, the queue read above all,
   and the flat timing of both levels
 * the top's timing models (``benxi_pcu_*.lib``)
-* the SRAM clock offset of the skew schedule (-98.6 ps at SS against a plan
-  of -100 ps, ``make targets`` on run ``benxi_pcu_route_second``)
+* the SRAM clock offset of the skew schedule (-106.2 ps at SS routed
+  against -96.8 ps at the tree stage and a design value of -100 ps,
+  ``make targets`` on release 1.0)
 * the partition's ``xq_rd_*`` input budget of 450 ps, derived from the
   SRAMs' clock to output
 * the top's IR drop and power, which take the SRAM powers given above rather
@@ -479,65 +480,61 @@ Open items
 ----------
 
 The partition ``pcu_port`` is signed off (SIGNOFF PASS, run
-``pcu_port_route_third``). The top ``benxi_pcu`` is not. Its sign-off printed
-SIGNOFF FAIL with eight checks open (run ``benxi_pcu_route_second``). Every
-miss stands in ``signoff/pending`` with its figure. Several were made by the
-layout that the committed scripts have since changed, as the last column
-says.
+``pcu_port_route_fourth``, also with ``--release``). The top ``benxi_pcu``
+is not. Its sign-off printed SIGNOFF FAIL with 23 checks passed and six
+failed (run ``benxi_pcu_route_third``). Routing, DRC and LVS of the top are
+clean. Every miss stands in ``signoff/pending`` with its figure.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 44 38
 
    * - Item
-     - Figure (run ``benxi_pcu_route_second`` unless named)
-     - Change in the committed scripts, not yet run
-   * - Routing, DRC
-     - 9,327 router markers and 977 DRC markers beyond the stock classes,
-       where the top's vias come down to the partitions' north pins, 96 nm
-       apart on M5
-     - The partition's pins are at least four M5 tracks apart, clear of the
-       straps of both levels.
-   * - LVS
-     - 535 shorts between PHY port nets, not yet diagnosed
-     - None aimed at it.
+     - Figure (release 1.0)
+     - Cause, and the change that it needs
+   * - Equivalence
+     - ``u_port0/scan_in[4]`` differs from the RTL in functional mode
+     - The rx scan head register and its lockup latch feed it. A mux on
+       ``scan_en`` at the partition pin would keep the functional
+       connection.
+   * - Hold
+     - -32.7 ps at FF on 220 scan SI pins inside the stream intakes
+     - The routing moved these short paths below the 5 ps margin of the
+       hold repair on the global routes.
+   * - Setup
+     - -10.0 ps at SS from ``u_port3/scan_out[4]`` to ``scan_rx_tail/SI``
+     - A half-cycle path from the partition's falling-edge lockup latch,
+       timed in functional mode through SI.
+   * - Slew and port buffers
+     - 17 ENA and SE pins of port 3's register clock gates over 320 ps
+       (worst 391.1 ps), and ``rx_clk3`` with no port buffer before the rx
+       tail register
+     - The enables and the ``scan_en`` branches cross the strip to port 3;
+       they need repair with margin after the tree.
+   * - Port registers
+     - ``u_intake2.tready_q`` 62.4 ps from the mean ``core_clk`` arrival
+       at SS, against 50 ps
+     - One leaf of the intake is late after routing.
    * - IR drop
-     - 8.95% at the top against 2%
-     - Each SRAM has a grid of its own.
-   * - Setup at SS
-     - -141.0 ps from ``axis3_tvalid`` to the start-entry clock gates of
-       ``u_intake3``
-     - Every stream input now lands in a port register first, and the
-       clock-gate enables come from registers.
-   * - Scan ports of chain 4
-     - ``scan_out[4]`` -252.7 ps setup, ``scan_in[4]`` -124.9 ps hold at SS
-       and -90.7 ps at FF
-     - Chain 4 starts and ends in a top register on its clock.
-   * - Clocks
-     - Port registers up to 76.5 ps from the mean ``core_clk`` arrival, and
-       150.65 ps of clock slew on five ``cfg_clk`` register pins
-     - Early leaves of the top's trees get delay stages.
-   * - Electrical
-     - 30 pins over the 320 ps slew limit, and 593 ports with no port buffer
-     - The PHY and receive ports keep their buffers, in rows under the
-       partitions, slew is repaired under the ``shift`` constraints, and each
-       SRAM clock feed stands halfway to its SRAM.
+     - 6.94% at the top against 2%, 7.22% in sum against 3%
+     - The drop is worst at the SRAMs, each on a grid of its own.
    * - Skew across both levels
-     - 142.3 ps ``core_clk`` and 163.9 ps ``cfg_clk`` against 100 ps
-       (``make targets``)
-     - Early leaves of the top's trees get delay stages.
-   * - Flat timing
-     - ``func`` SS setup -154.2 ps, hold -7.1 ps, ``func`` FF hold -42.4 ps
-       (``make flat-timing``)
-     - None aimed at it.
+     - 120.6 ps ``core_clk``, 107.1 ps ``cfg_clk``, 182.7 ps ``rx_clk0``
+       and 252.3 ps ``rx_clk3`` (``make targets``)
+     - The rx scan registers hang near the clock pins, far before the
+       partitions' receive flops. The ``core_clk`` and ``cfg_clk`` trees
+       spread further after routing than at the tree stage (87.9 ps).
    * - Skew schedule
-     - Within 15 ps of plan at SS only. At FF the PHY capture offset is
-       -83.6 ps, the aligner +27.2 ps and the SRAMs -52.0 ps
-       (``make targets``)
-     - None.
+     - The partition pins' offset is 20.0 ps off its tree-stage plan at
+       SS and 16.1 ps at TT; every other offset is within 15 ps
+     - The chains to the partition pins are slower routed than estimated.
+   * - Flat timing
+     - ``func`` SS setup -7.0 ps, hold -14.4 ps, ``func`` FF hold -32.7 ps
+       (``make flat-timing``), all on scan SI pins
+     - As for hold and setup above.
    * - Cell counts
-     - 30,477 per partition (run ``pcu_port_route_third``) and 17,095 at the
-       top after synthesis, against estimates of 22,000 and 15,000
+     - 30,477 per partition and 16,913 at the top after synthesis, against
+       estimates of 22,000 and 15,000
      - The specification plans these sizes (Sizes, Planned size).
 
 Two limits of the function concern the link and stay as they are. The link

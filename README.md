@@ -4,90 +4,90 @@ Benxi-PCU is the per-packet protocol compare unit of a serial-port tester. It
 receives 16 lanes as four ports of four lanes, deskews them, finds each
 packet's start, removes idle and skip symbols, and compares every packet with
 the expected packet that the pattern memory controller queued for it. Each
-port is a hardened partition (`pcu_port`, placed four times); the top level
+port is a hardened partition (`pcu_port`, placed four times). The top level
 (`benxi_pcu`) holds twelve queue SRAMs, two fail-log SRAMs, the AXI4-Lite
 registers and the pass and fail flags. The target is ASAP7 at 1.0 GHz at the
 slow corner (SS, 0.63 V, 100 C).
 
-![Top level placed, 658.8 x 131.8 um: four partitions along the south edge, twelve queue SRAMs and two fail logs along the north edge](runs/benxi_pcu_place.png)
+![Routed top level, 657.5 x 131.5 um: four partitions along the south edge, the queue SRAMs and fail logs along the north edge, M6 and M7 over them](runs/benxi_pcu_route.png)
 
-The picture is the placed top level of run `place_first_rtl` (commit 5e740d0):
-the four `pcu_port` partitions in a row along the south edge, the queue SRAMs
-of each port above it, and the two fail logs above the channels between ports
-0 and 1 and between ports 2 and 3. The routed partition of run
-`pcu_port_route_third` is in `runs/pcu_port_route.png`, and the routed top
-of run `benxi_pcu_route_second`, with 9,317 router markers left, in
-`runs/benxi_pcu_route.png`.
+The picture is the routed top of run `benxi_pcu_route_third` (release 1.0,
+commit e1923a5): the four `pcu_port` partitions in a row along the south
+edge, each port's three queue SRAMs above it, the two fail logs above the
+channels between ports 0 and 1 and between ports 2 and 3, and the top's
+M6 and M7 routes. The routed partition of run `pcu_port_route_fourth` is in
+`runs/pcu_port_route.png`.
 
 ## Status
 
-This block is not signed off. The partition `pcu_port` is: its whole
-sign-off run on the routed database of run `pcu_port_route_third`, after a
-scripted ECO that swapped 48 cells to LVT, printed SIGNOFF PASS (26 checks;
-setup +2.6 ps, hold +2.2 ps, IR drop 0.42%), recorded in `runs/signoff.csv`.
+This block is not signed off. Release 1.0 is commit e1923a5, at which one
+`make signoff` ran through every step (run record `release_1_0`). The
+partition `pcu_port` is signed off: SIGNOFF PASS at that run and with
+`--release` (run `pcu_port_route_fourth`). The top `benxi_pcu` (run
+`benxi_pcu_route_third`) printed SIGNOFF FAIL with 23 checks passed and six
+failed, each on `signoff/pending` with its figure and cause:
 
-The top `benxi_pcu` is routed on that partition's views and has had its
-whole sign-off run (run `benxi_pcu_route_second`, flow of commit 8ef0233,
-SIGNOFF FAIL, recorded in `runs/signoff.csv`). 16 checks failed only on
-pending rows that dated from the placed top and are now removed; 7 passed,
-among them bench, coverage and mutants. The open misses, each on the
-pending list with its figure: 9,327 router markers and 977 DRC markers
-where the top's vias meet the partitions' north pins (96 nm apart on M5);
-535 LVS shorts between PHY port nets; IR drop 8.95% against 2%; setup at SS
--141.0 ps from `axis3_tvalid` to `u_intake3`'s clock gates; `scan_out[4]`
-and `scan_in[4]`, which have no top register on their receive clock to
-count from (-252.7 ps setup, -124.9 ps hold); port registers up to 76.5 ps
-from the mean clock arrival; 30 pins over the slew limit; and 593 ports
-without a port buffer, which the resize stage had removed. The scan shift
-simulation passes through every chain of the routed top.
+* `equiv` and `rtl`: `u_port0/scan_in[4]` is fed through the top's rx scan
+  head register and lockup latch, so in functional mode it differs from the
+  RTL, which wires it to the `scan_in[4]` pin.
+* `slack`: hold at FF -32.7 ps on 220 scan-input (SI) endpoints, which the
+  routing moved by up to 38 ps against the hold repair on the global routes;
+  setup at SS -10.0 ps from the partition's chain end to the rx tail
+  register's SI.
+* `electrical`: 17 clock-gate ENA and SE pins of port 3's register fields
+  over the 320 ps slew limit (worst 391.1 ps), and `rx_clk3`, which meets the
+  rx tail register with no port buffer.
+* `clocks`: one port register (`u_intake2.tready_q`) 62.4 ps from the mean
+  `core_clk` arrival at SS, against 50 ps.
+* `ir`: 6.94% on VDD (48.6 mV at `u_queue2.u_ram_high`) against 2%; the
+  per-SRAM grids took it from 8.95%.
 
-The RTL was frozen at commit 125a74b; one change followed, for a failing
-test: the assertions are armed after four reset cycles (see the
-specification, RTL freeze). The partition's figures come from run
-`pcu_port_route_third`: flow of commit 6b41b6a, ECO of commit 9386065,
-sign-off at commit 62bbb4a. The top's sign-off ran on the database of
-commit 8ef0233 with the func SDC of commit 211044c (`scan_out[4]` at
-130 ps; it is 300 ps again since). Top-level figures rest on the SRAMs'
-typical-only views and on the partition's Liberty views, so they are
-estimates.
+The top now routes clean (0 router markers, DRC clean apart from the stock
+classes, LVS clean). Its earlier misses in routing, DRC, LVS, the stream
+inputs' clock gates and the port buffers of the partition pins are closed.
+Of the project's own checks, flat timing fails on the same scan SI pins,
+and `make targets` misses skew across the hierarchy, the partition pins'
+routed offset at SS and the IR-drop sum; the table below gives each figure.
+The scan shift simulation of the top stopped in the release run at a clock
+gate (`ICGx2`) that its cell models lacked; with the models added after the
+release it passes through all six chains of the release's routed top.
+
+The RTL was frozen at commit 125a74b. Two changes followed, each for a
+failing report (specification, RTL freeze): the assertions are armed after
+four reset cycles, and the stream inputs land in port registers. Top-level
+figures rest on the SRAMs' typical-only views and the partition's Liberty
+views, so they are estimates.
 
 | Target (requirements) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, SS 0.63 V 100 C, partition | 1.0 GHz | setup +2.6 ps at SS, hold +2.2 ps at FF (func, sign-off) | `pcu_port_route_third` | met |
-| Scan shift mode, partition | 100 MHz | setup +33.1 ps at SS, hold +2.2 ps at FF (sign-off) | `pcu_port_route_third` | met |
-| Clock, top | 1.0 GHz | setup -141.0 ps at SS (`axis3_tvalid` to clock gates), `scan_out[4]` -252.7 ps; hold -124.9 ps at SS from `scan_in[4]` (sign-off) | `benxi_pcu_route_second` | open |
-| Utilization, partition | 58% | 58.0% at floorplan; 66.5% of the core routed (sign-off) | `pcu_port_route_third` | met at floorplan |
-| Utilization, top (cells, SRAMs, partitions over core) | 52% | 51.8% at floorplan, 53.6% routed (sign-off) | `benxi_pcu_route_second` | met at floorplan |
-| Channels between partitions | at most 10 um | 9.98 um | `benxi_pcu_route_second` | met |
-| Cells, partition (estimate) | 22,000 | 30,477 after synthesis, 35,290 placed | `pcu_port_route_third` | above the estimate, see below |
-| Cells, top (estimate) | 15,000 | 17,095 after synthesis, 25,875 placed | `benxi_pcu_route_second` | above the estimate, see below |
+| Clock, partition | 1.0 GHz at SS | setup +3.4 ps func, +10.9 ps shift at SS; hold +5.2 ps at FF (sign-off) | `pcu_port_route_fourth` | met |
+| Clock, top | 1.0 GHz at SS | setup -10.0 ps at SS (scan SI of the rx tail register), +76.0 ps shift; hold -14.4 ps at SS, -32.7 ps at FF on scan SI pins (sign-off) | `benxi_pcu_route_third` | open |
+| Flat timing across the hierarchy | met | func SS setup -7.0 ps, hold -14.4 ps; func FF hold -32.7 ps; shift SS setup +10.9 ps, all on scan SI pins (`make flat-timing`) | both routed levels | open |
+| Utilization, partition | 58% | 58.0% at floorplan, 66.3% routed | `pcu_port_route_fourth` | met at floorplan |
+| Utilization, top | 52% | 51.8% at floorplan, 53.7% routed | `benxi_pcu_route_third` | met at floorplan |
+| Die area goal | 8,860 um2 partition, 87,000 um2 top | 8,812.7 um2, 86,455.2 um2 | both | met |
+| Channels between partitions | at most 10 um | 9.648 um | `benxi_pcu_route_third` | met |
 | Expected-queue read | at most 4 cycles | 4 cycles, RTL assertion in every bench run | bench | met |
-| Fail flag from EB read | at most 10 cycles | 7 or 8 at the minimum packet gap; the bench's bound of 15 cycles from the pins holds on every flag of every run | bench | met at the minimum gap |
+| Fail flag from EB read | at most 10 cycles | 8 at most at the minimum packet gap (`workload`, `fail_log`) and 9 at most in any run (`sop_offsets`), from the EB read to the flag pin on all 5,703 timed flags of `tb/run_bench.sh`; not timed in the sign-off bench or on netlists | `fail_flag_latency` | met in RTL simulation |
 | Throughput, slowest port | at least 0.999 words/cycle | 0.99972 (`tb/run_bench.sh`), 0.99953 (sign-off bench) | bench `workload` | met |
 | SLVT share | at most 25% | 0% on both levels | `make targets` | met |
-| Skew within the partition, apart from offsets | 80 ps | 27.3 ps `core_clk`, 37.6 ps `rx_clk` at SS (flow's extraction) | `pcu_port_route_third` | met |
-| Skew across the hierarchy | 100 ps | 142.3 ps `core_clk`, 163.9 ps `cfg_clk` at SS, routed (`make targets`); 37.6 ps on the receive clocks | `make targets` on both routed levels | open |
-| Insertion, partition | 600 ps `core_clk`, 350 ps `rx_clk` | 306.6 ps, 289.4 ps at SS (flow's extraction) | `pcu_port_route_third` | met |
-| Insertion, top port to any flop | 600 ps `core_clk` | 518.5 ps at SS, routed | `make targets` on both routed levels | met |
-| Skew schedule, within 15 ps of plan | PHY -150 ps, A2 +50 ps, SRAM -100 ps | -141.6 ps, +48.4 ps, -98.6 ps routed at SS; at FF -83.6, +27.2 and -52.0 ps | `make targets` on both routed levels | met at SS only |
-| Hold buffers, partition | under 10% of cell area | 7.14% | `make targets` | met |
-| Hold buffers, top | under 10% of cell area | 5.76% | `make targets` | met |
-| Static IR drop | 1% partition, 2% top, 3% in all | 0.42% partition, 8.95% top (sign-off) | sign-off of both levels | open at the top |
-| Flat timing across the hierarchy | met | func SS setup -154.2 ps, hold -7.1 ps; func FF hold -42.4 ps; shift SS setup +33.1 ps | `make flat-timing` on both routed levels | open |
-| Scan shift simulation, every chain | passes | passes on the routed partition (Verilator and Icarus) and the routed top (Verilator) | `make scan-shift-*` | met |
+| Hold buffers, partition | under 10% of cell area | 7.18% (`make targets`); 3,331 buffers, 339.9 um2 in the flow's count | `pcu_port_route_fourth` | met |
+| Hold buffers, top | under 10% of cell area | 7.36% (`make targets`); 3,284 buffers, 335.1 um2 in the flow's count | `benxi_pcu_route_third` | met |
+| Skew within the partition, apart from offsets | 80 ps | 25.6 ps `core_clk`, 27.0 ps `rx_clk` at SS | `make targets` | met |
+| Skew across the hierarchy | 100 ps | `core_clk` 120.6 ps, `cfg_clk` 107.1 ps at SS; `rx_clk0` 182.7 ps and `rx_clk3` 252.3 ps, set by the top's rx scan registers (132.0 and 56.8 ps against 287.5 to 314.7 ps in the partitions) | `make targets` | open |
+| Insertion | 600 ps `core_clk`, 350 ps `rx_clk` | 599.8 ps `core_clk`, 314.7 ps at most on the receive clocks, at SS | `make targets` | met |
+| Skew schedule, within 15 ps of plan at SS and FF | PHY -150, A2 +50, SRAM -100, reset synchronizer -100, partition pins | all within 15 ps but the partition pins at SS: -180.7 ps routed against -200.7 ps at the tree stage (+20.0 ps; +13.6 ps at FF) | `make targets` | open |
+| Static IR drop | 1% partition, 2% top, 3% in sum | 0.28% partition, 6.94% top, 7.22% in sum | sign-off of both levels | open at the top |
+| Scan shift simulation, every chain | passes | passes on both routed levels (Verilator); on the top only with the `ICGx2` models added after the release | `make scan-shift-*` | met after the release |
 | Four-state reset simulation | no unknown control output | passes | `make reset-sim` | met |
-| Bench coverage, top | 90% lines and branches | 99.6% lines, 98.6% branches | sign-off coverage in CI, commit c106e19 | met |
-| Bench coverage, partition | 90% lines and branches | 99.5% lines, 98.1% branches | sign-off coverage | met |
-| Mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | sign-off mutants in CI, commit c106e19 | met |
-| Mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30, 14 of 20 | sign-off mutants | met, control logic at the bar |
-| Sign-off (`signoff run`) | SIGNOFF PASS | partition: SIGNOFF PASS; top: SIGNOFF FAIL, 8 checks open | sign-off of both levels | partition met, top open |
+| Coverage, partition and top | 90% lines and branches | 99.5% and 98.1%; 99.6% and 98.6% | sign-off | met |
+| Mutants caught, partition and top | 26 of 30, 14 of 20 | 27 and 14; 28 and 16 | sign-off | met |
+| Sign-off (`signoff run`) | SIGNOFF PASS | partition: SIGNOFF PASS; top: SIGNOFF FAIL, six checks open | `release_1_0` | partition met, top open |
 
-The partition has 30,477 cells after synthesis against the specification's
-estimate of 22,000, with `EB_DEPTH` at 12, the value that the lane-skew
-budget needs (design review DR-1). Its flops alone are 6,239 (1,728 of them
-the elastic buffer entries, 1,296 the beat ring of the prefetch FIFO and
-landing buffer). Nothing was padded or cut. The top has 17,095 cells against
-15,000, with the SRAMs and partitions counted as one cell each.
+Every figure of the table comes from release 1.0 (commit e1923a5): the
+partition built with the flow of commit bcea234, whose partition scripts
+are unchanged since, and the top with the flow of commit 15e49ed, whose top
+scripts are unchanged since.
 
 With gaps shorter than the 16 fill bytes that the interface specification
 requires between packets, the aligner may hold the elastic buffer read, and
@@ -95,13 +95,18 @@ a flag can then take 10 or 11 cycles; a second start in the same word is
 missed. The interface specification states the minimum gap and the missed
 start.
 
-Open items are listed with their figures in `signoff/pending`. The
-specification is in `doc/`: `interface.rst` (ports, registers and behaviour,
-the document to verify from), `specification.rst` (structure, sizes and the
-partition boundary), `constraints.rst` (clocks, budgets, exceptions, the
-floorplan, and the project's own timing checks), `skew_schedule.rst`,
-`design_review.rst` and `verification.rst`.
+The partition has 30,477 cells after synthesis and the top 16,913, against
+estimates of 22,000 and 15,000; the design specification (Sizes, Planned
+size) derives both from the RTL units. `EB_DEPTH` 12 is the only depth
+that holds the lane-skew budget (design review DR-1). Nothing was padded or
+cut.
 
+The specification is in `doc/`: `interface.rst` (ports, registers and
+behaviour, the document to verify from), `specification.rst` (structure,
+sizes and the partition boundary), `constraints.rst` (clocks, budgets,
+exceptions, the floorplan and the project's own timing checks),
+`skew_schedule.rst`, `integration.rst` (for chip integration),
+`design_review.rst` and `verification.rst`.
 ## Using the repository
 
 The test command, run by CI on every landing:
@@ -115,28 +120,31 @@ shows it failing on a bad copy of the RTL), takes the partition through
 synthesis and placement, holds the placed partition to the floorplan and
 scan targets (and shows that check failing on a bad floorplan), writes the
 partition's views from its placed database, synthesizes the top and runs the
-early constraint checks of both levels. It takes about 25 minutes on 8
-threads.
+early constraint checks of both levels. It took 25 minutes on 4 threads
+from a clean clone.
 
 The full build, outside CI:
 
     make signoff
 
-It takes the partition to GDS, writes its hand-off views (GDS, LEF, Liberty
-for each corner, netlist, SPEF and each mode's SDC in `build/pcu_port/views`),
-signs it off, then does the same for the top, and runs the project's own
-checks: the scan shift simulation through every chain of both levels, the
-reset simulation, flat timing across the hierarchy and the targets that
-`signoff` does not measure. The partition alone takes about two and a half
-hours on 8 to 10 threads, most of it in detailed routing.
+It takes the partition to GDS, writes its hand-off views, signs it off, then
+does the same for the top, and runs the project's own checks: the scan shift
+simulation through every chain of both levels, the reset simulation, flat
+timing across the hierarchy, the targets that `signoff` does not measure and
+the skew schedule, and gathers the hand-off views of both levels with
+`make handoff`. Each level's sign-off records its figures in
+`runs/signoff.csv`. From an empty build folder on 8 to 14 threads the
+partition takes about 70 minutes to GDS and the top about 2 hours, most of
+both in detailed routing; the sign-off runs and own checks take about
+80 minutes more (run record `release_1_0`).
 
 Other targets: `make bench` (the testbench alone), `make synth-pcu_port`,
 `make place-pcu_port`, `make cts-pcu_port`, `make route-pcu_port`,
 `make final-pcu_port`, `make views-pcu_port`, the same for `benxi_pcu`,
 `make timing-final-pcu_port`, `make check-floorplan`, `make signoff-early`,
-`make scan-shift-pcu_port`, `make reset-sim`, `make flat-timing` and
-`make targets`, with `test-` targets that show each own check failing on
-bad inputs.
+`make scan-shift-pcu_port`, `make reset-sim`, `make flat-timing`,
+`make targets`, `make skew-schedule` and `make handoff`, with `test-`
+targets that show each own check failing on bad inputs.
 
 Tools needed, all used where they are installed: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7
