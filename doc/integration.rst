@@ -358,6 +358,29 @@ takes as many shift cycles as the longest chain has flops, 7,602 for chain
 0 in functional mode.
 
 
+Hold buffers
+------------
+
+Hold repair adds buffers and delay cells at both levels. ``make targets``
+counts them on the routed databases of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Hold buffers
+     - Area
+     - Share of standard-cell area
+   * - ``pcu_port``, each copy
+     - 3,903
+     - 398.3 um2
+     - 7.18% of 5,550.3 um2
+   * - ``benxi_pcu``, its own cells
+     - 3,314
+     - 338.2 um2
+     - 7.36% of 4,595.8 um2
+
+
 Power
 -----
 

@@ -60,3 +60,9 @@ pcu_port_route_fourth,pcu_port,routed (flow extraction) SS,func,3.4,0.0,19.0,0,0
 pcu_port_route_fourth,pcu_port,routed (sign-off) SS,func,3.4,0.0,19.0,0,0,5550,35422
 pcu_port_route_fourth,pcu_port,routed (sign-off) FF,func,174.5,0.0,5.2,0,0,5550,35422
 pcu_port_route_fourth,pcu_port,routed (sign-off) SS,shift,10.9,0.0,19.0,0,0,5550,35422
+benxi_pcu_route_third,benxi_pcu,grt after repair (estimate) SS,func,-82.9,-304.8,5.0,0,,,
+benxi_pcu_route_third,benxi_pcu,routed (sign-off) SS,func,-10.0,-16.0,-14.4,0,0,4637,28250
+benxi_pcu_route_third,benxi_pcu,routed (sign-off) FF,func,97.6,0.0,-32.7,0,0,4637,28250
+benxi_pcu_route_third,benxi_pcu,routed (sign-off) SS,shift,76.0,0.0,-14.4,0,0,4637,28250
+release_1_0,both,flat timing SS,func,-7.0,-9.2,-14.4,,,,
+release_1_0,both,flat timing FF,func,113.5,0.0,-32.7,,,,

@@ -71,8 +71,8 @@ views, so they are estimates.
 | Fail flag from EB read | at most 10 cycles | 8 at most at the minimum packet gap (`workload`, `fail_log`) and 9 at most in any run (`sop_offsets`), from the EB read to the flag pin on all 5,703 timed flags of `tb/run_bench.sh`; not timed in the sign-off bench or on netlists | `fail_flag_latency` | met in RTL simulation |
 | Throughput, slowest port | at least 0.999 words/cycle | 0.99972 (`tb/run_bench.sh`), 0.99953 (sign-off bench) | bench `workload` | met |
 | SLVT share | at most 25% | 0% on both levels | `make targets` | met |
-| Hold buffers, partition | under 10% of cell area | 7.18% (`make targets`); 3,331 buffers, 339.9 um2 in the flow's count | `pcu_port_route_fourth` | met |
-| Hold buffers, top | under 10% of cell area | 7.36% (`make targets`); 3,284 buffers, 335.1 um2 in the flow's count | `benxi_pcu_route_third` | met |
+| Hold buffers, partition | under 10% of cell area | 7.18%: 3,903 buffers, 398.3 um2 of 5,550.3 um2 (`make targets`) | `pcu_port_route_fourth` | met |
+| Hold buffers, top | under 10% of cell area | 7.36%: 3,314 buffers, 338.2 um2 of 4,595.8 um2 (`make targets`) | `benxi_pcu_route_third` | met |
 | Skew within the partition, apart from offsets | 80 ps | 25.6 ps `core_clk`, 27.0 ps `rx_clk` at SS | `make targets` | met |
 | Skew across the hierarchy | 100 ps | `core_clk` 120.6 ps, `cfg_clk` 107.1 ps at SS; `rx_clk0` 182.7 ps and `rx_clk3` 252.3 ps, set by the top's rx scan registers (132.0 and 56.8 ps against 287.5 to 314.7 ps in the partitions) | `make targets` | open |
 | Insertion | 600 ps `core_clk`, 350 ps `rx_clk` | 599.8 ps `core_clk`, 314.7 ps at most on the receive clocks, at SS | `make targets` | met |
