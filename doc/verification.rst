@@ -613,6 +613,12 @@ Verilator's build. Verilator also passed the partition's ``4_cts.odb`` and
 ``5_1_grt.odb``, with the clock tree and hold buffers, in under a minute
 each, and Icarus passed the top in 50 minutes.
 
+On the routed databases of release 1.0 both targets pass in Verilator. The
+top's chains there are 5,487 flops (chains 0 to 2), 5,483 (chain 3), 7,602
+(chain 4, with the rx head and tail registers) and 1,242 (chain 5), 30,788
+scan flops in all. The top's trace first stopped at an ``ICGx2`` clock gate,
+which ``tb/scan/asap7_clock_gate.v`` now models too.
+
 ``make test-scan-shift`` runs the partition target, then
 ``tests/cases/scan_shift_bad.sh``, which breaks the middle flop of one
 partition chain in a copy of that netlist. Each case must fail with the
