@@ -416,6 +416,18 @@ one or two to a macro, an SRAM saw 8.95% of static drop (run
 which the top's M5 straps on the partitions' strap tracks cross every
 5.472 um.
 
+The SRAM grids reached the mesh only where one M8 strap of each net crossed
+a macro, so the whole macro current ran through the V7 arrays on two of its
+0.288 um M7 straps and up to 12 um along them, and the top still dropped
+6.94% (run ``benxi_pcu_route_third``). After routing, the ``5_5_power``
+stage adds five M8 straps of each net across the band of the SRAMs,
+1.6 um wide and 1 um from every other M8 shape, with V8 arrays to every M9
+strap of the net and V7 arrays wherever a strap lies wholly on an M7 strap
+of its net. M8 carries no signal, so the stage changes no routed wire. Each
+SRAM's ``BUFx24`` clock buffer stands 10 um below the macro's top edge,
+below the ends of the core's M7 straps, since the channel rows above them
+are fed by one M5 strap each.
+
 The specification's limit of 3% static drop on each rail is the sum over
 both levels, since a partition's drop adds to the top's at its pins. It is
 shared as 2% at the top, measured with the partitions' and SRAMs' power
@@ -498,6 +510,44 @@ channels of at most 10 um, pin sides and the middle positions of the clock
 pins, the PHY lane order, the routing layer, every flop a scan flop, and
 every chain traced from ``scan_out`` back to ``scan_in`` through a lockup
 latch, covering every flop once.
+
+
+Repair after routing
+~~~~~~~~~~~~~~~~~~~~
+
+The top's repair before routing works on the global routes with placement
+estimates for the wires. After detailed routing the top runs three more
+stages on the routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - What it changes
+   * - ``5_3_eco``
+     - Swaps RVT cells on failing setup paths for their LVT twins, which
+       have the same footprint and pins (the partition's ECO scripts).
+   * - ``5_4_fix``
+     - Extracts the routed top and repairs on those wires. Clock sinks over
+       55 ps of slew at TT get a ``BUFx12`` at the centre of the slow
+       sinks. The rx scan registers and the head's lockup latch get delay
+       stages until they lie within half a stage of 300 ps at SS, the middle
+       of the partitions' rx flop arrivals. ``u_intake2.tready_q`` moves up
+       its clock branch by about 55 ps. A partition ``core_clk`` pin more
+       than half a stage behind the earliest loses the delay stage at the
+       head of its chain. An ``AO22`` on ``scan_en`` gives
+       ``u_port0/scan_in[4]`` the ``scan_in[4]`` pin in functional mode and
+       the head's lockup latch in shift. Nets over the slew limit get a
+       ``BUFx6f`` at their driver or at their slow sinks. Hold is repaired
+       in both modes with 8 ps of margin, then setup. The new and moved
+       cells are placed with every other cell locked, the changed nets get
+       new global routes, and every signal net is routed again in detail on
+       its guides.
+   * - ``5_5_power``
+     - Adds the M8 straps over the SRAMs (see Top level).
+
+Routing only the changed nets in detail, with the other wires kept, stalled
+at about 2,900 router markers, so the stage routes every net again.
 
 
 Flat timing and the project's targets

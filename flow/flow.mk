@@ -232,10 +232,13 @@ script_4_4_shift = common/post_cts.tcl
 script_5_1_grt = common/global_route.tcl
 script_5_3_eco = pcu_port/eco.tcl pcu_port/eco_apply.tcl
 script_5_2_route = $(if $(filter benxi_pcu,$(1)),benxi_pcu/detail_route.tcl,common/detail_route.tcl)
+script_5_4_fix = benxi_pcu/route_fix.tcl benxi_pcu/route_fix_apply.tcl
+script_5_5_power = benxi_pcu/power_eco.tcl
 script_6_final = common/final.tcl $(1)/offset_report.tcl
 
 env_4_3_repair = BENXI_MODE=func BENXI_INPUT=4_2_offsets.odb BENXI_OUTPUT=4_3_repair.odb
 env_4_4_shift = BENXI_MODE=shift BENXI_INPUT=4_3_repair.odb BENXI_OUTPUT=4_4_shift.odb
+env_5_5_power = BENXI_POWER_IN=5_4_fix BENXI_POWER_OUT=5_5_power
 
 input_4_1_cts = 3_place
 input_4_2_offsets = 4_1_cts
@@ -244,6 +247,8 @@ input_4_4_shift = 4_3_repair
 input_5_1_grt = 4_cts
 input_5_2_route = 5_1_grt
 input_5_3_eco = 5_2_route
+input_5_4_fix = 5_3_eco
+input_5_5_power = 5_4_fix
 input_6_final = 5_route
 
 # One OpenROAD session per stage after placement
