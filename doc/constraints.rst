@@ -545,9 +545,23 @@ stages on the routed database:
        its guides.
    * - ``5_5_power``
      - Adds the M8 straps over the SRAMs (see Top level).
+   * - ``5_6_timing``
+     - Extracts the database of ``5_5_power`` and repairs once more on its
+       wires. Clock pins still over 55 ps of slew at TT get a ``BUFx12``
+       halfway between their driver and their centre. Intake 1's beat
+       gate gets delay stages until its flops lie within 25 ps of the mean
+       ``core_clk`` arrival. Each net over the slew limit gets a ``BUFx6f``
+       halfway between its driver and its slow sinks. Setup is repaired
+       with 5 ps of margin, hold in both modes with 8 ps while keeping
+       15 ps of setup slack. It then routes again as ``5_4_fix`` does.
 
-Routing only the changed nets in detail, with the other wires kept, stalled
-at about 2,900 router markers, so the stage routes every net again.
+The repair of ``5_4_fix`` times its new cells without wires. Once routed,
+the flops behind its clock buffers for slew missed hold at FF by up to
+41.4 ps, and its hold buffers had taken more setup slack than it saw
+(-60.8 ps at SS on port 3's clock-gate enables), so the second pass repairs
+on the routed result. Routing only the changed nets in detail, with the other
+wires kept, stalled at about 2,900 router markers, so both stages route
+every net again on its guides.
 
 
 Flat timing and the project's targets
