@@ -210,6 +210,8 @@ class Tracer:
             elif master.startswith("DLL") and pin == "Q":
                 lockups += 1
                 net = pin_bit(pins.get("D", []), 0)
+            elif master.startswith("AO22") and pin == "Y":
+                net = self.selected_input(chain, name, pins, length)
             elif master in self.partitions and pin == "scan_out":
                 inner = self.partitions[master]["chains"][index]
                 length += inner["length"]
@@ -221,6 +223,25 @@ class Tracer:
                 raise TraceError(f"chain {chain}: reaches {master} {name} pin {pin}, {length} flops from scan_out")
             if net is None:
                 raise TraceError(f"chain {chain}: {name} has an open input, {length} flops from scan_out")
+
+
+    def from_scan_enable(self, net):
+        """Tell whether net is scan_en, through buffers only."""
+        while net is not None and net != "scan_en":
+            if net not in self.drivers:
+                return False
+            name, master, pin, index = self.drivers[net]
+            if not (re.match(r"(BUF|HB)", master) and pin == "Y"):
+                return False
+            net = pin_bit(self.netlist.instances[name][1].get("A", []), 0)
+        return net == "scan_en"
+
+    def selected_input(self, chain, name, pins, length):
+        """Follow a scan mux, an AO22 whose select pin takes scan_en, in shift."""
+        for select, data in (("A1", "A2"), ("B1", "B2")):
+            if self.from_scan_enable(pin_bit(pins.get(select, []), 0)):
+                return pin_bit(pins.get(data, []), 0)
+        raise TraceError(f"chain {chain}: {name} selects on no scan_en pin, {length} flops from scan_out")
 
 
 class TraceError(Exception):
