@@ -453,7 +453,9 @@ ASAP7. After global placement the chains are stitched by location:
   register on ``rx_clk0`` (``scan_rx_head``) followed by a lockup latch, runs
   through the partitions, and ends in a top register on ``rx_clk3``
   (``scan_rx_tail``), so that the ``scan_in[4]`` and ``scan_out[4]`` budgets
-  count from registers at the top. The ``cfg_clk`` flops form chain 5.
+  count from registers at the top. After routing, an ``AO22`` on
+  ``scan_en`` gives ``u_port0/scan_in[4]`` the ``scan_in[4]`` pin in
+  functional mode, as the RTL does. The ``cfg_clk`` flops form chain 5.
 
 Every chain ends in a ``DLLx1_ASAP7_75t_R`` lockup latch on its clock, placed
 beside its ``scan_out`` pin. A synchronizer's first stage never ends a chain.

@@ -92,10 +92,10 @@ position follows the partition's pin plan (constraints guide, Floorplan).
      - ``axil_*``, ``cfg_rst_n``, ``scan_en``, ``scan_in[5:0]``,
        ``scan_out[3:0]``, ``scan_out[5]``
      - Anywhere on the edge, placed by the pin placer at least two tracks
-       apart (between y = 60 and 131 um in run ``benxi_pcu_route_second``).
+       apart (between y = 60 and 131 um in run ``benxi_pcu_route_fix``).
    * - East
      - ``scan_out[4]``
-     - Anywhere on the edge (y = 65.72 um in run ``benxi_pcu_route_second``),
+     - Anywhere on the edge (y = 65.72 um in run ``benxi_pcu_route_fix``),
        since chain 4 ends at the east end.
    * - Supply
      - ``VDD``, ``VSS``
@@ -320,7 +320,11 @@ partitions in row order, west to east, and then through a band of the top's
 starts in a top register on ``rx_clk0`` (``scan_rx_head``) and its lockup
 latch, runs through the partitions' ``rx_clk`` chains, each on its own
 ``rx_clkN``, and ends in a top register on ``rx_clk3`` (``scan_rx_tail``),
-which drives ``scan_out[4]``. The top's ``cfg_clk`` flops form chain 5.
+which drives ``scan_out[4]``. An ``AO22`` on ``scan_en`` feeds
+``u_port0/scan_in[4]``: the head's lockup latch in shift, the
+``scan_in[4]`` pin in functional mode, as in the RTL. Both rx registers
+are clocked at about 300 ps at SS, with the partitions' receive flops. The
+top's ``cfg_clk`` flops form chain 5.
 
 .. list-table:: Chains of the routed top, run ``benxi_pcu_route_third``
    :header-rows: 1
@@ -352,7 +356,8 @@ which drives ``scan_out[4]``. The top's ``cfg_clk`` flops form chain 5.
      - no
 
 The lengths were traced with ``scripts/scan_trace.py`` on the routed
-netlists of release 1.0 (30,788 scan flops, all on chains). A full load
+netlists of release 1.0 and again of run ``benxi_pcu_route_fix`` (30,788
+scan flops, all on chains). A full load
 takes as many shift cycles as the longest chain has flops, 7,602 for chain
 4. The tail register's D is tied low and it shifts through SI, so it holds
 0 in functional mode.
@@ -362,7 +367,9 @@ Hold buffers
 ------------
 
 Hold repair adds buffers and delay cells at both levels. ``make targets``
-counts them on the routed databases of release 1.0.
+counts them on the routed databases of runs ``pcu_port_route_fourth`` and
+``benxi_pcu_route_fix``. At the top, 800 of them come from the repair
+stages after routing.
 
 .. list-table::
    :header-rows: 1
@@ -376,9 +383,9 @@ counts them on the routed databases of release 1.0.
      - 398.3 um2
      - 7.18% of 5,550.3 um2
    * - ``benxi_pcu``, its own cells
-     - 3,314
-     - 338.2 um2
-     - 7.36% of 4,595.8 um2
+     - 4,114
+     - 419.8 um2
+     - 8.96% of 4,687.0 um2
 
 
 Power
@@ -386,13 +393,15 @@ Power
 
 The supply pins are the M9 straps of ``VDD`` and ``VSS``, 1.6 um wide and
 21.6 um apart for each net, running over the whole core height. In run
-``benxi_pcu_route_second`` there are 30 of each, ``VSS`` at x = 8.16 um and
+``benxi_pcu_route_fix`` there are 30 of each, ``VSS`` at x = 8.16 um and
 ``VDD`` at x = 10.16 um and every 21.6 um east of them. Connect your grid to
 every strap. Below them the block has M8 straps at the same pitch, M7
 straps at 21.6 um, M6 straps at 10.8 um, M5 straps at 5.472 um that stand on
 the partitions' strap tracks, and followpins in the top's rows. Each
 partition's supply pins are its M5 straps, which the top's M6 straps join.
-Each SRAM has a grid of its own from its M4 rails up to the M8 straps.
+Each SRAM has a grid of its own from its M4 rails up to the M8 straps,
+and five more M8 straps of each net cross the band of the SRAMs, between
+y = 96.6 and 127.4 um, with vias to every M9 strap above them.
 
 The static IR-drop limit is 3% of the supply on each rail for the whole
 block. Because the drops of the two levels add, the specification shares it
@@ -414,21 +423,21 @@ shares.
      - ``pcu_port_route_fourth``, sign-off
    * - ``benxi_pcu``
      - 2%
-     - 6.94% on ``VDD`` (48.6 mV at ``u_queue2.u_ram_high.u_ram``), 4.51%
-       on ``VSS``, open
-     - ``benxi_pcu_route_third``, sign-off
+     - 2.59% on ``VSS`` (18.1 mV at ``hold9908``), 2.57% on ``VDD``, open
+     - ``benxi_pcu_route_fix``, sign-off
    * - Both, added
      - 3%
-     - 7.22%, open
+     - 2.87%, met as a sum, open at the top
      - both runs above
 
 Each SRAM's own grid took the top's drop from 8.95% (run
-``benxi_pcu_route_second``, core grid alone) to 6.94%. The worst drop still
-stands at the SRAMs, so their grids and the path from them to the M9 straps
-are where the next change must act. Sign-off reported 15.44 mW for a
-partition (run ``pcu_port_route_fourth``) and 208.3 mW for the top, 188.1 mW
-of it in the SRAMs (run ``benxi_pcu_route_third``), both at TT for the
-bench's workload.
+``benxi_pcu_route_second``, core grid alone) to 6.94% (run
+``benxi_pcu_route_third``), and the M8 straps over the SRAMs to 2.59%. The
+worst drop now stands in the top rows of the channels between the SRAMs,
+which one 0.12 um M5 strap and a two-cut V5 feed, and which need straps of
+their own in the grid stage. Sign-off reported 15.44 mW for a partition
+(run ``pcu_port_route_fourth``) and 208.5 mW for the top (run
+``benxi_pcu_route_fix``), both at TT for the bench's workload.
 
 
 Views
@@ -504,57 +513,47 @@ Open items
 
 The partition ``pcu_port`` is signed off (SIGNOFF PASS, run
 ``pcu_port_route_fourth``, also with ``--release``). The top ``benxi_pcu``
-is not. Its sign-off printed SIGNOFF FAIL with 23 checks passed and six
-failed (run ``benxi_pcu_route_third``). Routing, DRC and LVS of the top are
-clean. Every miss stands in ``signoff/pending`` with its figure.
+is not. In the last ``make signoff`` (run ``benxi_pcu_route_fix``) it
+passed 23 checks and missed ``slack`` and ``ir``. Routing, DRC, LVS,
+equivalence and the RTL match of the top pass. Every miss stands in
+``signoff/pending`` with its figure.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 44 38
 
    * - Item
-     - Figure (release 1.0)
+     - Figure (run ``benxi_pcu_route_fix``)
      - Cause, and the change that it needs
-   * - Equivalence
-     - ``u_port0/scan_in[4]`` differs from the RTL in functional mode
-     - The rx scan head register and its lockup latch feed it. A mux on
-       ``scan_en`` at the partition pin would keep the functional
-       connection.
    * - Hold
-     - -32.7 ps at FF on 220 scan SI pins inside the stream intakes
-     - The routing moved these short paths below the 5 ps margin of the
-       hold repair on the global routes.
-   * - Setup
-     - -10.0 ps at SS from ``u_port3/scan_out[4]`` to ``scan_rx_tail/SI``
-     - A half-cycle path from the partition's falling-edge lockup latch,
-       timed in functional mode through SI.
-   * - Slew and port buffers
-     - 17 ENA and SE pins of port 3's register clock gates over 320 ps
-       (worst 391.1 ps), and ``rx_clk3`` with no port buffer before the rx
-       tail register
-     - The enables and the ``scan_en`` branches cross the strip to port 3;
-       they need repair with margin after the tree.
-   * - Port registers
-     - ``u_intake2.tready_q`` 62.4 ps from the mean ``core_clk`` arrival
-       at SS, against 50 ps
-     - One leaf of the intake is late after routing.
+     - -0.98 ps at FF on ``u_registers.g_port[3].u_lost_run.value[2]/SI``
+     - The flop sits behind a clock buffer for slew that the repair after
+       routing added and timed without its wires. One hold buffer in a
+       further repair pass closes it.
    * - IR drop
-     - 6.94% at the top against 2%, 7.22% in sum against 3%
-     - The drop is worst at the SRAMs, each on a grid of its own.
+     - 2.59% on ``VSS`` and 2.57% on ``VDD`` at the top against 2%; 2.87%
+       in sum against 3%
+     - The top rows of the channels between the SRAMs are fed by one M5
+       strap and a two-cut V5. They need M5 or M6 straps of their own in
+       the grid stage, and the top placed and routed again.
    * - Skew across both levels
-     - 120.6 ps ``core_clk``, 107.1 ps ``cfg_clk``, 182.7 ps ``rx_clk0``
-       and 252.3 ps ``rx_clk3`` (``make targets``)
-     - The rx scan registers hang near the clock pins, far before the
-       partitions' receive flops. The ``core_clk`` and ``cfg_clk`` trees
-       spread further after routing than at the tree stage (87.9 ps).
+     - ``cfg_clk`` 159.6 ps and ``core_clk`` 112.8 ps at SS against 100 ps
+       (``make targets``); the receive clocks within 36 ps
+     - Single register-field flops behind the repair's clock buffers for
+       slew are now the latest. Their slew needs fixing in the tree stage,
+       with the branches balanced there.
    * - Skew schedule
-     - The partition pins' offset is 20.0 ps off its tree-stage plan at
-       SS and 16.1 ps at TT; every other offset is within 15 ps
-     - The chains to the partition pins are slower routed than estimated.
+     - The SRAM clock offset is 17.0 ps from its tree-stage plan at SS;
+       every other offset is within 15 ps
+     - The repair moved each SRAM's clock buffer 8 to 10 um down for the
+       static drop. The tree stage must place them there.
    * - Flat timing
-     - ``func`` SS setup -7.0 ps, hold -14.4 ps, ``func`` FF hold -32.7 ps
-       (``make flat-timing``), all on scan SI pins
-     - As for hold and setup above.
+     - ``func`` and ``shift`` FF hold -8.1 ps (``make flat-timing``) on
+       status captures from the partitions into the top's hop registers;
+       SS passes in both modes
+     - Timing on the partition's Liberty view passes these paths, so the
+       top's hold repair needs a few ps of margin on paths from partition
+       pins.
    * - Cell counts
      - 30,477 per partition and 16,913 at the top after synthesis, against
        estimates of 22,000 and 15,000

@@ -531,7 +531,8 @@ Everything is written to ``build/sims/scan/LEVEL/``.
 ``scripts/scan_trace.py`` follows every ``scan_out`` bit back to its
 ``scan_in`` through the ``QN`` and ``SI`` pins of the scan flops, lockup
 latches, buffers and inverters, and at the top through the partitions' own
-chains. The trace gives each chain's length and polarity, and fails on a
+chains and through an ``AO22`` scan mux, on the input whose select pin is
+``scan_en`` through buffers. The trace gives each chain's length and polarity, and fails on a
 chain that stops at an undriven net, a constant or another cell, that starts
 at the wrong ``scan_in``, or that loops. It also fails when the chains do not
 hold every scan flop of the level.

@@ -66,3 +66,8 @@ benxi_pcu_route_third,benxi_pcu,routed (sign-off) FF,func,97.6,0.0,-32.7,0,0,463
 benxi_pcu_route_third,benxi_pcu,routed (sign-off) SS,shift,76.0,0.0,-14.4,0,0,4637,28250
 release_1_0,both,flat timing SS,func,-7.0,-9.2,-14.4,,,,
 release_1_0,both,flat timing FF,func,113.5,0.0,-32.7,,,,
+benxi_pcu_route_fix,benxi_pcu,5_4_fix and 5_5_power (sign-off) SS,func,-60.8,-669.8,-12.8,0,0,,
+benxi_pcu_route_fix,benxi_pcu,5_4_fix and 5_5_power (sign-off) FF,func,,,-41.4,0,0,,
+benxi_pcu_route_fix,benxi_pcu,routed (sign-off) SS,func,7.8,0.0,18.0,0,0,4728,29094
+benxi_pcu_route_fix,benxi_pcu,routed (sign-off) FF,func,100.4,0.0,-1.0,0,0,4728,29094
+benxi_pcu_route_fix,benxi_pcu,routed (sign-off) SS,shift,80.2,0.0,18.0,0,0,4728,29094

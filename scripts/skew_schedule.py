@@ -138,7 +138,8 @@ def schedule_text(figures, runs):
                 misses.append(corner)
         result = f"within {limit:g} ps" if not misses else f"over {limit:g} ps at {' and '.join(misses)}"
         if misses:
-            over.append(f"the {label[0].lower() + label[1:]} at {' and '.join(misses)}")
+            name = label if label[:2].isupper() else label[0].lower() + label[1:]
+            over.append(f"the {name} at {' and '.join(misses)}")
         rows.append([f"{label} ({sign})", f"``{level}``", sinks, reason, design,
                      f"{slow['offset_plan']:+.1f}", f"{slow['offset']:+.1f}", f"{slow['offset_error']:+.1f}",
                      f"{fast['offset_plan']:+.1f}", f"{fast['offset']:+.1f}", f"{fast['offset_error']:+.1f}", result])

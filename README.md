@@ -11,46 +11,50 @@ slow corner (SS, 0.63 V, 100 C).
 
 ![Routed top level, 657.5 x 131.5 um: four partitions along the south edge, the queue SRAMs and fail logs along the north edge, M6 and M7 over them](runs/benxi_pcu_route.png)
 
-The picture is the routed top of run `benxi_pcu_route_third` (release 1.0,
-commit e1923a5): the four `pcu_port` partitions in a row along the south
-edge, each port's three queue SRAMs above it, the two fail logs above the
-channels between ports 0 and 1 and between ports 2 and 3, and the top's
-M6 and M7 routes. The routed partition of run `pcu_port_route_fourth` is in
+The picture is the routed top of run `benxi_pcu_route_fix` (flow of commit
+e93a7db): the four `pcu_port` partitions in a row along the south edge,
+each port's three queue SRAMs above it, the two fail logs above the
+channels between ports 0 and 1 and between ports 2 and 3, and the top's M6
+and M7 routes. The routed partition of run `pcu_port_route_fourth` is in
 `runs/pcu_port_route.png`.
 
 ## Status
 
-This block is not signed off. Release 1.0 is commit e1923a5, at which one
-`make signoff` ran through every step (run record `release_1_0`). The
-partition `pcu_port` is signed off: SIGNOFF PASS at that run and with
-`--release` (run `pcu_port_route_fourth`). The top `benxi_pcu` (run
-`benxi_pcu_route_third`) printed SIGNOFF FAIL with 23 checks passed and six
-failed, each on `signoff/pending` with its figure and cause:
+This block is not signed off. The partition `pcu_port` is signed off:
+SIGNOFF PASS (run `pcu_port_route_fourth`, also with `--release`). The top
+`benxi_pcu` misses two checks in the last `make signoff`, run at commit
+e93a7db (run record `benxi_pcu_route_fix`), each on `signoff/pending` with
+its figure and cause:
 
-* `equiv` and `rtl`: `u_port0/scan_in[4]` is fed through the top's rx scan
-  head register and lockup latch, so in functional mode it differs from the
-  RTL, which wires it to the `scan_in[4]` pin.
-* `slack`: hold at FF -32.7 ps on 220 scan-input (SI) endpoints, which the
-  routing moved by up to 38 ps against the hold repair on the global routes;
-  setup at SS -10.0 ps from the partition's chain end to the rx tail
-  register's SI.
-* `electrical`: 17 clock-gate ENA and SE pins of port 3's register fields
-  over the 320 ps slew limit (worst 391.1 ps), and `rx_clk3`, which meets the
-  rx tail register with no port buffer.
-* `clocks`: one port register (`u_intake2.tready_q`) 62.4 ps from the mean
-  `core_clk` arrival at SS, against 50 ps.
-* `ir`: 6.94% on VDD (48.6 mV at `u_queue2.u_ram_high`) against 2%; the
-  per-SRAM grids took it from 8.95%.
+* `slack`: hold at FF -0.98 ps on one scan SI pin in port 3's register
+  block. Every other setup and hold check passes in both modes at SS, TT
+  and FF (setup +7.8 ps at SS).
+* `ir`: 2.57% on VDD and 2.59% on VSS against 2%, in the top rows of the
+  channels between the SRAMs, which one M5 strap feeds. It was 6.94%, at
+  the SRAMs, in release 1.0.
 
-The top now routes clean (0 router markers, DRC clean apart from the stock
-classes, LVS clean). Its earlier misses in routing, DRC, LVS, the stream
-inputs' clock gates and the port buffers of the partition pins are closed.
-Of the project's own checks, flat timing fails on the same scan SI pins,
-and `make targets` misses skew across the hierarchy, the partition pins'
-routed offset at SS and the IR-drop sum; the table below gives each figure.
-The scan shift simulation of the top stopped in the release run at a clock
-gate (`ICGx2`) that its cell models lacked; with the models added after the
-release it passes through all six chains of the release's routed top.
+The other 23 checks pass, among them routing, DRC, LVS, equivalence and
+the RTL match, clocks (port registers within 34.1 ps of the mean, clock
+slew at most 55.4 ps) and electrical. The top reached this state from the
+routed database of release 1.0 through three stages after routing: two
+extract the routed wires, repair on them and route again, and one adds M8
+straps over the SRAMs (see the constraints guide, Repair after routing). The `make signoff` run printed
+SIGNOFF FAIL for the top because four rows of `signoff/pending` (equiv,
+rtl, clocks, electrical) no longer had a miss under them; they are removed.
+
+That `make signoff` run took the partition's steps from its routed
+database and the top's from the database of its last repair stage, and
+its own checks gave: scan shift passes on the partition; on the top the
+chain trace stopped at the new scan mux, and with the trace taught to
+follow it (commit 011b629) the simulation passes through all six chains.
+The reset simulation passes. Flat timing passes at SS in both modes (setup
++3.4 ps, hold +9.7 ps) and misses hold at FF by 8.1 ps on status captures
+from the partitions into the top's hop registers, which timing on the
+partition's Liberty view passes. `make targets` fails on skew across the
+hierarchy (`cfg_clk` 159.6 ps, `core_clk` 112.8 ps), the SRAM clock offset
+at SS (17.0 ps from plan) and the top's IR drop. Release 1.0 (commit
+e1923a5, run record `release_1_0`) is still the last release; this state
+has not been released.
 
 The RTL was frozen at commit 125a74b. Two changes followed, each for a
 failing report (specification, RTL freeze): the assertions are armed after
@@ -61,33 +65,36 @@ views, so they are estimates.
 | Target (requirements) | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Clock, partition | 1.0 GHz at SS | setup +3.4 ps func, +10.9 ps shift at SS; hold +5.2 ps at FF (sign-off) | `pcu_port_route_fourth` | met |
-| Clock, top | 1.0 GHz at SS | setup -10.0 ps at SS (scan SI of the rx tail register), +76.0 ps shift; hold -14.4 ps at SS, -32.7 ps at FF on scan SI pins (sign-off) | `benxi_pcu_route_third` | open |
-| Flat timing across the hierarchy | met | func SS setup -7.0 ps, hold -14.4 ps; func FF hold -32.7 ps; shift SS setup +10.9 ps, all on scan SI pins (`make flat-timing`) | both routed levels | open |
+| Clock, top | 1.0 GHz at SS | setup +7.8 ps func, +80.2 ps shift at SS; hold +18.0 ps at SS, -0.98 ps at FF on one scan SI pin (sign-off) | `benxi_pcu_route_fix` | open by 1 ps |
+| Flat timing across the hierarchy | met | func SS setup +3.4 ps, hold +9.7 ps; shift SS setup +10.9 ps; FF hold -8.1 ps on status captures from the partitions (`make flat-timing`) | both routed levels | open at FF |
 | Utilization, partition | 58% | 58.0% at floorplan, 66.3% routed | `pcu_port_route_fourth` | met at floorplan |
-| Utilization, top | 52% | 51.8% at floorplan, 53.7% routed | `benxi_pcu_route_third` | met at floorplan |
+| Utilization, top | 52% | 51.8% at floorplan, 54.2% routed | `benxi_pcu_route_fix` | met at floorplan |
 | Die area goal | 8,860 um2 partition, 87,000 um2 top | 8,812.7 um2, 86,455.2 um2 | both | met |
-| Channels between partitions | at most 10 um | 9.648 um | `benxi_pcu_route_third` | met |
+| Channels between partitions | at most 10 um | 9.648 um | `benxi_pcu_route_fix` | met |
 | Expected-queue read | at most 4 cycles | 4 cycles, RTL assertion in every bench run | bench | met |
 | Fail flag from EB read | at most 10 cycles | 8 at most at the minimum packet gap (`workload`, `fail_log`) and 9 at most in any run (`sop_offsets`), from the EB read to the flag pin on all 5,703 timed flags of `tb/run_bench.sh`; not timed in the sign-off bench or on netlists | `fail_flag_latency` | met in RTL simulation |
 | Throughput, slowest port | at least 0.999 words/cycle | 0.99972 (`tb/run_bench.sh`), 0.99953 (sign-off bench) | bench `workload` | met |
 | SLVT share | at most 25% | 0% on both levels | `make targets` | met |
 | Hold buffers, partition | under 10% of cell area | 7.18%: 3,903 buffers, 398.3 um2 of 5,550.3 um2 (`make targets`) | `pcu_port_route_fourth` | met |
-| Hold buffers, top | under 10% of cell area | 7.36%: 3,314 buffers, 338.2 um2 of 4,595.8 um2 (`make targets`) | `benxi_pcu_route_third` | met |
+| Hold buffers, top | under 10% of cell area | 8.96%: 4,114 buffers, 419.8 um2 of 4,687.0 um2 (`make targets`) | `benxi_pcu_route_fix` | met |
 | Skew within the partition, apart from offsets | 80 ps | 25.6 ps `core_clk`, 27.0 ps `rx_clk` at SS | `make targets` | met |
-| Skew across the hierarchy | 100 ps | `core_clk` 120.6 ps, `cfg_clk` 107.1 ps at SS; `rx_clk0` 182.7 ps and `rx_clk3` 252.3 ps, set by the top's rx scan registers (132.0 and 56.8 ps against 287.5 to 314.7 ps in the partitions) | `make targets` | open |
-| Insertion | 600 ps `core_clk`, 350 ps `rx_clk` | 599.8 ps `core_clk`, 314.7 ps at most on the receive clocks, at SS | `make targets` | met |
-| Skew schedule, within 15 ps of plan at SS and FF | PHY -150, A2 +50, SRAM -100, reset synchronizer -100, partition pins | all within 15 ps but the partition pins at SS: -180.7 ps routed against -200.7 ps at the tree stage (+20.0 ps; +13.6 ps at FF) | `make targets` | open |
-| Static IR drop | 1% partition, 2% top, 3% in sum | 0.28% partition, 6.94% top, 7.22% in sum | sign-off of both levels | open at the top |
-| Scan shift simulation, every chain | passes | passes on both routed levels (Verilator); on the top only with the `ICGx2` models added after the release | `make scan-shift-*` | met after the release |
+| Skew across the hierarchy | 100 ps | `cfg_clk` 159.6 ps, `core_clk` 112.8 ps at SS, set by single register-field flops behind the repair's clock buffers; the receive clocks 27.0 to 36.0 ps | `make targets` | open |
+| Insertion | 600 ps `core_clk`, 350 ps `rx_clk` | 577.1 ps `core_clk`, 319.7 ps at most on the receive clocks, at SS | `make targets` | met |
+| Skew schedule, within 15 ps of plan at SS and FF | PHY -150, A2 +50, SRAM -100, reset synchronizer -100, partition pins | all within 15 ps but the SRAM clocks at SS: -113.8 ps routed against -96.8 ps at the tree stage (-17.0 ps; -9.6 ps at FF); partition pins +2.2 ps | `make targets` | open |
+| Static IR drop | 1% partition, 2% top, 3% in sum | 0.28% partition, 2.59% top, 2.87% in sum | sign-off of both levels | open at the top |
+| Scan shift simulation, every chain | passes | passes on both routed levels (Verilator); on the top with the trace through the scan mux (commit 011b629) | `make scan-shift-*` | met |
 | Four-state reset simulation | no unknown control output | passes | `make reset-sim` | met |
 | Coverage, partition and top | 90% lines and branches | 99.5% and 98.1%; 99.6% and 98.6% | sign-off | met |
 | Mutants caught, partition and top | 26 of 30, 14 of 20 | 27 and 14; 28 and 16 | sign-off | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS | partition: SIGNOFF PASS; top: SIGNOFF FAIL, six checks open | `release_1_0` | partition met, top open |
+| Sign-off (`signoff run`) | SIGNOFF PASS | partition: SIGNOFF PASS; top: `slack` and `ir` open, 23 checks passed | `benxi_pcu_route_fix` | partition met, top open |
 
-Every figure of the table comes from release 1.0 (commit e1923a5): the
-partition built with the flow of commit bcea234, whose partition scripts
-are unchanged since, and the top with the flow of commit 15e49ed, whose top
-scripts are unchanged since.
+The partition's figures come from run `pcu_port_route_fourth`, built with
+the flow of commit bcea234, whose partition scripts are unchanged since.
+The top's figures come from the `make signoff` run at commit e93a7db (run
+`benxi_pcu_route_fix`), whose top scripts are unchanged since; the scan
+shift figure of the top from commit 011b629. Bench, coverage and mutants
+ran again in that run and gave the figures of release 1.0, on the same
+RTL.
 
 With gaps shorter than the 16 fill bytes that the interface specification
 requires between packets, the aligner may hold the elastic buffer read, and
@@ -134,9 +141,11 @@ timing across the hierarchy, the targets that `signoff` does not measure and
 the skew schedule, and gathers the hand-off views of both levels with
 `make handoff`. Each level's sign-off records its figures in
 `runs/signoff.csv`. From an empty build folder on 8 to 14 threads the
-partition takes about 70 minutes to GDS and the top about 2 hours, most of
-both in detailed routing; the sign-off runs and own checks take about
-80 minutes more (run record `release_1_0`).
+partition takes about 70 minutes to GDS and the top about 4 hours, most of
+both in detailed routing: the top routes three times, once after the tree
+and once in each repair stage after routing (54 and 52 minutes on 10 and
+12 threads in run `benxi_pcu_route_fix`). The sign-off runs and own checks
+take about 80 minutes more (run record `release_1_0`).
 
 Other targets: `make bench` (the testbench alone), `make synth-pcu_port`,
 `make place-pcu_port`, `make cts-pcu_port`, `make route-pcu_port`,
