@@ -518,7 +518,7 @@ Repair after routing
 ~~~~~~~~~~~~~~~~~~~~
 
 The top's repair before routing works on the global routes with placement
-estimates for the wires. After detailed routing the top runs three more
+estimates for the wires. After detailed routing the top runs five more
 stages on the routed database:
 
 .. list-table::
@@ -556,6 +556,11 @@ stages on the routed database:
        halfway between its driver and its slow sinks. Setup is repaired
        with 5 ps of margin, hold in both modes with 8 ps while keeping
        15 ps of setup slack. It then routes again as ``5_4_fix`` does.
+   * - ``5_7_hold``
+     - Swaps the LVT cells on the data paths of endpoints under 3 ps of
+       hold at FF to their RVT twins, which share footprint and pins, and
+       keeps each swap only while setup at SS stays above 5 ps. Nothing is
+       placed or routed again.
 
 The repair of ``5_4_fix`` times its new cells without wires. Once routed,
 the flops behind its clock buffers for slew missed hold at FF by up to

@@ -235,6 +235,7 @@ script_5_2_route = $(if $(filter benxi_pcu,$(1)),benxi_pcu/detail_route.tcl,comm
 script_5_4_fix = benxi_pcu/route_fix.tcl benxi_pcu/route_fix_apply.tcl
 script_5_5_power = benxi_pcu/power_eco.tcl
 script_5_6_timing = benxi_pcu/route_timing.tcl benxi_pcu/route_timing_apply.tcl
+script_5_7_hold = benxi_pcu/route_hold.tcl benxi_pcu/route_hold_apply.tcl
 script_6_final = common/final.tcl $(1)/offset_report.tcl
 
 env_4_3_repair = BENXI_MODE=func BENXI_INPUT=4_2_offsets.odb BENXI_OUTPUT=4_3_repair.odb
@@ -251,6 +252,7 @@ input_5_3_eco = 5_2_route
 input_5_4_fix = 5_3_eco
 input_5_5_power = 5_4_fix
 input_5_6_timing = 5_5_power
+input_5_7_hold = 5_6_timing
 input_6_final = 5_route
 
 # One OpenROAD session per stage after placement
