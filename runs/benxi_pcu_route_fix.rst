@@ -2,9 +2,11 @@ Repair of the routed top
 ========================
 
 This run repaired the routed top of run ``benxi_pcu_route_third`` (release
-1.0) in three new stages after its Vt swap, with the flow of commit e93a7db:
-``5_4_fix`` and ``5_6_timing`` repair on the extracted wires and route every
-net again on its guides, and ``5_5_power`` adds M8 straps over the SRAMs.
+1.0) in four new stages after its Vt swap, with the flow of commits e93a7db
+and d6ef137: ``5_4_fix`` and ``5_6_timing`` repair on the extracted wires
+and route every net again on its guides, ``5_5_power`` adds M8 straps over
+the SRAMs, and ``5_7_hold`` swaps LVT cells on the last hold misses to
+RVT.
 Placement and the clock tree stages were not run again. The partition is
 that of run ``pcu_port_route_fourth``, unchanged.
 
@@ -155,7 +157,7 @@ under them, so the rows are removed. What stays open::
      - +7.8 ps
    * - Hold at FF
      - -32.7 ps, 220 endpoints
-     - -0.98 ps, 1 endpoint
+     - -0.98 ps, 1 endpoint; +1.2 ps after ``5_7_hold``
    * - Hold at SS and TT
      - -14.4 ps and -21.8 ps
      - +18.0 ps and +11.8 ps
@@ -192,10 +194,33 @@ them without M5, M6 or M7 shapes among the routed wires, so they need
 straps of their own in the grid stage, and the top placed and routed
 again.
 
+Hold swap and last sign-off
+---------------------------
+
+``5_7_hold`` (commit d6ef137) listed one LVT cell on the data path of the
+endpoint under 3 ps at FF, the launching flop
+``u_registers.g_port[2].u_lost_run.value[0]``, and swapped it to
+``SDFHx4_ASAP7_75t_R``; setup at SS stayed at +7.84 ps. The flow's own
+timing at FF on the top's SDC also lists the write address and data
+registers of ``u_axil`` under 0 ps (-14.9 ps at worst), where the input
+budget of the AXI4-Lite pins counts from a reference register and the
+capture registers sit 95 ps later on the ``cfg_clk`` tree. Their paths hold
+only RVT cells, and sign-off, which sets its own port budgets, passes them.
+``signoff run signoff/benxi_pcu.toml --record`` on the result::
+
+   SIGNOFF FAIL benxi_pcu (not signed off): 27 passed; failed: slack; open: ir
+
+``slack`` passed all 36 of its timing items (hold +1.2 ps at FF, setup
++7.8 ps at SS) and failed only on its pending row, which is removed. The
+static drop is unchanged (2.57% and 2.59%). ``make flat-timing`` on the
+same database gives the figures above but -41.5 ps of hold TNS at FF,
+since the SI pin now meets hold.
+
 Own checks
 ----------
 
-The same ``make signoff`` ran the project's own checks on 14 threads. It
+The ``make signoff`` at commit e93a7db ran the project's own checks on 14
+threads. It
 took 52 min 8 s, since every level was already built, and printed
 ``11 passed, 4 failed``:
 

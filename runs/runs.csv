@@ -71,3 +71,4 @@ benxi_pcu_route_fix,benxi_pcu,5_4_fix and 5_5_power (sign-off) FF,func,,,-41.4,0
 benxi_pcu_route_fix,benxi_pcu,routed (sign-off) SS,func,7.8,0.0,18.0,0,0,4728,29094
 benxi_pcu_route_fix,benxi_pcu,routed (sign-off) FF,func,100.4,0.0,-1.0,0,0,4728,29094
 benxi_pcu_route_fix,benxi_pcu,routed (sign-off) SS,shift,80.2,0.0,18.0,0,0,4728,29094
+benxi_pcu_route_fix,benxi_pcu,5_7_hold routed (sign-off) FF,func,,,1.2,0,0,4728,29094

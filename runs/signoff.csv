@@ -6,7 +6,7 @@ benxi_pcu,core_area_um2,83065.4
 benxi_pcu,die_area_um2,86455.2
 benxi_pcu,excepted_endpoints,24
 benxi_pcu,exceptions,25
-benxi_pcu,hold_slack_ns,-0.000984
+benxi_pcu,hold_slack_ns,0.001214
 benxi_pcu,max_delays_ns,0.8
 benxi_pcu,period_ns,1
 benxi_pcu,power_mw,208.526

@@ -22,35 +22,35 @@ and M7 routes. The routed partition of run `pcu_port_route_fourth` is in
 
 This block is not signed off. The partition `pcu_port` is signed off:
 SIGNOFF PASS (run `pcu_port_route_fourth`, also with `--release`). The top
-`benxi_pcu` misses two checks in the last `make signoff`, run at commit
-e93a7db (run record `benxi_pcu_route_fix`), each on `signoff/pending` with
-its figure and cause:
+`benxi_pcu` misses one check, `ir`, on its last sign-off (run
+`benxi_pcu_route_fix`, commit d6ef137; run record `benxi_pcu_route_fix`):
+2.57% on VDD and 2.59% on VSS against 2%, in the top rows of the channels
+between the SRAMs, which one M5 strap feeds. It was 6.94%, at the SRAMs, in
+release 1.0. The row on `signoff/pending` gives the figure and the cause.
 
-* `slack`: hold at FF -0.98 ps on one scan SI pin in port 3's register
-  block. Every other setup and hold check passes in both modes at SS, TT
-  and FF (setup +7.8 ps at SS).
-* `ir`: 2.57% on VDD and 2.59% on VSS against 2%, in the top rows of the
-  channels between the SRAMs, which one M5 strap feeds. It was 6.94%, at
-  the SRAMs, in release 1.0.
+The other 28 checks pass, among them setup and hold in both modes at SS,
+TT and FF (setup +7.8 ps at SS, hold +1.2 ps at FF), routing, DRC,
+LVS, equivalence and the RTL match, clocks (port registers within 34.1 ps
+of the mean, clock slew at most 55.4 ps) and electrical. The top reached
+this state from the routed database of release 1.0 through five stages
+after routing: a Vt swap for setup, two passes that extract the routed
+wires, repair on them and route every net again, M8 straps over the SRAMs,
+and a Vt swap for hold (see the constraints guide, Repair after routing).
+That sign-off and the `make signoff` before it printed SIGNOFF FAIL for the
+top only because rows of `signoff/pending` (equiv, rtl, clocks,
+electrical, then slack) no longer had a miss under them; those rows are
+removed.
 
-The other 23 checks pass, among them routing, DRC, LVS, equivalence and
-the RTL match, clocks (port registers within 34.1 ps of the mean, clock
-slew at most 55.4 ps) and electrical. The top reached this state from the
-routed database of release 1.0 through three stages after routing: two
-extract the routed wires, repair on them and route again, and one adds M8
-straps over the SRAMs (see the constraints guide, Repair after routing). The `make signoff` run printed
-SIGNOFF FAIL for the top because four rows of `signoff/pending` (equiv,
-rtl, clocks, electrical) no longer had a miss under them; they are removed.
-
-That `make signoff` run took the partition's steps from its routed
-database and the top's from the database of its last repair stage, and
-its own checks gave: scan shift passes on the partition; on the top the
+The last `make signoff` ran at commit e93a7db, before the hold swap
+(52 min, every level already built). It took the partition's steps from
+its routed database and the top's from the database of its last repair
+stage, and its own checks gave: scan shift passes on the partition; on the top the
 chain trace stopped at the new scan mux, and with the trace taught to
 follow it (commit 011b629) the simulation passes through all six chains.
-The reset simulation passes. Flat timing passes at SS in both modes (setup
-+3.4 ps, hold +9.7 ps) and misses hold at FF by 8.1 ps on status captures
-from the partitions into the top's hop registers, which timing on the
-partition's Liberty view passes. `make targets` fails on skew across the
+The reset simulation passes. Flat timing, run again after the hold swap,
+passes at SS in both modes (setup +3.4 ps, hold +9.7 ps) and misses hold at
+FF by 8.1 ps on status captures from the partitions into the top's hop
+registers, which timing on the partition's Liberty view passes. `make targets` fails on skew across the
 hierarchy (`cfg_clk` 159.6 ps, `core_clk` 112.8 ps), the SRAM clock offset
 at SS (17.0 ps from plan) and the top's IR drop. Release 1.0 (commit
 e1923a5, run record `release_1_0`) is still the last release; this state
@@ -65,7 +65,7 @@ views, so they are estimates.
 | Target (requirements) | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Clock, partition | 1.0 GHz at SS | setup +3.4 ps func, +10.9 ps shift at SS; hold +5.2 ps at FF (sign-off) | `pcu_port_route_fourth` | met |
-| Clock, top | 1.0 GHz at SS | setup +7.8 ps func, +80.2 ps shift at SS; hold +18.0 ps at SS, -0.98 ps at FF on one scan SI pin (sign-off) | `benxi_pcu_route_fix` | open by 1 ps |
+| Clock, top | 1.0 GHz at SS | setup +7.8 ps func, +80.2 ps shift at SS; hold +18.0 ps at SS, +1.2 ps at FF (sign-off) | `benxi_pcu_route_fix` | met |
 | Flat timing across the hierarchy | met | func SS setup +3.4 ps, hold +9.7 ps; shift SS setup +10.9 ps; FF hold -8.1 ps on status captures from the partitions (`make flat-timing`) | both routed levels | open at FF |
 | Utilization, partition | 58% | 58.0% at floorplan, 66.3% routed | `pcu_port_route_fourth` | met at floorplan |
 | Utilization, top | 52% | 51.8% at floorplan, 54.2% routed | `benxi_pcu_route_fix` | met at floorplan |
@@ -86,13 +86,14 @@ views, so they are estimates.
 | Four-state reset simulation | no unknown control output | passes | `make reset-sim` | met |
 | Coverage, partition and top | 90% lines and branches | 99.5% and 98.1%; 99.6% and 98.6% | sign-off | met |
 | Mutants caught, partition and top | 26 of 30, 14 of 20 | 27 and 14; 28 and 16 | sign-off | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS | partition: SIGNOFF PASS; top: `slack` and `ir` open, 23 checks passed | `benxi_pcu_route_fix` | partition met, top open |
+| Sign-off (`signoff run`) | SIGNOFF PASS | partition: SIGNOFF PASS; top: `ir` open, every other check passed | `benxi_pcu_route_fix` | partition met, top open |
 
 The partition's figures come from run `pcu_port_route_fourth`, built with
 the flow of commit bcea234, whose partition scripts are unchanged since.
-The top's figures come from the `make signoff` run at commit e93a7db (run
-`benxi_pcu_route_fix`), whose top scripts are unchanged since; the scan
-shift figure of the top from commit 011b629. Bench, coverage and mutants
+The top's sign-off and flat-timing figures come from commit d6ef137 (run
+`benxi_pcu_route_fix`), whose top scripts are unchanged since; the other
+own checks of the top from the `make signoff` run at commit e93a7db, one
+flop's Vt earlier, and its scan shift figure from commit 011b629. Bench, coverage and mutants
 ran again in that run and gave the figures of release 1.0, on the same
 RTL.
 
