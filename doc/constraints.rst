@@ -420,13 +420,29 @@ The SRAM grids reached the mesh only where one M8 strap of each net crossed
 a macro, so the whole macro current ran through the V7 arrays on two of its
 0.288 um M7 straps and up to 12 um along them, and the top still dropped
 6.94% (run ``benxi_pcu_route_third``). After routing, the ``5_5_power``
-stage adds five M8 straps of each net across the band of the SRAMs,
-1.6 um wide and 1 um from every other M8 shape, with V8 arrays to every M9
-strap of the net and V7 arrays wherever a strap lies wholly on an M7 strap
-of its net. M8 carries no signal, so the stage changes no routed wire. Each
-SRAM's ``BUFx24`` clock buffer stands 10 um below the macro's top edge,
-below the ends of the core's M7 straps, since the channel rows above them
-are fed by one M5 strap each.
+stage adds M8 straps of both nets between the mesh's own M8 straps over the
+whole core, 1.6 um wide and 1 um from every other M8 shape, with V8 arrays
+to every M9 strap of the net and V7 arrays wherever a strap lies wholly on
+an M7 strap of its net. M8 carries no signal, so these straps change no
+routed wire. Each SRAM's ``BUFx24`` clock buffer stands 10 um below the
+macro's top edge, below the ends of the core's M7 straps.
+
+With M8 straps over the SRAM band alone, the worst drop moved to the top
+rows of the channels between the SRAMs, 2.57% on VDD and 2.59% on VSS (run
+``benxi_pcu_route_fix``). Each channel's rows took their supply from one
+0.12 um M5 strap of each net, through M1 and M2 rails 18 nm wide, so the
+cells at a channel's far end, up to 6 um from its strap, saw the most
+drop. The partitions' supply pins came next, at 2.04% on VSS, since their
+current climbed the M7 straps up to 10.8 um to the nearest M8 strap.
+``5_5_power`` therefore also adds two or three M5 straps of each net in
+every channel under 20 um wide, at the SRAM grids' pitch of 2.16 um from
+the existing strap, each with the existing strap's V2 to V4 via stack at
+every rail of its net, and draws the net's M6 straps in the channel across
+them with V5 arrays. The channel straps cross signal wires on M3 to M6, so
+the next stage, which routes every signal net again on its guides, routes
+around them. A static-drop model of the routed top in OpenROAD's solver,
+with sign-off's instance powers and sources, gave 18.0 mV before (sign-off:
+18.0 mV) and 10.8 mV with both additions.
 
 The specification's limit of 3% static drop on each rail is the sum over
 both levels, since a partition's drop adds to the top's at its pins. It is
@@ -546,7 +562,8 @@ stages on the routed database:
        new global routes, and every signal net is routed again in detail on
        its guides.
    * - ``5_5_power``
-     - Adds the M8 straps over the SRAMs (see Top level).
+     - Adds M8 straps over the core and M5 straps in the channels between
+       the SRAMs (see Top level).
    * - ``5_6_timing``
      - Extracts the database of ``5_5_power`` and repairs once more on its
        wires. Clock pins still over 55 ps of slew at TT get a ``BUFx12``
@@ -555,11 +572,13 @@ stages on the routed database:
        ``core_clk`` arrival. Each net over the slew limit gets a ``BUFx6f``
        halfway between its driver and its slow sinks. Setup is repaired
        with 5 ps of margin, hold in both modes with 8 ps while keeping
-       15 ps of setup slack. It then routes again as ``5_4_fix`` does.
+       15 ps of setup slack, with the partitions' delay arcs read early
+       (see below). It then routes again as ``5_4_fix`` does.
    * - ``5_7_hold``
      - Swaps the LVT cells on the data paths of endpoints under 3 ps of
        hold at FF to their RVT twins, which share footprint and pins, and
-       keeps each swap only while setup at SS stays above 5 ps. Nothing is
+       keeps each swap only while setup at SS stays above 5 ps. It reads
+       the partitions' delay arcs early as ``5_6_timing`` does. Nothing is
        placed or routed again.
 
 The repair of ``5_4_fix`` times its new cells without wires. Once routed,
@@ -569,6 +588,22 @@ the flops behind its clock buffers for slew missed hold at FF by up to
 on the routed result. Routing only the changed nets in detail, with the other
 wires kept, stalled at about 2,900 router markers, so both stages route
 every net again on its guides.
+
+The partition's Liberty view, written by ``write_timing_model``, gives each
+output one table of delay from ``core_clk`` against load. At FF it gives the
+status outputs 193 ps at 1 fF, where the partition's own netlist and flat
+timing give about 175 ps before derating; the cause inside the model writer
+was not found, and the view is the same with the derates left out of its
+SDC. The top's timing on the view then passed hold on 16 status captures in
+``u_config1`` to ``u_config3`` that flat timing failed by up to 8.1 ps (run
+``benxi_pcu_route_fix``). The hold repair of ``5_6_timing`` and ``5_7_hold``
+therefore reads the partitions' delay arcs with an early derate of 0.85 in
+place of the constraints' 0.95, which brings 193 ps to 164 ps, under flat
+timing's 166 ps; on the database of that run it gave the worst status
+capture -6.0 ps where flat timing gave -6.4 ps. Only early delays change,
+so setup is not affected. The constraints, and so sign-off, keep the view
+as written: sign-off's hold at the top does not see this difference, and
+flat timing is the check for these paths.
 
 
 Flat timing and the project's targets

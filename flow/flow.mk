@@ -235,7 +235,7 @@ script_5_2_route = $(if $(filter benxi_pcu,$(1)),benxi_pcu/detail_route.tcl,comm
 script_5_4_fix = benxi_pcu/route_fix.tcl benxi_pcu/route_fix_apply.tcl
 script_5_5_power = benxi_pcu/power_eco.tcl
 script_5_6_timing = benxi_pcu/route_timing.tcl benxi_pcu/route_timing_apply.tcl
-script_5_7_hold = benxi_pcu/route_hold.tcl benxi_pcu/route_hold_apply.tcl
+script_5_7_hold = benxi_pcu/route_hold.tcl benxi_pcu/route_hold_apply.tcl benxi_pcu/offset_report.tcl
 script_6_final = common/final.tcl $(1)/offset_report.tcl
 
 env_4_3_repair = BENXI_MODE=func BENXI_INPUT=4_2_offsets.odb BENXI_OUTPUT=4_3_repair.odb

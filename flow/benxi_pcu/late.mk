@@ -36,12 +36,18 @@ build/benxi_pcu/4_cts.odb: build/benxi_pcu/4_4_shift.odb
 # 5_3_eco swaps RVT cells of the failing paths to LVT with the partition's
 # scripts, since an LVT twin has the same footprint and pins. 5_4_fix
 # repairs hold, slew and the clock pins on the extracted wires and routes
-# again. 5_5_power adds M8 straps over the SRAMs, above the signal layers.
+# again. 5_5_power adds M8 straps over the core and M5 straps in the
+# channels between the SRAMs.
 # 5_6_timing repairs setup, hold and slew once more on the extracted wires
 # of the repaired database and routes again. 5_7_hold swaps LVT cells on the
-# last hold misses to RVT, which needs no routing.
+# last hold misses and on the SRAM clock branches to RVT, which needs no
+# routing.
 build/benxi_pcu/5_route.odb: build/benxi_pcu/5_7_hold.odb
 	cp $< $@
+
+# 5_7_hold brings the SRAM clocks back to the offset that the tree stage's
+# timing report at SS measured
+build/benxi_pcu/5_7_hold.odb: build/benxi_pcu/reports/timing_4_cts_func_SS.summary
 
 # Stream the final layout with the partition's GDS merged in
 # The SRAMs have LEF views only, so their cells stay empty in the GDS.

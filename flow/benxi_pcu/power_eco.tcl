@@ -1,4 +1,10 @@
 # benxi_pcu power grid reinforcement
+#
+# Two additions to the routed top's grid: M8 straps between the mesh's own
+# M8 straps over the whole core, and M5 straps with their via stacks in the
+# channels between the SRAMs. Both add shapes only. Signal wires that the
+# channel straps meet are routed again by the next stage, which routes every
+# net again on its guides.
 
 source $::env(BENXI_ROOT)/flow/common/setup.tcl
 
@@ -93,34 +99,33 @@ foreach net {VDD VSS} {
   dict set span $net [list $left $right]
 }
 
-# Find where each net's SRAM straps overlap on M7
+# Find how far each net's M7 straps reach up the core
 # A new strap takes V7 cuts only where it lies wholly on an M7 strap, so that
-# no M7 is added. The window is the part of the height that every SRAM's own
-# M7 straps of the net cover.
+# no M7 is added. The window runs from the lowest to the highest M7 strap of
+# the net, the core grid's and the SRAM grids' together. With straps over the
+# SRAM band alone, the partitions' supply pins dropped 14.3 mV on VSS, 2.04%,
+# since their current climbs the M7 straps up to 10.8 um to the nearest M8
+# strap (run benxi_pcu_route_fix).
 set window [dict create]
 foreach net {VDD VSS} {
   set low ""
   set high ""
-  foreach inst $srams {
-    set box [$inst getBBox]
-    foreach m7_box $shapes($net,M7) {
-      lassign $m7_box x0 y0 x1 y1
-      if {$x0 < [$box xMin] || $x1 > [$box xMax] || $y1 < [$box yMin] || $y0 > [$box yMax]} continue
-      if {$low eq "" || $y0 > $low} {
-        set low $y0
-      }
-      if {$high eq "" || $y1 < $high} {
-        set high $y1
-      }
+  foreach m7_box $shapes($net,M7) {
+    lassign $m7_box x0 y0 x1 y1
+    if {$low eq "" || $y0 < $low} {
+      set low $y0
+    }
+    if {$high eq "" || $y1 > $high} {
+      set high $y1
     }
   }
   if {$low eq ""} {
-    utl::error FLW 86 "no $net M7 strap over the SRAMs"
+    utl::error FLW 86 "no $net M7 strap"
   }
   dict set window $net [list $low $high]
 }
 
-# Stack M8 straps up the SRAM band between the mesh's own straps
+# Stack M8 straps up the core between the mesh's own straps
 # Every M8 shape, of either net, is kept 1.0 um away, the deck's spacing for
 # edges over 1 um long. Nets alternate, but where the preferred net's window
 # ends the other net takes the place.
@@ -237,12 +242,175 @@ foreach net {VDD VSS} {
   puts "$net added: [dict get $added $net,straps] M8 straps, [dict get $added $net,v8] V8 arrays, [dict get $added $net,v7] V7 arrays"
 }
 
+# Add M5 straps in the channels between the SRAMs
+# The channels' rows take their supply from one M5 strap of each net, 0.12 um
+# wide, through M1 and M2 rails 18 nm wide; the cells up to 6 um from it
+# dropped 18.1 mV, 2.59%, the worst on the top (run benxi_pcu_route_fix).
+# Each channel gets more straps of each net at the SRAM grids' pitch of
+# 2.16 um, from the existing strap's tracks outwards while they stand on the
+# rails. Each takes the existing strap's via stack at every rail of its net,
+# and the net's M6 straps in the channel are drawn across the channel with a
+# V5 array onto each new strap.
+set m3 [$tech findLayer M3]
+set m5 [$tech findLayer M5]
+set m6 [$tech findLayer M6]
+set channel_pitch [expr {round(2.16 * $dbu)}]
+set rail_margin [expr {round(0.15 * $dbu)}]
+set channels {}
+set by_x [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $srams]
+for {set i 0} {$i + 1 < [llength $by_x]} {incr i} {
+  set west [[lindex $by_x $i] getBBox]
+  set east [[lindex $by_x [expr {$i + 1}]] getBBox]
+  set gap [expr {[$east xMin] - [$west xMax]}]
+  if {$gap <= 0 || $gap > 20 * $dbu} continue
+  lappend channels [list [$west xMax] [expr {max([$west yMin], [$east yMin])}] \
+    [$east xMin] [expr {min([$west yMax], [$east yMax])}]]
+}
+if {[llength $channels] == 0} {
+  utl::error FLW 93 "no channel under 20 um between two SRAMs"
+}
+
+# Center a block via on a point
+proc via_at {net via x y} {
+  global swire
+  set bounds [$via getBBox]
+  odb::dbSBox_create [dict get $swire $net] $via [expr {$x - ([$bounds xMin] + [$bounds xMax]) / 2}] \
+    [expr {$y - ([$bounds yMin] + [$bounds yMax]) / 2}] STRIPE
+}
+
+foreach net {VDD VSS} {
+  dict set added $net,channel 0
+  set wires [[dict get $swire $net] getWires]
+  foreach channel $channels {
+    lassign $channel cx0 cy0 cx1 cy1
+    set label [format "channel %.3f-%.3f um %s" [expr {$cx0 / double($dbu)}] [expr {$cx1 / double($dbu)}] $net]
+
+    # The net's rails, M5 straps and M6 straps in the channel
+    set rails {}
+    set rail_left ""
+    set rail_right ""
+    set straps {}
+    set m6_spans {}
+    foreach wire $wires {
+      if {[$wire isVia]} continue
+      if {[$wire xMax] <= $cx0 || [$wire xMin] >= $cx1 || [$wire yMax] <= $cy0 || [$wire yMin] >= $cy1} continue
+      set layer [[$wire getTechLayer] getName]
+      set inside [expr {[$wire xMin] >= $cx0 && [$wire xMax] <= $cx1}]
+      if {$layer eq "M2" && [$wire getWireShapeType] eq "FOLLOWPIN" && $inside} {
+        lappend rails [expr {([$wire yMin] + [$wire yMax]) / 2}]
+        if {$rail_left eq "" || [$wire xMin] > $rail_left} {
+          set rail_left [$wire xMin]
+        }
+        if {$rail_right eq "" || [$wire xMax] < $rail_right} {
+          set rail_right [$wire xMax]
+        }
+      } elseif {$layer eq "M5" && $inside} {
+        lappend straps $wire
+      } elseif {$layer eq "M6"} {
+        lappend m6_spans [list [$wire yMin] [$wire yMax]]
+      }
+    }
+    set rails [lsort -unique -integer $rails]
+    set m6_spans [lsort -unique $m6_spans]
+    if {[llength $straps] != 1 || [llength $rails] == 0 || [llength $m6_spans] == 0} {
+      utl::error FLW 94 "$label: [llength $straps] M5 straps, [llength $rails] rails, [llength $m6_spans] M6 straps; expected one strap, rails and M6"
+    }
+    set strap [lindex $straps 0]
+    set strap_x0 [$strap xMin]
+    set strap_x1 [$strap xMax]
+    set strap_center [expr {($strap_x0 + $strap_x1) / 2}]
+    set strap_low [expr {max([$strap yMin], $cy0)}]
+    set strap_high [$strap yMax]
+
+    # The existing strap's via stack at its first rail, and its V5 array
+    set stack_rail [lindex $rails 0]
+    set stack {}
+    set v5 ""
+    foreach wire $wires {
+      if {[$wire xMin] < $strap_x0 - 20 || [$wire xMax] > $strap_x1 + 20} continue
+      if {[$wire isVia]} {
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} continue
+        set name [$via getName]
+        set center_y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+        if {[string match via5_6* $name]} {
+          set v5 $via
+        } elseif {[regexp {^VIA(23|34|45)} $name] && abs($center_y - $stack_rail) <= 60} {
+          lappend stack [list via $via [expr {([$wire xMin] + [$wire xMax]) / 2 - $strap_center}] [expr {$center_y - $stack_rail}]]
+        }
+      } elseif {[[$wire getTechLayer] getName] eq "M3" && abs(([$wire yMin] + [$wire yMax]) / 2 - $stack_rail) <= 60} {
+        lappend stack [list M3 [expr {[$wire xMin] - $strap_center}] [expr {[$wire yMin] - $stack_rail}] \
+          [expr {[$wire xMax] - $strap_center}] [expr {[$wire yMax] - $stack_rail}] [$wire getWireShapeType]]
+      }
+    }
+    if {[llength $stack] != 4 || $v5 eq ""} {
+      utl::error FLW 95 "$label: the strap's via stack has [llength $stack] shapes, expected three vias and an M3 patch, and [expr {$v5 eq "" ? "no" : "a"}] V5 array"
+    }
+
+    # New straps on the rails, at the SRAM grids' pitch from the existing one
+    set positions {}
+    foreach direction {-1 1} {
+      for {set step 1} {1} {incr step} {
+        set x0 [expr {$strap_x0 + $direction * $step * $channel_pitch}]
+        if {$x0 < $rail_left + $rail_margin || $x0 + $strap_x1 - $strap_x0 > $rail_right - $rail_margin} break
+        lappend positions $x0
+      }
+    }
+    if {[llength $positions] == 0} {
+      utl::error FLW 96 "$label: no room for a strap on the rails"
+    }
+    set shapes_added 0
+    foreach x0 $positions {
+      odb::dbSBox_create [dict get $swire $net] $m5 $x0 $strap_low [expr {$x0 + $strap_x1 - $strap_x0}] $strap_high STRIPE
+      incr shapes_added
+      set center [expr {$x0 + ($strap_x1 - $strap_x0) / 2}]
+      foreach rail $rails {
+        if {$rail < $strap_low + 100 || $rail > $strap_high - 100} continue
+        foreach shape $stack {
+          if {[lindex $shape 0] eq "via"} {
+            lassign $shape - via dx dy
+            via_at $net $via [expr {$center + $dx}] [expr {$rail + $dy}]
+          } else {
+            lassign $shape - x_low y_low x_high y_high type
+            odb::dbSBox_create [dict get $swire $net] $m3 [expr {$center + $x_low}] [expr {$rail + $y_low}] \
+              [expr {$center + $x_high}] [expr {$rail + $y_high}] $type
+          }
+          incr shapes_added
+        }
+      }
+    }
+
+    # Draw the net's M6 straps across the new straps, with a V5 array on each
+    set all_x [concat $positions [list $strap_x0]]
+    set m6_left [tcl::mathfunc::min {*}$all_x]
+    set m6_right [expr {[tcl::mathfunc::max {*}$all_x] + $strap_x1 - $strap_x0}]
+    set m6_count 0
+    foreach span $m6_spans {
+      lassign $span y0 y1
+      if {$y0 < $strap_low || $y1 > $strap_high} continue
+      odb::dbSBox_create [dict get $swire $net] $m6 $m6_left $y0 $m6_right $y1 STRIPE
+      incr shapes_added
+      incr m6_count
+      foreach x0 $positions {
+        via_at $net $v5 [expr {$x0 + ($strap_x1 - $strap_x0) / 2}] [expr {($y0 + $y1) / 2}]
+        incr shapes_added
+      }
+    }
+    if {$m6_count == 0} {
+      utl::error FLW 97 "$label: no M6 strap of the net crosses the channel's M5 strap"
+    }
+    dict incr added $net,channel $shapes_added
+    puts [format "%s: %d straps beside the one at %.3f um, %d rails, %d M6 straps, %d shapes" $label \
+      [llength $positions] [expr {$strap_x0 / double($dbu)}] [llength $rails] $m6_count $shapes_added]
+  }
+}
+
 # Stop unless the grid only grew by the new shapes
 set swires_now 0
 foreach net {VDD VSS} {
   incr swires_now [llength [[$block findNet $net] getSWires]]
   set expected [expr {[dict get $shape_count $net] + [dict get $added $net,straps] \
-    + [dict get $added $net,v8] + [dict get $added $net,v7]}]
+    + [dict get $added $net,v8] + [dict get $added $net,v7] + [dict get $added $net,channel]}]
   set count [llength [[dict get $swire $net] getWires]]
   if {$count != $expected} {
     utl::error FLW 89 "$net has $count special shapes, expected $expected"

@@ -28,6 +28,9 @@ set ::clock_tree_built 1
 read_constraints $::env(BENXI_SDC_FUNC)
 set_propagated_clock [all_clocks]
 read_spef $build/reports/5_7_hold.spef
+
+# Read the partitions' output arcs early, as in the repair of stage 5_6_timing
+set_timing_derate -early -cell_delay 0.85 [get_cells {u_port0 u_port1 u_port2 u_port3}]
 report_worst_slack -min
 
 # List the LVT cells on the data paths of endpoints under 3 ps of hold

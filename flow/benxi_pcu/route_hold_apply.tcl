@@ -40,6 +40,54 @@ foreach line [split [read $list] "\n"] {
 }
 close $list
 puts [format "%d cells swapped to RVT, setup at SS %.2f ps" $kept [setup_slack]]
+
+# Bring the SRAM clocks back to the tree stage's offset
+# 5_4_fix moved each SRAM's BUFx24 clock buffer 10 um down for the static
+# drop, and the routed SRAM clocks came 17.0 ps earlier at SS than the tree
+# stage had put them (-113.8 against -96.8 ps, run benxi_pcu_route_fix),
+# where the skew schedule wants every routed offset within 15 ps of the tree
+# stage's at each corner. Each SRAM's clock branch ends in the same kinds of
+# LVT buffer, so swapping one kind at a time to its RVT twin slows every
+# branch alike and needs no routing. Swaps go on while they bring the mean
+# SRAM offset closer to the tree stage's and setup keeps its floor.
+source $::env(BENXI_ROOT)/flow/benxi_pcu/offset_report.tcl
+set plan_file $build/reports/clock_offsets_4_cts_SS.txt
+set file [open $plan_file]
+set plan_text [read $file]
+close $file
+if {![regexp {offset srams clock core_clk sinks \d+ planned_ps \S+ measured_ps (\S+)} $plan_text -> tree_offset]} {
+  utl::error FLW 98 "$plan_file gives no measured SRAM offset"
+}
+proc sram_offset {} {
+  return [expr {[average_arrival [sram_clock_pins]] - [average_arrival [unscheduled_clock_pins core_clk]]}]
+}
+set offset [sram_offset]
+puts [format "SRAM clock offset at SS %.1f ps, %.1f ps at the tree stage" $offset $tree_offset]
+foreach kind {sram_clk_repeater sram_clk_feed sram_clk sram_clk_delay_0 sram_clk_delay_1} {
+  if {$offset >= $tree_offset} break
+  set swapped {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_$kind [$inst getName]] || ![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} continue
+    replace_cell [get_cells [$inst getName]] ${base}_ASAP7_75t_R
+    lappend swapped [list $inst $master]
+  }
+  if {![llength $swapped]} continue
+  set new_offset [sram_offset]
+  if {abs($new_offset - $tree_offset) >= abs($offset - $tree_offset) || [setup_slack] < $floor} {
+    foreach pair $swapped {
+      lassign $pair inst master
+      replace_cell [get_cells [$inst getName]] $master
+    }
+    puts [format "%d %s buffers stay LVT: offset %.1f ps with them RVT, setup %.2f ps" \
+      [llength $swapped] $kind $new_offset [setup_slack]]
+    break
+  }
+  set offset $new_offset
+  puts [format "%d %s buffers swapped to RVT: SRAM clock offset %.1f ps" [llength $swapped] $kind $offset]
+}
+puts [format "SRAM clock offset at SS %.1f ps against %.1f ps at the tree stage, setup at SS %.2f ps" \
+  $offset $tree_offset [setup_slack]]
 check_placement -verbose
 
 save_stage 5_7_hold.odb

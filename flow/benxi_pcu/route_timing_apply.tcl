@@ -203,6 +203,21 @@ dict for {net pins} $sinks {
 }
 puts "$count nets of slow sinks buffered halfway"
 
+# Read the partitions' output arcs early, as flat timing sees them
+# The partition's Liberty view, from write_timing_model, gives its status
+# outputs 193 ps from core_clk at FF and 1 fF, where the partition's own
+# netlist and flat timing give 175 ps before derating; the cause inside the
+# model writer was not found. The top's hold checks on the view passed 16
+# status captures in u_config1 to u_config3 that flat timing failed by up to
+# 8.1 ps (run benxi_pcu_route_fix). The hold repair therefore reads the
+# partitions' delay arcs with an early derate of 0.85 in place of the
+# constraints' 0.95, which brings 193 ps to 164 ps, under flat timing's
+# 166 ps. Setup is not affected, since only early delays change. The
+# constraints and sign-off keep the view as written.
+proc partition_arcs_early {} {
+  set_timing_derate -early -cell_delay 0.85 [get_cells {u_port0 u_port1 u_port2 u_port3}]
+}
+
 # Repair setup, then hold in both modes, then setup again
 # The hold repair keeps 15 ps of setup slack, so that its buffers leave
 # room for the routing of their own nets.
@@ -212,11 +227,13 @@ set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 read_constraints $::env(BENXI_SDC_SHIFT)
 set_propagated_clock [all_clocks]
+partition_arcs_early
 if {[catch {repair_timing -hold -hold_margin 8 -setup_margin 15 -max_buffer_percent 5} message]} {
   puts "shift hold repair stopped: $message"
 }
 read_constraints $::env(BENXI_SDC_FUNC)
 set_propagated_clock [all_clocks]
+partition_arcs_early
 if {[catch {repair_timing -hold -hold_margin 8 -setup_margin 15 -max_buffer_percent 5} message]} {
   puts "func hold repair stopped: $message"
 }
