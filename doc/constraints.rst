@@ -442,7 +442,8 @@ them with V5 arrays. The channel straps cross signal wires on M3 to M6, so
 the next stage, which routes every signal net again on its guides, routes
 around them. A static-drop model of the routed top in OpenROAD's solver,
 with sign-off's instance powers and sources, gave 18.0 mV before (sign-off:
-18.0 mV) and 10.8 mV with both additions.
+18.0 mV) and 10.8 mV with both additions; sign-off of the result gave
+1.45% on VDD and 1.58% on VSS (run ``benxi_pcu_route_grid``).
 
 The specification's limit of 3% static drop on each rail is the sum over
 both levels, since a partition's drop adds to the top's at its pins. It is

@@ -232,7 +232,9 @@ written into the plan first and then read against the requirements alone.
        no figure for the new grid.
      - high
      - 2% at the top and 1% in the partition, each measured by its own
-       sign-off run. Each SRAM has a grid of its own up to M8.
+       sign-off run. Each SRAM has a grid of its own up to M8; after
+       routing, M8 straps cover the whole core and the channels between the
+       SRAMs get M5 straps of their own (run ``benxi_pcu_route_grid``).
      - Sign-off ir of both levels, and the IR sum of ``make targets``.
    * - R3-3
      - The changed plan does not say what each reset alone does, so a port

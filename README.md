@@ -11,50 +11,49 @@ slow corner (SS, 0.63 V, 100 C).
 
 ![Routed top level, 657.5 x 131.5 um: four partitions along the south edge, the queue SRAMs and fail logs along the north edge, M6 and M7 over them](runs/benxi_pcu_route.png)
 
-The picture is the routed top of run `benxi_pcu_route_fix` (flow of commit
-e93a7db): the four `pcu_port` partitions in a row along the south edge,
-each port's three queue SRAMs above it, the two fail logs above the
+The picture is the routed top of run `benxi_pcu_route_grid` (flow of
+commit a4e30b7): the four `pcu_port` partitions in a row along the south
+edge, each port's three queue SRAMs above it, the two fail logs above the
 channels between ports 0 and 1 and between ports 2 and 3, and the top's M6
 and M7 routes. The routed partition of run `pcu_port_route_fourth` is in
 `runs/pcu_port_route.png`.
 
 ## Status
 
-This block is not signed off. The partition `pcu_port` is signed off:
-SIGNOFF PASS (run `pcu_port_route_fourth`, also with `--release`). The top
-`benxi_pcu` misses one check, `ir`, on its last sign-off (run
-`benxi_pcu_route_fix`, commit d6ef137; run record `benxi_pcu_route_fix`):
-2.57% on VDD and 2.59% on VSS against 2%, in the top rows of the channels
-between the SRAMs, which one M5 strap feeds. It was 6.94%, at the SRAMs, in
-release 1.0. The row on `signoff/pending` gives the figure and the cause.
+Both levels pass every sign-off check. The partition `pcu_port` is signed
+off: SIGNOFF PASS (run `pcu_port_route_fourth`, again in the `make signoff`
+of commit a4e30b7). The top `benxi_pcu` passed all its checks in the
+`make signoff` of commit a4e30b7 (run `benxi_pcu_route_grid`; run record
+`benxi_pcu_route_grid`), and printed SIGNOFF FAIL only on the pending row
+of `ir`, whose miss is gone and which is removed; the sign-off of the top
+run again on that database without the row is in the run record. Static
+drop is now 1.45% on VDD and 1.58% on VSS against 2% (2.59% before), setup
++5.6 ps at SS and hold +1.2 ps at FF.
 
-The other 28 checks pass, among them setup and hold in both modes at SS,
-TT and FF (setup +7.8 ps at SS, hold +1.2 ps at FF), routing, DRC,
-LVS, equivalence and the RTL match, clocks (port registers within 34.1 ps
-of the mean, clock slew at most 55.4 ps) and electrical. The top reached
-this state from the routed database of release 1.0 through five stages
-after routing: a Vt swap for setup, two passes that extract the routed
-wires, repair on them and route every net again, M8 straps over the SRAMs,
-and a Vt swap for hold (see the constraints guide, Repair after routing).
-That sign-off and the `make signoff` before it printed SIGNOFF FAIL for the
-top only because rows of `signoff/pending` (equiv, rtl, clocks,
-electrical, then slack) no longer had a miss under them; those rows are
-removed.
+The top reached this state from the routed database of release 1.0
+through six stages after routing: a Vt swap for setup, two passes that
+extract the routed wires, repair on them and route every net again, M8
+straps over the core and M5 straps in the channels between the SRAMs, and a
+Vt swap for hold and for the SRAM clocks (see the constraints guide, Repair
+after routing). Placement and the clock tree were not built again.
 
-The last `make signoff` ran at commit e93a7db, before the hold swap
-(52 min, every level already built). It took the partition's steps from
-its routed database and the top's from the database of its last repair
-stage, and its own checks gave: scan shift passes on the partition; on the top the
-chain trace stopped at the new scan mux, and with the trace taught to
-follow it (commit 011b629) the simulation passes through all six chains.
-The reset simulation passes. Flat timing, run again after the hold swap,
-passes at SS in both modes (setup +3.4 ps, hold +9.7 ps) and misses hold at
-FF by 8.1 ps on status captures from the partitions into the top's hop
-registers, which timing on the partition's Liberty view passes. `make targets` fails on skew across the
-hierarchy (`cfg_clk` 159.6 ps, `core_clk` 112.8 ps), the SRAM clock offset
-at SS (17.0 ps from plan) and the top's IR drop. Release 1.0 (commit
-e1923a5, run record `release_1_0`) is still the last release; this state
-has not been released.
+The own checks of that `make signoff`: scan shift passes through every
+chain of both levels, the reset simulation passes, flat timing passes in
+both modes at SS and FF (setup +3.4 ps at SS, hold +1.2 ps at FF), and the
+skew schedule is within 15 ps of plan at SS, TT and FF. `make targets`
+fails on one target, skew across the hierarchy: `cfg_clk` 176.2 ps and
+`core_clk` 115.3 ps against 100 ps, set by single register-field flops
+behind the repair's clock buffers for slew and by the top's own gated
+branches; it needs the balanced trunk of the tree stage, and stays on
+`signoff/pending`. The top's hold repair reads the partitions' delay arcs
+early, since the partition's Liberty view gives its outputs about 18 ps
+later than flat timing at FF; sign-off times the top on that view as
+written, so flat timing is the check for those paths (constraints guide,
+Repair after routing).
+
+No `make signoff` has run from a clean checkout of this state: it would
+build both levels from an empty folder, about five hours. Release 1.0
+(commit e1923a5, run record `release_1_0`) is still the last release.
 
 The RTL was frozen at commit 125a74b. Two changes followed, each for a
 failing report (specification, RTL freeze): the assertions are armed after
@@ -65,37 +64,35 @@ views, so they are estimates.
 | Target (requirements) | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Clock, partition | 1.0 GHz at SS | setup +3.4 ps func, +10.9 ps shift at SS; hold +5.2 ps at FF (sign-off) | `pcu_port_route_fourth` | met |
-| Clock, top | 1.0 GHz at SS | setup +7.8 ps func, +80.2 ps shift at SS; hold +18.0 ps at SS, +1.2 ps at FF (sign-off) | `benxi_pcu_route_fix` | met |
-| Flat timing across the hierarchy | met | func SS setup +3.4 ps, hold +9.7 ps; shift SS setup +10.9 ps; FF hold -8.1 ps on status captures from the partitions (`make flat-timing`) | both routed levels | open at FF |
+| Clock, top | 1.0 GHz at SS | setup +5.6 ps func at SS; hold +1.2 ps at FF (sign-off) | `benxi_pcu_route_grid` | met |
+| Flat timing across the hierarchy | met | func SS setup +3.4 ps, hold +18.5 ps; shift SS setup +10.9 ps; FF hold +1.2 ps in both modes (`make flat-timing`) | both routed levels | met |
 | Utilization, partition | 58% | 58.0% at floorplan, 66.3% routed | `pcu_port_route_fourth` | met at floorplan |
-| Utilization, top | 52% | 51.8% at floorplan, 54.2% routed | `benxi_pcu_route_fix` | met at floorplan |
+| Utilization, top | 52% | 51.8% at floorplan, 53.9% routed | `benxi_pcu_route_grid` | met at floorplan |
 | Die area goal | 8,860 um2 partition, 87,000 um2 top | 8,812.7 um2, 86,455.2 um2 | both | met |
-| Channels between partitions | at most 10 um | 9.648 um | `benxi_pcu_route_fix` | met |
+| Channels between partitions | at most 10 um | 9.648 um | `benxi_pcu_route_grid` | met |
 | Expected-queue read | at most 4 cycles | 4 cycles, RTL assertion in every bench run | bench | met |
 | Fail flag from EB read | at most 10 cycles | 8 at most at the minimum packet gap (`workload`, `fail_log`) and 9 at most in any run (`sop_offsets`), from the EB read to the flag pin on all 5,703 timed flags of `tb/run_bench.sh`; not timed in the sign-off bench or on netlists | `fail_flag_latency` | met in RTL simulation |
 | Throughput, slowest port | at least 0.999 words/cycle | 0.99972 (`tb/run_bench.sh`), 0.99953 (sign-off bench) | bench `workload` | met |
 | SLVT share | at most 25% | 0% on both levels | `make targets` | met |
 | Hold buffers, partition | under 10% of cell area | 7.18%: 3,903 buffers, 398.3 um2 of 5,550.3 um2 (`make targets`) | `pcu_port_route_fourth` | met |
-| Hold buffers, top | under 10% of cell area | 8.96%: 4,114 buffers, 419.8 um2 of 4,687.0 um2 (`make targets`) | `benxi_pcu_route_fix` | met |
+| Hold buffers, top | under 10% of cell area | 9.28%: 4,278 buffers, 436.5 um2 of 4,703.7 um2 (`make targets`) | `benxi_pcu_route_grid` | met |
 | Skew within the partition, apart from offsets | 80 ps | 25.6 ps `core_clk`, 27.0 ps `rx_clk` at SS | `make targets` | met |
-| Skew across the hierarchy | 100 ps | `cfg_clk` 159.6 ps, `core_clk` 112.8 ps at SS, set by single register-field flops behind the repair's clock buffers; the receive clocks 27.0 to 36.0 ps | `make targets` | open |
-| Insertion | 600 ps `core_clk`, 350 ps `rx_clk` | 577.1 ps `core_clk`, 319.7 ps at most on the receive clocks, at SS | `make targets` | met |
-| Skew schedule, within 15 ps of plan at SS and FF | PHY -150, A2 +50, SRAM -100, reset synchronizer -100, partition pins | all within 15 ps but the SRAM clocks at SS: -113.8 ps routed against -96.8 ps at the tree stage (-17.0 ps; -9.6 ps at FF); partition pins +2.2 ps | `make targets` | open |
-| Static IR drop | 1% partition, 2% top, 3% in sum | 0.28% partition, 2.59% top, 2.87% in sum | sign-off of both levels | open at the top |
+| Skew across the hierarchy | 100 ps | `cfg_clk` 176.2 ps, `core_clk` 115.3 ps at SS, set by single register-field flops behind the repair's clock buffers and by the top's gated branches; the receive clocks 27.0 to 36.0 ps | `make targets` | open |
+| Insertion | 600 ps `core_clk`, 350 ps `rx_clk` | 580.6 ps `core_clk`, 319.7 ps at most on the receive clocks, at SS | `make targets` | met |
+| Skew schedule, within 15 ps of plan at SS and FF | PHY -150, A2 +50, SRAM -100, reset synchronizer -100, partition pins | every offset within 6.7 ps of its tree-stage value at SS, TT and FF; SRAM clocks +2.2 ps at SS, -3.1 ps at FF | `make targets` | met |
+| Static IR drop | 1% partition, 2% top, 3% in sum | 0.28% partition, 1.58% top, 1.86% in sum | sign-off of both levels | met |
 | Scan shift simulation, every chain | passes | passes on both routed levels (Verilator); on the top with the trace through the scan mux (commit 011b629) | `make scan-shift-*` | met |
 | Four-state reset simulation | no unknown control output | passes | `make reset-sim` | met |
 | Coverage, partition and top | 90% lines and branches | 99.5% and 98.1%; 99.6% and 98.6% | sign-off | met |
 | Mutants caught, partition and top | 26 of 30, 14 of 20 | 27 and 14; 28 and 16 | sign-off | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS | partition: SIGNOFF PASS; top: `ir` open, every other check passed | `benxi_pcu_route_fix` | partition met, top open |
+| Sign-off (`signoff run`) | SIGNOFF PASS | partition: SIGNOFF PASS; top: every check passed, SIGNOFF PASS once the stale `ir` row was removed (run record) | `benxi_pcu_route_grid` | met on the built levels |
 
 The partition's figures come from run `pcu_port_route_fourth`, built with
 the flow of commit bcea234, whose partition scripts are unchanged since.
-The top's sign-off and flat-timing figures come from commit d6ef137 (run
-`benxi_pcu_route_fix`), whose top scripts are unchanged since; the other
-own checks of the top from the `make signoff` run at commit e93a7db, one
-flop's Vt earlier, and its scan shift figure from commit 011b629. Bench, coverage and mutants
-ran again in that run and gave the figures of release 1.0, on the same
-RTL.
+The top's figures come from the `make signoff` of commit a4e30b7 (run
+`benxi_pcu_route_grid`), whose top scripts are unchanged since. Bench,
+coverage and mutants ran again in that run and gave the figures of release
+1.0, on the same RTL.
 
 With gaps shorter than the 16 fill bytes that the interface specification
 requires between packets, the aligner may hold the elastic buffer read, and
@@ -144,8 +141,9 @@ the skew schedule, and gathers the hand-off views of both levels with
 `runs/signoff.csv`. From an empty build folder on 8 to 14 threads the
 partition takes about 70 minutes to GDS and the top about 4 hours, most of
 both in detailed routing: the top routes three times, once after the tree
-and once in each repair stage after routing (54 and 52 minutes on 10 and
-12 threads in run `benxi_pcu_route_fix`). The sign-off runs and own checks
+and once in each repair stage after routing (54 and 52 minutes on 14 and
+12 threads in run `benxi_pcu_route_fix`, 52 minutes for the second in run
+`benxi_pcu_route_grid`). The sign-off runs and own checks
 take about 80 minutes more (run record `release_1_0`).
 
 Other targets: `make bench` (the testbench alone), `make synth-pcu_port`,
