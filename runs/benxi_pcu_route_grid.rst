@@ -121,6 +121,11 @@ nothing left under it; the row is removed::
    drop/VDD pass 1.4544 % (at most 2), 10.2 mV at core_clk_leaf_delay_326 (320.922, 127.17)
    drop/VSS pass 1.5844 % (at most 2), 11.1 mV at core_clk_leaf_delay_327 (320.436, 127.44)
 
+``signoff run signoff/benxi_pcu.toml -j 12 --record`` on the same
+database, at commit a718785 without that row::
+
+   SIGNOFF PASS benxi_pcu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 .. list-table:: Sign-off and own checks of the top, before and after
    :header-rows: 1
 

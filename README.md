@@ -20,15 +20,16 @@ and M7 routes. The routed partition of run `pcu_port_route_fourth` is in
 
 ## Status
 
-Both levels pass every sign-off check. The partition `pcu_port` is signed
-off: SIGNOFF PASS (run `pcu_port_route_fourth`, again in the `make signoff`
-of commit a4e30b7). The top `benxi_pcu` passed all its checks in the
-`make signoff` of commit a4e30b7 (run `benxi_pcu_route_grid`; run record
-`benxi_pcu_route_grid`), and printed SIGNOFF FAIL only on the pending row
-of `ir`, whose miss is gone and which is removed; the sign-off of the top
-run again on that database without the row is in the run record. Static
-drop is now 1.45% on VDD and 1.58% on VSS against 2% (2.59% before), setup
-+5.6 ps at SS and hold +1.2 ps at FF.
+Both levels are signed off on their built databases. The partition
+`pcu_port` gives SIGNOFF PASS (run `pcu_port_route_fourth`, again in the
+`make signoff` of commit a4e30b7). The top `benxi_pcu` passed all its
+checks in that `make signoff` (run `benxi_pcu_route_grid`; run record
+`benxi_pcu_route_grid`) and printed SIGNOFF FAIL only on the pending row of
+`ir`, whose miss is gone and which is removed. Sign-off of the top run
+again on that database without the row, at commit a718785, gave
+`SIGNOFF PASS benxi_pcu: 29 passed`. Static drop is now 1.45% on VDD and
+1.58% on VSS against 2% (2.59% before), setup +5.6 ps at SS and hold
++1.2 ps at FF.
 
 The top reached this state from the routed database of release 1.0
 through six stages after routing: a Vt swap for setup, two passes that
@@ -52,7 +53,9 @@ written, so flat timing is the check for those paths (constraints guide,
 Repair after routing).
 
 No `make signoff` has run from a clean checkout of this state: it would
-build both levels from an empty folder, about five hours. Release 1.0
+build both levels from an empty folder, about five hours, and would build
+placement and the tree again, which the repair stages after routing, each
+written against the misses of this database, have not yet met. Release 1.0
 (commit e1923a5, run record `release_1_0`) is still the last release.
 
 The RTL was frozen at commit 125a74b. Two changes followed, each for a
@@ -85,7 +88,7 @@ views, so they are estimates.
 | Four-state reset simulation | no unknown control output | passes | `make reset-sim` | met |
 | Coverage, partition and top | 90% lines and branches | 99.5% and 98.1%; 99.6% and 98.6% | sign-off | met |
 | Mutants caught, partition and top | 26 of 30, 14 of 20 | 27 and 14; 28 and 16 | sign-off | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS | partition: SIGNOFF PASS; top: every check passed, SIGNOFF PASS once the stale `ir` row was removed (run record) | `benxi_pcu_route_grid` | met on the built levels |
+| Sign-off (`signoff run`) | SIGNOFF PASS | partition: SIGNOFF PASS; top: SIGNOFF PASS, 29 checks (commit a718785) | `benxi_pcu_route_grid` | met on the built levels |
 
 The partition's figures come from run `pcu_port_route_fourth`, built with
 the flow of commit bcea234, whose partition scripts are unchanged since.
