@@ -593,9 +593,10 @@ every net again on its guides.
 The partition's Liberty view, written by ``write_timing_model``, gives each
 output one table of delay from ``core_clk`` against load. At FF it gives the
 status outputs 193 ps at 1 fF, where the partition's own netlist and flat
-timing give about 175 ps before derating; the cause inside the model writer
-was not found, and the view is the same with the derates left out of its
-SDC. The top's timing on the view then passed hold on 16 status captures in
+timing give about 175 ps before derating. The cause inside the model writer
+was not found: the view is the same with the derates or the output load
+left out of its SDC, and an input transition on ``core_clk`` only adds to
+it. The top's timing on the view then passed hold on 16 status captures in
 ``u_config1`` to ``u_config3`` that flat timing failed by up to 8.1 ps (run
 ``benxi_pcu_route_fix``). The hold repair of ``5_6_timing`` and ``5_7_hold``
 therefore reads the partitions' delay arcs with an early derate of 0.85 in

@@ -423,21 +423,22 @@ shares.
      - ``pcu_port_route_fourth``, sign-off
    * - ``benxi_pcu``
      - 2%
-     - 2.59% on ``VSS`` (18.1 mV at ``hold9908``), 2.57% on ``VDD``, open
-     - ``benxi_pcu_route_fix``, sign-off
+     - 1.58% on ``VSS`` (11.1 mV), 1.45% on ``VDD`` (10.2 mV)
+     - ``benxi_pcu_route_grid``, sign-off
    * - Both, added
      - 3%
-     - 2.87%, met as a sum, open at the top
+     - 1.86%
      - both runs above
 
 Each SRAM's own grid took the top's drop from 8.95% (run
 ``benxi_pcu_route_second``, core grid alone) to 6.94% (run
-``benxi_pcu_route_third``), and the M8 straps over the SRAMs to 2.59%. The
-worst drop now stands in the top rows of the channels between the SRAMs,
-which one 0.12 um M5 strap and a two-cut V5 feed, and which need straps of
-their own in the grid stage. Sign-off reported 15.44 mW for a partition
-(run ``pcu_port_route_fourth``) and 208.5 mW for the top (run
-``benxi_pcu_route_fix``), both at TT for the bench's workload.
+``benxi_pcu_route_third``), the M8 straps over the SRAMs to 2.59% (run
+``benxi_pcu_route_fix``), and M8 straps over the whole core with M5 straps
+in the channels between the SRAMs to 1.58% (run ``benxi_pcu_route_grid``).
+The worst drop now stands in the core's top rows just east of
+``u_queue1.u_ram_low`` (320.9 um, 127.2 um). Sign-off reported 15.44 mW for a partition (run
+``pcu_port_route_fourth``) and 208.5 mW for the top (run
+``benxi_pcu_route_grid``), both at TT for the bench's workload.
 
 
 Views
@@ -513,9 +514,9 @@ Open items
 
 The partition ``pcu_port`` is signed off (SIGNOFF PASS, run
 ``pcu_port_route_fourth``, also with ``--release``). The top ``benxi_pcu``
-is not. On its last sign-off (run ``benxi_pcu_route_fix``, commit d6ef137)
-it passed every check but ``ir``. Timing in both modes at every corner,
-routing, DRC, LVS, equivalence and the RTL match of the top pass. Every miss stands in
+gives SIGNOFF PASS on the database of run ``benxi_pcu_route_grid`` (29
+checks, commit a718785). Flat timing, the scan shift and reset
+simulations and the skew schedule pass. What stays open stands in
 ``signoff/pending`` with its figure.
 
 .. list-table::
@@ -523,32 +524,21 @@ routing, DRC, LVS, equivalence and the RTL match of the top pass. Every miss sta
    :widths: 18 44 38
 
    * - Item
-     - Figure (run ``benxi_pcu_route_fix``)
+     - Figure (run ``benxi_pcu_route_grid``)
      - Cause, and the change that it needs
-   * - IR drop
-     - 2.59% on ``VSS`` and 2.57% on ``VDD`` at the top against 2%; 2.87%
-       in sum against 3%
-     - The top rows of the channels between the SRAMs are fed by one M5
-       strap and a two-cut V5. They need M5 or M6 straps of their own in
-       the grid stage, and the top placed and routed again.
    * - Skew across both levels
-     - ``cfg_clk`` 159.6 ps and ``core_clk`` 112.8 ps at SS against 100 ps
+     - ``cfg_clk`` 176.2 ps and ``core_clk`` 115.3 ps at SS against 100 ps
        (``make targets``); the receive clocks within 36 ps
-     - Single register-field flops behind the repair's clock buffers for
-       slew are now the latest. Their slew needs fixing in the tree stage,
-       with the branches balanced there.
-   * - Skew schedule
-     - The SRAM clock offset is 17.0 ps from its tree-stage plan at SS;
-       every other offset is within 15 ps
-     - The repair moved each SRAM's clock buffer 8 to 10 um down for the
-       static drop. The tree stage must place them there.
-   * - Flat timing
-     - ``func`` and ``shift`` FF hold -8.1 ps (``make flat-timing``) on
-       status captures from the partitions into the top's hop registers;
-       SS passes in both modes
-     - Timing on the partition's Liberty view passes these paths, so the
-       top's hold repair needs a few ps of margin on paths from partition
-       pins.
+     - Five single register-field flops behind the repair's clock buffers
+       for slew are the latest ``cfg_clk`` flops; the top's gated
+       ``core_clk`` branches come up to 115 ps before its latest leaves.
+       Both need the balanced trunk and local trees of the tree stage.
+   * - Partition timing view
+     - Its outputs' delay from ``core_clk`` is about 18 ps longer at FF
+       than flat timing gives
+     - The top's hold repair reads the partitions' arcs early to make up
+       for it; sign-off's timing of the top uses the view as written, and
+       flat timing is the check for paths from partition outputs.
    * - Cell counts
      - 30,477 per partition and 16,913 at the top after synthesis, against
        estimates of 22,000 and 15,000

@@ -38,9 +38,10 @@ partition's output pin to the top's flop. In flat timing at FF the
 partition's clock pin to the output takes 165.8 ps with the early derate;
 the partition's Liberty view gives 193.2 ps at that load, which the top's
 early derate of 0.95 takes to 183.5 ps. Writing the view again with the
-derates left out of its SDC gave byte-identical Liberty files, so the
-derates are not the cause; the cause inside ``write_timing_model`` was not
-found.
+derates left out of its SDC gave byte-identical Liberty files, and so did
+a view from a session with no output load; an input transition of 50 ps
+on ``core_clk`` added 8.4 ps. The cause inside ``write_timing_model`` was
+not found.
 
 **SRAM clock offset.** ``5_4_fix`` moved each SRAM's ``BUFx24`` clock
 buffer 10 um down, and the routed SRAM clocks came 17.0 ps earlier at SS
@@ -125,6 +126,11 @@ nothing left under it; the row is removed::
 database, at commit a718785 without that row::
 
    SIGNOFF PASS benxi_pcu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Sign-off's DRC deck runs on 185 of the die's 924 windows. A second draw,
+``signoff run signoff/benxi_pcu.toml --only drc --seed 7``, ran it on
+another 185 windows of the same database and passed (3 of 3 items; the
+stock blocks' 20 rules aside).
 
 .. list-table:: Sign-off and own checks of the top, before and after
    :header-rows: 1

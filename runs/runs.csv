@@ -72,3 +72,6 @@ benxi_pcu_route_fix,benxi_pcu,routed (sign-off) SS,func,7.8,0.0,18.0,0,0,4728,29
 benxi_pcu_route_fix,benxi_pcu,routed (sign-off) FF,func,100.4,0.0,-1.0,0,0,4728,29094
 benxi_pcu_route_fix,benxi_pcu,routed (sign-off) SS,shift,80.2,0.0,18.0,0,0,4728,29094
 benxi_pcu_route_fix,benxi_pcu,5_7_hold routed (sign-off) FF,func,,,1.2,0,0,4728,29094
+benxi_pcu_route_grid,benxi_pcu,routed (sign-off) SS,func,5.6,0.0,21.9,0,0,4745,29258
+benxi_pcu_route_grid,benxi_pcu,routed (sign-off) FF,func,243.0,0.0,1.2,0,0,4745,29258
+benxi_pcu_route_grid,benxi_pcu,routed (sign-off) SS,shift,81.8,0.0,21.9,0,0,4745,29258
