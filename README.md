@@ -52,10 +52,13 @@ later than flat timing at FF; sign-off times the top on that view as
 written, so flat timing is the check for those paths (constraints guide,
 Repair after routing).
 
-No `make signoff` has run from a clean checkout of this state: it would
-build both levels from an empty folder, about five hours, and would build
-placement and the tree again, which the repair stages after routing, each
-written against the misses of this database, have not yet met. Release 1.0
+No `make signoff` has finished from a clean checkout of this state. One
+started in a fresh clone of commit 5944fe5 on 8 threads (run record
+`clean_build`): it rebuilt the partition from an empty folder in 43
+minutes, and that partition gives SIGNOFF PASS (setup +2.7 ps, hold
++4.7 ps). The top takes about four hours more, and its repair stages after
+routing, each written against the misses of this database, have not yet met
+a rebuilt one. Release 1.0
 (commit e1923a5, run record `release_1_0`) is still the last release.
 
 The RTL was frozen at commit 125a74b. Two changes followed, each for a
