@@ -51,3 +51,18 @@ clock tree stage eight minutes later. From an empty folder the top takes
 about four hours, most of it in its three detailed routes, so this build had
 not finished when this record was written, and the top of this record is
 not yet shown to rebuild.
+
+Known weakness of the repair stages on a rebuilt top
+----------------------------------------------------
+
+Read from ``flow/benxi_pcu/route_fix_apply.tcl``: every repair of the
+stages after routing is measured on the database it runs on (clock slew,
+the rx scan registers' aim, the partition-pin chains, slew, hold, setup,
+the channel straps, the SRAM clocks), except one. ``u_intake2.tready_q`` is
+moved about 55 ps up its clock branch unconditionally, because it stood
+62.4 ps after the mean port-register arrival on the database of run
+``benxi_pcu_route_third``. On a rebuilt top that register may not be late,
+and the move could then put it more than 50 ps before the mean, which
+sign-off's ``clocks`` check refuses. The move needs a condition on the
+register's measured offset; it is left as it is here, since changing the
+script makes ``make`` route the signed-off top again from ``5_4_fix``.
