@@ -47,10 +47,25 @@ Top
 ---
 
 The top's stages started after the partition's sign-off and reached the
-clock tree stage eight minutes later. From an empty folder the top takes
-about four hours, most of it in its three detailed routes, so this build had
-not finished when this record was written, and the top of this record is
-not yet shown to rebuild.
+clock tree stage eight minutes later. Its tree came out differently from the
+working build's, whose placement was made at an earlier commit: at the tree
+stage at SS, insertion 499.7 ps against 577.9 ps and skew across the
+hierarchy 83.0 ps against 85.7 ps, with every offset within 7.8 ps of plan.
+
+The stages after it ran as on the working build:
+
+* ``5_2_route``: 9,739 markers after the first pass, 16 after the ninth.
+* ``5_4_fix``: before the repair, setup -14.5 ps and hold -31.2 ps at the
+  worst corners; the rx scan registers hung at 295 to 301 ps; one delay
+  stage taken out of the chains to ``u_port0`` and ``u_port3``;
+  ``u_intake2.tready_q`` moved up its branch (38.7 ps off its aim, see
+  below); the SRAM clock buffers moved down 7.9 to 9.8 um. Its full route
+  ended with 0 markers after 12 passes.
+* ``5_5_power``: the same straps as on the working build (18 and 17 M8
+  straps, the twenty channel entries), since the grid stage is the same.
+
+``5_6_timing`` and the stages after it were still running when this record
+was written, so the top of this build is not yet shown to sign off.
 
 Known weakness of the repair stages on a rebuilt top
 ----------------------------------------------------
