@@ -48,7 +48,7 @@ Top
 
 The top's stages started after the partition's sign-off and reached the
 clock tree stage eight minutes later. Its tree came out differently from the
-working build's, whose placement was made at an earlier commit: at the tree
+working build's (the cause was not traced; thread counts differ): at the tree
 stage at SS, insertion 499.7 ps against 577.9 ps and skew across the
 hierarchy 83.0 ps against 85.7 ps, with every offset within 7.8 ps of plan.
 
