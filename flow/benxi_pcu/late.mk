@@ -1,13 +1,16 @@
 # benxi_pcu clock tree, routing and final views
 
 # The tree and offset stages run the top's own scripts
-# The offsets follow the partition's insertion, so its timing summaries are
-# read into the stamp. They are never prerequisites, which would build the
-# partition from here.
+# The offsets follow the partition's insertion, so the figures that they read
+# of it, from the partition's slow view or else its latest timing summary,
+# go into the stamp. The summaries are never prerequisites, which would
+# build the partition from here, nor stamped whole: the offset reports of a
+# sign-off run write them again after the top is built.
 benxi_pcu_script_4_1_cts = cts.tcl
 benxi_pcu_script_4_2_offsets = offsets.tcl
-benxi_pcu_reads_4_1_cts =
-benxi_pcu_reads_4_2_offsets = $(wildcard build/pcu_port/reports/timing_*_func_SS.summary)
+benxi_pcu_insertion_4_1_cts =
+benxi_pcu_insertion_4_2_offsets = $$(shell $(PYTHON) $(FLOW_DIR)/benxi_pcu/insertion_source.py \
+  build/pcu_port/abstract/pcu_port_ss.lib build/pcu_port/reports)
 
 # $(1) stage
 define top_tree_rule
@@ -15,7 +18,8 @@ build/benxi_pcu/stamps/$(1): FORCE
 	@mkdir -p $$(@D)
 	@$(STAMP) $$@ $(FLOW_DIR)/benxi_pcu/$(benxi_pcu_script_$(1)) $(FLOW_DIR)/benxi_pcu/offset_report.tcl \
 	  $(FLOW_DIR)/common/lockup_clock.tcl \
-	  $(FLOW_DIR)/common/setup.tcl constraints/benxi_pcu.func.sdc $(benxi_pcu_reads_$(1)) -- "$(call level_env,benxi_pcu)"
+	  $(FLOW_DIR)/common/setup.tcl $(FLOW_DIR)/benxi_pcu/insertion_source.py constraints/benxi_pcu.func.sdc \
+	  -- "$(call level_env,benxi_pcu) $(benxi_pcu_insertion_$(1))"
 
 build/benxi_pcu/$(1).odb: build/benxi_pcu/$(input_$(1)).odb build/benxi_pcu/stamps/$(1)
 	@echo "running benxi_pcu $(1)"

@@ -120,9 +120,12 @@ dict for {net iterms} $slow {
   incr count
 }
 
-# Move the late port register up its clock branch
-# u_intake2.tready_q stood 62 ps after the mean port-register arrival at SS,
-# at the end of two leaf delay buffers. It takes the branch 55 ps earlier.
+# Move each late port register up its clock branch
+# On run benxi_pcu_route_grid, u_intake2.tready_q stood 62 ps after the mean
+# port-register arrival at SS, at the end of two leaf delay buffers. A
+# core_clk port register more than 40 ps after the mean arrival of the port
+# registers is moved to the buffer of its branch nearest to that mean; any
+# other register keeps its clock net.
 proc clock_driver {iterm} {
   foreach other [[$iterm getNet] getITerms] {
     if {[$other isOutputSignal]} {
@@ -131,23 +134,53 @@ proc clock_driver {iterm} {
   }
   return ""
 }
-set register [$block findInst {u_intake2.tready_q$_SDFF_PN0_}]
-set clock [$register findITerm CLK]
-set arrival [get_property [get_pins [$clock getName]] arrival_max_rise]
-set best ""
-set best_gap 1e9
-set driver [clock_driver $clock]
-while {$driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-  set gap [expr {abs([get_property [get_pins [$driver getName]] arrival_max_rise] - ($arrival - 55))}]
-  if {$gap < $best_gap} {
-    set best $driver
-    set best_gap $gap
-  }
-  set driver [clock_driver [[$driver getInst] findITerm A]]
+set port_cells {}
+foreach pin [concat [all_fanin -to [all_outputs] -startpoints_only -flat] \
+               [all_fanout -from [all_inputs] -endpoints_only -flat]] {
+  dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
 }
-$clock disconnect
-$clock connect [$best getNet]
-puts "u_intake2.tready_q clocked from [[$best getInst] getName], [format %.1f $best_gap] ps off its aim"
+set port_registers {}
+foreach reg [all_registers -clock core_clk -cells] {
+  set name [get_full_name $reg]
+  set clock_pin [get_pins -quiet $name/CLK]
+  if {$clock_pin ne "" && [dict exists $port_cells $name]
+      && [regexp {^(DFF|SDF)} [get_property [get_lib_cells -of_objects $reg] name]]} {
+    lappend port_registers $clock_pin
+  }
+}
+if {![llength $port_registers]} {
+  utl::error FLW 92 "no core_clk port registers found"
+}
+set port_mean 0.0
+foreach pin $port_registers {
+  set port_mean [expr {$port_mean + [get_property $pin arrival_max_rise]}]
+}
+set port_mean [expr {$port_mean / [llength $port_registers]}]
+puts [format "%d core_clk port registers, mean clock arrival %.1f ps" [llength $port_registers] $port_mean]
+foreach pin $port_registers {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival - $port_mean <= 40} continue
+  set clock [sta::sta_to_db_pin $pin]
+  set best ""
+  set best_gap 1e9
+  set driver [clock_driver $clock]
+  while {$driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set gap [expr {abs([get_property [get_pins [$driver getName]] arrival_max_rise] - $port_mean)}]
+    if {$gap < $best_gap} {
+      set best $driver
+      set best_gap $gap
+    }
+    set driver [clock_driver [[$driver getInst] findITerm A]]
+  }
+  if {$best eq "" || $best_gap >= $arrival - $port_mean} {
+    puts [format "%s stays at %.1f ps: no earlier buffer on its branch" [get_full_name $pin] $arrival]
+    continue
+  }
+  $clock disconnect
+  $clock connect [$best getNet]
+  puts [format "%s moved from %.1f ps to the branch of %s, %.1f ps off the mean" \
+    [get_full_name $pin] $arrival [[$best getInst] getName] $best_gap]
+}
 
 # Move each SRAM's clock buffer 10 um below the macro's top edge
 # The BUFx24 stood in the top rows of the channel beside the macro's clock
