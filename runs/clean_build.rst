@@ -64,20 +64,54 @@ The stages after it ran as on the working build:
 * ``5_5_power``: the same straps as on the working build (18 and 17 M8
   straps, the twenty channel entries), since the grid stage is the same.
 
-``5_6_timing`` and the stages after it were still running when this record
-was written, so the top of this build is not yet shown to sign off.
+``5_6_timing`` routed every net again, 10,337 markers to 0 in 11 passes,
+and ``final-benxi_pcu`` ended after 10,596 s (2 h 57 min). The rest of the
+run, in the order of ``make signoff``:
 
-Known weakness of the repair stages on a rebuilt top
-----------------------------------------------------
+.. list-table:: Top, clean build of commit 5944fe5
+   :header-rows: 1
 
-Read from ``flow/benxi_pcu/route_fix_apply.tcl``: every repair of the
-stages after routing is measured on the database it runs on (clock slew,
-the rx scan registers' aim, the partition-pin chains, slew, hold, setup,
-the channel straps, the SRAM clocks), except one. ``u_intake2.tready_q`` is
-moved about 55 ps up its clock branch unconditionally, because it stood
-62.4 ps after the mean port-register arrival on the database of run
-``benxi_pcu_route_third``. On a rebuilt top that register may not be late,
-and the move could then put it more than 50 ps before the mean, which
-sign-off's ``clocks`` check refuses. The move needs a condition on the
-register's measured offset; it is left as it is here, since changing the
-script makes ``make`` route the signed-off top again from ``5_4_fix``.
+   * - Step
+     - Result
+   * - ``signoff-benxi_pcu``
+     - ``SIGNOFF FAIL benxi_pcu: 26 passed; failed: slack, electrical``
+       (``slack`` 31 of 36 items, ``electrical`` 11 of 13). The failing
+       items were not read before the machine was replaced.
+   * - Scan shift, both levels; reset simulation
+     - pass
+   * - Flat timing
+     - fail: func SS setup -16.9 ps, func FF hold -4.7 ps (shift the same)
+   * - Skew schedule
+     - pass
+   * - Targets
+     - fail on skew across the hierarchy only: ``cfg_clk`` 126.1 ps
+       (``core_clk`` within 100 ps on this build)
+   * - Hand-off
+     - did not finish: see below
+
+The working build's top signed off (run ``benxi_pcu_route_grid``) and this
+one did not, with the same scripts: the repair stages after routing leave
+too little margin on a tree that came out differently.
+
+Hand-off step rebuilt the top
+-----------------------------
+
+``make handoff`` started the top's flow again from ``4_2_offsets``. The
+offsets stage's input stamp held every timing summary of the partition at
+SS, and the offset reports of the same run, one step earlier, had written
+the partition's tree-stage summary. The stamp changed, and ``make`` took it
+for a new input. Since commit f8112cf the stamp holds only the insertion
+figures that the stage reads (the partition's slow view, or else its latest
+summary), written by ``flow/benxi_pcu/insertion_source.py``.
+
+Unconditional move in the repair stages
+---------------------------------------
+
+Up to commit 5944fe5, ``flow/benxi_pcu/route_fix_apply.tcl`` moved
+``u_intake2.tready_q`` about 55 ps up its clock branch unconditionally,
+because it stood 62.4 ps after the mean port-register arrival on the
+database of run ``benxi_pcu_route_third``; on the clean build it moved and
+ended 38.7 ps off its aim. Since commit f8112cf the stage finds the
+``core_clk`` port registers (those that a top port reaches or that reach
+one) and moves only a register more than 40 ps after their mean, to the
+buffer of its branch nearest to that mean.

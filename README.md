@@ -52,13 +52,14 @@ later than flat timing at FF; sign-off times the top on that view as
 written, so flat timing is the check for those paths (constraints guide,
 Repair after routing).
 
-No `make signoff` has finished from a clean checkout of this state. One
-started in a fresh clone of commit 5944fe5 on 8 threads (run record
-`clean_build`): it rebuilt the partition from an empty folder in 43
-minutes, and that partition gives SIGNOFF PASS (setup +2.7 ps, hold
-+4.7 ps). The top takes about four hours more, and its repair stages after
-routing, each written against the misses of this database, have not yet met
-a rebuilt one. Release 1.0
+No `make signoff` from a clean checkout has signed off the top yet. A
+fresh clone of commit 5944fe5 on 8 threads (run record `clean_build`)
+rebuilt the partition in 43 minutes to SIGNOFF PASS (setup +2.7 ps, hold
++4.7 ps), and the top in 2 h 57 min to `SIGNOFF FAIL benxi_pcu: 26
+passed; failed: slack, electrical`; flat timing failed (SS setup
+-16.9 ps, FF hold -4.7 ps) and skew across the hierarchy gave `cfg_clk`
+126.1 ps. Its hand-off step rebuilt the top from the offsets stage, on a
+stamp that held reports written later in the same run; that is fixed. Release 1.0
 (commit e1923a5, run record `release_1_0`) is still the last release.
 
 The RTL was frozen at commit 125a74b. Two changes followed, each for a
