@@ -134,18 +134,62 @@ proc clock_driver {iterm} {
   }
   return ""
 }
+# A port register is a core_clk flop whose D pin a top input reaches, or
+# whose output reaches a top output, through buffers and inverters only.
+proc passes {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+proc is_flop {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
 set port_cells {}
-foreach pin [concat [all_fanin -to [all_outputs] -startpoints_only -flat] \
-               [all_fanout -from [all_inputs] -endpoints_only -flat]] {
-  dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_flop $inst] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm D]} {
+          dict set port_cells [$inst getName] 1
+        } elseif {[passes $inst]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+  } else {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    while {$driver ne "" && [passes $driver]} {
+      set input [[$driver findITerm A] getNet]
+      set driver ""
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+    }
+    if {$driver ne "" && [is_flop $driver]} {
+      dict set port_cells [$driver getName] 1
+    }
+  }
 }
 set port_registers {}
-foreach reg [all_registers -clock core_clk -cells] {
-  set name [get_full_name $reg]
-  set clock_pin [get_pins -quiet $name/CLK]
-  if {$clock_pin ne "" && [dict exists $port_cells $name]
-      && [regexp {^(DFF|SDF)} [get_property [get_lib_cells -of_objects $reg] name]]} {
-    lappend port_registers $clock_pin
+dict for {name found} $port_cells {
+  set pin [get_pins -quiet $name/CLK]
+  if {$pin ne "" && "core_clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    lappend port_registers $pin
   }
 }
 if {![llength $port_registers]} {
