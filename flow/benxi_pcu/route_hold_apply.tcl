@@ -1,20 +1,67 @@
-# benxi_pcu hold repair by Vt swap, applied at SS
+# benxi_pcu Vt swaps on the routed database, applied at SS and FF
 
 set ::env(BENXI_CORNER) SS
 source $::env(BENXI_ROOT)/flow/common/setup.tcl
 
-load_stage $build/5_6_timing.odb
+load_corners $build/5_6_timing.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $::env(BENXI_SDC_FUNC)
 set_propagated_clock [all_clocks]
-read_spef $build/reports/5_7_hold.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/reports/5_7_hold.spef
+}
+
+# Read the partitions' output arcs early, as the candidate session does
+set_timing_derate -early -cell_delay 0.85 [get_cells {u_port0 u_port1 u_port2 u_port3}]
 
 proc setup_slack {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd max]]
 }
+proc hold_slack {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
 set before [setup_slack]
-puts [format "setup at SS before the swaps %.2f ps" $before]
+set hold_before [hold_slack]
+puts [format "setup before the swaps %.2f ps, hold %.2f ps" $before $hold_before]
+
+# Swap RVT cells of the paths under 5 ps of setup to LVT
+# The clean build of commit 5944fe5 left setup at SS negative after the
+# second repair pass (flat timing -16.9 ps), and the hold swaps below keep
+# setup only at its value before. An RVT cell and its LVT twin share
+# footprint and pins, so no placement or routing follows. Each swap is kept
+# only while hold stays at 2 ps or its value before, whichever is lower.
+set hold_floor [expr {min($hold_before, 2.0)}]
+set setup_kept 0
+if {$before < 5.0} {
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -slack_max 5 -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      set name [[sta::sta_to_db_inst $cell] getName]
+      set master [get_property $cell ref_name]
+      if {[dict exists $candidates $name] || ![regexp {^(.*)_ASAP7_75t_R$} $master -> base]} continue
+      if {![llength [get_lib_cells -quiet */${base}_ASAP7_75t_L]]} continue
+      dict set candidates $name [list $master ${base}_ASAP7_75t_L]
+    }
+  }
+  dict for {name masters} $candidates {
+    if {[setup_slack] >= 5.0} break
+    lassign $masters old new
+    set cell [get_cells [[$block findInst $name] getName]]
+    replace_cell $cell $new
+    if {[hold_slack] < $hold_floor} {
+      replace_cell $cell $old
+    } else {
+      incr setup_kept
+    }
+  }
+  puts [format "%d of %d RVT cells on setup paths swapped to LVT: setup %.2f ps, hold %.2f ps" \
+    $setup_kept [dict size $candidates] [setup_slack] [hold_slack]]
+}
+set before [setup_slack]
 
 # Keep each swap only while setup at SS stays above 5 ps or its value before
 set floor [expr {min($before, 5.0)}]
