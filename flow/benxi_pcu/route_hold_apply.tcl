@@ -21,9 +21,17 @@ proc setup_slack {} {
 proc hold_slack {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
+# Count the pins over a slew or capacitance limit at either corner
+# An RVT cell drives its net more slowly than its LVT twin, so a swap is
+# also undone when it adds a pin to this count.
+proc limit_count {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
 set before [setup_slack]
 set hold_before [hold_slack]
-puts [format "setup before the swaps %.2f ps, hold %.2f ps" $before $hold_before]
+set limits_before [limit_count]
+puts [format "setup before the swaps %.2f ps, hold %.2f ps, %d pins over a slew or capacitance limit" \
+  $before $hold_before $limits_before]
 
 # Swap RVT cells of the paths under 5 ps of setup to LVT
 # The clean build of commit 5944fe5 left setup at SS negative after the
@@ -52,7 +60,7 @@ if {$before < 5.0} {
     lassign $masters old new
     set cell [get_cells [[$block findInst $name] getName]]
     replace_cell $cell $new
-    if {[hold_slack] < $hold_floor} {
+    if {[hold_slack] < $hold_floor || [limit_count] > $limits_before} {
       replace_cell $cell $old
     } else {
       incr setup_kept
@@ -77,9 +85,9 @@ foreach line [split [read $list] "\n"] {
   set old [[$inst getMaster] getName]
   set cell [get_cells [$inst getName]]
   replace_cell $cell $master
-  if {[setup_slack] < $floor} {
+  if {[setup_slack] < $floor || [limit_count] > $limits_before} {
     replace_cell $cell $old
-    puts "$name stays $old for setup"
+    puts "$name stays $old for setup or a limit"
   } else {
     puts "$name swapped to $master"
     incr kept
@@ -121,7 +129,8 @@ foreach kind {sram_clk_repeater sram_clk_feed sram_clk sram_clk_delay_0 sram_clk
   }
   if {![llength $swapped]} continue
   set new_offset [sram_offset]
-  if {abs($new_offset - $tree_offset) >= abs($offset - $tree_offset) || [setup_slack] < $floor} {
+  if {abs($new_offset - $tree_offset) >= abs($offset - $tree_offset) || [setup_slack] < $floor
+      || [limit_count] > $limits_before} {
     foreach pair $swapped {
       lassign $pair inst master
       replace_cell [get_cells [$inst getName]] $master
@@ -133,8 +142,8 @@ foreach kind {sram_clk_repeater sram_clk_feed sram_clk sram_clk_delay_0 sram_clk
   set offset $new_offset
   puts [format "%d %s buffers swapped to RVT: SRAM clock offset %.1f ps" [llength $swapped] $kind $offset]
 }
-puts [format "SRAM clock offset at SS %.1f ps against %.1f ps at the tree stage, setup at SS %.2f ps" \
-  $offset $tree_offset [setup_slack]]
+puts [format "SRAM clock offset at SS %.1f ps against %.1f ps at the tree stage, setup %.2f ps, hold %.2f ps, %d pins over a limit" \
+  $offset $tree_offset [setup_slack] [hold_slack] [limit_count]]
 check_placement -verbose
 
 save_stage 5_7_hold.odb
