@@ -1,10 +1,14 @@
 Build from a clean clone
 ========================
 
-``make signoff`` (``THREADS=8``) in a fresh clone of commit 5944fe5, with an
-empty build folder, on the same machine as the other runs. Its purpose is to
-show what the committed files rebuild; the figures elsewhere in ``runs/``
-come from databases built stage by stage over several commits.
+``make signoff`` in a fresh clone with an empty build folder. Its purpose is
+to show what the committed files rebuild; the figures elsewhere in ``runs/``
+come from databases built stage by stage over several commits. Two builds
+are recorded: commit 5944fe5 on 8 threads, and a later one on 12 threads
+on a new machine of the same kind (second part).
+
+First build: commit 5944fe5, 8 threads
+======================================
 
 Partition
 ---------
@@ -115,3 +119,24 @@ ended 38.7 ps off its aim. Since commit f8112cf the stage finds the
 ``core_clk`` port registers (those that a top port reaches or that reach
 one) and moves only a register more than 40 ps after their mean, to the
 buffer of its branch nearest to that mean.
+
+Second build: 12 threads
+========================
+
+``THREADS=12 make signoff`` in a fresh clone of commit f8112cf, on a new
+machine with an empty cache. The clone was brought forward to commit b04823d
+while the partition was built; those commits change only scripts of the
+top's stages after routing, which had not started.
+
+Partition
+---------
+
+``final-pcu_port`` took 2,084 s, its views 99 s and its sign-off 370 s::
+
+   SIGNOFF PASS pcu_port: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup +3.4 ps (func SS), hold +5.2 ps (func FF), cell area 5,550.5 um2,
+wire length 197,769 um, 0 router markers, static drop 0.28 %, 15.44 mW at
+TT: the figures of run ``pcu_port_route_fourth`` to the last digit, which
+was built on 12 threads as well. At a fixed thread count the partition
+rebuilds exactly.
