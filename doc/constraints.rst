@@ -593,10 +593,21 @@ every net again on its guides.
 The partition's Liberty view, written by ``write_timing_model``, gives each
 output one table of delay from ``core_clk`` against load. At FF it gives the
 status outputs 193 ps at 1 fF, where the partition's own netlist and flat
-timing give about 175 ps before derating. The cause inside the model writer
-was not found: the view is the same with the derates or the output load
-left out of its SDC, and an input transition on ``core_clk`` only adds to
-it. The top's timing on the view then passed hold on 16 status captures in
+timing give about 175 ps before derating. The cause is the model writer of
+the installed OpenROAD: it builds each clock-to-output table from the
+latest arrival at the output and writes no table for the earliest, so the
+top's hold analysis on the view reads the longest path's delay. Measured on
+the partition of the clean build on 12 threads (run record
+``clean_build``), in a session at FF with the views' constraints,
+``status_pass_count[27]`` arrives at 185.6 ps at the earliest and 197.5 ps
+at the latest without derates, and at 176.3 and 207.4 ps with them, and the
+view gives 200.6 ps at its smallest load; all 175 outputs with a clock
+path spread by more than 5 ps between earliest and latest. Later OpenSTA
+sources write a separate shortest-path table for min analysis; the
+installed one does not, and the item is a limit of the tool, not of the
+constraints. Leaving the derates or the output load out of the views' SDC
+does not change the view, and an input transition on ``core_clk`` only adds
+to it. The top's timing on the view then passed hold on 16 status captures in
 ``u_config1`` to ``u_config3`` that flat timing failed by up to 8.1 ps (run
 ``benxi_pcu_route_fix``). The hold repair of ``5_6_timing`` and ``5_7_hold``
 therefore reads the partitions' delay arcs with an early derate of 0.85 in
