@@ -86,48 +86,6 @@ foreach name {scan_rx_head scan_lockup_rx_head scan_rx_tail} {
 # Buffer the clock sinks over the slew limit beside them
 # Their slew comes from long routed wires behind ICGs and leaf buffers. One
 # buffer at the centre of each net's slow sinks drives them.
-# Drive slow clock sinks from a copy of their leaf buffer
-# A buffer in series behind the leaf driver adds its own delay to the sinks
-# it takes, and on run benxi_pcu_route_grid those cfg_clk flops became the
-# latest of their clock across the hierarchy. Where the driver is a buffer,
-# a copy of it at the sinks' centre, fed from the driver's own input net,
-# drives them, so that they keep about the arrival of the leaf's other
-# sinks. Behind a clock gate or any other driver a buffer goes in series.
-proc slow_sink_buffer {net iterms name location} {
-  global block
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  set pins {}
-  foreach iterm $iterms {
-    lappend pins [get_pins [$iterm getName]]
-  }
-  if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]
-      && [llength $iterms] < [llength [$net getITerms]] - 1} {
-    set input [[$driver findITerm A] getNet]
-    set copy [odb::dbInst_create $block [$driver getMaster] $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$copy findITerm A] connect $input
-    [$copy findITerm Y] connect $output
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    lassign $location x y
-    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $copy setPlacementStatus PLACED
-    return "copy of [$driver getName]"
-  }
-  set on_net [expr {[llength $pins] > 1 ? [list -net [get_nets [$net getName]]] : {}}]
-  insert_buffer -buffer_cell $::clock_buffer {*}$on_net -load_pins $pins -location $location \
-    -buffer_name $name -net_name ${name}_net
-  return "in series"
-}
 set slow {}
 set list [open $build/reports/5_4_fix_clock_slew.txt]
 foreach line [split [read $list] "\n"] {
@@ -142,23 +100,33 @@ set count 0
 dict for {net iterms} $slow {
   set x 0
   set y 0
+  set names {}
   foreach iterm $iterms {
     lassign [[$iterm getInst] getLocation] ix iy
     set x [expr {$x + $ix}]
     set y [expr {$y + $iy}]
+    lappend names [$iterm getName]
   }
   set x [expr {$x / double([llength $iterms]) / $dbu}]
   set y [expr {$y / double([llength $iterms]) / $dbu}]
-  set how [slow_sink_buffer [$block findNet $net] $iterms clock_slew_$count [list $x $y]]
-  puts "clock_slew_$count drives [llength $iterms] sinks of $net, $how"
+  set pins {}
+  foreach name $names {
+    lappend pins [get_pins $name]
+  }
+  set on_net [expr {[llength $names] > 1 ? [list -net [get_nets $net]] : {}}]
+  insert_buffer -buffer_cell $clock_buffer {*}$on_net -load_pins $pins \
+    -location [list $x $y] -buffer_name clock_slew_$count -net_name clock_slew_${count}_net
+  puts "clock_slew_$count drives [llength $names] sinks of $net"
   incr count
 }
 
 # Move each late port register up its clock branch
 # On run benxi_pcu_route_grid, u_intake2.tready_q stood 62 ps after the mean
-# port-register arrival at SS, at the end of two leaf delay buffers. A
-# core_clk port register more than 40 ps after the mean arrival of the port
-# registers is moved to the buffer of its branch nearest to that mean; any
+# core_clk arrival at SS, at the end of two leaf delay buffers. The port
+# budgets count from the mean arrival at all of the clock's registers, as
+# the constraints' mean_clock_arrival gives it, and a port register may lie
+# at most 50 ps from it. A core_clk port register more than 40 ps after
+# that mean is moved to the buffer of its branch nearest to the mean; any
 # other register keeps its clock net.
 proc clock_driver {iterm} {
   foreach other [[$iterm getNet] getITerms] {
@@ -229,12 +197,8 @@ dict for {name found} $port_cells {
 if {![llength $port_registers]} {
   utl::error FLW 92 "no core_clk port registers found"
 }
-set port_mean 0.0
-foreach pin $port_registers {
-  set port_mean [expr {$port_mean + [get_property $pin arrival_max_rise]}]
-}
-set port_mean [expr {$port_mean / [llength $port_registers]}]
-puts [format "%d core_clk port registers, mean clock arrival %.1f ps" [llength $port_registers] $port_mean]
+set port_mean [mean_clock_arrival core_clk SS]
+puts [format "%d core_clk port registers; mean core_clk arrival at SS %.1f ps" [llength $port_registers] $port_mean]
 foreach pin $port_registers {
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival - $port_mean <= 40} continue

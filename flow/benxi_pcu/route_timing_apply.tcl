@@ -54,7 +54,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # Split the clock wires of the flops still over the clock slew limit
-# Each net's slow clock pins get a buffer halfway between their driver and
+# Each net's slow clock pins get a BUFx12 halfway between their driver and
 # their centre.
 set clock_buffer BUFx12_ASAP7_75t_L
 proc halfway {iterms} {
@@ -85,52 +85,16 @@ foreach line [split [read $list] "\n"] {
   dict lappend slow $net [$block findITerm $pin]
 }
 close $list
-# Drive slow clock sinks from a copy of their leaf buffer
-# A buffer in series behind the leaf driver adds its own delay to the sinks
-# it takes, and on run benxi_pcu_route_grid those cfg_clk flops became the
-# latest of their clock across the hierarchy. Where the driver is a buffer,
-# a copy of it at the sinks' centre, fed from the driver's own input net,
-# drives them, so that they keep about the arrival of the leaf's other
-# sinks. Behind a clock gate or any other driver a buffer goes in series.
-proc slow_sink_buffer {net iterms name location} {
-  global block
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
+set count 0
+dict for {net iterms} $slow {
   set pins {}
   foreach iterm $iterms {
     lappend pins [get_pins [$iterm getName]]
   }
-  if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]
-      && [llength $iterms] < [llength [$net getITerms]] - 1} {
-    set input [[$driver findITerm A] getNet]
-    set copy [odb::dbInst_create $block [$driver getMaster] $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$copy findITerm A] connect $input
-    [$copy findITerm Y] connect $output
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    lassign $location x y
-    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $copy setPlacementStatus PLACED
-    return "copy of [$driver getName]"
-  }
-  set on_net [expr {[llength $pins] > 1 ? [list -net [get_nets [$net getName]]] : {}}]
-  insert_buffer -buffer_cell $::clock_buffer {*}$on_net -load_pins $pins -location $location \
-    -buffer_name $name -net_name ${name}_net
-  return "in series"
-}
-set count 0
-dict for {net iterms} $slow {
-  set how [slow_sink_buffer [$block findNet $net] $iterms timing_clock_slew_$count [halfway $iterms]]
-  puts "timing_clock_slew_$count drives [llength $iterms] clock pins of $net, $how"
+  set on_net [expr {[llength $pins] > 1 ? [list -net [get_nets $net]] : {}}]
+  insert_buffer -buffer_cell $clock_buffer {*}$on_net -load_pins $pins -location [halfway $iterms] \
+    -buffer_name timing_clock_slew_$count -net_name timing_clock_slew_${count}_net
+  puts "timing_clock_slew_$count drives [llength $pins] clock pins of $net"
   incr count
 }
 
