@@ -140,3 +140,33 @@ wire length 197,769 um, 0 router markers, static drop 0.28 %, 15.44 mW at
 TT: the figures of run ``pcu_port_route_fourth`` to the last digit, which
 was built on 12 threads as well. At a fixed thread count the partition
 rebuilds exactly.
+
+Top
+---
+
+The top's stages up to ``5_3_eco`` reproduced the working build: at the
+tree stage at SS, insertion 577.9 ps and skew across the hierarchy
+85.7 ps, as in run ``benxi_pcu_route_grid``. ``5_2_route`` ended with 0
+markers. Before the repair of ``5_4_fix``, setup was -10.0 ps and hold
+-32.7 ps at the worst corners.
+
+The first ``5_4_fix`` was stopped during its detailed route, for two faults
+of the scripts of commits e6a6b2f and ed62a10 that its log showed:
+
+* The port-register move took its mean from the registers it had found
+  by walking from the ports (446.2 ps) and moved 60 registers up to 50 ps
+  earlier. The port budgets and sign-off count from the mean over all of
+  the clock's registers; the stage now reads it from the constraints'
+  ``mean_clock_arrival`` (477.3 ps on the ``5_3_eco`` database, where two
+  port registers stand 67.5 and 70.7 ps after it).
+* The slow clock sinks had been given a copy of their leaf buffer, fed
+  from the leaf's input net, so that they would keep the leaf's arrival.
+  Connecting the copy drops the extracted wires of that input net in the
+  session, and the repair that follows would time whole subtrees without
+  wires: on the ``5_3_eco`` database the eight edits moved the mean
+  ``core_clk`` arrival at SS from 477.3 to 471.7 ps, and reading the SPEF
+  again did not restore it. The buffer in series is back (commit
+  f43f5b2).
+
+``make signoff`` was started again in the same clone at commit f43f5b2; the
+stages up to ``5_3_eco`` kept their stamps and were not run again.
