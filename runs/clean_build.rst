@@ -170,3 +170,39 @@ of the scripts of commits e6a6b2f and ed62a10 that its log showed:
 
 ``make signoff`` was started again in the same clone at commit f43f5b2; the
 stages up to ``5_3_eco`` kept their stamps and were not run again.
+
+Sign-off of the top at commit f43f5b2
+-------------------------------------
+
+``5_4_fix`` (two port registers moved, 67.6 and 70.7 ps late, to 11.9 and
+8.7 ps from the mean; worst setup +2.6 ps and hold +8.0 ps after its
+repair) routed every net again, 10,162 markers to 0 in five passes;
+``5_5_power`` added the same straps as on the working build; ``5_6_timing``
+(setup -63.1 ps and hold -45.5 ps on the extracted wires before its repair,
++12.1 ps and +8.0 ps after) routed again, 10,666 markers to 0 in five
+passes. ``5_7_hold`` found no setup path under 5 ps and no LVT cell on the
+hold paths, and brought the SRAM clock offset from -114.8 to -95.1 ps
+against -96.8 ps at the tree stage. Sign-off::
+
+   SIGNOFF FAIL benxi_pcu (not signed off): 26 passed; failed: clocks, electrical
+
+* ``slack`` passed all 36 items: setup +8.5 ps (func SS), +80.2 ps
+  (shift SS), hold +3.3 ps (FF, both modes).
+* ``electrical``: two pins over the 320 ps slew limit at SS in both modes,
+  ``place4239/A`` 332.3 ps and its driver ``_17986_/Y`` 325.5 ps, an
+  ``AO221x1`` whose net the route of ``5_6_timing`` made longer than that
+  stage had timed it.
+* ``clocks``: ``u_intake2.tready_q`` 57.5 ps after the mean ``core_clk``
+  arrival at SS (541.2 against 483.7 ps) and 51.3 ps at TT, one of 612 port
+  registers. ``5_4_fix`` had not taken it for a port register, since it
+  reaches its output through logic and the stage walked through buffers
+  and inverters only.
+* ``ir`` 1.59% (11.1 mV), ``routing``, ``drc``, ``lvs``, ``equiv``,
+  ``gatesim``, ``bench``, ``coverage``, ``mutants`` and the rest passed.
+
+Stage ``5_8_finish`` (commit 945afff) answers both: it finds port
+registers through combinational cells and moves a late one by the
+smallest step up its branch, and gives the driver of a net over a slew or
+capacitance limit a larger drive, then routes the changed nets. The own
+checks of this run were stopped, and ``make signoff`` was started again in
+the same clone at commit 945afff.
