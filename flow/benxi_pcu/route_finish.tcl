@@ -14,7 +14,8 @@
 #   where port registers may lie 50 ps from it. 5_4_fix moves late port
 #   registers up their branch, but finds them through buffers and inverters
 #   only. Here a port register is any core_clk flop in the fan-in of a top
-#   output or the fan-out of a top input, through combinational cells, and
+#   output or the fan-out of a top input with a budget, through
+#   combinational cells, and
 #   one more than 45 ps after the mean moves to the buffer of its branch
 #   with the smallest move that brings it within 40 ps.
 #
@@ -79,8 +80,17 @@ proc is_logic {inst} {
 set port_cells {}
 set seen {}
 set nets {}
+# Ports without a budget stand aside: the clocks, the asynchronous resets,
+# scan_en and test_mode, whose cones reach nearly every flop.
+set aside [concat scan_en test_mode [split $::env(BENXI_ASYNC_PORTS)]]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend aside [get_full_name $source]
+  }
+}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
+  if {[$bterm getName] in $aside} continue
   if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
     lappend nets [list [$bterm getIoType] $net]
   }

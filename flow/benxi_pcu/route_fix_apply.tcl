@@ -136,54 +136,63 @@ proc clock_driver {iterm} {
   }
   return ""
 }
-# A port register is a core_clk flop whose D pin a top input reaches, or
-# whose output reaches a top output, through buffers and inverters only.
-proc passes {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
-}
+# A port register is a core_clk flop in the fan-in of a top output or the
+# fan-out of a top input with a budget, through combinational cells, as
+# sign-off's clocks check takes it. A walk through buffers and inverters
+# alone missed u_intake2.tready_q, which reaches its ready output through
+# logic (clean build of commit f43f5b2).
 proc is_flop {inst} {
   return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
 }
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getType] ne "BLOCK" && ![regexp {^(DFF|SDF|DLL|DHL|ICG)} [$master getName]]}]
+}
 set port_cells {}
+set seen {}
+set nets {}
+# Ports without a budget stand aside: the clocks, the asynchronous resets,
+# scan_en and test_mode, whose cones reach nearly every flop.
+set aside [concat scan_en test_mode [split $::env(BENXI_ASYNC_PORTS)]]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend aside [get_full_name $source]
+  }
+}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
-  if {[$bterm getIoType] eq "INPUT"} {
-    set nets [list $net]
-    set seen {}
-    while {[llength $nets]} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      if {[dict exists $seen [$net getName]]} continue
-      dict set seen [$net getName] 1
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[is_flop $inst] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm D]} {
-          dict set port_cells [$inst getName] 1
-        } elseif {[passes $inst]} {
-          lappend nets [[$inst findITerm Y] getNet]
+  if {[$bterm getName] in $aside} continue
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    lappend nets [list [$bterm getIoType] $net]
+  }
+}
+while {[llength $nets]} {
+  lassign [lindex $nets 0] direction net
+  set nets [lrange $nets 1 end]
+  if {[dict exists $seen $direction,[$net getName]]} continue
+  dict set seen $direction,[$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$direction eq "INPUT" && [$iterm isInputSignal]} {
+      if {[is_flop $inst]} {
+        dict set port_cells [$inst getName] 1
+      } elseif {[is_logic $inst]} {
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend nets [list INPUT [$other getNet]]
+          }
         }
       }
-    }
-  } else {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    while {$driver ne "" && [passes $driver]} {
-      set input [[$driver findITerm A] getNet]
-      set driver ""
-      foreach iterm [$input getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
+    } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+      if {[is_flop $inst]} {
+        dict set port_cells [$inst getName] 1
+      } elseif {[is_logic $inst]} {
+        foreach other [$inst getITerms] {
+          if {[$other isInputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+            lappend nets [list OUTPUT [$other getNet]]
+          }
         }
       }
-    }
-    if {$driver ne "" && [is_flop $driver]} {
-      dict set port_cells [$driver getName] 1
     }
   }
 }
