@@ -20,8 +20,9 @@
 #   with the smallest move that brings it within 40 ps.
 #
 # Each change is kept only while setup and hold keep their values before, or
-# 5 ps and 2 ps. Only the resized cells are placed again, and the nets whose
-# pins changed or moved are routed again. With nothing to change, the
+# 5 ps and 2 ps. Only the changed cells are placed again, the nets whose
+# pins changed or moved get new global routes, and every signal net is
+# routed again in detail on its guides. With nothing to change, the
 # database passes through unchanged.
 
 source $::env(BENXI_ROOT)/flow/common/setup.tcl
@@ -283,7 +284,19 @@ dict for {name net} $nets {
 puts "[dict size $nets] nets to route again"
 global_connect
 check_supplies 1
-global_route -end_incremental
-detailed_route -output_drc $build/reports/5_8_finish_drc.rpt -droute_end_iter 12 -verbose 1
+# Route every signal net again in detail on its guides
+# Routing only the changed nets, with the other wires kept, went from 3,714
+# to 2,874 markers in two passes of 7 minutes each on the clean build of
+# commit 945afff, as it stalled in 5_4_fix before; with every signal wire
+# dropped and the guides kept, the router converges as the earlier stages do.
+global_route -end_incremental -congestion_report_file $build/reports/congestion_5_8_finish.rpt
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+detailed_route -output_drc $build/reports/5_8_finish_drc.rpt -droute_end_iter 12 -save_guide_updates -verbose 1
 
 save_stage 5_8_finish.odb
