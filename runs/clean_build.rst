@@ -206,3 +206,33 @@ smallest step up its branch, and gives the driver of a net over a slew or
 capacitance limit a larger drive, then routes the changed nets. The own
 checks of this run were stopped, and ``make signoff`` was started again in
 the same clone at commit 945afff.
+
+The run at commit 945afff
+-------------------------
+
+``5_8_finish`` found one driver over the slew limit and resized it
+(``AO221x1`` to ``AO221x2``). Its port-register walk started from every top
+port, ``scan_en`` and the asynchronous resets among them, and took 5,832
+flops for port registers; it moved 758 of them up their branches and left
+508 where the move would have broken setup or hold, ``u_intake2.tready_q``
+among them (its only earlier buffer would have taken it from 579.4 to
+410.2 ps). Routing only the 185 changed nets, with the other wires kept,
+went from 3,714 to 2,874 markers in two passes of about seven minutes, as
+such a route had stalled in ``5_4_fix`` before, and the run was stopped
+there. No sign-off of this state was made.
+
+Three changes followed, none of them run yet:
+
+* the walk leaves aside the clocks, the asynchronous resets, ``scan_en``
+  and ``test_mode``: on the ``5_7_hold`` database it finds 707 flops on
+  port paths and three more than 45 ps late, the ``tready_q`` registers of
+  intakes 0, 2 and 3 (commit 9ea1db4);
+* ``5_4_fix`` uses the same walk, so that ``u_intake2.tready_q`` moves
+  there, ahead of that stage's hold repair (commit 9ea1db4);
+* ``5_8_finish`` routes every signal net again on its guides, as
+  ``5_4_fix`` and ``5_6_timing`` do.
+
+``make signoff`` at the last commit therefore rebuilds the top from
+``5_4_fix`` (about two hours on 12 threads, then sign-off and the own
+checks); the partition and the top's stages before ``5_4_fix`` keep their
+stamps.

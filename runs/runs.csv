@@ -75,3 +75,7 @@ benxi_pcu_route_fix,benxi_pcu,5_7_hold routed (sign-off) FF,func,,,1.2,0,0,4728,
 benxi_pcu_route_grid,benxi_pcu,routed (sign-off) SS,func,5.6,0.0,21.9,0,0,4745,29258
 benxi_pcu_route_grid,benxi_pcu,routed (sign-off) FF,func,243.0,0.0,1.2,0,0,4745,29258
 benxi_pcu_route_grid,benxi_pcu,routed (sign-off) SS,shift,81.8,0.0,21.9,0,0,4745,29258
+clean_build_f43f5b2,benxi_pcu,routed (sign-off) SS,func,8.5,0.0,20.5,0,0,4747,29278
+clean_build_f43f5b2,benxi_pcu,routed (sign-off) FF,func,100.1,0.0,3.3,0,0,4747,29278
+clean_build_f43f5b2,benxi_pcu,routed (sign-off) SS,shift,80.2,0.0,20.5,0,0,4747,29278
+clean_build_f43f5b2,benxi_pcu,routed (sign-off) FF,shift,314.6,0.0,3.3,0,0,4747,29278
