@@ -52,14 +52,36 @@ later than flat timing at FF; sign-off times the top on that view as
 written, so flat timing is the check for those paths (constraints guide,
 Repair after routing).
 
-No `make signoff` from a clean checkout has signed off the top yet. A
-fresh clone of commit 5944fe5 on 8 threads (run record `clean_build`)
-rebuilt the partition in 43 minutes to SIGNOFF PASS (setup +2.7 ps, hold
-+4.7 ps), and the top in 2 h 57 min to `SIGNOFF FAIL benxi_pcu: 26
-passed; failed: slack, electrical`; flat timing failed (SS setup
--16.9 ps, FF hold -4.7 ps) and skew across the hierarchy gave `cfg_clk`
-126.1 ps. Its hand-off step rebuilt the top from the offsets stage, on a
-stamp that held reports written later in the same run; that is fixed. Release 1.0
+No `make signoff` from a clean checkout has signed off the top yet (run
+record `clean_build`). On a new machine, a fresh clone on 12 threads
+rebuilt the partition to SIGNOFF PASS with the figures of run
+`pcu_port_route_fourth` to the last digit, and the top's stages up to the
+tree reproduced the working build. The top of commit f43f5b2 gave
+`SIGNOFF FAIL benxi_pcu: 26 passed; failed: clocks, electrical`, with
+`slack` passing all 36 items (setup +8.5 ps at SS, hold +3.3 ps at FF) and
+`ir` 1.59%:
+
+- `electrical`: one net, 332.3 ps against the 320 ps slew limit at SS, an
+  `AO221x1` whose net the route of `5_6_timing` made longer than that
+  stage had timed;
+- `clocks`: `u_intake2.tready_q` 57.5 ps after the mean `core_clk`
+  arrival at SS (limit 50 ps), since `5_4_fix` found port registers through
+  buffers and inverters only and this one reaches its output through logic.
+
+A new stage after the Vt swaps, `5_8_finish`, resizes such drivers, and
+`5_4_fix` now finds port registers through logic from the ports with a
+budget, ahead of its hold repair. Its first run (commit 945afff) walked
+from every port, moved 758 flops and stalled in an incremental route; the
+walk and the route are corrected, and `make signoff` at the last commit
+rebuilds the top from `5_4_fix`. That run has not been made: the top's
+sign-off from a clean checkout stays open. The working build's figures
+below are from run `benxi_pcu_route_grid`, which is not rebuilt by the
+committed flow as it stands.
+
+The partition's Liberty view reads about 18 ps late at FF because the
+installed model writer builds each clock-to-output table from the latest
+arrival only (constraints guide, Repair after routing); this is a limit of
+the tool, and flat timing is the check for those paths. Release 1.0
 (commit e1923a5, run record `release_1_0`) is still the last release.
 
 The RTL was frozen at commit 125a74b. Two changes followed, each for a
@@ -145,13 +167,15 @@ simulation through every chain of both levels, the reset simulation, flat
 timing across the hierarchy, the targets that `signoff` does not measure and
 the skew schedule, and gathers the hand-off views of both levels with
 `make handoff`. Each level's sign-off records its figures in
-`runs/signoff.csv`. From an empty build folder on 8 to 14 threads the
-partition takes about 70 minutes to GDS and the top about 4 hours, most of
-both in detailed routing: the top routes three times, once after the tree
-and once in each repair stage after routing (54 and 52 minutes on 14 and
-12 threads in run `benxi_pcu_route_fix`, 52 minutes for the second in run
-`benxi_pcu_route_grid`). The sign-off runs and own checks
-take about 80 minutes more (run record `release_1_0`).
+`runs/signoff.csv`. From an empty build folder on 12 threads
+(`THREADS=12 make signoff`, run record `clean_build`) the partition took
+35 minutes to GDS and 7 minutes to sign off, and the top about 2 h 15 min
+to its Vt swaps, most of it in detailed routing: the top routes after the
+tree and again in `5_4_fix`, `5_6_timing` and `5_8_finish`. Sign-off of
+the top takes about 25 minutes and the own checks about 60 minutes more
+(run record `release_1_0`). The router's result depends on the thread
+count: at 12 threads the partition rebuilt its working run exactly, and at
+8 threads it did not.
 
 Other targets: `make bench` (the testbench alone), `make synth-pcu_port`,
 `make place-pcu_port`, `make cts-pcu_port`, `make route-pcu_port`,
