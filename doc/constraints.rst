@@ -535,7 +535,7 @@ Repair after routing
 ~~~~~~~~~~~~~~~~~~~~
 
 The top's repair before routing works on the global routes with placement
-estimates for the wires. After detailed routing the top runs five more
+estimates for the wires. After detailed routing the top runs six more
 stages on the routed database:
 
 .. list-table::
@@ -551,8 +551,11 @@ stages on the routed database:
        55 ps of slew at TT get a ``BUFx12`` at the centre of the slow
        sinks. The rx scan registers and the head's lockup latch get delay
        stages until they lie within half a stage of 300 ps at SS, the middle
-       of the partitions' rx flop arrivals. ``u_intake2.tready_q`` moves up
-       its clock branch by about 55 ps. A partition ``core_clk`` pin more
+       of the partitions' rx flop arrivals. A ``core_clk`` port register
+       (a flop in the fan-in of an output or the fan-out of an input with a
+       budget, through combinational cells) more than 40 ps after the mean
+       ``core_clk`` arrival at SS moves to the buffer of its branch nearest
+       to that mean. A partition ``core_clk`` pin more
        than half a stage behind the earliest loses the delay stage at the
        head of its chain. An ``AO22`` on ``scan_en`` gives
        ``u_port0/scan_in[4]`` the ``scan_in[4]`` pin in functional mode and
@@ -576,11 +579,21 @@ stages on the routed database:
        15 ps of setup slack, with the partitions' delay arcs read early
        (see below). It then routes again as ``5_4_fix`` does.
    * - ``5_7_hold``
-     - Swaps the LVT cells on the data paths of endpoints under 3 ps of
-       hold at FF to their RVT twins, which share footprint and pins, and
-       keeps each swap only while setup at SS stays above 5 ps. It reads
-       the partitions' delay arcs early as ``5_6_timing`` does. Nothing is
-       placed or routed again.
+     - Swaps RVT cells on paths under 5 ps of setup to their LVT twins while
+       hold keeps 2 ps or its value before, then the LVT cells on the data
+       paths of endpoints under 3 ps of hold at FF to their RVT twins while
+       setup at SS stays above 5 ps, then the SRAM clock branches' buffers
+       to RVT (see below). Any swap that adds a pin over a slew or
+       capacitance limit is undone. It reads the partitions' delay arcs
+       early as ``5_6_timing`` does. Nothing is placed or routed again.
+   * - ``5_8_finish``
+     - Moves a port register still more than 45 ps after the mean
+       ``core_clk`` arrival by the smallest step up its branch that brings
+       it within 40 ps, and gives the driver of each net over a slew or
+       capacitance limit the next larger drive of its cell, each kept only
+       while setup and hold keep their floors. The changed cells are placed
+       with the rest locked and every signal net is routed again on its
+       guides. With nothing to change it passes the database through.
 
 The repair of ``5_4_fix`` times its new cells without wires. Once routed,
 the flops behind its clock buffers for slew missed hold at FF by up to
