@@ -535,7 +535,8 @@ simulations and the skew schedule pass. What stays open stands in
        Both need the balanced trunk and local trees of the tree stage.
    * - Partition timing view
      - Its outputs' delay from ``core_clk`` is about 18 ps longer at FF
-       than flat timing gives
+       than flat timing gives: the installed model writer builds each
+       clock-to-output table from the latest arrival at the output only
      - The top's hold repair reads the partitions' arcs early to make up
        for it; sign-off's timing of the top uses the view as written, and
        flat timing is the check for paths from partition outputs.
