@@ -296,13 +296,17 @@ Each log has 256 entries of 64 bits. Each port has a FIFO of four records
 ahead of its log. A writer takes one record per cycle from the two FIFOs in
 turn, and writes it at entry ``LOGn_LEVEL``, which then counts up by one. A
 record that finds its FIFO full, or its log at 256 entries, is dropped and
-counts in that port's ``LOG_DROPS``. The oldest records are therefore kept.
+counts in that port's ``LOG_DROPS``. While no FIFO is full, the log therefore
+keeps the oldest records.
 
-The writer sustains one record per cycle, which is the highest rate of two
-ports that fail every packet at the shortest packet and gap (one packet every
-two cycles each). A log read through AXI4-Lite takes the RAM in its cycle and
-the writer waits, so a port may drop records only when log reads come faster
-than its FIFO can absorb.
+The writer sustains one record per cycle. That covers one port that fails
+every packet, and two ports that fail every packet of 16 bytes or more at the
+minimum gap (one packet every two cycles each). A log read through AXI4-Lite
+takes the RAM in its cycle and the writer waits, so such ports drop records
+only when log reads come faster than their FIFOs can absorb. Shorter failing
+packets on both ports of a log can fill the FIFOs. Their records are then
+dropped and count in ``LOG_DROPS``, and the log no longer holds only the
+oldest records.
 
 .. list-table::
    :header-rows: 1
