@@ -546,7 +546,9 @@ simulations and the skew schedule pass. What stays open stands in
      - The specification plans these sizes (Sizes, Planned size).
 
 Two limits of the function concern the link and stay as they are. The link
-must leave at least 16 fill bytes between packets, and with a shorter gap a
-flag can take 10 or 11 cycles and a second start in one word is missed. The
-link must also send a skip column at least once every 3,000 words. The
-interface specification gives both.
+must leave at least 16 fill bytes between packets. With a shorter gap a
+second start in one word is missed, and each shorter gap can hold the read
+for a cycle that stays in the elastic buffers until a skip column is
+dropped, so that repeated shorter gaps overflow them. The link must also
+send a skip column at least once every 3,000 words. The interface
+specification gives both.

@@ -165,9 +165,9 @@ Skip and alignment symbols inside a packet are removed and do not end it.
 The link must leave at least 16 fill bytes between the last byte of a packet
 and the first byte of the next, the first of them an idle. The port finds at
 most one start in a word, at the lowest offset, so with a shorter gap a second
-start in the same word is missed. A gap that is shorter but keeps the starts in
-different words gives the same results, and the port may then hold its read
-for one cycle at that boundary, which also delays the result by a cycle.
+start in the same word is missed. Each shorter gap can also hold the port's
+read for a cycle, which stays in the elastic buffers until a skip column is
+dropped, so that repeated shorter gaps overflow them.
 
 Packets shorter than 16 bytes are compared like any other, but they must still
 be separated by 16 fill bytes.

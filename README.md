@@ -124,10 +124,11 @@ coverage and mutants ran again in that run and gave the figures of release
 1.0, on the same RTL.
 
 With gaps shorter than the 16 fill bytes that the interface specification
-requires between packets, the aligner may hold the elastic buffer read, and
-a flag can then take 10 or 11 cycles; a second start in the same word is
-missed. The interface specification states the minimum gap and the missed
-start.
+requires between packets, a second start in the same word is missed. Each
+such gap can also hold the elastic buffer read for a cycle, which stays in
+the buffers until a skip column is dropped, so that repeated short gaps
+overflow them. The interface specification states the minimum gap and both
+effects.
 
 The partition has 30,477 cells after synthesis and the top 16,913, against
 estimates of 22,000 and 15,000; the design specification (Sizes, Planned
