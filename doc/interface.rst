@@ -138,6 +138,11 @@ counts in ``SKIP_DROPS``. The link must send such a column at least once every
 3,000 words, so that a ``rx_clkN`` 300 ppm faster than ``core_clk`` cannot
 overflow the buffers.
 
+The port finds an overflow, which sets ``STATUS.overflow`` and ends the lock,
+up to 5 cycles after the ``rx_clkN`` edge that overwrites the word. The words
+that it reads in that time, the result of the packet in progress and a start
+among those words are not defined.
+
 The port compares one word per ``core_clk`` cycle. With ``rx_clkN`` 300 ppm
 slower than ``core_clk``, at most one cycle in 3,333 carries no word.
 
