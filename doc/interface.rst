@@ -259,11 +259,12 @@ Each packet has exactly one result, which pulses one of ``flag_pass[N]`` and
    * - 5
      - lost start
      - Outside a packet, more than ``LOST_RUN`` kept bytes were received in a
-       row with no pattern match, at the byte after the run. The port takes the
-       oldest expected packet, if one is queued, and fails it, and discards
-       bytes up to the next idle or pattern match. ``LOST_RUN`` of 0 turns this
-       off. Runs are counted from the first kept byte after an idle or a
-       match, so you should set ``LOST_RUN`` to 16 or more.
+       row with no pattern match, at the byte after the run, whether or not
+       an expected packet is queued. The port takes the oldest expected
+       packet, if one is queued, and fails it, and discards bytes up to the
+       next idle or pattern match. Runs are counted from the first kept byte
+       after an idle, a match or the lock. ``LOST_RUN`` must be 0, which
+       turns this off, or at least 16.
 
 A packet passes when it ends exactly at its expected length and every compared
 byte matched. ``flag_pass`` then pulses for the byte or event that ends it,
@@ -404,7 +405,8 @@ updates only the bytes whose ``wstrb`` bit is 1. Reads of unused addresses give
    * - 0x120 + 0x40 N
      - ``LOST_RUN``
      - RW
-     - 7:0 kept bytes outside a packet that make a lost start (0, off)
+     - 7:0 kept bytes outside a packet that make a lost start, 0 or 16 to
+       255 (0, off)
    * - 0x124 + 0x40 N
      - ``STATUS``
      - RO
