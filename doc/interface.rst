@@ -323,10 +323,13 @@ oldest records.
      - Packet number, counted from 0 after the last counter clear, modulo 65,536.
        Every start and every lost start counts.
    * - 27:16
-     - Beat of the expected packet at the failure, counted from 0, 4,095 at most
+     - Beat of the expected packet at the failure, counted from 0, 4,095 at
+       most. For a short packet it is the beat of the first missing byte, and
+       for a long one the beat of the first byte past the expected length.
    * - 43:28
-     - For a mismatch, the bytes of that beat that differ among those compared
-       in the failing cycle, and 0 otherwise
+     - For a mismatch, one bit per byte of that beat. The bit of the lowest
+       differing byte is set, and bits of later differing bytes of the beat
+       may be set. 0 otherwise.
    * - 46:44
      - Reason code
    * - 54:47
