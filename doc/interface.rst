@@ -345,16 +345,18 @@ bytes above (bits 63:32). An entry at or above ``LOGn_LEVEL`` reads as 0.
 A read and a write of the same entry in one cycle cannot happen, because the
 read takes the RAM first. A record whose write has not finished reads as 0.
 Writing 1 to ``LOG_CTRL.clearN`` sets ``LOGn_LEVEL`` to 0, and the old entries
-then read as 0.
+then read as 0. Records still in the FIFOs are written after the clear, from
+entry 0.
 
 
 Registers
 ---------
 
 The registers are on ``cfg_clk``. Addresses are byte addresses, and every
-register is 32 bits wide. Bits not listed read as 0 and ignore writes. A write
-updates only the bytes whose ``wstrb`` bit is 1. Reads of unused addresses give
-0, and writes to them are ignored. Both end with OKAY.
+register is 32 bits wide. Address bits 1:0 are ignored. Bits not listed
+read as 0 and ignore writes. A write updates only the bytes whose ``wstrb``
+bit is 1. Reads of unused addresses give 0, and writes to them are ignored.
+Both end with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -383,8 +385,9 @@ updates only the bytes whose ``wstrb`` bit is 1. Reads of unused addresses give
    * - 0x100 + 0x40 N
      - ``CTRL``
      - RW
-     - 0 ``enable`` (0). Bit 1 ``clear`` is write-only. Writing 1 clears the
-       port's counters, packet number and ``STATUS.overflow``.
+     - 0 ``enable`` (0). Bit 1 ``clear`` is write-only. Writing 1 clears
+       ``PASS_COUNT``, ``FAIL_COUNT``, ``SKIP_DROPS``, ``LOG_DROPS``, the
+       packet number and ``STATUS.overflow``.
    * - 0x104 + 0x40 N
      - ``CODES``
      - RW
