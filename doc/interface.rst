@@ -503,6 +503,13 @@ transfer while the logic behind it is in reset.
        after the release. The other ports, the queues and the registers are
        not affected.
 
+After ``core_rst_n`` rises, the port discards every word that it samples at
+an ``rx_clkN`` edge in the next 7 cycles. It counts every word sampled from 9
+cycles after the rise, or from 13 cycles after it when the pin was low for
+fewer than eight cycles. While words are discarded, ``STATUS.rx_reset`` is 1,
+and it falls 2 or 3 cycles after they count again. An alignment word that is
+discarded does not lock the port, which waits for the next one.
+
 A packet ended by a disable or a reset is judged as at an idle byte, so it
 passes only if it had reached exactly its expected length.
 
