@@ -64,6 +64,8 @@ package pcu_model_pkg;
     endfunction
   endclass
 
+  typedef class packet_result;
+
   // One expected packet as the pattern memory controller writes it
   class expected_packet;
     int        serial;
@@ -75,6 +77,8 @@ package pcu_model_pkg;
     int        accepted_beats;
     realtime   accept_time [];
     bit        queued;
+    bit        open_start;
+    packet_result result;
 
     function new(int serial, int length);
       int count;
@@ -104,6 +108,8 @@ package pcu_model_pkg;
       late_beat = -1;
       accepted_beats = 0;
       queued = 1'b0;
+      open_start = 1'b0;
+      result = null;
     endfunction
 
     function int beats();
@@ -143,6 +149,16 @@ package pcu_model_pkg;
     realtime   cut_time;
     int        serial;
 
+    // A start whose expected packet came too close to it to know whether it
+    // was taken: kind 1 is that start, kind 2 the next start, which then
+    // either takes the packet left behind or finds the queue empty
+    int        open_kind;
+    packet_result partner;
+    int        start_word;
+    int        end_word;
+    int        beat_count;
+    bit        reason_open;
+
     function new(int port, bit pass, reason_e reason, bit [15:0] number, int beat, int event_word);
       this.port = port;
       this.pass = pass;
@@ -157,6 +173,12 @@ package pcu_model_pkg;
       this.event_word = event_word;
       cut_time = 0.0;
       serial = -1;
+      open_kind = 0;
+      partner = null;
+      start_word = -1;
+      end_word = -1;
+      beat_count = 1;
+      reason_open = 1'b0;
     endfunction
 
     // A mismatch reports the differing bytes of its compare word: at least the
@@ -165,6 +187,11 @@ package pcu_model_pkg;
       bit [15:0] diff;
       diff = record[43:28];
       if (record[15:0] != number) return 1'b0;
+      if (reason_open) begin
+        if (record[46:44] == 3'(UNEXPECTED)) return record[27:16] == 0 && record[62:28] == 0;
+        if (record[46:44] != 3'(LATE) || int'(record[27:16]) >= beat_count) return 1'b0;
+        return record[62:28] == 0;
+      end
       if (int'(record[27:16]) < beat_low || int'(record[27:16]) > beat_high) return 1'b0;
       if (record[46:44] != 3'(reason)) return 1'b0;
       if (reason == MISMATCH) begin
@@ -178,6 +205,7 @@ package pcu_model_pkg;
     function string describe();
       string text;
       if (pass) return $sformatf("port %0d packet %0d pass", port, number);
+      if (reason_open) return $sformatf("port %0d packet %0d fail UNEXPECTED or LATE", port, number);
       text = $sformatf("port %0d packet %0d fail %s beat %0d", port, number, reason.name(), beat_low);
       if (beat_high != beat_low) text = {text, $sformatf("..%0d", beat_high)};
       if (reason == MISMATCH) begin
@@ -210,9 +238,9 @@ package pcu_model_pkg;
 
     // Word stream
     bit             locked;
-    bit             have_word;
-    bit [127:0]     held_data;
-    bit [15:0]      held_flags;
+    bit [127:0]     pending_data [$];
+    bit [15:0]      pending_flags [$];
+    int             pending_index [$];
     int             held_index;
     int             last_column;
     bit             hold_word [int];
@@ -226,6 +254,9 @@ package pcu_model_pkg;
     int             run_length;
     int             gap_bytes;
     bit [15:0]      current_number;
+    int             current_start;
+    packet_result   open_first;
+    packet_result   start_result;
     packet_result   open_record;
     int             open_beat;
     int             open_word;
@@ -247,10 +278,17 @@ package pcu_model_pkg;
       fail_count = '0;
       packet_number = '0;
       locked = 1'b0;
-      have_word = 1'b0;
+      clear_pending();
       last_column = -100;
       hold_word.delete();
+      open_first = null;
       end_quietly();
+    endfunction
+
+    function void clear_pending();
+      pending_data.delete();
+      pending_flags.delete();
+      pending_index.delete();
     endfunction
 
     function void clear_counters();
@@ -279,20 +317,43 @@ package pcu_model_pkg;
       if (!locked) begin
         if (!lock) return;
         locked = 1'b1;
-        have_word = 1'b0;
+        clear_pending();
         gap_bytes = 1000;
       end
-      if (have_word) process_word(held_data, held_flags, held_index, data, flags);
-      held_data = data;
-      held_flags = flags;
-      held_index = index;
-      have_word = 1'b1;
+      pending_data.push_back(data);
+      pending_flags.push_back(flags);
+      pending_index.push_back(index);
+      held_index = pending_index[0];
+
+      // A word is judged once three kept bytes follow it, since the start
+      // pattern is tested after skip and alignment symbols are removed
+      while (pending_data.size() > 1 && (kept_after() >= 3 || pending_data.size() > 8)) begin
+        process_word(pending_data[0], pending_flags[0], pending_index[0]);
+        void'(pending_data.pop_front());
+        void'(pending_flags.pop_front());
+        void'(pending_index.pop_front());
+        held_index = pending_index[0];
+      end
+    endfunction
+
+    function bit removed(bit [7:0] value, bit flag);
+      return flag && (value == settings.skip_code || value == settings.align_code);
+    endfunction
+
+    // Kept bytes in the words that wait behind the oldest one
+    function int kept_after();
+      int count;
+      count = 0;
+      for (int w = 1; w < pending_data.size(); w++) begin
+        for (int k = 0; k < 16; k++) count += removed(pending_data[w][8*k +: 8], pending_flags[w][k]) ? 0 : 1;
+      end
+      return count;
     endfunction
 
     // Stop reading: a packet in progress is lost without a result
     function void unlock();
       locked = 1'b0;
-      have_word = 1'b0;
+      clear_pending();
       end_quietly();
     endfunction
 
@@ -335,27 +396,49 @@ package pcu_model_pkg;
       return result;
     endfunction
 
-    function bit pattern_hit(int n, int offset, bit [255:0] window, bit [31:0] window_flags);
-      bit [31:0] bytes;
-      bit [3:0]  flags;
+    function bit pattern_hit(int n, bit [31:0] bytes, bit [3:0] flags);
       if (!settings.pattern_enabled(n)) return 1'b0;
-      bytes = window[8*offset +: 32];
-      flags = window_flags[offset +: 4];
       return ((bytes ^ settings.sop_value[n]) & settings.sop_mask[n]) == 0 &&
              ((flags ^ settings.sop_flags[n]) & settings.sop_flag_mask[n]) == 0;
     endfunction
 
-    function void process_word(bit [127:0] data, bit [15:0] flags, int index,
-                               bit [127:0] next_data, bit [15:0] next_flags);
+    // Kept bytes from offset k of the oldest word on, up to four
+    function void kept_window(bit [127:0] data, bit [15:0] flags, int k,
+                              output bit [31:0] bytes, output bit [3:0] window_flags);
+      int count;
+      bytes = '0;
+      window_flags = '0;
+      count = 0;
+      for (int i = k; i < 16 && count < 4; i++) begin
+        if (!removed(data[8*i +: 8], flags[i])) begin
+          bytes[8*count +: 8] = data[8*i +: 8];
+          window_flags[count] = flags[i];
+          count++;
+        end
+      end
+      for (int w = 1; w < pending_data.size() && count < 4; w++) begin
+        for (int i = 0; i < 16 && count < 4; i++) begin
+          if (!removed(pending_data[w][8*i +: 8], pending_flags[w][i])) begin
+            bytes[8*count +: 8] = pending_data[w][8*i +: 8];
+            window_flags[count] = pending_flags[w][i];
+            count++;
+          end
+        end
+      end
+    endfunction
+
+    function void process_word(bit [127:0] data, bit [15:0] flags, int index);
       int hit;
       bit column;
+      bit [31:0] bytes;
+      bit [3:0] window_flags;
 
       // Find the lowest offset that matches either pattern
       hit = -1;
       for (int offset = 0; offset < 16 && hit < 0; offset++) begin
-        if (pattern_hit(0, offset, {next_data, data}, {next_flags, flags}) ||
-            pattern_hit(1, offset, {next_data, data}, {next_flags, flags})) begin
-          hit = offset;
+        if (!removed(data[8*offset +: 8], flags[offset])) begin
+          kept_window(data, flags, offset, bytes, window_flags);
+          if (pattern_hit(0, bytes, window_flags) || pattern_hit(1, bytes, window_flags)) hit = offset;
         end
       end
 
@@ -383,13 +466,34 @@ package pcu_model_pkg;
       byte_index = 0;
       run_length = 0;
       current_number = packet_number;
+      current_start = index;
       packet_number++;
+      start_result = null;
       if (queue.size() == 0) begin
         current = null;
-        void'(add_fail(UNEXPECTED, 0, index));
+        start_result = add_fail(UNEXPECTED, 0, index);
       end else begin
         current = queue.pop_front();
       end
+
+      // Pair the start after an open start with it
+      if (open_first != null) begin
+        if (start_result != null) begin
+          start_result.open_kind = open_first.pass ? 2 : 3;
+          start_result.partner = open_first;
+          open_first.partner = start_result;
+        end
+        open_first = null;
+      end
+    endfunction
+
+    // Mark the result of a packet taken at an open start
+    function void mark_open(packet_result result);
+      if (current == null || !current.open_start) return;
+      result.open_kind = 1;
+      result.start_word = current_start;
+      result.beat_count = current.beats();
+      open_first = result;
     endfunction
 
     // A start after a gap under 16 fill bytes may hold the read for a cycle
@@ -478,10 +582,13 @@ package pcu_model_pkg;
     function void end_packet(int index);
       packet_result result;
       close_record();
+      if (current == null && start_result != null) start_result.end_word = index;
       if (current != null && !failed) begin
         if (byte_index == current.length) begin
           result = new(port, 1'b1, MISMATCH, current_number, 0, index);
           result.serial = current.serial;
+          current.result = result;
+          mark_open(result);
           pass_count++;
           results.push_back(result);
         end else begin
@@ -491,6 +598,7 @@ package pcu_model_pkg;
       in_packet = 1'b0;
       failed = 1'b0;
       current = null;
+      start_result = null;
       byte_index = 0;
       run_length = 0;
       gap_bytes = 0;
@@ -499,7 +607,11 @@ package pcu_model_pkg;
     function packet_result add_fail(reason_e reason, int beat, int index);
       packet_result result;
       result = new(port, 1'b0, reason, current_number, beat, index);
-      if (current != null) result.serial = current.serial;
+      if (current != null) begin
+        result.serial = current.serial;
+        current.result = result;
+        mark_open(result);
+      end
       failed = 1'b1;
       fail_count++;
       results.push_back(result);

@@ -66,6 +66,8 @@ package pcu_bench_pkg;
   pins_t   pins = '0;
   bit      cfg_cycle_start = 1'b0;
   event    core_edge_event;
+  realtime core_edge_time = 0.0;
+  realtime drive_time = 0.0;
   event    drive_event;
   event    sample_event;
 
@@ -77,6 +79,23 @@ package pcu_bench_pkg;
 
   // Set by the RTL probes when they are bound into the design
   bit      probes_bound = 1'b0;
+
+  // A core_rst_n pulse at a chosen time, which the top applies
+  event    core_pulse_event;
+  realtime core_pulse_delay = 0.0;
+  realtime core_pulse_width = 0.0;
+
+  // AXI4-Lite outputs as a master sees them through 0.4 ns of wire, taken
+  // by the top at each core_clk edge
+  localparam realtime AXIL_WIRE_DELAY = 0.4;
+  bit      wire_awready = 1'b0;
+  bit      wire_wready = 1'b0;
+  bit      wire_bvalid = 1'b0;
+  bit [1:0] wire_bresp = '0;
+  bit      wire_arready = 1'b0;
+  bit      wire_rvalid = 1'b0;
+  bit [1:0] wire_rresp = '0;
+  bit [31:0] wire_rdata = '0;
 
   function automatic void bench_error(string text);
     errors++;
@@ -106,7 +125,8 @@ package pcu_bench_pkg;
     JOB_GATE,
     JOB_MARK,
     JOB_RAW,
-    JOB_SKIP
+    JOB_SKIP,
+    JOB_WAIT
   } job_kind_e;
 
   // One step of a port's received stream
@@ -120,9 +140,11 @@ package pcu_bench_pkg;
     bit             lock;
     int             gate;
     bit             idle_only;
+    int             word;
 
     function new(job_kind_e kind);
       this.kind = kind;
+      word = -1;
       idle_only = 1'b0;
       expected = null;
       ready_beats = 0;
@@ -180,6 +202,8 @@ package pcu_bench_pkg;
     int               lock_index;
     bit [127:0]       lane_data;
     bit [15:0]        lane_flags;
+    realtime          last_drive_time;
+    int               last_drive_index;
 
     function new(int port, port_model model);
       this.port = port;
@@ -202,6 +226,14 @@ package pcu_bench_pkg;
       lock_index = -1;
       lane_data = '0;
       lane_flags = '1;
+      last_drive_time = 0.0;
+      last_drive_index = -1;
+    endfunction
+
+    // The edge at which the latest lane will hold a later word, for a
+    // receive clock that keeps its period
+    function realtime predicted_present(int index);
+      return last_drive_time + (index + max_skew() - last_drive_index) * period + 0.75 * period;
     endfunction
 
     function int max_skew();
@@ -298,6 +330,16 @@ package pcu_bench_pkg;
           gates[job.gate] = 1'b1;
           void'(jobs.pop_front());
         end
+        JOB_WAIT: begin
+          // Idle up to a word boundary, then until the given word
+          if (tokens.size() % 16 != 0) begin
+            push_idle(16 - tokens.size() % 16);
+          end else if (next_index - 1 + tokens.size() / 16 < job.word) begin
+            push_idle(16);
+          end else begin
+            void'(jobs.pop_front());
+          end
+        end
         default: begin
           foreach (job.tokens[i]) push_token(job.tokens[i]);
           void'(jobs.pop_front());
@@ -371,6 +413,8 @@ package pcu_bench_pkg;
 
       index = next_index;
       next_index++;
+      last_drive_time = $realtime;
+      last_drive_index = index;
       make_word(data, flags, lock, column);
       ring_data[index % 64] = data;
       ring_flags[index % 64] = flags;
@@ -562,7 +606,7 @@ package pcu_bench_pkg;
       accepted++;
       current.packet.accept_time[current.beat] = $realtime + 0.25 * core_period;
       current.packet.accepted_beats = current.beat + 1;
-      if (current.beat == 0) model.push_expected(current.packet);
+      if (current.beat == 0 && !current.packet.queued) model.push_expected(current.packet);
       offering = 1'b0;
     endfunction
 
@@ -992,6 +1036,7 @@ package pcu_bench_pkg;
         end else if (pass || fail) begin
           first = take(port, pass ? "flag_pass" : "flag_fail");
           if (first != null) begin
+            resolve(first, pass);
             if (first.pass != pass) begin
               bench_error($sformatf("port %0d: %s, expected %s", port,
                                     pass ? "flag_pass" : "flag_fail", first.describe()));
@@ -1004,6 +1049,56 @@ package pcu_bench_pkg;
           end
         end
         check_missing(port, edge_time);
+      end
+    endfunction
+
+    // Settle an open start and the start after it from the flags seen
+    function void resolve(packet_result result, bit pass);
+      port_model model;
+      packet_result partner;
+      int place;
+      model = models[result.port];
+      partner = result.partner;
+
+      // The open start did not compare its packet: unexpected, or late at
+      // a beat, which the start after it tells apart
+      if (result.open_kind == 1 && result.pass && !pass) begin
+        result.pass = 1'b0;
+        result.reason = UNEXPECTED;
+        result.reason_open = 1'b1;
+        result.beat_low = 0;
+        result.beat_high = 0;
+        result.event_word = result.start_word;
+        model.pass_count--;
+        model.fail_count++;
+        place = -1;
+        foreach (model.records[i]) if (partner != null && model.records[i] == partner) place = i;
+        if (place >= 0) model.records.insert(place, result);
+        else model.records.push_back(result);
+        if (partner != null) partner.open_kind = 3;
+        note($sformatf("port %0d packet %0d: open start failed", result.port, result.number));
+      end
+
+      // The next start took the packet that the open start left
+      if (result.open_kind == 3 && pass && !result.pass) begin
+        result.pass = 1'b1;
+        result.reason = MISMATCH;
+        result.event_word = result.end_word;
+        model.fail_count--;
+        model.pass_count++;
+        place = -1;
+        foreach (model.records[i]) if (model.records[i] == result) place = i;
+        if (place >= 0) model.records.delete(place);
+        if (partner != null) begin
+          partner.reason_open = 1'b0;
+          result.serial = partner.serial;
+        end
+        note($sformatf("port %0d packet %0d: took the packet that the open start left", result.port, result.number));
+      end else if (result.open_kind == 3 && !pass && partner != null) begin
+        partner.reason_open = 1'b0;
+        partner.reason = LATE;
+        partner.beat_low = 0;
+        partner.beat_high = partner.beat_count - 1;
       end
     endfunction
 
@@ -1058,7 +1153,10 @@ package pcu_bench_pkg;
       result = models[port].results[0];
       if (result.event_word < 0) begin
         limit = result.cut_time + 60.0 * core_period;
-      end else if (!rx[port].timing(result.event_word, present, limit)) begin
+      end else if (result.open_kind == 3 && result.end_word < 0) begin
+        return;
+      end else if (!rx[port].timing(result.open_kind == 3 ? result.end_word : result.event_word,
+                                    present, limit)) begin
         return;
       end
       if (now > limit + 0.5 * core_period) begin
@@ -1079,15 +1177,17 @@ package pcu_bench_pkg;
   endfunction
 
   // Ready and valid outputs while a reset pin is low and until the
-  // synchronized release: they must fall with the pin and stay low until the
-  // second edge after it rises
+  // synchronized release: they must fall with the pin and stay low until
+  // release_edges edges after it rises, two unless a run asks for more
   class reset_monitor;
     int                 core_edges;
     int                 core_low_edges;
     int                 cfg_edges;
     bit                 enabled;
+    int                 release_edges;
 
     function new();
+      release_edges = 2;
       core_edges = 0;
       core_low_edges = 0;
       cfg_edges = 0;
@@ -1109,7 +1209,7 @@ package pcu_bench_pkg;
     function void check();
       bit core_held;
       bit cfg_held;
-      core_held = !pins.core_rst_n || core_edges < 2;
+      core_held = !pins.core_rst_n || core_edges < release_edges;
       cfg_held = !pins.cfg_rst_n || cfg_edges < 2;
       for (int port = 0; port < 4; port++) begin
         if (core_held && pins.tready[port]) begin
@@ -1181,6 +1281,25 @@ package pcu_bench_pkg;
 
     task cycles(int count);
       repeat (count) @(core_edge_event);
+    endtask
+
+    // Whole core_clk edges from now: an event raised earlier in the same
+    // cycle can end a wait on it at once, so each wait must end at an edge
+    task edges(int count);
+      repeat (count) begin
+        do @(core_edge_event); while ($realtime != core_edge_time);
+      end
+    endtask
+
+    // The drive point of the next core_clk cycle that has not begun yet, or
+    // of this one when its drive point is still ahead
+    task drive_point_ahead();
+      do @(drive_event); while ($realtime != drive_time);
+    endtask
+
+    // The next cfg_clk rising edge
+    task cfg_edge();
+      do edges(1); while (!cfg_cycle_start);
     endtask
 
     // Drive point of a core_clk cycle

@@ -149,16 +149,60 @@ module tb_benxi_pcu;
     end
   end
 
+  // Pulse core_rst_n at the time a run asks for, off the usual drive point
+  always @(core_pulse_event) begin
+    fork
+      begin
+        automatic realtime delay = core_pulse_delay;
+        automatic realtime width = core_pulse_width;
+        #(delay);
+        core_rst_n = 1'b0;
+        env.core_reset_level = 1'b0;
+        #(width);
+        core_rst_n = 1'b1;
+        env.core_reset_level = 1'b1;
+      end
+    join_none
+  end
+
+  // AXI4-Lite outputs through the wire of a master, seen at each core_clk edge
+  logic       awready_wire;
+  logic       wready_wire;
+  logic       bvalid_wire;
+  logic [1:0] bresp_wire;
+  logic       arready_wire;
+  logic       rvalid_wire;
+  logic [1:0] rresp_wire;
+  logic [31:0] rdata_wire;
+  assign #(AXIL_WIRE_DELAY) awready_wire = axil_awready;
+  assign #(AXIL_WIRE_DELAY) wready_wire = axil_wready;
+  assign #(AXIL_WIRE_DELAY) bvalid_wire = axil_bvalid;
+  assign #(AXIL_WIRE_DELAY) bresp_wire = axil_bresp;
+  assign #(AXIL_WIRE_DELAY) arready_wire = axil_arready;
+  assign #(AXIL_WIRE_DELAY) rvalid_wire = axil_rvalid;
+  assign #(AXIL_WIRE_DELAY) rresp_wire = axil_rresp;
+  assign #(AXIL_WIRE_DELAY) rdata_wire = axil_rdata;
+
   // Core domain: the bench drives at a quarter cycle, the pins follow just
   // after, and the outputs are sampled at three quarters
   always @(posedge core_clk) begin
     if (env != null) begin
       cfg_cycle_start = cfg_clk;
+      wire_awready = awready_wire;
+      wire_wready = wready_wire;
+      wire_bvalid = bvalid_wire;
+      wire_bresp = bresp_wire;
+      wire_arready = arready_wire;
+      wire_rvalid = rvalid_wire;
+      wire_rresp = rresp_wire;
+      wire_rdata = rdata_wire;
       env.at_core_edge();
+      core_edge_time = $realtime;
       -> core_edge_event;
 
       #(core_period * 0.25);
       for (int port = 0; port < 4; port++) env.axis[port].drive();
+      drive_time = $realtime;
       -> drive_event;
 
       #(core_period * 0.05);
