@@ -116,7 +116,8 @@
       "+test=sop_offsets",
       "+test=packet_ends",
       "+test=queues",
-      "+test=fail_log"
+      "+test=fail_log",
+      "+test=reset_pulse"
     ]
   },
   "spec": "doc/interface.rst",

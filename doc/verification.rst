@@ -100,7 +100,8 @@ value. ``PASS_COUNT`` and ``FAIL_COUNT`` must equal the model's counts, and
 
 Ready and valid outputs are watched in every cycle. ``axisN_tready``,
 ``axil_awready``, ``axil_wready`` and ``axil_arready`` must be low while a
-reset pin of their domain is low and until the second edge after it rises,
+reset pin of their domain is low and until the second edge after it rises
+(the fourth in ``reset_pulse``, since no logic leaves reset earlier),
 ``axil_bvalid`` and ``axil_rvalid`` low while ``cfg_rst_n`` is low, and the
 flags low once ``core_rst_n`` has been low for three edges. ``axil_awready``
 and ``axil_wready`` must always be equal. Each AXI4-Lite write must answer in
@@ -329,6 +330,16 @@ Test plan
        order, and kept plus dropped equals the records made. Reads during
        writes, levels and the clear.
      - DR-11
+   * - ``reset_pulse``
+     - ``core_rst_n`` pulses seen low by 4, 5, 6 and 16 ``core_clk`` edges,
+       between packets, with the first beat of the next expected packet
+       offered on every port from the cycle the pin falls until it is
+       taken, and on every other pulse a read of ``ID`` offered with it.
+     - ``axisN_tready`` and the AXI4-Lite readies low from the fall until the
+       fourth edge after the rise, the held beat taken after that and first
+       in the queue, so the packet sent after deskew passes. The read ends
+       with OKAY and the ID value.
+     - Resets
 
 DR-6, DR-12 and DR-14 concern the floorplan, hold buffers and cell count, and
 are covered by flow runs, not by the bench. The RTL's own assertions, which

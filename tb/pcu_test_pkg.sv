@@ -45,6 +45,7 @@ package pcu_test_pkg;
         "packet_ends": packet_ends();
         "queues": queues();
         "fail_log": fail_log();
+        "reset_pulse": reset_pulse();
         default: bench_error($sformatf("unknown run %s", name));
       endcase
     endtask
@@ -1484,6 +1485,80 @@ package pcu_test_pkg;
         end
         gates[gate[port]] = 1'b1;
       end
+    endtask
+
+    // Short core_rst_n pulses, seen low by 4, 5, 6 and 16 core_clk edges,
+    // each with the first beat of the next expected packet offered on every
+    // port from the cycle the pin falls until it is taken. No logic leaves
+    // reset before the fourth edge after the rise, so tready must stay low
+    // until then, and the beat must be the first one queued after the reset.
+    task reset_pulse();
+      int edges [6] = '{4, 5, 6, 16, 4, 5};
+      expected_packet first [4];
+      packet_options options;
+      realtime rise_time;
+
+      note("reset_pulse: short core_rst_n pulses with a beat offered across each");
+      setup(300.0, -300.0, 300.0, -300.0, 3);
+      env.resets.release_edges = 4;
+      foreach (edges[round]) begin
+        for (int port = 0; port < 4; port++) repeat (2) env.send_random(port, 16, 120, 0);
+        env.drain(4000);
+
+        // Fall in either core_clk cycle of a cfg_clk cycle
+        do @(sample_event); while (cfg_cycle_start == round[0]);
+        for (int port = 0; port < 4; port++) begin
+          first[port] = env.new_expected(port, 0, 48, 10);
+          env.axis[port].push_packet(first[port]);
+        end
+
+        // Offer a register read from the same drive point
+        side_response = 2'b11;
+        side_data = '0;
+        if (round % 2 == 1) begin
+          fork
+            side_read(ID_ADDRESS);
+          join_none
+        end
+        env.drive_point_ahead();
+        env.core_reset_level = 1'b0;
+        note($sformatf("reset_pulse: round %0d, core_rst_n falls at %0.1f ns", round, $realtime + 0.05 * core_period));
+        for (int port = 0; port < 4; port++) env.models[port].reset();
+        env.edges(edges[round]);
+        env.drive_point_ahead();
+        env.core_reset_level = 1'b1;
+        rise_time = $realtime + 0.05 * core_period;
+        note($sformatf("reset_pulse: round %0d, core_rst_n low for %0d edges", round, edges[round]));
+        env.cycles(40);
+
+        // The beat held across the pulse is taken once the release is through
+        for (int port = 0; port < 4; port++) begin
+          if (first[port].accepted_beats == 0) begin
+            bench_error($sformatf("reset_pulse: port %0d beat offered across the pulse never taken", port));
+          end else if (first[port].accept_time[0] < rise_time + 4.0 * core_period) begin
+            bench_error($sformatf("reset_pulse: port %0d took its beat %0.1f cycles after core_rst_n rose",
+                                  port, (first[port].accept_time[0] - rise_time) / core_period));
+          end
+        end
+        while (env.axil.read_busy) env.cycles(1);
+        if (round % 2 == 1 && (side_response != OKAY || side_data != ID_VALUE)) begin
+          bench_error($sformatf("reset_pulse: read of ID across the pulse gave rresp %b data %h",
+                                side_response, side_data));
+        end
+        for (int port = 0; port < 4; port++) env.check_status(port, 4'h0, 1'b0);
+
+        // Deskew again; the beat held across the pulse is the first packet's
+        for (int port = 0; port < 4; port++) env.lock(port);
+        env.cycles(60);
+        for (int port = 0; port < 4; port++) begin
+          options = new();
+          env.rx[port].jobs.push_back(env.packet_job(port, 0, first[port], options));
+          env.rx[port].jobs.push_back(env.fill_job(16));
+          repeat (2) env.send_random(port, 16, 120, 0);
+        end
+        env.drain(4000);
+      end
+      env.finish_checks();
     endtask
 
     // Full queues and start FIFOs, and packets longer than the queue
