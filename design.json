@@ -117,7 +117,8 @@
       "+test=packet_ends",
       "+test=queues",
       "+test=fail_log",
-      "+test=reset_pulse"
+      "+test=reset_pulse",
+      "+test=sop_fill"
     ]
   },
   "spec": "doc/interface.rst",

@@ -108,6 +108,11 @@ and ``axil_wready`` must always be equal. Each AXI4-Lite write must answer in
 the cycle after its handshake, each register read two cycles after it, and
 each log read two to four cycles after it.
 
+The model tests the start patterns on the kept bytes, after skip and
+alignment symbols are removed, so a pattern may have fill among its bytes or
+a skip column between its first and last byte. It judges a word once three
+kept bytes follow it.
+
 The model judges the fields of a mismatch record with one tolerance. The
 design reports the differing bytes of its compare word, and a beat that
 straddles two received words can be compared in two cycles, depending on
@@ -340,6 +345,19 @@ Test plan
        in the queue, so the packet sent after deskew passes. The read ends
        with OKAY and the ID value.
      - Resets
+   * - ``sop_fill``
+     - ``SOP0`` 0x33AA55FB with byte 0 a control symbol and ``LOST_RUN`` 0 on
+       every port. Pattern bytes FB 55 AA at bytes 13 to 15 of a word, a
+       skip column next and 0x33 at byte 0 of the word after it, then the
+       rest of a 20- to 40-byte packet. The whole pattern in one word with a
+       skip or an alignment symbol after its first, second or third byte.
+       Each case is followed by a good packet. The column case is then sent
+       12 times with ``rx_clk`` 1% fast and a column every 110 words, so
+       that some of the columns are dropped.
+     - Each such packet passes, and the good packet after it takes its own
+       expected packet. The run prints how many of the 12 columns each port
+       dropped.
+     - Receive data, Packets
 
 DR-6, DR-12 and DR-14 concern the floorplan, hold buffers and cell count, and
 are covered by flow runs, not by the bench. The RTL's own assertions, which
@@ -718,10 +736,6 @@ The following is not checked:
 * The exact ``SKIP_DROPS`` count, which depends on the buffer fill. Only its
   upper bound is checked.
 * Which records a log read makes a port drop. Only their number is checked.
-* A skip column directly after a word in which a start pattern begins in its
-  last three bytes, because the pattern would then depend on whether the
-  column is dropped. The bench never sends one. A column directly before
-  such a word is tested.
 * How many aligner holds the buffers absorb between skip columns. The
   interface specification does not say, and six holds without a column
   overflow a port at +300 ppm with 3 words of skew, so the bench sends a

@@ -46,6 +46,7 @@ package pcu_test_pkg;
         "queues": queues();
         "fail_log": fail_log();
         "reset_pulse": reset_pulse();
+        "sop_fill": sop_fill();
         default: bench_error($sformatf("unknown run %s", name));
       endcase
     endtask
@@ -1560,6 +1561,152 @@ package pcu_test_pkg;
       end
       env.finish_checks();
     endtask
+
+    // Start patterns with fill among their bytes: FB 55 AA 33 with byte 0 a
+    // control symbol, its first three bytes at the end of a word, a skip
+    // column next and 0x33 at byte 0 of the word after it, and the whole
+    // pattern in one word with a skip or alignment symbol after its first,
+    // second or third byte. Each such packet must pass, and the good packet
+    // after it must take its own expected packet.
+    task sop_fill();
+      bit [31:0] drops_before [4];
+      bit [31:0] drops_after [4];
+      real ppm [4] = '{300.0, -300.0, 300.0, -300.0};
+      int fast [4];
+      int groups_done [4];
+      rx_job job;
+
+      note("sop_fill: start patterns with skip and alignment symbols among their bytes");
+      for (int port = 0; port < 4; port++) begin
+        env.set_ppm(port, ppm[port]);
+        set_skew(port, 3);
+        env.models[port].settings.sop_value[0] = 32'h33AA_55FB;
+        env.models[port].settings.sop_mask[0] = 32'hFFFF_FFFF;
+        env.models[port].settings.sop_flags[0] = 4'b0001;
+        env.models[port].settings.sop_flag_mask[0] = 4'b1111;
+        env.disable_pattern(port, 1);
+      end
+      env.reset_all();
+      env.bring_up(4'hF);
+      for (int port = 0; port < 4; port++) env.axil.read(port_address(port, SKIP_DROPS), drops_before[port]);
+
+      note("sop_fill: pattern split by a skip column, and by one symbol inside a word");
+      for (int port = 0; port < 4; port++) begin
+        for (int round = 0; round < 2; round++) begin
+          split_by_column(port);
+          void'(send_good(port, 0, $urandom_range(80, 16)));
+          for (int after = 1; after <= 3; after++) begin
+            for (int kind = 0; kind < 2; kind++) begin
+              split_by_symbol(port, after, kind == 0 ? env.models[port].settings.skip_code
+                                                     : env.models[port].settings.align_code);
+              void'(send_good(port, 0, $urandom_range(80, 16)));
+            end
+          end
+        end
+      end
+      env.drain(6000);
+      for (int port = 0; port < 4; port++) begin
+        env.axil.read(port_address(port, SKIP_DROPS), drops_after[port]);
+        note($sformatf("sop_fill: port %0d at %0.0f ppm dropped %0d of %0d skip columns", port, ppm[port],
+                       drops_after[port] - drops_before[port], 2));
+        drops_before[port] = drops_after[port];
+      end
+
+      // A receive clock 1% fast with a column every 108 words keeps the
+      // buffers full enough that the columns are dropped
+      note("sop_fill: pattern split by a skip column, rx_clk 1% fast");
+      for (int port = 0; port < 4; port++) begin
+        fast[port] = new_gate();
+        groups_done[port] = new_gate();
+        repeat (6) begin
+          job = new(JOB_SKIP);
+          env.rx[port].jobs.push_back(job);
+          env.rx[port].jobs.push_back(env.idle_job(16 * 4));
+        end
+        job = new(JOB_MARK);
+        job.gate = fast[port];
+        env.rx[port].jobs.push_back(job);
+        env.rx[port].jobs.push_back(env.idle_job(16 * 200));
+        repeat (12) begin
+          split_by_column(port);
+          env.rx[port].jobs.push_back(env.idle_job(16 * 100));
+        end
+        job = new(JOB_MARK);
+        job.gate = groups_done[port];
+        env.rx[port].jobs.push_back(job);
+        repeat (6) begin
+          job = new(JOB_SKIP);
+          env.rx[port].jobs.push_back(job);
+          env.rx[port].jobs.push_back(env.idle_job(16 * 8));
+        end
+      end
+      for (int port = 0; port < 4; port++) begin
+        wait_gate(fast[port], 2000);
+        env.set_ppm(port, 10000.0);
+        env.axil.read(port_address(port, SKIP_DROPS), drops_before[port]);
+      end
+
+      // Count the drops of the twelve columns inside patterns
+      for (int port = 0; port < 4; port++) begin
+        wait_gate(groups_done[port], 4000);
+        env.axil.read(port_address(port, SKIP_DROPS), drops_after[port]);
+        note($sformatf("sop_fill: port %0d at +1%% dropped %0d of the 12 skip columns inside patterns", port,
+                       drops_after[port] - drops_before[port]));
+      end
+      env.drain(4000);
+      for (int port = 0; port < 4; port++) env.set_ppm(port, ppm[port]);
+      for (int port = 0; port < 4; port++) void'(send_good(port, 0, $urandom_range(80, 16)));
+      env.finish_checks();
+      for (int port = 0; port < 4; port++) env.check_status(port, 4'h0, 1'b1);
+    endtask
+
+    // Bytes of a packet that a stream may split anywhere, even in its pattern
+    function rx_job loose_packet(int port, expected_packet packet);
+      rx_job job;
+      packet_options options;
+      options = new();
+      job = env.packet_job(port, 0, packet, options);
+      foreach (job.tokens[i]) job.tokens[i].pattern_tail = 1'b0;
+      return job;
+    endfunction
+
+    // Pattern bytes 0 to 2 at bytes 13 to 15 of a word, a skip column, then
+    // byte 3 at byte 0 of the next word and the rest of the packet
+    function void split_by_column(int port);
+      expected_packet packet;
+      rx_job job;
+      rx_job rest;
+      rx_job column;
+      packet = env.new_expected(port, 0, $urandom_range(40, 20), 10);
+      env.axis[port].push_packet(packet);
+      job = env.offset_job(13);
+      job.idle_only = 1'b1;
+      env.rx[port].jobs.push_back(job);
+      job = loose_packet(port, packet);
+      rest = new(JOB_RAW);
+      while (job.tokens.size() > 3) rest.tokens.push_front(job.tokens.pop_back());
+      column = new(JOB_SKIP);
+      env.rx[port].jobs.push_back(job);
+      env.rx[port].jobs.push_back(column);
+      env.rx[port].jobs.push_back(rest);
+      env.rx[port].jobs.push_back(env.idle_job(32));
+    endfunction
+
+    // The whole pattern inside one word, with one fill symbol after pattern
+    // byte after - 1
+    function void split_by_symbol(int port, int after, bit [7:0] code);
+      expected_packet packet;
+      rx_job job;
+      packet = env.new_expected(port, 0, $urandom_range(40, 20), 10);
+      env.axis[port].push_packet(packet);
+      job = env.offset_job($urandom_range(11));
+      job.idle_only = 1'b1;
+      env.rx[port].jobs.push_back(job);
+      job = loose_packet(port, packet);
+      job.tokens.insert(after, env.rx[port].fill_token(code));
+      env.rx[port].jobs.push_back(job);
+      env.rx[port].jobs.push_back(env.idle_job(32));
+    endfunction
 
     // Full queues and start FIFOs, and packets longer than the queue
     task queues();
