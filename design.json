@@ -118,7 +118,8 @@
       "+test=queues",
       "+test=fail_log",
       "+test=reset_pulse",
-      "+test=sop_fill"
+      "+test=sop_fill",
+      "+test=start_late"
     ]
   },
   "spec": "doc/interface.rst",

@@ -113,6 +113,16 @@ alignment symbols are removed, so a pattern may have fill among its bytes or
 a skip column between its first and last byte. It judges a word once three
 kept bytes follow it.
 
+Some starts in ``start_late`` are open, because their expected packet's
+first beat is transferred so close to the start that the interface
+specification leaves open whether the start takes it. The model then
+predicts a pass, and the run repeats the packet's bytes 30 words later with
+nothing new queued. A pass of the open start makes the repeat fail as
+unexpected. A failure of the open start is taken as unexpected or late, and
+the repeat then tells the two apart, since it passes only when it finds the
+packet left behind. The scoreboard corrects the counts and records to match,
+so every later packet is still held to its own expected packet.
+
 The model judges the fields of a mismatch record with one tolerance. The
 design reports the differing bytes of its compare word, and a beat that
 straddles two received words can be compared in two cycles, depending on
@@ -358,6 +368,25 @@ Test plan
        expected packet. The run prints how many of the 12 columns each port
        dropped.
      - Receive data, Packets
+   * - ``start_late``
+     - Port 0 at +300 ppm with lanes 0, 1 and 3 six words behind lane 2, a
+       skip column about every 2,900 words, ``SOP0`` the single control
+       symbol 0xFB, packets of 1 to 40 bytes at byte 0, 30 words apart. The
+       first beat of each packet's expected packet is transferred d cycles
+       after the ``rx_clk`` edge at which the packet's first word was at the
+       pins, d from -16 to +18, twice in each of three sweeps. In the first,
+       each start finds the packet before it queued and carries its bytes.
+       In the second it carries its own bytes, so it is compared with the
+       packet before it. In the third the queue is empty at each start, and
+       each packet with d of -6 or more is sent again 30 words later. Then
+       the three sweeps again with port 0 at +100 ppm and no skew.
+     - Every result, reason and record, the flag bound of 15 cycles from the
+       pins, no overflow and the lock kept. A beat taken 7 or more cycles
+       before the edge is in time, one taken 12 or more after it is too late
+       for the start, which fails as unexpected. An open start may pass only
+       if each beat was written by the cycle after the read of the word that
+       holds the beat's first byte.
+     - Order where requests meet, Result timing
 
 DR-6, DR-12 and DR-14 concern the floorplan, hold buffers and cell count, and
 are covered by flow runs, not by the bench. The RTL's own assertions, which

@@ -29,6 +29,7 @@ package pcu_test_pkg;
       case (name)
         "workload": return 30000;
         "fail_log": return 30000;
+        "start_late": return 40000;
         default: return 25000;
       endcase
     endfunction
@@ -47,6 +48,7 @@ package pcu_test_pkg;
         "fail_log": fail_log();
         "reset_pulse": reset_pulse();
         "sop_fill": sop_fill();
+        "start_late": start_late();
         default: bench_error($sformatf("unknown run %s", name));
       endcase
     endtask
@@ -1706,6 +1708,182 @@ package pcu_test_pkg;
       job.tokens.insert(after, env.rx[port].fill_token(code));
       env.rx[port].jobs.push_back(job);
       env.rx[port].jobs.push_back(env.idle_job(32));
+    endfunction
+
+    // Port 0 with each expected packet's first beat transferred d core
+    // cycles after the rx_clk edge at which the packet's first word was at
+    // the pins, d from -16 to +18, twice. SOP0 is the single control symbol
+    // 0xFB, and packets of 1 to 40 bytes start at byte 0, 30 words apart.
+    task start_late();
+      note("start_late: port 0 at +300 ppm, lanes 0, 1 and 3 six words behind lane 2");
+      for (int port = 0; port < 4; port++) begin
+        env.set_ppm(port, 0.0);
+        foreach (env.rx[port].skew[lane]) env.rx[port].skew[lane] = 0;
+      end
+      env.set_ppm(0, 300.0);
+      env.rx[0].skew = '{6, 6, 0, 6};
+      env.models[0].settings.sop_value[0] = 32'h0000_00FB;
+      env.models[0].settings.sop_mask[0] = 32'h0000_00FF;
+      env.models[0].settings.sop_flags[0] = 4'b0001;
+      env.models[0].settings.sop_flag_mask[0] = 4'b0001;
+      env.disable_pattern(0, 1);
+      env.reset_all();
+      env.bring_up(4'h1);
+      note("start_late: each start finds the packet before it queued");
+      start_sweep(2900, 1);
+      note("start_late: each start finds the packet before it queued, and its bytes differ");
+      start_sweep(2900, 2);
+      env.check_status(0, 4'h0, 1'b1);
+      note("start_late: each start finds the queue empty");
+      start_sweep(2900, 0);
+      env.check_status(0, 4'h0, 1'b1);
+
+      note("start_late: port 0 at +100 ppm, no lane skew");
+      env.enable(0, 1'b0);
+      env.models[0].unlock();
+      env.set_ppm(0, 100.0);
+      foreach (env.rx[0].skew[lane]) env.rx[0].skew[lane] = 0;
+      env.enable(0, 1'b1);
+      env.cycles(30);
+      env.lock(0);
+      env.cycles(60);
+      env.check_status(0, 4'h0, 1'b1);
+      start_sweep(2900, 1);
+      start_sweep(2900, 2);
+      env.check_status(0, 4'h0, 1'b1);
+      start_sweep(2900, 0);
+      env.finish_checks();
+      env.check_status(0, 4'h0, 1'b1);
+    endtask
+
+    // One packet for each d, twice. A beat taken 7 or more cycles before the
+    // edge is in time for any design that meets the result timing, and one
+    // taken 12 or more cycles after it comes after the start was judged, so
+    // the start fails as unexpected and the next packet, which repeats its
+    // bytes, takes it. In between the start is open: it may take its packet
+    // or fail as unexpected or late, and the same repeat then either finds
+    // the queue empty or takes the packet left behind.
+    task start_sweep(int column_interval, int mode);
+      int word;
+      int last_column;
+      int open_count;
+      int slot_word [$];
+      expected_packet slot_packet [$];
+      expected_packet packet;
+      expected_packet earlier;
+      int holds;
+      bit shifted;
+      packet_options options;
+      rx_job job;
+      realtime present;
+      realtime limit;
+      realtime target;
+      realtime transfer;
+      realtime read_time;
+      int read_word;
+
+      word = env.rx[0].next_index + 40;
+      last_column = word;
+      holds = env.reads.holds[0];
+      open_count = 0;
+      earlier = null;
+      shifted = mode > 0;
+      if (shifted) begin
+        earlier = env.new_expected(0, 0, $urandom_range(40, 1), 10);
+        env.axis[0].push_packet(earlier);
+      end
+      for (int round = 0; round < 2; round++) begin
+        for (int d = -16; d <= 18; d++) begin
+          packet = env.new_expected(0, 0, $urandom_range(40, 1), 10);
+          packet.open_start = !shifted && d > -7 && d < 12;
+          slot_word.push_back(word);
+          slot_packet.push_back(mode == 1 ? earlier : packet);
+
+          // A skip column in the gap before the packet when one is due
+          if (word + 30 - last_column >= column_interval) begin
+            job = new(JOB_SKIP);
+            env.rx[0].jobs.push_back(job);
+            last_column = word;
+          end
+          if (shifted) begin
+            push_at(word, mode == 1 ? earlier : packet);
+            earlier = packet;
+          end else begin
+            push_at(word, packet);
+            if (d > -7) push_at(word + 30, packet);
+          end
+
+          // An open start's packet goes to the model between the starts
+          if (packet.open_start) begin
+            while (env.rx[0].next_index < word - 12) env.cycles(1);
+            env.models[0].push_expected(packet);
+            open_count++;
+          end
+
+          // Offer the first beat at the drive point before the planned edge
+          present = env.rx[0].predicted_present(word);
+          target = present + d * core_period;
+          transfer = 0.1 * core_period + $ceil((target - 0.1 * core_period - 0.001) / core_period) * core_period;
+          while ($realtime < transfer - core_period - 0.01) env.edges(1);
+          env.axis[0].push_packet(packet);
+          env.cycles(1);
+          if (packet.accepted_beats == 0 || packet.accept_time[0] > transfer + 0.01) begin
+            bench_error($sformatf("start_late: first beat of the packet at word %0d not taken at %0.1f ns",
+                                  word, transfer));
+          end
+          // Name each hold of the EB read, with the slot before it
+          if (env.reads.holds[0] != holds) begin
+            note($sformatf("start_late: EB read held %0d cycles by word %0d, d %0d", env.reads.holds[0] - holds,
+                           env.rx[0].next_index, d));
+            holds = env.reads.holds[0];
+          end
+          word += (!shifted && d > -7) ? 60 : 30;
+          if (d == 18) word += 30;
+        end
+      end
+      if (shifted) push_at(word, earlier);
+      env.drain(6000);
+
+      // Each start was planned from the predicted edge of its word
+      foreach (slot_word[i]) begin
+        if (!env.rx[0].timing(slot_word[i], present, limit)) begin
+          bench_error($sformatf("start_late: no edge recorded for word %0d", slot_word[i]));
+        end
+      end
+
+      // A pass needs every beat written before the read of the word that
+      // holds its first byte. The queue read takes four cycles and a beat is
+      // readable three cycles after its write, so a beat written two or more
+      // cycles after that read cannot be in the compare without a hold.
+      foreach (slot_packet[i]) begin
+        packet = slot_packet[i];
+        if (packet.result == null || !packet.result.pass || !packet.open_start) continue;
+        for (int beat = 0; beat < packet.beats(); beat++) begin
+          read_word = slot_word[i] + beat;
+          if (env.reads.read_word[0][read_word % 4096] != read_word) continue;
+          read_time = env.reads.read_time[0][read_word % 4096];
+          if (packet.accept_time[beat] >= read_time + 2.0 * core_period - 0.01) begin
+            bench_error($sformatf("%s: passed with beat %0d written %0.0f cycles after the EB read of word %0d",
+                                  packet.result.describe(), beat, (packet.accept_time[beat] - read_time) / core_period,
+                                  read_word));
+          end
+        end
+      end
+      note($sformatf("start_late: %0d packets, %0d with open starts", slot_packet.size(), open_count));
+    endtask
+
+    // A packet whose first byte is byte 0 of the given word
+    function void push_at(int word, expected_packet packet);
+      rx_job job;
+      packet_options options;
+      job = new(JOB_WAIT);
+      job.word = word;
+      env.rx[0].jobs.push_back(job);
+      options = new();
+      job = env.packet_job(0, 0, packet, options);
+      job.ready_beats = 0;
+      env.rx[0].jobs.push_back(job);
+      env.rx[0].jobs.push_back(env.idle_job(16));
     endfunction
 
     // Full queues and start FIFOs, and packets longer than the queue
