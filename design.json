@@ -119,7 +119,8 @@
       "+test=fail_log",
       "+test=reset_pulse",
       "+test=sop_fill",
-      "+test=start_late"
+      "+test=start_late",
+      "+test=axil_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -61,6 +61,12 @@ are applied at 0.3 of a cycle. Results are judged only once every reset has
 been low for 12 cycles, so gate-level runs from any start are judged after
 reset has acted.
 
+The ``axil_reset`` run is the exception. It places a ``core_rst_n`` pulse
+at a chosen time within the cycle, and its master sees the AXI4-Lite outputs
+at each ``cfg_clk`` edge through 0.4 ns of wire, as a master inside the
+output budget would. A master without that delay would see the readies fall
+with the pin at the same moment as the design, and so miss the case.
+
 How results are checked
 -----------------------
 
@@ -387,6 +393,16 @@ Test plan
        if each beat was written by the cycle after the read of the word that
        holds the beat's first byte.
      - Order where requests meet, Result timing
+   * - ``axil_reset``
+     - A write of 0x55 to ``LOST_RUN`` of port 0 and a read of ``ID``, each
+       offered so that the slave raises its readies at ``cfg_clk`` edge E-1,
+       with a 10 ns ``core_rst_n`` pulse that falls 200 ps before edge E.
+       The master samples the slave at each ``cfg_clk`` edge through 0.4 ns
+       of wire. Then the same with the pin falling 100 ps after edge E-1.
+     - Every handshake that the master sees is answered within 300 ns, with
+       OKAY and the ID value for the read, and ``LOST_RUN`` then reads 0x55.
+       A write that the master did not see taken is held until it is.
+     - AXI4-Lite, Resets
 
 DR-6, DR-12 and DR-14 concern the floorplan, hold buffers and cell count, and
 are covered by flow runs, not by the bench. The RTL's own assertions, which

@@ -49,6 +49,7 @@ package pcu_test_pkg;
         "reset_pulse": reset_pulse();
         "sop_fill": sop_fill();
         "start_late": start_late();
+        "axil_reset": axil_reset();
         default: bench_error($sformatf("unknown run %s", name));
       endcase
     endtask
@@ -1885,6 +1886,106 @@ package pcu_test_pkg;
       env.rx[0].jobs.push_back(job);
       env.rx[0].jobs.push_back(env.idle_job(16));
     endfunction
+
+    // A write of LOST_RUN and a read of ID taken by the slave while
+    // core_rst_n falls 200 ps before the cfg_clk edge at which the master,
+    // through 0.4 ns of wire, still sees the readies high, and the same with
+    // the pin falling 100 ps after the edge before
+    task axil_reset();
+      bit [31:0] value;
+      note("axil_reset: core_rst_n falls around the handshake of an AXI4-Lite access");
+      env.reset_all();
+      env.cycles(30);
+      for (int late = 1; late >= 0; late--) begin
+        for (int is_write = 1; is_write >= 0; is_write--) begin
+          env.axil.write(port_address(0, LOST_RUN), 32'h0);
+          env.cycles(10);
+          wired_access(is_write, late);
+          env.cycles(60);
+          if (is_write) begin
+            env.axil.read(port_address(0, LOST_RUN), value);
+            if (value != 32'h55) bench_error($sformatf("axil_reset: LOST_RUN reads %h after the write of 55", value));
+          end
+        end
+      end
+      env.check_model_errors();
+    endtask
+
+    // One access from a master that sees the slave through the wire, at
+    // each cfg_clk edge, with a core_rst_n pulse of 10 ns placed around it
+    task wired_access(bit is_write, bit late);
+      int waited;
+      bit taken;
+      realtime handshake;
+      string name;
+      name = is_write ? "write of LOST_RUN" : "read of ID";
+      while (env.axil.write_busy || env.axil.read_busy) env.cycles(1);
+      env.axil.write_busy = 1'b1;
+      env.axil.read_busy = 1'b1;
+
+      // Offer at the drive point after cfg_clk edge X; the slave raises its
+      // readies at X+1 and the master completes the handshake at X+2
+      do env.drive_point_ahead(); while (!cfg_cycle_start);
+      if (is_write) begin
+        env.axil.aw_addr = port_address(0, LOST_RUN);
+        env.axil.w_data = 32'h55;
+        env.axil.w_strb = 4'hF;
+        env.axil.aw_valid = 1'b1;
+        env.axil.w_valid = 1'b1;
+      end else begin
+        env.axil.ar_addr = ID_ADDRESS;
+        env.axil.ar_valid = 1'b1;
+      end
+      core_pulse_delay = core_edge_time - $realtime + (late ? 4.0 * core_period - 0.2 : 2.0 * core_period + 0.1);
+      core_pulse_width = 10.0;
+      -> core_pulse_event;
+      note($sformatf("axil_reset: %s, core_rst_n falls at %0.1f ns", name, $realtime + core_pulse_delay));
+      fork
+        begin
+          #(core_pulse_delay);
+          for (int port = 0; port < 4; port++) env.models[port].reset();
+        end
+      join_none
+
+      // Readies as the master sees them at each cfg_clk edge
+      taken = 1'b0;
+      for (waited = 0; waited < 150 && !taken; waited++) begin
+        env.cfg_edge();
+        taken = is_write ? (wire_awready && wire_wready) : wire_arready;
+        if (late && waited == 1 && !(is_write ? pins.awready : pins.arready)) begin
+          bench_error($sformatf("axil_reset: %s, ready not raised at the edge before the handshake", name));
+        end
+      end
+      if (!taken) begin
+        bench_error($sformatf("axil_reset: %s never taken in 300 ns", name));
+      end
+      handshake = $realtime;
+      env.axil.drive_point();
+      env.axil.aw_valid = 1'b0;
+      env.axil.w_valid = 1'b0;
+      env.axil.ar_valid = 1'b0;
+
+      // Every handshake seen gets its response within 300 ns
+      if (taken) begin
+        taken = 1'b0;
+        for (waited = 0; waited < 150 && !taken; waited++) begin
+          env.cfg_edge();
+          taken = is_write ? wire_bvalid : wire_rvalid;
+        end
+        if (!taken) begin
+          bench_error($sformatf("axil_reset: %s taken at %0.1f ns, no %s within 300 ns", name, handshake,
+                                is_write ? "bvalid" : "rvalid"));
+        end else if (is_write && wire_bresp != OKAY) begin
+          bench_error($sformatf("axil_reset: %s answered with bresp %b", name, wire_bresp));
+        end else if (!is_write && (wire_rresp != OKAY || wire_rdata != ID_VALUE)) begin
+          bench_error($sformatf("axil_reset: %s answered with rresp %b data %h", name, wire_rresp, wire_rdata));
+        end else begin
+          note($sformatf("axil_reset: %s taken at %0.1f ns, answered at %0.1f ns", name, handshake, $realtime));
+        end
+      end
+      env.axil.write_busy = 1'b0;
+      env.axil.read_busy = 1'b0;
+    endtask
 
     // Full queues and start FIFOs, and packets longer than the queue
     task queues();
