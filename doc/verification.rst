@@ -32,7 +32,8 @@ Verilator's build threads (8 by default).
 A run passes when its last line is ``BENCH PASS``. Each failed check prints a
 line that starts with ``BENCH FAIL``, and the run then ends with
 ``BENCH FAIL`` and the error count. Every run has a watchdog of 25,000 core
-cycles (30,000 for ``workload`` and ``fail_log``).
+cycles (30,000 for ``workload`` and ``fail_log``, 40,000 for
+``start_late``).
 
 The bench needs a timescale of ``1ns/1fs``, because a receive clock 300 ppm
 off ``core_clk`` differs from it by 0.3 ps. The clock gate wrapper
