@@ -369,7 +369,7 @@ Test plan
        rest of a 20- to 40-byte packet. The whole pattern in one word with a
        skip or an alignment symbol after its first, second or third byte.
        Each case is followed by a good packet. The column case is then sent
-       12 times with ``rx_clk`` 1% fast and a column every 110 words, so
+       12 times with ``rx_clk`` 1% fast and a column about every 107 words, so
        that some of the columns are dropped.
      - Each such packet passes, and the good packet after it takes its own
        expected packet. The run prints how many of the 12 columns each port

@@ -1615,8 +1615,8 @@ package pcu_test_pkg;
         drops_before[port] = drops_after[port];
       end
 
-      // A receive clock 1% fast with a column every 108 words keeps the
-      // buffers full enough that the columns are dropped
+      // A receive clock 1% fast with a column about every 107 words keeps the
+      // buffers full enough that some of the columns are dropped
       note("sop_fill: pattern split by a skip column, rx_clk 1% fast");
       for (int port = 0; port < 4; port++) begin
         fast[port] = new_gate();
