@@ -400,9 +400,10 @@ Test plan
        with a 10 ns ``core_rst_n`` pulse that falls 200 ps before edge E.
        The master samples the slave at each ``cfg_clk`` edge through 0.4 ns
        of wire. Then the same with the pin falling 100 ps after edge E-1.
-     - Every handshake that the master sees is answered within 300 ns, with
-       OKAY and the ID value for the read, and ``LOST_RUN`` then reads 0x55.
-       A write that the master did not see taken is held until it is.
+     - Every handshake that the master sees is answered once, within 300 ns,
+       with OKAY and the ID value for the read, and ``LOST_RUN`` then reads
+       0x55. No response comes before the handshake. A write that the
+       master did not see taken is held until it is.
      - AXI4-Lite, Resets
 
 DR-6, DR-12 and DR-14 concern the floorplan, hold buffers and cell count, and

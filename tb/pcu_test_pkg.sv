@@ -1912,7 +1912,9 @@ package pcu_test_pkg;
     endtask
 
     // One access from a master that sees the slave through the wire, at
-    // each cfg_clk edge, with a core_rst_n pulse of 10 ns placed around it
+    // each cfg_clk edge, with a core_rst_n pulse of 10 ns placed around it.
+    // The master also requires no response before its handshake and no
+    // second one after it.
     task wired_access(bit is_write, bit late);
       int waited;
       bit taken;
@@ -1952,6 +1954,7 @@ package pcu_test_pkg;
       for (waited = 0; waited < 150 && !taken; waited++) begin
         env.cfg_edge();
         taken = is_write ? (wire_awready && wire_wready) : wire_arready;
+        if (wire_bvalid || wire_rvalid) bench_error($sformatf("axil_reset: %s answered before its handshake", name));
         if (late && waited == 1 && !(is_write ? pins.awready : pins.arready)) begin
           bench_error($sformatf("axil_reset: %s, ready not raised at the edge before the handshake", name));
         end
@@ -1981,6 +1984,15 @@ package pcu_test_pkg;
           bench_error($sformatf("axil_reset: %s answered with rresp %b data %h", name, wire_rresp, wire_rdata));
         end else begin
           note($sformatf("axil_reset: %s taken at %0.1f ns, answered at %0.1f ns", name, handshake, $realtime));
+        end
+
+        // One response only
+        repeat (40) begin
+          env.cfg_edge();
+          if (wire_bvalid || wire_rvalid) begin
+            bench_error($sformatf("axil_reset: %s answered twice", name));
+            break;
+          end
         end
       end
       env.axil.write_busy = 1'b0;
