@@ -783,6 +783,11 @@ The following is not checked:
 * The exact ``SKIP_DROPS`` count, which depends on the buffer fill. Only its
   upper bound is checked.
 * Which records a log read makes a port drop. Only their number is checked.
+* Which way an open start of ``start_late`` goes, with its first beat
+  transferred between 6 cycles before and 11 cycles after the edge of its
+  word. The interface specification does not fix that boundary, so a pass,
+  an unexpected start and a late one are all accepted, as long as the
+  repeat of its bytes, the counts and the records agree with it.
 * How many aligner holds the buffers absorb between skip columns. The
   interface specification does not say, and six holds without a column
   overflow a port at +300 ppm with 3 words of skew, so the bench sends a

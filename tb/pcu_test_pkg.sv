@@ -1516,7 +1516,7 @@ package pcu_test_pkg;
           env.axis[port].push_packet(first[port]);
         end
 
-        // Offer a register read from the same drive point
+        // Offer a register read as the pin falls
         side_response = 2'b11;
         side_data = '0;
         if (round % 2 == 1) begin
@@ -1770,6 +1770,7 @@ package pcu_test_pkg;
       int open_count;
       int slot_word [$];
       expected_packet slot_packet [$];
+      realtime slot_present [$];
       expected_packet packet;
       expected_packet earlier;
       int holds;
@@ -1827,12 +1828,14 @@ package pcu_test_pkg;
           transfer = 0.1 * core_period + $ceil((target - 0.1 * core_period - 0.001) / core_period) * core_period;
           while ($realtime < transfer - core_period - 0.01) env.edges(1);
           env.axis[0].push_packet(packet);
-          env.cycles(1);
+          slot_present.push_back(present);
+          env.edges(1);
           if (packet.accepted_beats == 0 || packet.accept_time[0] > transfer + 0.01) begin
             bench_error($sformatf("start_late: first beat of the packet at word %0d not taken at %0.1f ns",
                                   word, transfer));
           end
-          // Name each hold of the EB read, with the slot before it
+
+          // Report holds of the EB read, with the latest d
           if (env.reads.holds[0] != holds) begin
             note($sformatf("start_late: EB read held %0d cycles by word %0d, d %0d", env.reads.holds[0] - holds,
                            env.rx[0].next_index, d));
@@ -1847,8 +1850,10 @@ package pcu_test_pkg;
 
       // Each start was planned from the predicted edge of its word
       foreach (slot_word[i]) begin
-        if (!env.rx[0].timing(slot_word[i], present, limit)) begin
-          bench_error($sformatf("start_late: no edge recorded for word %0d", slot_word[i]));
+        if (!env.rx[0].timing(slot_word[i], present, limit) || present > slot_present[i] + 0.01 ||
+            present < slot_present[i] - 0.01) begin
+          bench_error($sformatf("start_late: word %0d at the pins at %0.2f ns, planned for %0.2f ns",
+                                slot_word[i], present, slot_present[i]));
         end
       end
 
