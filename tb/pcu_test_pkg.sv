@@ -1653,8 +1653,8 @@ package pcu_test_pkg;
       for (int port = 0; port < 4; port++) begin
         wait_gate(groups_done[port], 4000);
         env.axil.read(port_address(port, SKIP_DROPS), drops_after[port]);
-        note($sformatf("sop_fill: port %0d at +1%% dropped %0d of the 12 skip columns inside patterns", port,
-                       drops_after[port] - drops_before[port]));
+        note($sformatf("sop_fill: port %0d at +1%% dropped %0d skip columns while it sent the 12 inside patterns",
+                       port, drops_after[port] - drops_before[port]));
       end
       env.drain(4000);
       for (int port = 0; port < 4; port++) env.set_ppm(port, ppm[port]);
