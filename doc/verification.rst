@@ -32,7 +32,8 @@ Verilator's build threads (8 by default).
 A run passes when its last line is ``BENCH PASS``. Each failed check prints a
 line that starts with ``BENCH FAIL``, and the run then ends with
 ``BENCH FAIL`` and the error count. Every run has a watchdog of 25,000 core
-cycles (30,000 for ``workload`` and ``fail_log``).
+cycles (30,000 for ``workload`` and ``fail_log``, 40,000 for
+``start_late``).
 
 The bench needs a timescale of ``1ns/1fs``, because a receive clock 300 ppm
 off ``core_clk`` differs from it by 0.3 ps. The clock gate wrapper
@@ -60,6 +61,12 @@ outputs are sampled at three quarters, so no input moves at an edge. Resets
 are applied at 0.3 of a cycle. Results are judged only once every reset has
 been low for 12 cycles, so gate-level runs from any start are judged after
 reset has acted.
+
+The ``axil_reset`` run is the exception. It places a ``core_rst_n`` pulse
+at a chosen time within the cycle, and its master sees the AXI4-Lite outputs
+at each ``cfg_clk`` edge through 0.4 ns of wire, as a master inside the
+output budget would. A master without that delay would see the readies fall
+with the pin at the same moment as the design, and so miss the case.
 
 How results are checked
 -----------------------
@@ -100,12 +107,28 @@ value. ``PASS_COUNT`` and ``FAIL_COUNT`` must equal the model's counts, and
 
 Ready and valid outputs are watched in every cycle. ``axisN_tready``,
 ``axil_awready``, ``axil_wready`` and ``axil_arready`` must be low while a
-reset pin of their domain is low and until the second edge after it rises,
+reset pin of their domain is low and until the second edge after it rises
+(the fourth in ``reset_pulse``, since no logic leaves reset earlier),
 ``axil_bvalid`` and ``axil_rvalid`` low while ``cfg_rst_n`` is low, and the
 flags low once ``core_rst_n`` has been low for three edges. ``axil_awready``
 and ``axil_wready`` must always be equal. Each AXI4-Lite write must answer in
 the cycle after its handshake, each register read two cycles after it, and
 each log read two to four cycles after it.
+
+The model tests the start patterns on the kept bytes, after skip and
+alignment symbols are removed, so a pattern may have fill among its bytes or
+a skip column between its first and last byte. It judges a word once three
+kept bytes follow it.
+
+Some starts in ``start_late`` are open, because their expected packet's
+first beat is transferred so close to the start that the interface
+specification leaves open whether the start takes it. The model then
+predicts a pass, and the run repeats the packet's bytes 30 words later with
+nothing new queued. A pass of the open start makes the repeat fail as
+unexpected. A failure of the open start is taken as unexpected or late, and
+the repeat then tells the two apart, since it passes only when it finds the
+packet left behind. The scoreboard corrects the counts and records to match,
+so every later packet is still held to its own expected packet.
 
 The model judges the fields of a mismatch record with one tolerance. The
 design reports the differing bytes of its compare word, and a beat that
@@ -329,6 +352,59 @@ Test plan
        order, and kept plus dropped equals the records made. Reads during
        writes, levels and the clear.
      - DR-11
+   * - ``reset_pulse``
+     - ``core_rst_n`` pulses seen low by 4, 5, 6 and 16 ``core_clk`` edges,
+       between packets, with the first beat of the next expected packet
+       offered on every port from the cycle the pin falls until it is
+       taken, and on every other pulse a read of ``ID`` offered with it.
+     - ``axisN_tready`` and the AXI4-Lite readies low from the fall until the
+       fourth edge after the rise, the held beat taken after that and first
+       in the queue, so the packet sent after deskew passes. The read ends
+       with OKAY and the ID value.
+     - Resets
+   * - ``sop_fill``
+     - ``SOP0`` 0x33AA55FB with byte 0 a control symbol and ``LOST_RUN`` 0 on
+       every port. Pattern bytes FB 55 AA at bytes 13 to 15 of a word, a
+       skip column next and 0x33 at byte 0 of the word after it, then the
+       rest of a 20- to 40-byte packet. The whole pattern in one word with a
+       skip or an alignment symbol after its first, second or third byte.
+       Each case is followed by a good packet. The column case is then sent
+       12 times with ``rx_clk`` 1% fast and a column about every 107 words, so
+       that some of the columns are dropped.
+     - Each such packet passes, and the good packet after it takes its own
+       expected packet. The run prints how many of the 12 columns each port
+       dropped.
+     - Receive data, Packets
+   * - ``start_late``
+     - Port 0 at +300 ppm with lanes 0, 1 and 3 six words behind lane 2, a
+       skip column about every 2,900 words, ``SOP0`` the single control
+       symbol 0xFB, packets of 1 to 40 bytes at byte 0, 30 words apart. The
+       first beat of each packet's expected packet is transferred d cycles
+       after the ``rx_clk`` edge at which the packet's first word was at the
+       pins, d from -16 to +18, twice in each of three sweeps. In the first,
+       each start finds the packet before it queued and carries its bytes.
+       In the second it carries its own bytes, so it is compared with the
+       packet before it. In the third the queue is empty at each start, and
+       each packet with d of -6 or more is sent again 30 words later. Then
+       the three sweeps again with port 0 at +100 ppm and no skew.
+     - Every result, reason and record, the flag bound of 15 cycles from the
+       pins, no overflow and the lock kept. A beat taken 7 or more cycles
+       before the edge is in time, one taken 12 or more after it is too late
+       for the start, which fails as unexpected. An open start may pass only
+       if each beat was written by the cycle after the read of the word that
+       holds the beat's first byte.
+     - Order where requests meet, Result timing
+   * - ``axil_reset``
+     - A write of 0x55 to ``LOST_RUN`` of port 0 and a read of ``ID``, each
+       offered so that the slave raises its readies at ``cfg_clk`` edge E-1,
+       with a 10 ns ``core_rst_n`` pulse that falls 200 ps before edge E.
+       The master samples the slave at each ``cfg_clk`` edge through 0.4 ns
+       of wire. Then the same with the pin falling 100 ps after edge E-1.
+     - Every handshake that the master sees is answered once, within 300 ns,
+       with OKAY and the ID value for the read, and ``LOST_RUN`` then reads
+       0x55. No response comes before the handshake. A write that the
+       master did not see taken is held until it is.
+     - AXI4-Lite, Resets
 
 DR-6, DR-12 and DR-14 concern the floorplan, hold buffers and cell count, and
 are covered by flow runs, not by the bench. The RTL's own assertions, which
@@ -707,10 +783,11 @@ The following is not checked:
 * The exact ``SKIP_DROPS`` count, which depends on the buffer fill. Only its
   upper bound is checked.
 * Which records a log read makes a port drop. Only their number is checked.
-* A skip column directly after a word in which a start pattern begins in its
-  last three bytes, because the pattern would then depend on whether the
-  column is dropped. The bench never sends one. A column directly before
-  such a word is tested.
+* Which way an open start of ``start_late`` goes, with its first beat
+  transferred between 6 cycles before and 11 cycles after the edge of its
+  word. The interface specification does not fix that boundary, so a pass,
+  an unexpected start and a late one are all accepted, as long as the
+  repeat of its bytes, the counts and the records agree with it.
 * How many aligner holds the buffers absorb between skip columns. The
   interface specification does not say, and six holds without a column
   overflow a port at +300 ppm with 3 words of skew, so the bench sends a
