@@ -283,8 +283,9 @@ No port takes a transfer while the logic behind it is in reset.
      - Empties every expected-packet queue, start FIFO and fail-log FIFO,
        sets both log levels to 0, clears the counters, packet numbers and
        ``STATUS`` of every port, ends every packet in progress and restarts
-       deskew. ``axisN_tready`` falls with the pin, as do ``axil_awready``,
-       ``axil_wready`` and ``axil_arready``, which stay low until the release
+       deskew. ``axisN_tready`` falls with the pin and stays low until the
+       release has reached the queue. ``axil_awready``, ``axil_wready`` and
+       ``axil_arready`` also fall with the pin and stay low until the release
        has reached the ``cfg_clk`` side. Register values are kept.
    * - ``cfg_rst_n``
      - Returns every register to its reset value, so every port is disabled

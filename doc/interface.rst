@@ -467,7 +467,8 @@ transfer while the logic behind it is in reset.
      - Empties every queue and start FIFO, every fail-log FIFO, and sets both
        log levels to 0. Clears counters, packet numbers, ``STATUS`` and the
        packet in progress of every port, and restarts deskew. ``axisN_tready``
-       falls with the pin. ``axil_awready``, ``axil_wready`` and
+       falls with the pin and stays 0 until the release has reached the
+       queue. ``axil_awready``, ``axil_wready`` and
        ``axil_arready`` also fall with the pin and stay low until the release
        has reached the ``cfg_clk`` side. A log read that the slave took before
        the pin fell ends with SLVERR and data 0, unless its data had already

@@ -81,6 +81,7 @@ module benxi_pcu (
   // resets
   logic [3:0]         port_rst_n;
   logic [3:0]         queue_rst_n;
+  logic [3:0]         queue_early_rst_n;
   logic [1:0]         log_rst_n;
   logic               bridge_rst_n;
   logic               core_pin_sync_n;
@@ -188,17 +189,18 @@ module benxi_pcu (
 
   // reset synchronizers and tree
   pcu_reset_ctrl u_reset (
-    .core_clk        (core_clk),
-    .cfg_clk         (cfg_clk),
-    .core_rst_pin_n  (core_rst_n),
-    .cfg_rst_pin_n   (cfg_rst_n),
-    .port_rst_n      (port_rst_n),
-    .queue_rst_n     (queue_rst_n),
-    .log_rst_n       (log_rst_n),
-    .bridge_rst_n    (bridge_rst_n),
-    .core_pin_sync_n (core_pin_sync_n),
-    .core_alive      (core_alive),
-    .cfg_rst_n       (cfg_rst_sync_n)
+    .core_clk          (core_clk),
+    .cfg_clk           (cfg_clk),
+    .core_rst_pin_n    (core_rst_n),
+    .cfg_rst_pin_n     (cfg_rst_n),
+    .port_rst_n        (port_rst_n),
+    .queue_rst_n       (queue_rst_n),
+    .queue_early_rst_n (queue_early_rst_n),
+    .log_rst_n         (log_rst_n),
+    .bridge_rst_n      (bridge_rst_n),
+    .core_pin_sync_n   (core_pin_sync_n),
+    .core_alive        (core_alive),
+    .cfg_rst_n         (cfg_rst_sync_n)
   );
 
   // gather the streams by port
@@ -215,6 +217,7 @@ module benxi_pcu (
   pcu_stream_intake u_intake0 (
     .clk         (core_clk),
     .rst_n       (queue_rst_n[0]),
+    .early_rst_n (queue_early_rst_n[0]),
     .rst_pin_n   (core_rst_n),
     .scan_en     (scan_en),
     .axis_tvalid (axis_tvalid[0]),
@@ -294,6 +297,7 @@ module benxi_pcu (
   pcu_stream_intake u_intake1 (
     .clk         (core_clk),
     .rst_n       (queue_rst_n[1]),
+    .early_rst_n (queue_early_rst_n[1]),
     .rst_pin_n   (core_rst_n),
     .scan_en     (scan_en),
     .axis_tvalid (axis_tvalid[1]),
@@ -373,6 +377,7 @@ module benxi_pcu (
   pcu_stream_intake u_intake2 (
     .clk         (core_clk),
     .rst_n       (queue_rst_n[2]),
+    .early_rst_n (queue_early_rst_n[2]),
     .rst_pin_n   (core_rst_n),
     .scan_en     (scan_en),
     .axis_tvalid (axis_tvalid[2]),
@@ -452,6 +457,7 @@ module benxi_pcu (
   pcu_stream_intake u_intake3 (
     .clk         (core_clk),
     .rst_n       (queue_rst_n[3]),
+    .early_rst_n (queue_early_rst_n[3]),
     .rst_pin_n   (core_rst_n),
     .scan_en     (scan_en),
     .axis_tvalid (axis_tvalid[3]),

@@ -10,6 +10,7 @@ module pcu_reset_ctrl (
   // the last of them inside the partition for port_rst_n
   output logic [3:0] port_rst_n,
   output logic [3:0] queue_rst_n,
+  output logic [3:0] queue_early_rst_n,
   output logic [1:0] log_rst_n,
   output logic       bridge_rst_n,
 
@@ -62,6 +63,13 @@ module pcu_reset_ctrl (
   (* keep *) always_ff @(posedge core_clk) queue_rst_n <= queue_region_n;
   (* keep *) always_ff @(posedge core_clk) log_rst_n <= log_region_n;
   (* keep *) always_ff @(posedge core_clk) bridge_rst_n <= bridge_region_n;
+
+  // Show each intake the reset while it is still in the stages ahead of
+  // queue_rst_n, so that its TREADY stays low from the synchronizer on.
+  assign queue_early_rst_n[0] = core_pin_sync_n & west_rst_n & queue_region_n[0];
+  assign queue_early_rst_n[1] = core_pin_sync_n & west_rst_n & queue_region_n[1];
+  assign queue_early_rst_n[2] = core_pin_sync_n & east_rst_n & queue_region_n[2];
+  assign queue_early_rst_n[3] = core_pin_sync_n & east_rst_n & queue_region_n[3];
 
   // Hold core_alive low for at least two core cycles, so that a core reset
   // of a single cycle is still seen at a cfg_clk edge.

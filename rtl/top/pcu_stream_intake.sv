@@ -3,6 +3,7 @@
 module pcu_stream_intake (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         early_rst_n,
   input  logic         rst_pin_n,
   input  logic         scan_en,
 
@@ -53,8 +54,8 @@ module pcu_stream_intake (
   logic [7:0]  start_entry [16];
 
   // Gate TREADY with the raw pin, so that it falls with core_rst_n before
-  // the synchronized reset arrives. A beat taken internally in that window
-  // is erased by the reset that follows.
+  // the synchronized reset arrives. A beat that the intake counts in that
+  // window is erased by the reset that follows.
   assign axis_tready = tready_q & rst_pin_n;
 
   // Land every stream input in a register before any decision reads it.
@@ -178,12 +179,14 @@ module pcu_stream_intake (
   assign start_claim     = start_total + 5'(push) + 5'(tready_q & first_next);
   assign start_full_next = start_claim >= 5'd16;
 
-  // compute TREADY for the next cycle
+  // Compute TREADY for the next cycle. It is also held low while the core
+  // reset is in the tree ahead of rst_n, because after a short pulse the
+  // pin is high again before the reset has reached this block.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tready_q <= 1'b0;
     end else begin
-      tready_q <= ~queue_full_next & ~start_full_next;
+      tready_q <= ~queue_full_next & ~start_full_next & early_rst_n;
     end
   end
 
