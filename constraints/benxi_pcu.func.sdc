@@ -81,10 +81,11 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[5]}]
 
 # Asynchronous resets
 # The reset pins are asynchronous, and their input delays only anchor the paths
-# to the ready and valid outputs, which fall with the pin. core_rst_n and
-# cfg_rst_n get 100 ps on cfg_clk, whose edges coincide with every other
-# core_clk edge. That leaves 370 ps to axis*_tready and 840 ps to the register
-# interface's outputs, where a core_clk anchor would leave less than nothing.
+# to the outputs that fall with the pin, axis*_tready for core_rst_n and the
+# register interface's readies and valids for cfg_rst_n. Both pins get 100 ps
+# on cfg_clk, whose edges coincide with every other core_clk edge. That leaves
+# 370 ps to axis*_tready and 840 ps to the register interface's outputs, where
+# a core_clk anchor would leave less than nothing.
 set_input_delay {*}$cfg_outside -max 100 [get_ports {core_rst_n cfg_rst_n}]
 set_input_delay {*}$cfg_outside -min 0 [get_ports {core_rst_n cfg_rst_n}]
 set_input_delay -clock rx_clk0 0 [get_ports rx_rst_n0]

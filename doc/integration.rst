@@ -247,9 +247,9 @@ In ``shift`` the functional ports keep their functional budgets, the PHY
 data counted from the mean arrival of their clock like every other port.
 The reset pins are asynchronous. Their paths into registers are bounded at
 800 ps without clock latency and have no hold check, and their input delay
-only anchors the paths to the ready and valid outputs, which fall with the
-pin. That leaves 370 ps from ``core_rst_n`` to ``axisN_tready``, and 840 ps
-from either reset to the AXI4-Lite outputs.
+only anchors the paths to the outputs that fall with the pin. That leaves
+370 ps from ``core_rst_n`` to ``axisN_tready``, and 840 ps from ``cfg_rst_n``
+to the AXI4-Lite outputs. ``core_rst_n`` has no path to the AXI4-Lite outputs.
 
 
 Resets
@@ -285,8 +285,9 @@ No port takes a transfer while the logic behind it is in reset.
        ``STATUS`` of every port, ends every packet in progress and restarts
        deskew. ``axisN_tready`` falls with the pin and stays low until the
        release has reached the queue. ``axil_awready``, ``axil_wready`` and
-       ``axil_arready`` also fall with the pin and stay low until the release
-       has reached the ``cfg_clk`` side. Register values are kept.
+       ``axil_arready`` are low from the third ``cfg_clk`` edge after the pin
+       falls until the release has reached the ``cfg_clk`` side, and every
+       access taken before then is answered. Register values are kept.
    * - ``cfg_rst_n``
      - Returns every register to its reset value, so every port is disabled
        and ends its packet in progress. ``axil_bvalid`` and ``axil_rvalid``

@@ -468,13 +468,17 @@ transfer while the logic behind it is in reset.
        log levels to 0. Clears counters, packet numbers, ``STATUS`` and the
        packet in progress of every port, and restarts deskew. ``axisN_tready``
        falls with the pin and stays 0 until the release has reached the
-       queue. ``axil_awready``, ``axil_wready`` and
-       ``axil_arready`` also fall with the pin and stay low until the release
-       has reached the ``cfg_clk`` side. A log read that the slave took before
-       the pin fell ends with SLVERR and data 0, unless its data had already
-       reached the ``cfg_clk`` side, in which case it ends with OKAY. Register values on
-       ``cfg_clk`` are kept. A packet that arrives during reset is lost, and
-       the elastic buffers are empty after the reset.
+       queue. ``axil_awready``, ``axil_wready`` and ``axil_arready`` are 0
+       from the third ``cfg_clk`` edge after the pin falls until the release
+       has reached the ``cfg_clk`` side. Every access taken before then is
+       answered. A write takes effect and ends with OKAY. A register read ends
+       with OKAY, and a counter or status field in it holds either its value
+       from before the reset or its reset value. A log read that has not been
+       answered when the pin falls ends with SLVERR and data 0, unless its
+       data had already reached the ``cfg_clk`` side, in which case it ends
+       with OKAY. Register values on ``cfg_clk`` are kept. A packet that
+       arrives during reset is lost, and the elastic buffers are empty after
+       the reset.
    * - ``cfg_rst_n``
      - Returns every register to its reset value, so every port is disabled
        and ends its packet in progress. ``axil_bvalid`` and ``axil_rvalid``

@@ -84,7 +84,6 @@ module benxi_pcu (
   logic [3:0]         queue_early_rst_n;
   logic [1:0]         log_rst_n;
   logic               bridge_rst_n;
-  logic               core_pin_sync_n;
   logic               core_alive;
   logic               cfg_rst_sync_n;
 
@@ -198,7 +197,6 @@ module benxi_pcu (
     .queue_early_rst_n (queue_early_rst_n),
     .log_rst_n         (log_rst_n),
     .bridge_rst_n      (bridge_rst_n),
-    .core_pin_sync_n   (core_pin_sync_n),
     .core_alive        (core_alive),
     .cfg_rst_n         (cfg_rst_sync_n)
   );
@@ -781,8 +779,6 @@ module benxi_pcu (
     .rst_n           (cfg_rst_sync_n),
     .scan_en         (scan_en),
     .cfg_rst_pin_n   (cfg_rst_n),
-    .core_rst_pin_n  (core_rst_n),
-    .core_pin_sync_n (core_pin_sync_n),
     .core_alive      (core_alive),
     .core_ready      (bridge_rst_n),
     .axil_awaddr     (axil_awaddr),

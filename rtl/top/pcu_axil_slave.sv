@@ -5,10 +5,8 @@ module pcu_axil_slave (
   input  logic        rst_n,
   input  logic        scan_en,
 
-  // raw reset pins, and the core reset as seen from core_clk
+  // raw register reset pin, and the core reset as seen from core_clk
   input  logic        cfg_rst_pin_n,
-  input  logic        core_rst_pin_n,
-  input  logic        core_pin_sync_n,
   input  logic        core_alive,
   input  logic        core_ready,
 
@@ -56,21 +54,20 @@ module pcu_axil_slave (
   logic        take_write;
   logic        awready_q;
   logic        bvalid_q;
-  logic        bvalid_first;
-  logic        bvalid_hold;
   logic        write_clk;
   logic        read_idle;
   logic        take_read;
   logic        arready_q;
   logic        read_taken;
   logic        read_is_log;
-  logic        read_confirm;
   logic        log_wait;
   logic        rvalid_q;
   logic        read_clk;
 
-  // Take no transfer until the core logic is out of reset and the core pin
-  // is seen high.
+  // Take no transfer until the core logic is out of reset, and none from the
+  // cycle in which the core reset leaves its synchronizer. core_alive stays
+  // low from then until the tree has released, which core_ok alone misses
+  // at the start of the reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_ok <= 1'b0;
@@ -79,28 +76,21 @@ module pcu_axil_slave (
     end
   end
 
-  assign can_take = core_ok & core_pin_sync_n;
+  assign can_take = core_ok & core_alive;
 
-  // The readies fall with either reset pin. The pin is not sampled here, so
-  // a handshake is confirmed one cycle later from core_pin_sync_n, which
-  // then shows the core pin as it was at the handshake edge. A transfer
-  // that the master saw refused is dropped there and offered again.
-  assign axil_awready = awready_q & cfg_rst_pin_n & core_rst_pin_n;
-  assign axil_wready  = awready_q & cfg_rst_pin_n & core_rst_pin_n;
-  assign axil_arready = arready_q & cfg_rst_pin_n & core_rst_pin_n;
+  // Drive the readies and valids from registers, gated by the raw cfg_rst_n
+  // pin only. The core reset reaches them through can_take, so the master
+  // sees exactly the handshake that this block answers.
+  assign axil_awready = awready_q & cfg_rst_pin_n;
+  assign axil_wready  = awready_q & cfg_rst_pin_n;
+  assign axil_arready = arready_q & cfg_rst_pin_n;
+  assign axil_bvalid  = bvalid_q & cfg_rst_pin_n;
   assign axil_rvalid  = rvalid_q & cfg_rst_pin_n;
   assign axil_bresp   = RESP_OKAY;
-
-  // Show bvalid in the cycle after the handshake, masked by the core pin
-  // while the handshake is not yet confirmed. Whether the master saw it at
-  // the end of that cycle is known one cycle later, so after a bready there
-  // it is hidden for one cycle and then either ended or shown again.
-  assign axil_bvalid = bvalid_q & cfg_rst_pin_n & (core_rst_pin_n | ~bvalid_first) & ~bvalid_hold;
 
   // write channel
   assign write_idle = ~awready_q & ~bvalid_q;
   assign take_write = write_idle & axil_awvalid & axil_wvalid & can_take;
-  assign write_en   = bvalid_first & core_pin_sync_n;
 
   pcu_clock_gate u_write_gate (
     .clk       (clk),
@@ -115,22 +105,17 @@ module pcu_axil_slave (
     write_strb <= axil_wstrb;
   end
 
+  // write the register in the cycle after the handshake
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      awready_q    <= 1'b0;
-      bvalid_q     <= 1'b0;
-      bvalid_first <= 1'b0;
-      bvalid_hold  <= 1'b0;
+      awready_q <= 1'b0;
+      write_en  <= 1'b0;
+      bvalid_q  <= 1'b0;
     end else begin
-      awready_q    <= take_write;
-      bvalid_first <= awready_q;
-      bvalid_hold  <= bvalid_first & core_pin_sync_n & axil_bready;
+      awready_q <= take_write;
+      write_en  <= awready_q;
       if (awready_q) begin
         bvalid_q <= 1'b1;
-      end else if (bvalid_first) begin
-        bvalid_q <= core_pin_sync_n;
-      end else if (bvalid_hold) begin
-        bvalid_q <= ~core_pin_sync_n;
       end else if (axil_bready) begin
         bvalid_q <= 1'b0;
       end
@@ -138,10 +123,9 @@ module pcu_axil_slave (
   end
 
   // read channel
-  assign read_idle    = ~arready_q & ~read_taken & ~rvalid_q & ~log_wait;
-  assign take_read    = read_idle & axil_arvalid & can_take;
-  assign read_is_log  = read_addr[12];
-  assign read_confirm = read_taken & core_pin_sync_n;
+  assign read_idle   = ~arready_q & ~read_taken & ~rvalid_q & ~log_wait;
+  assign take_read   = read_idle & axil_arvalid & can_take;
+  assign read_is_log = read_addr[12];
 
   pcu_clock_gate u_read_gate (
     .clk       (clk),
@@ -154,8 +138,7 @@ module pcu_axil_slave (
     read_addr <= axil_araddr[12:2];
   end
 
-  // Start a log read at the handshake, before it is confirmed, to meet the
-  // four-cycle answer. A read that is then dropped only costs a RAM cycle.
+  // start a log read in the cycle after the handshake
   assign log_request = read_taken & read_is_log;
 
   always_ff @(posedge clk) begin
@@ -169,16 +152,16 @@ module pcu_axil_slave (
     end else begin
       arready_q  <= take_read;
       read_taken <= arready_q;
-      if (read_confirm & ~read_is_log) begin
+      if (read_taken & ~read_is_log) begin
         rvalid_q   <= 1'b1;
         axil_rdata <= read_data;
         axil_rresp <= RESP_OKAY;
-      end else if ((read_confirm | log_wait) & read_is_log & ~core_alive) begin
+      end else if ((read_taken | log_wait) & read_is_log & ~core_alive) begin
         log_wait   <= 1'b0;
         rvalid_q   <= 1'b1;
         axil_rdata <= 32'd0;
         axil_rresp <= RESP_SLVERR;
-      end else if (read_confirm) begin
+      end else if (read_taken) begin
         log_wait <= 1'b1;
       end else if (log_wait & log_done) begin
         log_wait   <= 1'b0;

@@ -15,13 +15,13 @@ module pcu_reset_ctrl (
   output logic       bridge_rst_n,
 
   // core reset as the register block sees it
-  output logic       core_pin_sync_n,
   output logic       core_alive,
 
   // cfg_clk reset
   output logic       cfg_rst_n
 );
 
+  logic core_pin_sync_n;
   logic west_rst_n;
   logic east_rst_n;
   logic alive_q;
