@@ -291,8 +291,9 @@ No port takes a transfer while the logic behind it is in reset.
    * - ``cfg_rst_n``
      - Returns every register to its reset value, so every port is disabled
        and ends its packet in progress. ``axil_bvalid`` and ``axil_rvalid``
-       fall with the pin, and the response in progress is lost. Queues, logs
-       and counters are kept.
+       fall with the pin, the response in progress is lost, and the ready
+       and valid outputs stay low until the release. Queues, logs and
+       counters are kept.
    * - ``rx_rst_nN``
      - Resets the receive side of port N. The port treats its elastic
        buffers as empty, ends its packet in progress and deskews again after

@@ -483,8 +483,8 @@ transfer while the logic behind it is in reset.
      - Returns every register to its reset value, so every port is disabled
        and ends its packet in progress. ``axil_bvalid`` and ``axil_rvalid``
        fall with the pin, the response in progress is lost, and the ready
-       outputs stay low until the release. Queues, logs and counters are
-       kept.
+       and valid outputs stay low until the release, also after a pulse of
+       two ``cfg_clk`` cycles. Queues, logs and counters are kept.
    * - ``rx_rst_nN``
      - Resets the receive side of port N. The port treats its elastic buffers
        as empty from then on, ends its packet in progress, and deskews again

@@ -78,14 +78,16 @@ module pcu_axil_slave (
 
   assign can_take = core_ok & core_alive;
 
-  // Drive the readies and valids from registers, gated by the raw cfg_rst_n
-  // pin only. The core reset reaches them through can_take, so the master
-  // sees exactly the handshake that this block answers.
-  assign axil_awready = awready_q & cfg_rst_pin_n;
-  assign axil_wready  = awready_q & cfg_rst_pin_n;
-  assign axil_arready = arready_q & cfg_rst_pin_n;
-  assign axil_bvalid  = bvalid_q & cfg_rst_pin_n;
-  assign axil_rvalid  = rvalid_q & cfg_rst_pin_n;
+  // Drive the readies and valids from registers, gated by the cfg_clk reset
+  // only. The raw cfg_rst_n pin drops them at once, and the synchronized
+  // reset keeps them low after a short pulse until the registers are reset.
+  // The core reset reaches them through can_take, so the master sees
+  // exactly the handshake that this block answers.
+  assign axil_awready = awready_q & cfg_rst_pin_n & rst_n;
+  assign axil_wready  = awready_q & cfg_rst_pin_n & rst_n;
+  assign axil_arready = arready_q & cfg_rst_pin_n & rst_n;
+  assign axil_bvalid  = bvalid_q & cfg_rst_pin_n & rst_n;
+  assign axil_rvalid  = rvalid_q & cfg_rst_pin_n & rst_n;
   assign axil_bresp   = RESP_OKAY;
 
   // write channel
