@@ -260,7 +260,7 @@ two-flop synchronizer in its own domain. Every flop has a synchronous reset,
 so the clocks must run while a reset is low. A reset pulse must last at least
 two ``cfg_clk`` cycles. The ``cfg_clk`` and receive logic leaves reset on the
 second or third edge of its clock after the pin rises, and every ``core_clk``
-register of both levels on the fourth or fifth ``core_clk`` edge.
+register of both levels on the fifth or sixth ``core_clk`` edge.
 
 The resets need no order between them. At power-up, hold all six low with
 every clock running, then release them. A receive side that leaves reset

@@ -452,8 +452,8 @@ Resets
 Every reset pin is asynchronous, active low, and synchronized in its own
 domain. The ``cfg_clk`` and receive logic leaves reset on the second or third
 edge of its clock after the pin rises. The ``core_clk`` reset is then
-distributed through two more register stages, so every ``core_clk`` register
-at both levels leaves reset in the same cycle, on the fourth or fifth edge.
+distributed through three more register stages, so every ``core_clk`` register
+at both levels leaves reset in the same cycle, on the fifth or sixth edge.
 A reset pulse must last at least two ``cfg_clk`` cycles. No port takes a
 transfer while the logic behind it is in reset.
 
