@@ -247,9 +247,9 @@ In ``shift`` the functional ports keep their functional budgets, the PHY
 data counted from the mean arrival of their clock like every other port.
 The reset pins are asynchronous. Their paths into registers are bounded at
 800 ps without clock latency and have no hold check, and their input delay
-only anchors the paths to the ready and valid outputs, which fall with the
-pin. That leaves 370 ps from ``core_rst_n`` to ``axisN_tready``, and 840 ps
-from either reset to the AXI4-Lite outputs.
+only anchors the paths to the outputs that fall with the pin. That leaves
+370 ps from ``core_rst_n`` to ``axisN_tready``, and 840 ps from ``cfg_rst_n``
+to the AXI4-Lite outputs. ``core_rst_n`` has no path to the AXI4-Lite outputs.
 
 
 Resets
@@ -260,7 +260,7 @@ two-flop synchronizer in its own domain. Every flop has a synchronous reset,
 so the clocks must run while a reset is low. A reset pulse must last at least
 two ``cfg_clk`` cycles. The ``cfg_clk`` and receive logic leaves reset on the
 second or third edge of its clock after the pin rises, and every ``core_clk``
-register of both levels on the fourth or fifth ``core_clk`` edge.
+register of both levels on the fifth or sixth ``core_clk`` edge.
 
 The resets need no order between them. At power-up, hold all six low with
 every clock running, then release them. A receive side that leaves reset
@@ -283,14 +283,17 @@ No port takes a transfer while the logic behind it is in reset.
      - Empties every expected-packet queue, start FIFO and fail-log FIFO,
        sets both log levels to 0, clears the counters, packet numbers and
        ``STATUS`` of every port, ends every packet in progress and restarts
-       deskew. ``axisN_tready`` falls with the pin, as do ``axil_awready``,
-       ``axil_wready`` and ``axil_arready``, which stay low until the release
-       has reached the ``cfg_clk`` side. Register values are kept.
+       deskew. ``axisN_tready`` falls with the pin and stays low until the
+       release has reached the queue. ``axil_awready``, ``axil_wready`` and
+       ``axil_arready`` are low from the third ``cfg_clk`` edge after the pin
+       falls until the release has reached the ``cfg_clk`` side, and every
+       access taken before then is answered. Register values are kept.
    * - ``cfg_rst_n``
      - Returns every register to its reset value, so every port is disabled
        and ends its packet in progress. ``axil_bvalid`` and ``axil_rvalid``
-       fall with the pin, and the response in progress is lost. Queues, logs
-       and counters are kept.
+       fall with the pin, the response in progress is lost, and the ready
+       and valid outputs stay low until the release. Queues, logs and
+       counters are kept.
    * - ``rx_rst_nN``
      - Resets the receive side of port N. The port treats its elastic
        buffers as empty, ends its packet in progress and deskews again after
