@@ -275,9 +275,10 @@ module pcu_aligner (
   end
 
   // A split hit's first beat is read one cycle late, so its first word
-  // must not reach the compare stage in the cycle that brings it.
+  // must not reach the compare stage in the cycle that brings it. A hit
+  // without a start reads no beat and is not held.
   assign head_blocked = (queue_count == 2'd0) && (forced_valid[2:0] == 3'b000)
-                     && forced_valid[3] && a1_split;
+                     && forced_valid[3] && a1_split && a1_ref_ok;
   assign emit_head    = (list_count != 3'd0) && !head_blocked;
 
   // Update the accumulator
@@ -330,7 +331,7 @@ module pcu_aligner (
                       offset_next, unsent_next, acc_next);
     end
     emit_partial = (list_count == 3'd0) && open_next && (unsent_next != 16'd0)
-                && !(consume && a1_first && a1_split);
+                && !(consume && a1_first && a1_split && a1_ref_ok);
   end
 
   always_comb begin

@@ -83,6 +83,7 @@ module pcu_tracker (
   logic [7:0]   start_in_ptr;
   logic         start_ready_d;
   logic         start_push;
+  logic [2:0]   start_count;
   logic [7:0]   start_entry [START_DEPTH];
 
   // read requests in flight, one stage per cycle of the queue read
@@ -235,19 +236,30 @@ module pcu_tracker (
   // Keep the starts in order, oldest at entry 0
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      queue_count    <= 3'd0;
+      start_count    <= 3'd0;
       xq_start_ready <= 1'b0;
     end else begin
-      queue_count <= queue_count - 3'(queue_pops) + 3'(start_push);
+      start_count <= start_count - 3'(queue_pops) + 3'(start_push);
       // Ready assumes a transfer in this cycle, so the start that it lets
       // through two cycles later always finds room.
-      xq_start_ready <= (queue_count + 3'(start_push) + 3'(xq_start_ready)) <= 3'(START_DEPTH - 1);
+      xq_start_ready <= (start_count + 3'(start_push) + 3'(xq_start_ready)) <= 3'(START_DEPTH - 1);
+    end
+  end
+
+  // Show S2 only the starts that its word saw in S1. A start that arrives
+  // after a hit's S1 cycle is left for the next hit, so that S1 alone
+  // decides whether a hit takes a start and no first beat is read late.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      queue_count <= 3'd0;
+    end else if (!freeze && !read_stall[0]) begin
+      queue_count <= start_count - 3'(queue_pops);
     end
   end
 
   always_ff @(posedge core_clk) begin
     for (int index = 0; index < START_DEPTH; index++) begin
-      if (start_push && 3'(index) == queue_count - 3'(queue_pops)) begin
+      if (start_push && 3'(index) == start_count - 3'(queue_pops)) begin
         start_entry[index] <= start_in_ptr;
       end else if (index + int'(queue_pops) < START_DEPTH) begin
         start_entry[index] <= start_entry[index + int'(queue_pops)];
@@ -260,7 +272,7 @@ module pcu_tracker (
 
   // Predict the start of a hit in S1 from the hit now in S2
   assign predict_ptr = s2_word_hit ? start_entry[1] : start_entry[0];
-  assign predict_ok  = queue_count > {2'd0, s2_word_hit};
+  assign predict_ok  = start_count > {2'd0, s2_word_hit};
 
   // Choose this cycle's read: a first beat from S2, then one from S1, then
   // the next beat of the packet being read
@@ -320,12 +332,13 @@ module pcu_tracker (
   end
 
   // Stall S1 and S2 for a cycle when a first beat is due from S2 while the
-  // packet being read still lacks a read, so that both fit on the port
+  // packet being read still lacks a read, so that both fit on the port. A
+  // hit that finds no start reads nothing and never stalls.
   always_comb begin
     if (freeze || read_stall[0]) begin
-      s2_pending_next = s2_word_pending;
+      s2_pending_next = s2_word_pending && queue_count != 3'd0;
     end else begin
-      s2_pending_next = s1_hit_split || (s1_hit_direct && !read_direct);
+      s2_pending_next = predict_ok && (s1_hit_split || (s1_hit_direct && !read_direct));
     end
     stall_next = s2_pending_next && deficit_next > 3'sd0 && can_read_ahead;
   end
@@ -857,7 +870,8 @@ module pcu_tracker (
 
   // The start queue never overfills
   start_queue_check: assert property (@(posedge core_clk)
-    !checks_on || !core_reset_n || (queue_count <= 3'(START_DEPTH) && 3'(queue_pops) <= queue_count));
+    !checks_on || !core_reset_n || (start_count <= 3'(START_DEPTH) && queue_count <= start_count
+                                    && 3'(queue_pops) <= queue_count));
 
   // A read decided in cycle s is in the request register in s+1 and its
   // beat reaches C1 in s+4, the four-cycle queue read
