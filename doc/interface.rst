@@ -509,9 +509,21 @@ Order where requests meet
    * - Beat offered with the queue full or 16 packets queued
      - ``tready`` is 0 and the beat waits.
    * - Packet start with no expected packet queued
-     - The packet fails as unexpected and takes no expected packet.
+     - The packet fails as unexpected and takes no expected packet. The port
+       decides this in cycle E+1, the cycle after it reads the start's word
+       (see Result timing), or later by each cycle that it holds its read
+       then. An expected packet with no other queued ahead of it counts for
+       that decision when its first beat was transferred no later than the
+       ``core_clk`` edge that begins cycle E-3. A first beat transferred by
+       the ``rx_clkN`` edge at which the start's word was at the pins is
+       therefore always in time, and one transferred 3 or more cycles after
+       that edge is in time only when the port holds its read. An expected
+       packet that misses a start stays queued for the next one.
    * - Packet needs a beat not yet written
-     - The packet fails as late. The beat is not awaited.
+     - The packet fails as late. The beat is not awaited. The first beat of a
+       packet that its start takes has always been written. Beat b of the
+       packet is written in time when it was transferred no later than the
+       edge that begins cycle E+1+b of the start's word, its earliest read.
    * - Queue empties and fills in one cycle
      - A beat written in cycle t can be read from cycle t+3.
    * - Reset during a transfer
