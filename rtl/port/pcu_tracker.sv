@@ -873,6 +873,18 @@ module pcu_tracker (
     !checks_on || !core_reset_n || (start_count <= 3'(START_DEPTH) && queue_count <= start_count
                                     && 3'(queue_pops) <= queue_count));
 
+  // A first beat is read from S2 only for a hit that found its start in S1
+  logic s1_found_start;
+
+  always_ff @(posedge core_clk) begin
+    if (!freeze && !read_stall[0]) begin
+      s1_found_start <= predict_ok;
+    end
+  end
+
+  late_start_check: assert property (@(posedge core_clk)
+    !checks_on || !core_reset_n || !s2_read_request || s1_found_start);
+
   // A read decided in cycle s is in the request register in s+1 and its
   // beat reaches C1 in s+4, the four-cycle queue read
   logic [2:0] request_history;
