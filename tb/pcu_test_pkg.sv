@@ -29,6 +29,7 @@ package pcu_test_pkg;
       case (name)
         "workload": return 30000;
         "fail_log": return 30000;
+        "start_late": return 40000;
         default: return 25000;
       endcase
     endfunction
@@ -45,6 +46,9 @@ package pcu_test_pkg;
         "packet_ends": packet_ends();
         "queues": queues();
         "fail_log": fail_log();
+        "reset_pulse": reset_pulse();
+        "sop_fill": sop_fill();
+        "start_late": start_late();
         default: bench_error($sformatf("unknown run %s", name));
       endcase
     endtask
@@ -1485,6 +1489,402 @@ package pcu_test_pkg;
         gates[gate[port]] = 1'b1;
       end
     endtask
+
+    // Short core_rst_n pulses, seen low by 4, 5, 6 and 16 core_clk edges,
+    // each with the first beat of the next expected packet offered on every
+    // port from the cycle the pin falls until it is taken. No logic leaves
+    // reset before the fourth edge after the rise, so tready must stay low
+    // until then, and the beat must be the first one queued after the reset.
+    task reset_pulse();
+      int edges [6] = '{4, 5, 6, 16, 4, 5};
+      expected_packet first [4];
+      packet_options options;
+      realtime rise_time;
+
+      note("reset_pulse: short core_rst_n pulses with a beat offered across each");
+      setup(300.0, -300.0, 300.0, -300.0, 3);
+      env.resets.release_edges = 4;
+      foreach (edges[round]) begin
+        for (int port = 0; port < 4; port++) repeat (2) env.send_random(port, 16, 120, 0);
+        env.drain(4000);
+
+        // Fall in either core_clk cycle of a cfg_clk cycle
+        do @(sample_event); while (cfg_cycle_start == round[0]);
+        for (int port = 0; port < 4; port++) begin
+          first[port] = env.new_expected(port, 0, 48, 10);
+          env.axis[port].push_packet(first[port]);
+        end
+
+        // Offer a register read from the same drive point
+        side_response = 2'b11;
+        side_data = '0;
+        if (round % 2 == 1) begin
+          fork
+            side_read(ID_ADDRESS);
+          join_none
+        end
+        env.drive_point_ahead();
+        env.core_reset_level = 1'b0;
+        note($sformatf("reset_pulse: round %0d, core_rst_n falls at %0.1f ns", round, $realtime + 0.05 * core_period));
+        for (int port = 0; port < 4; port++) env.models[port].reset();
+        env.edges(edges[round]);
+        env.drive_point_ahead();
+        env.core_reset_level = 1'b1;
+        rise_time = $realtime + 0.05 * core_period;
+        note($sformatf("reset_pulse: round %0d, core_rst_n low for %0d edges", round, edges[round]));
+        env.cycles(40);
+
+        // The beat held across the pulse is taken once the release is through
+        for (int port = 0; port < 4; port++) begin
+          if (first[port].accepted_beats == 0) begin
+            bench_error($sformatf("reset_pulse: port %0d beat offered across the pulse never taken", port));
+          end else if (first[port].accept_time[0] < rise_time + 4.0 * core_period) begin
+            bench_error($sformatf("reset_pulse: port %0d took its beat %0.1f cycles after core_rst_n rose",
+                                  port, (first[port].accept_time[0] - rise_time) / core_period));
+          end
+        end
+        while (env.axil.read_busy) env.cycles(1);
+        if (round % 2 == 1 && (side_response != OKAY || side_data != ID_VALUE)) begin
+          bench_error($sformatf("reset_pulse: read of ID across the pulse gave rresp %b data %h",
+                                side_response, side_data));
+        end
+        for (int port = 0; port < 4; port++) env.check_status(port, 4'h0, 1'b0);
+
+        // Deskew again; the beat held across the pulse is the first packet's
+        for (int port = 0; port < 4; port++) env.lock(port);
+        env.cycles(60);
+        for (int port = 0; port < 4; port++) begin
+          options = new();
+          env.rx[port].jobs.push_back(env.packet_job(port, 0, first[port], options));
+          env.rx[port].jobs.push_back(env.fill_job(16));
+          repeat (2) env.send_random(port, 16, 120, 0);
+        end
+        env.drain(4000);
+      end
+      env.finish_checks();
+    endtask
+
+    // Start patterns with fill among their bytes: FB 55 AA 33 with byte 0 a
+    // control symbol, its first three bytes at the end of a word, a skip
+    // column next and 0x33 at byte 0 of the word after it, and the whole
+    // pattern in one word with a skip or alignment symbol after its first,
+    // second or third byte. Each such packet must pass, and the good packet
+    // after it must take its own expected packet.
+    task sop_fill();
+      bit [31:0] drops_before [4];
+      bit [31:0] drops_after [4];
+      real ppm [4] = '{300.0, -300.0, 300.0, -300.0};
+      int fast [4];
+      int groups_done [4];
+      rx_job job;
+
+      note("sop_fill: start patterns with skip and alignment symbols among their bytes");
+      for (int port = 0; port < 4; port++) begin
+        env.set_ppm(port, ppm[port]);
+        set_skew(port, 3);
+        env.models[port].settings.sop_value[0] = 32'h33AA_55FB;
+        env.models[port].settings.sop_mask[0] = 32'hFFFF_FFFF;
+        env.models[port].settings.sop_flags[0] = 4'b0001;
+        env.models[port].settings.sop_flag_mask[0] = 4'b1111;
+        env.disable_pattern(port, 1);
+      end
+      env.reset_all();
+      env.bring_up(4'hF);
+      for (int port = 0; port < 4; port++) env.axil.read(port_address(port, SKIP_DROPS), drops_before[port]);
+
+      note("sop_fill: pattern split by a skip column, and by one symbol inside a word");
+      for (int port = 0; port < 4; port++) begin
+        for (int round = 0; round < 2; round++) begin
+          split_by_column(port);
+          void'(send_good(port, 0, $urandom_range(80, 16)));
+          for (int after = 1; after <= 3; after++) begin
+            for (int kind = 0; kind < 2; kind++) begin
+              split_by_symbol(port, after, kind == 0 ? env.models[port].settings.skip_code
+                                                     : env.models[port].settings.align_code);
+              void'(send_good(port, 0, $urandom_range(80, 16)));
+            end
+          end
+        end
+      end
+      env.drain(6000);
+      for (int port = 0; port < 4; port++) begin
+        env.axil.read(port_address(port, SKIP_DROPS), drops_after[port]);
+        note($sformatf("sop_fill: port %0d at %0.0f ppm dropped %0d of %0d skip columns", port, ppm[port],
+                       drops_after[port] - drops_before[port], 2));
+        drops_before[port] = drops_after[port];
+      end
+
+      // A receive clock 1% fast with a column every 108 words keeps the
+      // buffers full enough that the columns are dropped
+      note("sop_fill: pattern split by a skip column, rx_clk 1% fast");
+      for (int port = 0; port < 4; port++) begin
+        fast[port] = new_gate();
+        groups_done[port] = new_gate();
+        repeat (6) begin
+          job = new(JOB_SKIP);
+          env.rx[port].jobs.push_back(job);
+          env.rx[port].jobs.push_back(env.idle_job(16 * 4));
+        end
+        job = new(JOB_MARK);
+        job.gate = fast[port];
+        env.rx[port].jobs.push_back(job);
+        env.rx[port].jobs.push_back(env.idle_job(16 * 200));
+        repeat (12) begin
+          split_by_column(port);
+          env.rx[port].jobs.push_back(env.idle_job(16 * 100));
+        end
+        job = new(JOB_MARK);
+        job.gate = groups_done[port];
+        env.rx[port].jobs.push_back(job);
+        repeat (6) begin
+          job = new(JOB_SKIP);
+          env.rx[port].jobs.push_back(job);
+          env.rx[port].jobs.push_back(env.idle_job(16 * 8));
+        end
+      end
+      for (int port = 0; port < 4; port++) begin
+        wait_gate(fast[port], 2000);
+        env.set_ppm(port, 10000.0);
+        env.axil.read(port_address(port, SKIP_DROPS), drops_before[port]);
+      end
+
+      // Count the drops of the twelve columns inside patterns
+      for (int port = 0; port < 4; port++) begin
+        wait_gate(groups_done[port], 4000);
+        env.axil.read(port_address(port, SKIP_DROPS), drops_after[port]);
+        note($sformatf("sop_fill: port %0d at +1%% dropped %0d of the 12 skip columns inside patterns", port,
+                       drops_after[port] - drops_before[port]));
+      end
+      env.drain(4000);
+      for (int port = 0; port < 4; port++) env.set_ppm(port, ppm[port]);
+      for (int port = 0; port < 4; port++) void'(send_good(port, 0, $urandom_range(80, 16)));
+      env.finish_checks();
+      for (int port = 0; port < 4; port++) env.check_status(port, 4'h0, 1'b1);
+    endtask
+
+    // Bytes of a packet that a stream may split anywhere, even in its pattern
+    function rx_job loose_packet(int port, expected_packet packet);
+      rx_job job;
+      packet_options options;
+      options = new();
+      job = env.packet_job(port, 0, packet, options);
+      foreach (job.tokens[i]) job.tokens[i].pattern_tail = 1'b0;
+      return job;
+    endfunction
+
+    // Pattern bytes 0 to 2 at bytes 13 to 15 of a word, a skip column, then
+    // byte 3 at byte 0 of the next word and the rest of the packet
+    function void split_by_column(int port);
+      expected_packet packet;
+      rx_job job;
+      rx_job rest;
+      rx_job column;
+      packet = env.new_expected(port, 0, $urandom_range(40, 20), 10);
+      env.axis[port].push_packet(packet);
+      job = env.offset_job(13);
+      job.idle_only = 1'b1;
+      env.rx[port].jobs.push_back(job);
+      job = loose_packet(port, packet);
+      rest = new(JOB_RAW);
+      while (job.tokens.size() > 3) rest.tokens.push_front(job.tokens.pop_back());
+      column = new(JOB_SKIP);
+      env.rx[port].jobs.push_back(job);
+      env.rx[port].jobs.push_back(column);
+      env.rx[port].jobs.push_back(rest);
+      env.rx[port].jobs.push_back(env.idle_job(32));
+    endfunction
+
+    // The whole pattern inside one word, with one fill symbol after pattern
+    // byte after - 1
+    function void split_by_symbol(int port, int after, bit [7:0] code);
+      expected_packet packet;
+      rx_job job;
+      packet = env.new_expected(port, 0, $urandom_range(40, 20), 10);
+      env.axis[port].push_packet(packet);
+      job = env.offset_job($urandom_range(11));
+      job.idle_only = 1'b1;
+      env.rx[port].jobs.push_back(job);
+      job = loose_packet(port, packet);
+      job.tokens.insert(after, env.rx[port].fill_token(code));
+      env.rx[port].jobs.push_back(job);
+      env.rx[port].jobs.push_back(env.idle_job(32));
+    endfunction
+
+    // Port 0 with each expected packet's first beat transferred d core
+    // cycles after the rx_clk edge at which the packet's first word was at
+    // the pins, d from -16 to +18, twice. SOP0 is the single control symbol
+    // 0xFB, and packets of 1 to 40 bytes start at byte 0, 30 words apart.
+    task start_late();
+      note("start_late: port 0 at +300 ppm, lanes 0, 1 and 3 six words behind lane 2");
+      for (int port = 0; port < 4; port++) begin
+        env.set_ppm(port, 0.0);
+        foreach (env.rx[port].skew[lane]) env.rx[port].skew[lane] = 0;
+      end
+      env.set_ppm(0, 300.0);
+      env.rx[0].skew = '{6, 6, 0, 6};
+      env.models[0].settings.sop_value[0] = 32'h0000_00FB;
+      env.models[0].settings.sop_mask[0] = 32'h0000_00FF;
+      env.models[0].settings.sop_flags[0] = 4'b0001;
+      env.models[0].settings.sop_flag_mask[0] = 4'b0001;
+      env.disable_pattern(0, 1);
+      env.reset_all();
+      env.bring_up(4'h1);
+      note("start_late: each start finds the packet before it queued");
+      start_sweep(2900, 1);
+      note("start_late: each start finds the packet before it queued, and its bytes differ");
+      start_sweep(2900, 2);
+      env.check_status(0, 4'h0, 1'b1);
+      note("start_late: each start finds the queue empty");
+      start_sweep(2900, 0);
+      env.check_status(0, 4'h0, 1'b1);
+
+      note("start_late: port 0 at +100 ppm, no lane skew");
+      env.enable(0, 1'b0);
+      env.models[0].unlock();
+      env.set_ppm(0, 100.0);
+      foreach (env.rx[0].skew[lane]) env.rx[0].skew[lane] = 0;
+      env.enable(0, 1'b1);
+      env.cycles(30);
+      env.lock(0);
+      env.cycles(60);
+      env.check_status(0, 4'h0, 1'b1);
+      start_sweep(2900, 1);
+      start_sweep(2900, 2);
+      env.check_status(0, 4'h0, 1'b1);
+      start_sweep(2900, 0);
+      env.finish_checks();
+      env.check_status(0, 4'h0, 1'b1);
+    endtask
+
+    // One packet for each d, twice. A beat taken 7 or more cycles before the
+    // edge is in time for any design that meets the result timing, and one
+    // taken 12 or more cycles after it comes after the start was judged, so
+    // the start fails as unexpected and the next packet, which repeats its
+    // bytes, takes it. In between the start is open: it may take its packet
+    // or fail as unexpected or late, and the same repeat then either finds
+    // the queue empty or takes the packet left behind.
+    task start_sweep(int column_interval, int mode);
+      int word;
+      int last_column;
+      int open_count;
+      int slot_word [$];
+      expected_packet slot_packet [$];
+      expected_packet packet;
+      expected_packet earlier;
+      int holds;
+      bit shifted;
+      packet_options options;
+      rx_job job;
+      realtime present;
+      realtime limit;
+      realtime target;
+      realtime transfer;
+      realtime read_time;
+      int read_word;
+
+      word = env.rx[0].next_index + 40;
+      last_column = word;
+      holds = env.reads.holds[0];
+      open_count = 0;
+      earlier = null;
+      shifted = mode > 0;
+      if (shifted) begin
+        earlier = env.new_expected(0, 0, $urandom_range(40, 1), 10);
+        env.axis[0].push_packet(earlier);
+      end
+      for (int round = 0; round < 2; round++) begin
+        for (int d = -16; d <= 18; d++) begin
+          packet = env.new_expected(0, 0, $urandom_range(40, 1), 10);
+          packet.open_start = !shifted && d > -7 && d < 12;
+          slot_word.push_back(word);
+          slot_packet.push_back(mode == 1 ? earlier : packet);
+
+          // A skip column in the gap before the packet when one is due
+          if (word + 30 - last_column >= column_interval) begin
+            job = new(JOB_SKIP);
+            env.rx[0].jobs.push_back(job);
+            last_column = word;
+          end
+          if (shifted) begin
+            push_at(word, mode == 1 ? earlier : packet);
+            earlier = packet;
+          end else begin
+            push_at(word, packet);
+            if (d > -7) push_at(word + 30, packet);
+          end
+
+          // An open start's packet goes to the model between the starts
+          if (packet.open_start) begin
+            while (env.rx[0].next_index < word - 12) env.cycles(1);
+            env.models[0].push_expected(packet);
+            open_count++;
+          end
+
+          // Offer the first beat at the drive point before the planned edge
+          present = env.rx[0].predicted_present(word);
+          target = present + d * core_period;
+          transfer = 0.1 * core_period + $ceil((target - 0.1 * core_period - 0.001) / core_period) * core_period;
+          while ($realtime < transfer - core_period - 0.01) env.edges(1);
+          env.axis[0].push_packet(packet);
+          env.cycles(1);
+          if (packet.accepted_beats == 0 || packet.accept_time[0] > transfer + 0.01) begin
+            bench_error($sformatf("start_late: first beat of the packet at word %0d not taken at %0.1f ns",
+                                  word, transfer));
+          end
+          // Name each hold of the EB read, with the slot before it
+          if (env.reads.holds[0] != holds) begin
+            note($sformatf("start_late: EB read held %0d cycles by word %0d, d %0d", env.reads.holds[0] - holds,
+                           env.rx[0].next_index, d));
+            holds = env.reads.holds[0];
+          end
+          word += (!shifted && d > -7) ? 60 : 30;
+          if (d == 18) word += 30;
+        end
+      end
+      if (shifted) push_at(word, earlier);
+      env.drain(6000);
+
+      // Each start was planned from the predicted edge of its word
+      foreach (slot_word[i]) begin
+        if (!env.rx[0].timing(slot_word[i], present, limit)) begin
+          bench_error($sformatf("start_late: no edge recorded for word %0d", slot_word[i]));
+        end
+      end
+
+      // A pass needs every beat written before the read of the word that
+      // holds its first byte. The queue read takes four cycles and a beat is
+      // readable three cycles after its write, so a beat written two or more
+      // cycles after that read cannot be in the compare without a hold.
+      foreach (slot_packet[i]) begin
+        packet = slot_packet[i];
+        if (packet.result == null || !packet.result.pass || !packet.open_start) continue;
+        for (int beat = 0; beat < packet.beats(); beat++) begin
+          read_word = slot_word[i] + beat;
+          if (env.reads.read_word[0][read_word % 4096] != read_word) continue;
+          read_time = env.reads.read_time[0][read_word % 4096];
+          if (packet.accept_time[beat] >= read_time + 2.0 * core_period - 0.01) begin
+            bench_error($sformatf("%s: passed with beat %0d written %0.0f cycles after the EB read of word %0d",
+                                  packet.result.describe(), beat, (packet.accept_time[beat] - read_time) / core_period,
+                                  read_word));
+          end
+        end
+      end
+      note($sformatf("start_late: %0d packets, %0d with open starts", slot_packet.size(), open_count));
+    endtask
+
+    // A packet whose first byte is byte 0 of the given word
+    function void push_at(int word, expected_packet packet);
+      rx_job job;
+      packet_options options;
+      job = new(JOB_WAIT);
+      job.word = word;
+      env.rx[0].jobs.push_back(job);
+      options = new();
+      job = env.packet_job(0, 0, packet, options);
+      job.ready_beats = 0;
+      env.rx[0].jobs.push_back(job);
+      env.rx[0].jobs.push_back(env.idle_job(16));
+    endfunction
 
     // Full queues and start FIFOs, and packets longer than the queue
     task queues();
