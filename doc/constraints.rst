@@ -119,8 +119,9 @@ receive insertion of about 290 ps fell inside the budgets.
 
 The reset pins are asynchronous. ``rx_rst_n0`` to ``rx_rst_n3`` reach only the
 partitions' synchronizers and are timed by their bound alone. ``core_rst_n``
-and ``cfg_rst_n`` also gate the ready and valid outputs, which fall with the
-pin, so they get a budget of 0 to 100 ps on ``cfg_clk``. Because the edges of
+also gates ``axisN_tready``, and ``cfg_rst_n`` the AXI4-Lite ready and valid
+outputs. These outputs fall with the pin, so the pins get a budget of 0 to
+100 ps on ``cfg_clk``. Because the edges of
 ``cfg_clk`` coincide with every other ``core_clk`` edge, that leaves 370 ps to
 ``axisN_tready`` and 840 ps to the AXI4-Lite outputs. Anchored on
 ``core_clk``, the paths to the ``cfg_clk`` outputs would get less than
