@@ -299,6 +299,8 @@ module pcu_port #(
     .config_sop0_mask  (config_sop0_mask_q),
     .config_sop1_value (config_sop1_value_q),
     .config_sop1_mask  (config_sop1_mask_q),
+    .config_skip_code  (config_skip_code_q),
+    .config_align_code (config_align_code_q),
     .read_data         (read_data),
     .read_ctrl         (read_ctrl),
     .read_look_data    (read_look_data),

@@ -10,6 +10,8 @@ module pcu_sop_search (
   input  logic [35:0]  config_sop0_mask,
   input  logic [35:0]  config_sop1_value,
   input  logic [35:0]  config_sop1_mask,
+  input  logic [7:0]   config_skip_code,
+  input  logic [7:0]   config_align_code,
 
   // word being read in E1
   input  logic [127:0] read_data,
@@ -71,6 +73,8 @@ module pcu_sop_search (
 
   logic [151:0] window_data;
   logic [18:0]  window_ctrl;
+  logic [19:0]  removed;
+  logic [19:0]  fits [2][4];
   logic [15:0]  read_match;
   logic [15:0]  e1_match;
   logic [15:0]  match;
@@ -78,8 +82,6 @@ module pcu_sop_search (
   logic [15:0]  pre;
   logic [15:0]  idle;
   logic [15:0]  kept;
-  logic         sop0_on;
-  logic         sop1_on;
   logic         split;
   logic [4:0]   kept_before [16];
   logic [63:0]  shift;
@@ -90,18 +92,63 @@ module pcu_sop_search (
   assign window_data = {read_look_data, read_data};
   assign window_ctrl = {read_look_ctrl, read_ctrl};
 
-  // A pattern with no mask bit set is disabled
-  assign sop0_on = |config_sop0_mask;
-  assign sop1_on = |config_sop1_mask;
+  // Mark skip and alignment symbols, which the pattern test passes over
+  always_comb begin
+    for (int position = 0; position < 19; position++) begin
+      removed[position] = window_ctrl[position]
+                       && (window_data[8*position +: 8] == config_skip_code
+                        || window_data[8*position +: 8] == config_align_code);
+    end
+    removed[19] = 1'b0;
+  end
+
+  // Test every kept byte of the window against every pattern byte. Bytes
+  // after the last compared one fit anything, and the position after the
+  // window holds no byte, which fits only those.
+  always_comb begin
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int index = 0; index < 4; index++) begin
+        logic [35:0] value;
+        logic [35:0] mask;
+        logic        trailing;
+        value = (pattern == 0) ? config_sop0_value : config_sop1_value;
+        mask  = (pattern == 0) ? config_sop0_mask : config_sop1_mask;
+        trailing = 1'b1;
+        for (int later = index; later < 4; later++) begin
+          trailing = trailing && mask[32+later] == 1'b0 && mask[8*later +: 8] == 8'd0;
+        end
+        for (int position = 0; position < 19; position++) begin
+          fits[pattern][index][position] = trailing || (!removed[position]
+            && ((({window_ctrl[position], window_data[8*position +: 8]}
+                  ^ {value[32+index], value[8*index +: 8]})
+                 & {mask[32+index], mask[8*index +: 8]}) == 9'd0));
+        end
+        fits[pattern][index][19] = trailing;
+      end
+    end
+  end
 
   // Test both patterns at every offset while the word is read, and keep the
-  // result beside the E1 register
+  // result beside the E1 register. The pattern's bytes are the kept byte at
+  // the offset and the next three kept bytes, with at most one skip or
+  // alignment symbol before the last compared one. A wider search would not
+  // fit the read cycle.
   always_comb begin
     for (int offset = 0; offset < 16; offset++) begin
-      logic [35:0] candidate;
-      candidate = {window_ctrl[offset +: 4], window_data[8*offset +: 32]};
-      read_match[offset] = (sop0_on && ((candidate ^ config_sop0_value) & config_sop0_mask) == 36'd0)
-                        || (sop1_on && ((candidate ^ config_sop1_value) & config_sop1_mask) == 36'd0);
+      read_match[offset] = 1'b0;
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        logic enabled;
+        logic tail;
+        enabled = (pattern == 0) ? (|config_sop0_mask) : (|config_sop1_mask);
+        tail = (fits[pattern][1][offset+1] && fits[pattern][2][offset+2] && fits[pattern][3][offset+3])
+            || (removed[offset+1] && fits[pattern][1][offset+2] && fits[pattern][2][offset+3]
+                && fits[pattern][3][offset+4])
+            || (fits[pattern][1][offset+1] && removed[offset+2] && fits[pattern][2][offset+3]
+                && fits[pattern][3][offset+4])
+            || (fits[pattern][1][offset+1] && fits[pattern][2][offset+2] && removed[offset+3]
+                && fits[pattern][3][offset+4]);
+        read_match[offset] = read_match[offset] || (enabled && fits[pattern][0][offset] && tail);
+      end
     end
   end
 
