@@ -151,7 +151,11 @@ compared under a mask. Bits 31:0 of ``SOPn_VALUE`` are bytes 0 to 3 (byte 0 in
 bits 7:0), bits 3:0 of ``SOPn_CTRL`` are their flags, and the matching mask
 fields select the bits that must be equal. A pattern whose data and flag masks
 are both zero is disabled. The pattern is tested at each of the 16 byte offsets
-of a word, over the word and the first three bytes of the next word. Where
+of a word, over the word and the first three bytes of the next word.
+Skip and alignment symbols are removed before the pattern is tested, so it
+starts at a kept byte and matches with at most one such symbol before its last
+compared byte. Its bytes must lie within that window, so a pattern that runs
+into a skip column is not found. Where
 both patterns or several offsets match, the lowest offset is taken. The pattern's
 first byte is the packet's byte 0, so the pattern is part of the packet and is
 compared like any other byte. A new match while a packet is in progress ends
