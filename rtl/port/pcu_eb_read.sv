@@ -27,12 +27,17 @@ module pcu_eb_read #(
   input  logic [7:0]   config_align_code,
   input  logic         hold,
 
-  // word read in this cycle, in stream order, with the first three bytes
-  // of the word after it
+  // word read in this cycle, in stream order, with the first four bytes of
+  // the lookahead entry, and the first three bytes of the entry after it for
+  // a read that drops the lookahead entry as a skip column
   output logic [127:0] read_data,
   output logic [15:0]  read_ctrl,
-  output logic [23:0]  read_look_data,
-  output logic [2:0]   read_look_ctrl,
+  output logic [31:0]  read_look_data,
+  output logic [3:0]   read_look_ctrl,
+  output logic [23:0]  read_past_data,
+  output logic [2:0]   read_past_ctrl,
+  output logic         read_past,
+  output logic         read_pass,
 
   // E1 register
   output logic         e1_valid,
@@ -59,6 +64,17 @@ module pcu_eb_read #(
   localparam logic [1:0] ADVANCE = 2'd1;
   localparam logic [1:0] PASS_BY = 2'd2;
   localparam logic [1:0] JUMP    = 2'd3;
+
+  typedef struct packed {
+    logic [4:0]          count;
+    logic [EB_DEPTH-1:0] slot;
+    logic [EB_DEPTH-1:0] slot1;
+    logic [EB_DEPTH-1:0] look;
+    logic [4:0]          gray;
+    logic [4:0]          gray1;
+    logic [4:0]          gray2;
+    logic [4:0]          gray3;
+  } pointer_t;
 
   function automatic logic [4:0] gray_of(input logic [4:0] count);
     logic [4:0] index;
@@ -131,26 +147,34 @@ module pcu_eb_read #(
   logic [3:0]  more_avail;
   logic [3:0]  third_avail;
   logic [3:0]  fill_high;
-  logic        drop_ready;
   logic [2:0]  far [4][4];
   logic [3:0]  stepped;
   logic [3:0]  head_align;
-  logic [3:0]  head_skip;
   logic [3:0]  head_align_now;
-  logic [3:0]  head_skip_now;
   logic [3:0]  look_align_now;
   logic [3:0]  look_skip_now;
+  logic        look_column;
   logic [3:0]  head_align_q;
-  logic [3:0]  head_skip_q;
+  logic [EB_DEPTH-1:0] look_q [4];
+  logic        passing;
   logic [3:0]  flags_ok;
   logic [3:0]  behind;
   logic [3:0]  overflow_now;
 
+  logic [1:0]  plain_move [4];
   logic [1:0]  lane_move [4];
+  pointer_t    pointer_next [4];
+  logic [EB_DEPTH-1:0] slot2_next [3];
   logic [4:0]  jump_count;
   logic        locked_next;
+  logic        plain_pass;
+  logic        plain_passing;
+  logic        column_turn;
+  logic        take_column;
   logic        pass;
   logic        drop;
+  logic        bubble;
+  logic        passing_next;
   logic        brk_now;
   logic        rejump;
   logic [3:0]  overflow_set;
@@ -223,15 +247,11 @@ module pcu_eb_read #(
       more_avail[lane] = look_avail[lane] && (sync_gray != rp2_gray[lane]);
       third_avail[lane] = more_avail[lane] && (sync_gray != rp3_gray[lane]);
       head_align_now[lane] = 1'b1;
-      head_skip_now[lane]  = 1'b1;
       look_align_now[lane] = 1'b1;
       look_skip_now[lane]  = 1'b1;
       for (int lane_byte = 0; lane_byte < 4; lane_byte++) begin
         if (!head_word[36*lane+32+lane_byte] || head_word[36*lane+8*lane_byte +: 8] != config_align_code) begin
           head_align_now[lane] = 1'b0;
-        end
-        if (!head_word[36*lane+32+lane_byte] || head_word[36*lane+8*lane_byte +: 8] != config_skip_code) begin
-          head_skip_now[lane] = 1'b0;
         end
         if (!look_word[36*lane+32+lane_byte] || look_word[36*lane+8*lane_byte +: 8] != config_align_code) begin
           look_align_now[lane] = 1'b0;
@@ -243,9 +263,9 @@ module pcu_eb_read #(
     end
   end
 
-  // Keep the head's alignment and skip marks from the cycle before, when
-  // the entry was the head or the lookahead, so that the decisions below
-  // start from registers. A jump leaves them unknown for one cycle.
+  // Keep the head's alignment mark from the cycle before, when the entry was
+  // the head or the lookahead, so that the lock decision starts from
+  // registers. A jump or a pass-by leaves it unknown for one cycle.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       flags_ok <= '0;
@@ -260,16 +280,17 @@ module pcu_eb_read #(
     for (int lane = 0; lane < 4; lane++) begin
       if (lane_move[lane] == ADVANCE) begin
         head_align_q[lane] <= look_align_now[lane];
-        head_skip_q[lane]  <= look_skip_now[lane];
       end else begin
         head_align_q[lane] <= head_align_now[lane];
-        head_skip_q[lane]  <= head_skip_now[lane];
       end
     end
   end
 
   assign head_align = head_align_q & flags_ok;
-  assign head_skip  = head_skip_q & flags_ok;
+
+  // Mark a lookahead entry that is a skip column. It is read in the same
+  // cycle, so the mark is late and steers only the read's control.
+  assign look_column = &look_skip_now;
 
   // Judge the skew of every pair of lanes from the pointers of the cycle
   // before, for each step that the two lanes can have taken since, so that
@@ -312,9 +333,9 @@ module pcu_eb_read #(
     end
   end
 
-  // Mark a skip column at the head that may be dropped in the next cycle.
-  // The entry two behind the head must then be written, which the fill seen
-  // one cycle earlier already shows.
+  // Mark lanes whose entry two behind the head is written, which the fill
+  // seen one cycle earlier already shows. A skip column after the head may
+  // then be dropped with it.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       fill_high <= '0;
@@ -329,40 +350,40 @@ module pcu_eb_read #(
     end
   end
 
-  assign drop_ready = locked && (&(head_skip & fill_high));
-
   // A lane holding at its alignment word that sees another word there has
   // been overwritten, even before its synchronized fill shows it
   assign overwritten  = waiting & head_avail & ~head_align;
   assign overflow_now = (over_q & {4{settled}}) | overwritten;
 
-  // Decide the move of every lane
+  // Decide the move of every lane as if the lookahead entry held data. The
+  // lookahead's own marks come late and are applied after this.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      lane_move[lane] = STAY;
+      plain_move[lane] = STAY;
     end
-    jump_count   = sync_count;
-    locked_next  = locked;
-    pass         = 1'b0;
-    drop         = 1'b0;
-    rejump       = 1'b0;
-    overflow_set = '0;
+    jump_count    = sync_count;
+    locked_next   = locked;
+    plain_pass    = 1'b0;
+    plain_passing = 1'b0;
+    column_turn   = 1'b0;
+    rejump        = 1'b0;
+    overflow_set  = '0;
     if (!run) begin
       for (int lane = 0; lane < 4; lane++) begin
-        lane_move[lane] = JUMP;
+        plain_move[lane] = JUMP;
       end
       jump_count  = 5'd0;
       locked_next = 1'b0;
       rejump      = 1'b1;
     end else if (!config_enable) begin
       for (int lane = 0; lane < 4; lane++) begin
-        lane_move[lane] = JUMP;
+        plain_move[lane] = JUMP;
       end
       locked_next = 1'b0;
       rejump      = 1'b1;
     end else if (|overflow_now) begin
       for (int lane = 0; lane < 4; lane++) begin
-        lane_move[lane] = JUMP;
+        plain_move[lane] = JUMP;
       end
       overflow_set = overflow_now;
       locked_next  = 1'b0;
@@ -371,16 +392,16 @@ module pcu_eb_read #(
       // Lock and pass the alignment column in the same cycle
       if (|behind) begin
         for (int lane = 0; lane < 4; lane++) begin
-          lane_move[lane] = JUMP;
+          plain_move[lane] = JUMP;
         end
         overflow_set = behind;
         rejump       = 1'b1;
       end else begin
         locked_next = 1'b1;
         if (!hold && (&look_avail)) begin
-          pass = 1'b1;
+          plain_pass = 1'b1;
           for (int lane = 0; lane < 4; lane++) begin
-            lane_move[lane] = ADVANCE;
+            plain_move[lane] = ADVANCE;
           end
         end
       end
@@ -390,82 +411,160 @@ module pcu_eb_read #(
       for (int lane = 0; lane < 4; lane++) begin
         if (head_avail[lane] && flags_ok[lane] && !head_align_q[lane]) begin
           if (lag_q[lane] && settled) begin
-            lane_move[lane] = JUMP;
-            rejump          = 1'b1;
+            plain_move[lane] = JUMP;
+            rejump           = 1'b1;
           end else begin
-            lane_move[lane] = ADVANCE;
+            plain_move[lane] = ADVANCE;
           end
         end
       end
+    end else if (passing) begin
+      // Read the word held back by a bubble and pass the column behind it.
+      // The lookahead entry is then the one after the column.
+      plain_passing = 1'b1;
+      if (!hold && (&more_avail)) begin
+        plain_pass    = 1'b1;
+        plain_passing = 1'b0;
+        for (int lane = 0; lane < 4; lane++) begin
+          plain_move[lane] = PASS_BY;
+        end
+      end
     end else if (!hold && (&look_avail)) begin
-      // Drop a skip column at the head and pass the word behind it in the
-      // same cycle, which is what brings the fill back down. It is done only
-      // when every lane shows one word more than a read needs, the one word
-      // of drift that the depth allows at the full skew.
-      pass = 1'b1;
-      drop = drop_ready;
+      plain_pass  = 1'b1;
+      column_turn = 1'b1;
       for (int lane = 0; lane < 4; lane++) begin
-        lane_move[lane] = drop ? PASS_BY : ADVANCE;
+        plain_move[lane] = ADVANCE;
+      end
+    end
+  end
+
+  // Take a skip column behind the word together with it, so that the start
+  // search sees the entry after the column. The column is dropped in the
+  // same cycle, which is what brings the fill back down, when every lane
+  // shows one word more than a read needs, the one word of drift that the
+  // depth allows at the full skew. Otherwise it costs a bubble ahead of the
+  // word, which leaves the fill as it was.
+  assign take_column  = column_turn && look_column;
+  assign drop         = take_column && (&fill_high);
+  assign bubble       = take_column && !(&fill_high);
+  assign pass         = take_column ? (&fill_high) : plain_pass;
+  assign passing_next = plain_passing || bubble;
+
+  // Apply the lookahead's mark to the moves
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (take_column) begin
+        lane_move[lane] = (&fill_high) ? PASS_BY : STAY;
+      end else begin
+        lane_move[lane] = plain_move[lane];
       end
     end
   end
 
   assign brk_now = (locked != locked_next);
 
-  // Move the read pointers
-  always_ff @(posedge core_clk) begin
+  // Step one lane's pointers by a move
+  function automatic pointer_t moved(input pointer_t now, input logic [1:0] move,
+                                     input logic [4:0] jump);
+    pointer_t next;
+    next = now;
+    case (move)
+      STAY: begin
+      end
+      ADVANCE: begin
+        next.count = step(now.count, 5'd1);
+        next.slot  = now.slot1;
+        next.slot1 = rotate(now.slot1);
+        next.look  = rotate(now.slot1);
+        next.gray  = now.gray1;
+        next.gray1 = now.gray2;
+        next.gray2 = now.gray3;
+        next.gray3 = gray_of(step(now.count, 5'd4));
+      end
+      PASS_BY: begin
+        next.count = step(now.count, 5'd2);
+        next.slot  = rotate(now.slot1);
+        next.slot1 = rotate(rotate(now.slot1));
+        next.look  = rotate(rotate(now.slot1));
+        next.gray  = now.gray2;
+        next.gray1 = now.gray3;
+        next.gray2 = gray_of(step(now.count, 5'd4));
+        next.gray3 = gray_of(step(now.count, 5'd5));
+      end
+      default: begin
+        next.count = jump;
+        next.slot  = slot_of(jump);
+        next.slot1 = slot_of(step(jump, 5'd1));
+        next.look  = slot_of(step(jump, 5'd1));
+        next.gray  = gray_of(jump);
+        next.gray1 = gray_of(step(jump, 5'd1));
+        next.gray2 = gray_of(step(jump, 5'd2));
+        next.gray3 = gray_of(step(jump, 5'd3));
+      end
+    endcase
+    return next;
+  endfunction
+
+  function automatic logic [EB_DEPTH-1:0] moved_slot2(input logic [EB_DEPTH-1:0] now,
+                                                     input logic [1:0] move, input logic [4:0] jump);
+    case (move)
+      STAY:    return now;
+      ADVANCE: return rotate(now);
+      PASS_BY: return rotate(rotate(now));
+      default: return slot_of(step(jump, 5'd2));
+    endcase
+  endfunction
+
+  // Work out the pointers after the move both ways and pick with the late
+  // mark last. A bubble points the lookahead read at the entry after the
+  // column, from a register and not through a mux after the read.
+  always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      case (lane_move[lane])
-        STAY: begin
-        end
-        ADVANCE: begin
-          rp_count[lane] <= step(rp_count[lane], 5'd1);
-          rp_slot[lane]  <= rp1_slot[lane];
-          rp1_slot[lane] <= rotate(rp1_slot[lane]);
-          rp_gray[lane]  <= rp1_gray[lane];
-          rp1_gray[lane] <= rp2_gray[lane];
-          rp2_gray[lane] <= rp3_gray[lane];
-          rp3_gray[lane] <= gray_of(step(rp_count[lane], 5'd4));
-        end
-        PASS_BY: begin
-          rp_count[lane] <= step(rp_count[lane], 5'd2);
-          rp_slot[lane]  <= rotate(rp1_slot[lane]);
-          rp1_slot[lane] <= rotate(rotate(rp1_slot[lane]));
-          rp_gray[lane]  <= rp2_gray[lane];
-          rp1_gray[lane] <= rp3_gray[lane];
-          rp2_gray[lane] <= gray_of(step(rp_count[lane], 5'd4));
-          rp3_gray[lane] <= gray_of(step(rp_count[lane], 5'd5));
-        end
-        default: begin
-          rp_count[lane] <= jump_count;
-          rp_slot[lane]  <= slot_of(jump_count);
-          rp1_slot[lane] <= slot_of(step(jump_count, 5'd1));
-          rp_gray[lane]  <= gray_of(jump_count);
-          rp1_gray[lane] <= gray_of(step(jump_count, 5'd1));
-          rp2_gray[lane] <= gray_of(step(jump_count, 5'd2));
-          rp3_gray[lane] <= gray_of(step(jump_count, 5'd3));
-        end
-      endcase
+      pointer_t now;
+      pointer_t plain;
+      pointer_t column;
+      now = '{count: rp_count[lane], slot: rp_slot[lane], slot1: rp1_slot[lane], look: look_q[lane],
+              gray: rp_gray[lane], gray1: rp1_gray[lane], gray2: rp2_gray[lane], gray3: rp3_gray[lane]};
+      plain = moved(now, plain_move[lane], jump_count);
+      if (&fill_high) begin
+        column = moved(now, PASS_BY, jump_count);
+      end else begin
+        column = now;
+        column.look = rotate(now.slot1);
+      end
+      pointer_next[lane] = take_column ? column : plain;
+    end
+    for (int lane = 0; lane < 3; lane++) begin
+      slot2_next[lane] = take_column ? moved_slot2(rp2_slot[lane], (&fill_high) ? PASS_BY : STAY, jump_count)
+                                     : moved_slot2(rp2_slot[lane], plain_move[lane], jump_count);
     end
   end
 
-  // Follow the entry after the lookahead for lanes 0 to 2, whose first byte
-  // ends the search window of a word passed behind a dropped skip column
+  // Move the read pointers. The entry after the lookahead is followed for
+  // lanes 0 to 2, whose first byte ends the search window of a word read
+  // with a dropped skip column.
   always_ff @(posedge core_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      rp_count[lane] <= pointer_next[lane].count;
+      rp_slot[lane]  <= pointer_next[lane].slot;
+      rp1_slot[lane] <= pointer_next[lane].slot1;
+      look_q[lane]   <= pointer_next[lane].look;
+      rp_gray[lane]  <= pointer_next[lane].gray;
+      rp1_gray[lane] <= pointer_next[lane].gray1;
+      rp2_gray[lane] <= pointer_next[lane].gray2;
+      rp3_gray[lane] <= pointer_next[lane].gray3;
+    end
     for (int lane = 0; lane < 3; lane++) begin
-      case (lane_move[lane])
-        STAY: begin
-        end
-        ADVANCE: begin
-          rp2_slot[lane] <= rotate(rp2_slot[lane]);
-        end
-        PASS_BY: begin
-          rp2_slot[lane] <= rotate(rotate(rp2_slot[lane]));
-        end
-        default: begin
-          rp2_slot[lane] <= slot_of(step(jump_count, 5'd2));
-        end
-      endcase
+      rp2_slot[lane] <= slot2_next[lane];
+    end
+  end
+
+  // Mark a word held back by a bubble until it is read
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      passing <= 1'b0;
+    end else begin
+      passing <= passing_next;
     end
   end
 
@@ -507,28 +606,24 @@ module pcu_eb_read #(
     end
   end
 
-  // Put the word read in stream order. Behind a dropped skip column the
-  // lookahead entry is the word passed.
+  // Put the word read in stream order, with the lookahead bytes
   always_comb begin
     for (int stream_byte = 0; stream_byte < 16; stream_byte++) begin
-      if (drop_ready) begin
-        read_data[8*stream_byte +: 8] = look_word[36*(stream_byte%4) + 8*(stream_byte/4) +: 8];
-        read_ctrl[stream_byte]        = look_word[36*(stream_byte%4) + 32 + stream_byte/4];
-      end else begin
-        read_data[8*stream_byte +: 8] = head_word[36*(stream_byte%4) + 8*(stream_byte/4) +: 8];
-        read_ctrl[stream_byte]        = head_word[36*(stream_byte%4) + 32 + stream_byte/4];
-      end
+      read_data[8*stream_byte +: 8] = head_word[36*(stream_byte%4) + 8*(stream_byte/4) +: 8];
+      read_ctrl[stream_byte]        = head_word[36*(stream_byte%4) + 32 + stream_byte/4];
+    end
+    for (int look = 0; look < 4; look++) begin
+      read_look_data[8*look +: 8] = look_word[36*look +: 8];
+      read_look_ctrl[look]        = look_word[36*look+32];
     end
     for (int look = 0; look < 3; look++) begin
-      if (drop_ready) begin
-        read_look_data[8*look +: 8] = look2_byte[9*look +: 8];
-        read_look_ctrl[look]        = look2_byte[9*look+8];
-      end else begin
-        read_look_data[8*look +: 8] = look_word[36*look +: 8];
-        read_look_ctrl[look]        = look_word[36*look+32];
-      end
+      read_past_data[8*look +: 8] = look2_byte[9*look +: 8];
+      read_past_ctrl[look]        = look2_byte[9*look+8];
     end
   end
+
+  assign read_past = drop;
+  assign read_pass = pass;
 
   // Load the E1 register
   always_ff @(posedge core_clk) begin
@@ -581,7 +676,7 @@ module pcu_eb_read #(
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       head_slot[EB_DEPTH*lane +: EB_DEPTH] = rp_slot[lane];
-      look_slot[EB_DEPTH*lane +: EB_DEPTH] = rp1_slot[lane];
+      look_slot[EB_DEPTH*lane +: EB_DEPTH] = look_q[lane];
     end
     for (int lane = 0; lane < 3; lane++) begin
       look2_slot[EB_DEPTH*lane +: EB_DEPTH] = rp2_slot[lane];

@@ -99,8 +99,12 @@ module pcu_port #(
   logic [15:0]  e1_kept;
   logic [127:0] read_data;
   logic [15:0]  read_ctrl;
-  logic [23:0]  read_look_data;
-  logic [2:0]   read_look_ctrl;
+  logic [31:0]  read_look_data;
+  logic [3:0]   read_look_ctrl;
+  logic [23:0]  read_past_data;
+  logic [2:0]   read_past_ctrl;
+  logic         read_past;
+  logic         read_pass;
 
   logic         hit_direct;
   logic         hit_split;
@@ -279,6 +283,10 @@ module pcu_port #(
     .read_ctrl         (read_ctrl),
     .read_look_data    (read_look_data),
     .read_look_ctrl    (read_look_ctrl),
+    .read_past_data    (read_past_data),
+    .read_past_ctrl    (read_past_ctrl),
+    .read_past         (read_past),
+    .read_pass         (read_pass),
     .e1_valid          (e1_valid),
     .e1_brk            (e1_brk),
     .e1_data           (e1_data),
@@ -305,6 +313,10 @@ module pcu_port #(
     .read_ctrl         (read_ctrl),
     .read_look_data    (read_look_data),
     .read_look_ctrl    (read_look_ctrl),
+    .read_past_data    (read_past_data),
+    .read_past_ctrl    (read_past_ctrl),
+    .read_past         (read_past),
+    .read_pass         (read_pass),
     .e1_valid          (e1_valid),
     .e1_brk            (e1_brk),
     .e1_data           (e1_data),

@@ -13,11 +13,17 @@ module pcu_sop_search (
   input  logic [7:0]   config_skip_code,
   input  logic [7:0]   config_align_code,
 
-  // word being read in E1
+  // word being read in E1, with the first bytes of its lookahead entry, or
+  // of the entry after that when the read drops the lookahead as a skip
+  // column (read_past)
   input  logic [127:0] read_data,
   input  logic [15:0]  read_ctrl,
-  input  logic [23:0]  read_look_data,
-  input  logic [2:0]   read_look_ctrl,
+  input  logic [31:0]  read_look_data,
+  input  logic [3:0]   read_look_ctrl,
+  input  logic [23:0]  read_past_data,
+  input  logic [2:0]   read_past_ctrl,
+  input  logic         read_past,
+  input  logic         read_pass,
 
   // E1 register
   input  logic         e1_valid,
@@ -71,12 +77,19 @@ module pcu_sop_search (
     return {1'b0, octets[0]} + {1'b0, octets[1]};
   endfunction
 
-  logic [151:0] window_data;
-  logic [18:0]  window_ctrl;
-  logic [19:0]  removed;
-  logic [19:0]  fits [2][4];
-  logic [15:0]  read_match;
-  logic [15:0]  e1_match;
+  logic [159:0] window_data;
+  logic [19:0]  window_ctrl;
+  logic [19:0]  look_removed;
+  logic [19:0]  look_fits [2][4];
+  logic [2:0]   past_removed;
+  logic [2:0]   past_fits [2][4];
+  logic [3:0]   trailing [2];
+  logic [19:0]  drop_removed;
+  logic [19:0]  drop_fits [2][4];
+  logic [15:0]  look_layout [8];
+  logic [15:0]  past_layout [8];
+  logic [15:0]  read_layout [8];
+  logic [15:0]  e1_layout [8];
   logic [15:0]  match;
   logic [15:0]  first_hit;
   logic [15:0]  pre;
@@ -92,73 +105,127 @@ module pcu_sop_search (
   assign window_data = {read_look_data, read_data};
   assign window_ctrl = {read_look_ctrl, read_ctrl};
 
+  // Test one byte against one pattern byte
+  function automatic logic fits_byte(input logic flag, input logic [7:0] data,
+                                     input logic [35:0] value, input logic [35:0] mask,
+                                     input int index);
+    return ((({flag, data} ^ {value[32+index], value[8*index +: 8]})
+             & {mask[32+index], mask[8*index +: 8]}) == 9'd0);
+  endfunction
+
   // Mark skip and alignment symbols, which the pattern test passes over
+  function automatic logic fill_byte(input logic flag, input logic [7:0] data);
+    return flag && (data == config_skip_code || data == config_align_code);
+  endfunction
+
+  // Find the pattern bytes after the last compared one, which fit anything
   always_comb begin
-    for (int position = 0; position < 19; position++) begin
-      removed[position] = window_ctrl[position]
-                       && (window_data[8*position +: 8] == config_skip_code
-                        || window_data[8*position +: 8] == config_align_code);
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int index = 0; index < 4; index++) begin
+        logic [35:0] mask;
+        mask = (pattern == 0) ? config_sop0_mask : config_sop1_mask;
+        trailing[pattern][index] = 1'b1;
+        for (int later = index; later < 4; later++) begin
+          trailing[pattern][index] = trailing[pattern][index]
+                                  && mask[32+later] == 1'b0 && mask[8*later +: 8] == 8'd0;
+        end
+      end
     end
-    removed[19] = 1'b0;
   end
 
-  // Test every kept byte of the window against every pattern byte. Bytes
-  // after the last compared one fit anything, and the position after the
-  // window holds no byte, which fits only those.
+  // Test every byte of the window and of the entry after the lookahead
+  // against every pattern byte
   always_comb begin
+    for (int position = 0; position < 20; position++) begin
+      look_removed[position] = fill_byte(window_ctrl[position], window_data[8*position +: 8]);
+    end
+    for (int position = 0; position < 3; position++) begin
+      past_removed[position] = fill_byte(read_past_ctrl[position], read_past_data[8*position +: 8]);
+    end
     for (int pattern = 0; pattern < 2; pattern++) begin
       for (int index = 0; index < 4; index++) begin
         logic [35:0] value;
         logic [35:0] mask;
-        logic        trailing;
         value = (pattern == 0) ? config_sop0_value : config_sop1_value;
         mask  = (pattern == 0) ? config_sop0_mask : config_sop1_mask;
-        trailing = 1'b1;
-        for (int later = index; later < 4; later++) begin
-          trailing = trailing && mask[32+later] == 1'b0 && mask[8*later +: 8] == 8'd0;
+        for (int position = 0; position < 20; position++) begin
+          look_fits[pattern][index][position] = trailing[pattern][index] || (!look_removed[position]
+            && fits_byte(window_ctrl[position], window_data[8*position +: 8], value, mask, index));
         end
-        for (int position = 0; position < 19; position++) begin
-          fits[pattern][index][position] = trailing || (!removed[position]
-            && ((({window_ctrl[position], window_data[8*position +: 8]}
-                  ^ {value[32+index], value[8*index +: 8]})
-                 & {mask[32+index], mask[8*index +: 8]}) == 9'd0));
+        for (int position = 0; position < 3; position++) begin
+          past_fits[pattern][index][position] = trailing[pattern][index] || (!past_removed[position]
+            && fits_byte(read_past_ctrl[position], read_past_data[8*position +: 8], value, mask, index));
         end
-        fits[pattern][index][19] = trailing;
       end
     end
   end
 
-  // Test both patterns at every offset while the word is read, and keep the
-  // result beside the E1 register. The pattern's bytes are the kept byte at
-  // the offset and the next three kept bytes, with at most one skip or
-  // alignment symbol before the last compared one. A wider search would not
-  // fit the read cycle.
+  // Test each pattern at every offset, one layout at a time, in entry
+  // 4 pattern + layout. The pattern's bytes are the kept byte at the offset
+  // and the next three kept bytes, with at most one skip or alignment symbol
+  // among them, either nowhere or after pattern byte 0, 1 or 2.
+  function automatic void test_layouts(input logic [19:0] removed, input logic [19:0] fits [2][4],
+                                       output logic [15:0] layout [8]);
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int offset = 0; offset < 16; offset++) begin
+        logic head;
+        head = ((pattern == 0) ? (|config_sop0_mask) : (|config_sop1_mask))
+            && fits[pattern][0][offset];
+        layout[4*pattern][offset] = head
+          && fits[pattern][1][offset+1] && fits[pattern][2][offset+2] && fits[pattern][3][offset+3];
+        layout[4*pattern+1][offset] = head && removed[offset+1]
+          && fits[pattern][1][offset+2] && fits[pattern][2][offset+3] && fits[pattern][3][offset+4];
+        layout[4*pattern+2][offset] = head && removed[offset+2]
+          && fits[pattern][1][offset+1] && fits[pattern][2][offset+3] && fits[pattern][3][offset+4];
+        layout[4*pattern+3][offset] = head && removed[offset+3]
+          && fits[pattern][1][offset+1] && fits[pattern][2][offset+2] && fits[pattern][3][offset+4];
+      end
+    end
+  endfunction
+
+  // Test the window as read, and again with the lookahead bytes taken from
+  // the entry after a dropped column, whose fourth byte is not read and fits
+  // only a pattern byte that is not compared. Whether the column is dropped
+  // is known late in the read, so it picks between the two results.
   always_comb begin
-    for (int offset = 0; offset < 16; offset++) begin
-      read_match[offset] = 1'b0;
-      for (int pattern = 0; pattern < 2; pattern++) begin
-        logic enabled;
-        logic tail;
-        enabled = (pattern == 0) ? (|config_sop0_mask) : (|config_sop1_mask);
-        tail = (fits[pattern][1][offset+1] && fits[pattern][2][offset+2] && fits[pattern][3][offset+3])
-            || (removed[offset+1] && fits[pattern][1][offset+2] && fits[pattern][2][offset+3]
-                && fits[pattern][3][offset+4])
-            || (fits[pattern][1][offset+1] && removed[offset+2] && fits[pattern][2][offset+3]
-                && fits[pattern][3][offset+4])
-            || (fits[pattern][1][offset+1] && fits[pattern][2][offset+2] && removed[offset+3]
-                && fits[pattern][3][offset+4]);
-        read_match[offset] = read_match[offset] || (enabled && fits[pattern][0][offset] && tail);
+    drop_removed = look_removed;
+    drop_fits    = look_fits;
+    drop_removed[19:16] = {1'b0, past_removed};
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int index = 0; index < 4; index++) begin
+        drop_fits[pattern][index][19:16] = {trailing[pattern][index], past_fits[pattern][index]};
+      end
+    end
+    test_layouts(look_removed, look_fits, look_layout);
+    test_layouts(drop_removed, drop_fits, past_layout);
+    for (int layout = 0; layout < 8; layout++) begin
+      read_layout[layout][11:0]  = look_layout[layout][11:0];
+      read_layout[layout][15:12] = read_past ? past_layout[layout][15:12] : look_layout[layout][15:12];
+    end
+  end
+
+  // Keep the layouts of a word passed beside the E1 register, and join both
+  // patterns' layouts there, which the read cycle has no time for. They are
+  // cleared for a cycle without a word, so that the match needs no E1 valid
+  // bit, whose fan-out would slow the lowest-offset pick.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      for (int layout = 0; layout < 8; layout++) begin
+        e1_layout[layout] <= '0;
+      end
+    end else if (!hold) begin
+      for (int layout = 0; layout < 8; layout++) begin
+        e1_layout[layout] <= read_layout[layout] & {16{read_pass}};
       end
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!hold) begin
-      e1_match <= read_match;
+  always_comb begin
+    match = '0;
+    for (int layout = 0; layout < 8; layout++) begin
+      match = match | e1_layout[layout];
     end
   end
-
-  assign match = e1_match & {16{e1_valid}};
 
   // Keep the lowest offset
   always_comb begin
