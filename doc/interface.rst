@@ -150,12 +150,12 @@ A packet starts at a start-of-packet pattern. Two patterns are configured
 compared under a mask. Bits 31:0 of ``SOPn_VALUE`` are bytes 0 to 3 (byte 0 in
 bits 7:0), bits 3:0 of ``SOPn_CTRL`` are their flags, and the matching mask
 fields select the bits that must be equal. A pattern whose data and flag masks
-are both zero is disabled. The pattern is tested at each of the 16 byte offsets
-of a word, over the word and the first three bytes of the next word.
-Skip and alignment symbols are removed before the pattern is tested, so it
-starts at a kept byte and matches with at most one such symbol before its last
-compared byte. Its bytes must lie within that window, so a pattern that runs
-into a skip column is not found. Where
+are both zero is disabled. The pattern is tested from each kept byte of a word,
+and it may run on into the first four bytes of the next word. Skip and
+alignment symbols are removed before the pattern is tested, and the pattern may
+hold at most one such symbol inside a word. A single skip column between two
+words is passed over, but after a column that is dropped the pattern takes only
+the first three bytes of the next word. Where
 both patterns or several offsets match, the lowest offset is taken. The pattern's
 first byte is the packet's byte 0, so the pattern is part of the packet and is
 compared like any other byte. A new match while a packet is in progress ends
@@ -285,7 +285,7 @@ The word is read 3 to 5 cycles after the ``rx_clkN`` edge at which the last of
 its four lane words was present at the ``phy_`` pins (capture, buffer write,
 two synchronizer stages and the sampling phase). The flag is therefore high at
 most 15 core cycles after that edge, or 16 when the port also drops a skip
-column in that window.
+column in that window or passes over one that follows the word.
 
 The counters change in the cycle after the flag. The fail record enters the
 log's FIFO in the cycle after the flag and is written at the earliest two
