@@ -116,7 +116,11 @@
       "+test=sop_offsets",
       "+test=packet_ends",
       "+test=queues",
-      "+test=fail_log"
+      "+test=fail_log",
+      "+test=reset_pulse",
+      "+test=sop_fill",
+      "+test=start_late",
+      "+test=axil_reset"
     ]
   },
   "spec": "doc/interface.rst",
