@@ -29,7 +29,8 @@ module pcu_eb_read #(
 
   // word read in this cycle, in stream order, with the first four bytes of
   // the lookahead entry, and the first three bytes of the entry after it for
-  // a read that drops the lookahead entry as a skip column
+  // a read that drops the lookahead entry as a skip column. A word is passed
+  // when read_word is set, unless the late read_bubble holds it back.
   output logic [127:0] read_data,
   output logic [15:0]  read_ctrl,
   output logic [31:0]  read_look_data,
@@ -37,7 +38,8 @@ module pcu_eb_read #(
   output logic [23:0]  read_past_data,
   output logic [2:0]   read_past_ctrl,
   output logic         read_past,
-  output logic         read_pass,
+  output logic         read_word,
+  output logic         read_bubble,
 
   // E1 register
   output logic         e1_valid,
@@ -265,20 +267,23 @@ module pcu_eb_read #(
 
   // Keep the head's alignment mark from the cycle before, when the entry was
   // the head or the lookahead, so that the lock decision starts from
-  // registers. A jump or a pass-by leaves it unknown for one cycle.
+  // registers. A jump or a pass-by leaves it unknown for one cycle. Here and
+  // below, a lane that takes a skip column passes by or stays, and the late
+  // column mark picks that last.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       flags_ok <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        flags_ok[lane] <= (lane_move[lane] == STAY) || (lane_move[lane] == ADVANCE);
+        flags_ok[lane] <= take_column ? !(&fill_high)
+                                      : (plain_move[lane] == STAY) || (plain_move[lane] == ADVANCE);
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (lane_move[lane] == ADVANCE) begin
+      if (!take_column && plain_move[lane] == ADVANCE) begin
         head_align_q[lane] <= look_align_now[lane];
       end else begin
         head_align_q[lane] <= head_align_now[lane];
@@ -314,7 +319,7 @@ module pcu_eb_read #(
       stepped <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        stepped[lane] <= (lane_move[lane] == ADVANCE);
+        stepped[lane] <= !take_column && plain_move[lane] == ADVANCE;
       end
     end
   end
@@ -341,11 +346,15 @@ module pcu_eb_read #(
       fill_high <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        case (lane_move[lane])
-          STAY:    fill_high[lane] <= more_avail[lane];
-          ADVANCE: fill_high[lane] <= third_avail[lane];
-          default: fill_high[lane] <= 1'b0;
-        endcase
+        if (take_column) begin
+          fill_high[lane] <= !(&fill_high) && more_avail[lane];
+        end else begin
+          case (plain_move[lane])
+            STAY:    fill_high[lane] <= more_avail[lane];
+            ADVANCE: fill_high[lane] <= third_avail[lane];
+            default: fill_high[lane] <= 1'b0;
+          endcase
+        end
       end
     end
   end
@@ -622,8 +631,9 @@ module pcu_eb_read #(
     end
   end
 
-  assign read_past = drop;
-  assign read_pass = pass;
+  assign read_past   = drop;
+  assign read_word   = plain_pass;
+  assign read_bubble = bubble;
 
   // Load the E1 register
   always_ff @(posedge core_clk) begin

@@ -104,7 +104,8 @@ module pcu_port #(
   logic [23:0]  read_past_data;
   logic [2:0]   read_past_ctrl;
   logic         read_past;
-  logic         read_pass;
+  logic         read_word;
+  logic         read_bubble;
 
   logic         hit_direct;
   logic         hit_split;
@@ -286,7 +287,8 @@ module pcu_port #(
     .read_past_data    (read_past_data),
     .read_past_ctrl    (read_past_ctrl),
     .read_past         (read_past),
-    .read_pass         (read_pass),
+    .read_word         (read_word),
+    .read_bubble       (read_bubble),
     .e1_valid          (e1_valid),
     .e1_brk            (e1_brk),
     .e1_data           (e1_data),
@@ -316,7 +318,8 @@ module pcu_port #(
     .read_past_data    (read_past_data),
     .read_past_ctrl    (read_past_ctrl),
     .read_past         (read_past),
-    .read_pass         (read_pass),
+    .read_word         (read_word),
+    .read_bubble       (read_bubble),
     .e1_valid          (e1_valid),
     .e1_brk            (e1_brk),
     .e1_data           (e1_data),

@@ -23,7 +23,8 @@ module pcu_sop_search (
   input  logic [23:0]  read_past_data,
   input  logic [2:0]   read_past_ctrl,
   input  logic         read_past,
-  input  logic         read_pass,
+  input  logic         read_word,
+  input  logic         read_bubble,
 
   // E1 register
   input  logic         e1_valid,
@@ -90,6 +91,7 @@ module pcu_sop_search (
   logic [15:0]  past_layout [8];
   logic [15:0]  read_layout [8];
   logic [15:0]  e1_layout [8];
+  logic         e1_bubble;
   logic [15:0]  match;
   logic [15:0]  first_hit;
   logic [15:0]  pre;
@@ -204,19 +206,22 @@ module pcu_sop_search (
     end
   end
 
-  // Keep the layouts of a word passed beside the E1 register, and join both
-  // patterns' layouts there, which the read cycle has no time for. They are
-  // cleared for a cycle without a word, so that the match needs no E1 valid
-  // bit, whose fan-out would slow the lowest-offset pick.
+  // Keep the layouts beside the E1 register, and join both patterns' layouts
+  // there, which the read cycle has no time for. They are cleared for a
+  // cycle without a word, and a bubble, which is known late, is kept in a
+  // register of its own, so that the match needs no E1 valid bit, whose
+  // fan-out would slow the lowest-offset pick.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       for (int layout = 0; layout < 8; layout++) begin
         e1_layout[layout] <= '0;
       end
+      e1_bubble <= 1'b0;
     end else if (!hold) begin
       for (int layout = 0; layout < 8; layout++) begin
-        e1_layout[layout] <= read_layout[layout] & {16{read_pass}};
+        e1_layout[layout] <= read_layout[layout] & {16{read_word}};
       end
+      e1_bubble <= read_bubble;
     end
   end
 
@@ -225,6 +230,7 @@ module pcu_sop_search (
     for (int layout = 0; layout < 8; layout++) begin
       match = match | e1_layout[layout];
     end
+    match = match & {16{!e1_bubble}};
   end
 
   // Keep the lowest offset
