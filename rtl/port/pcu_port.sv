@@ -99,8 +99,13 @@ module pcu_port #(
   logic [15:0]  e1_kept;
   logic [127:0] read_data;
   logic [15:0]  read_ctrl;
-  logic [23:0]  read_look_data;
-  logic [2:0]   read_look_ctrl;
+  logic [31:0]  read_look_data;
+  logic [3:0]   read_look_ctrl;
+  logic [23:0]  read_past_data;
+  logic [2:0]   read_past_ctrl;
+  logic         read_past;
+  logic         read_word;
+  logic         read_bubble;
 
   logic         hit_direct;
   logic         hit_split;
@@ -279,6 +284,11 @@ module pcu_port #(
     .read_ctrl         (read_ctrl),
     .read_look_data    (read_look_data),
     .read_look_ctrl    (read_look_ctrl),
+    .read_past_data    (read_past_data),
+    .read_past_ctrl    (read_past_ctrl),
+    .read_past         (read_past),
+    .read_word         (read_word),
+    .read_bubble       (read_bubble),
     .e1_valid          (e1_valid),
     .e1_brk            (e1_brk),
     .e1_data           (e1_data),
@@ -299,10 +309,17 @@ module pcu_port #(
     .config_sop0_mask  (config_sop0_mask_q),
     .config_sop1_value (config_sop1_value_q),
     .config_sop1_mask  (config_sop1_mask_q),
+    .config_skip_code  (config_skip_code_q),
+    .config_align_code (config_align_code_q),
     .read_data         (read_data),
     .read_ctrl         (read_ctrl),
     .read_look_data    (read_look_data),
     .read_look_ctrl    (read_look_ctrl),
+    .read_past_data    (read_past_data),
+    .read_past_ctrl    (read_past_ctrl),
+    .read_past         (read_past),
+    .read_word         (read_word),
+    .read_bubble       (read_bubble),
     .e1_valid          (e1_valid),
     .e1_brk            (e1_brk),
     .e1_data           (e1_data),
