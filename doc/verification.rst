@@ -58,7 +58,13 @@ Clocks and timing
 
 Inputs change a quarter of a cycle after the rising edge of their clock and
 outputs are sampled at three quarters, so no input moves at an edge. Resets
-are applied at 0.3 of a cycle. Results are judged only once every reset has
+are applied at 0.3 of a cycle. The top raises one event at each edge, drive
+point and sample point, and counts them. Under Verilator an event that fires
+while no process waits on it stays triggered, and the next wait on it ends
+at once, on a point that has passed. Every wait in the bench therefore goes
+through ``next_edge``, ``next_drive`` or ``next_sample`` of
+``pcu_bench_pkg``, which wait until the count moves, and you should use them
+for any wait you add. A direct ``@(core_edge_event)`` can end a cycle early. Results are judged only once every reset has
 been low for 12 cycles, so gate-level runs from any start are judged after
 reset has acted.
 

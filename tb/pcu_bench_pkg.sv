@@ -70,6 +70,9 @@ package pcu_bench_pkg;
   realtime drive_time = 0.0;
   event    drive_event;
   event    sample_event;
+  longint  edge_count = 0;
+  longint  drive_count = 0;
+  longint  sample_count = 0;
 
   // Run state shared by every part of the bench
   realtime core_period = 1.0;
@@ -108,6 +111,32 @@ package pcu_bench_pkg;
   function automatic void note(string text);
     $display("[%0.1f ns] %s", $realtime, text);
   endfunction
+
+  // Under Verilator an event that fires while no process waits on it stays
+  // triggered, and the next wait on it then ends at once, on a point that
+  // has already passed. Each wait therefore runs until the event's count
+  // has moved.
+
+  // next core_clk edge
+  task automatic next_edge();
+    longint seen;
+    seen = edge_count;
+    while (edge_count == seen) @(core_edge_event);
+  endtask
+
+  // next drive point, a quarter cycle after an edge
+  task automatic next_drive();
+    longint seen;
+    seen = drive_count;
+    while (drive_count == seen) @(drive_event);
+  endtask
+
+  // next sample point, three quarters after an edge
+  task automatic next_sample();
+    longint seen;
+    seen = sample_count;
+    while (sample_count == seen) @(sample_event);
+  endtask
 
   // One received byte
   typedef struct packed {
@@ -655,12 +684,13 @@ package pcu_bench_pkg;
 
     // Drive point of the next cfg_clk cycle
     task drive_point();
-      do @(drive_event); while (!cfg_cycle_start);
+      do next_drive(); while (!cfg_cycle_start);
     endtask
 
-    // Sample point of the current cycle, from its drive point
+    // Sample point just before the next cfg_clk edge, where the pins hold
+    // what that edge sees
     task sample_point();
-      repeat (2) @(sample_event);
+      do next_sample(); while (cfg_cycle_start);
     endtask
 
     task automatic write(bit [12:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
@@ -673,7 +703,7 @@ package pcu_bench_pkg;
                                   output bit [1:0] response);
       int waited;
       response = 2'b11;
-      while (write_busy) @(core_edge_event);
+      while (write_busy) next_edge();
       write_busy = 1'b1;
       drive_point();
       aw_addr = address;
@@ -736,7 +766,7 @@ package pcu_bench_pkg;
       data = '0;
       response = 2'b11;
       log_entry = address >= 13'h1000;
-      while (read_busy) @(core_edge_event);
+      while (read_busy) next_edge();
       read_busy = 1'b1;
       drive_point();
       ar_addr = address;
@@ -1197,6 +1227,7 @@ package pcu_bench_pkg;
     // Count edges since each pin rose, from the pins applied before the edge
     function void count_edge(bit core_pin, bit cfg_pin, bit cfg_edge);
       if (core_pin) begin
+        if (core_low_edges > 0 && enabled) note($sformatf("core_rst_n high after %0d edges low", core_low_edges));
         core_edges++;
         core_low_edges = 0;
       end else begin
@@ -1279,32 +1310,19 @@ package pcu_bench_pkg;
       for (int port = 0; port < 4; port++) axis[port].sample();
     endfunction
 
+    // Wait for this many core_clk edges
     task cycles(int count);
-      repeat (count) @(core_edge_event);
-    endtask
-
-    // Whole core_clk edges from now: an event raised earlier in the same
-    // cycle can end a wait on it at once, so each wait must end at an edge
-    task edges(int count);
-      repeat (count) begin
-        do @(core_edge_event); while ($realtime != core_edge_time);
-      end
-    endtask
-
-    // The drive point of the next core_clk cycle that has not begun yet, or
-    // of this one when its drive point is still ahead
-    task drive_point_ahead();
-      do @(drive_event); while ($realtime != drive_time);
+      repeat (count) next_edge();
     endtask
 
     // The next cfg_clk rising edge
     task cfg_edge();
-      do edges(1); while (!cfg_cycle_start);
+      do next_edge(); while (!cfg_cycle_start);
     endtask
 
-    // Drive point of a core_clk cycle
+    // The next drive point of a core_clk cycle
     task core_drive_point();
-      @(drive_event);
+      next_drive();
     endtask
 
     // Hold every reset, then release them together

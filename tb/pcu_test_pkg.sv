@@ -576,7 +576,7 @@ package pcu_test_pkg;
             fork
               side_read(log_address(0, 0, 0));
             join_none
-            do @(sample_event); while (!(pins.arvalid && pins.arready));
+            do next_sample(); while (!(pins.arvalid && pins.arready));
           end
           1: begin
             note("reset_core: write offered in the cycle core_rst_n falls");
@@ -590,12 +590,12 @@ package pcu_test_pkg;
         endcase
 
         // Ports 2 and 3: a first beat offered into an empty queue in the cycle the pin falls
-        do @(sample_event); while (cfg_cycle_start);
+        do next_sample(); while (cfg_cycle_start);
         for (int port = 2; port < 4; port++) begin
           first[port] = env.new_expected(port, 0, 48, 10);
           env.axis[port].push_packet(first[port]);
         end
-        @(drive_event);
+        next_drive();
         env.core_reset_level = 1'b0;
         for (int port = 0; port < 4; port++) begin
           env.models[port].reset();
@@ -1510,7 +1510,7 @@ package pcu_test_pkg;
         env.drain(4000);
 
         // Fall in either core_clk cycle of a cfg_clk cycle
-        do @(sample_event); while (cfg_cycle_start == round[0]);
+        do next_sample(); while (cfg_cycle_start == round[0]);
         for (int port = 0; port < 4; port++) begin
           first[port] = env.new_expected(port, 0, 48, 10);
           env.axis[port].push_packet(first[port]);
@@ -1524,12 +1524,12 @@ package pcu_test_pkg;
             side_read(ID_ADDRESS);
           join_none
         end
-        env.drive_point_ahead();
+        env.core_drive_point();
         env.core_reset_level = 1'b0;
         note($sformatf("reset_pulse: round %0d, core_rst_n falls at %0.1f ns", round, $realtime + 0.05 * core_period));
         for (int port = 0; port < 4; port++) env.models[port].reset();
-        env.edges(edges[round]);
-        env.drive_point_ahead();
+        env.cycles(edges[round]);
+        env.core_drive_point();
         env.core_reset_level = 1'b1;
         rise_time = $realtime + 0.05 * core_period;
         note($sformatf("reset_pulse: round %0d, core_rst_n low for %0d edges", round, edges[round]));
@@ -1826,10 +1826,10 @@ package pcu_test_pkg;
           present = env.rx[0].predicted_present(word);
           target = present + d * core_period;
           transfer = 0.1 * core_period + $ceil((target - 0.1 * core_period - 0.001) / core_period) * core_period;
-          while ($realtime < transfer - core_period - 0.01) env.edges(1);
+          while ($realtime < transfer - core_period - 0.01) env.cycles(1);
           env.axis[0].push_packet(packet);
           slot_present.push_back(present);
-          env.edges(1);
+          env.cycles(1);
           if (packet.accepted_beats == 0 || packet.accept_time[0] > transfer + 0.01) begin
             bench_error($sformatf("start_late: first beat of the packet at word %0d not taken at %0.1f ns",
                                   word, transfer));
@@ -1932,7 +1932,7 @@ package pcu_test_pkg;
 
       // Offer at the drive point after cfg_clk edge X; the slave raises its
       // readies at X+1 and the master completes the handshake at X+2
-      do env.drive_point_ahead(); while (!cfg_cycle_start);
+      do env.core_drive_point(); while (!cfg_cycle_start);
       if (is_write) begin
         env.axil.aw_addr = port_address(0, LOST_RUN);
         env.axil.w_data = 32'h55;

@@ -198,11 +198,13 @@ module tb_benxi_pcu;
       wire_rdata = rdata_wire;
       env.at_core_edge();
       core_edge_time = $realtime;
+      edge_count++;
       -> core_edge_event;
 
       #(core_period * 0.25);
       for (int port = 0; port < 4; port++) env.axis[port].drive();
       drive_time = $realtime;
+      drive_count++;
       -> drive_event;
 
       #(core_period * 0.05);
@@ -245,6 +247,7 @@ module tb_benxi_pcu;
       pins.rresp = axil_rresp;
       pins.rdata = axil_rdata;
       env.at_sample($realtime - 0.75 * core_period);
+      sample_count++;
       -> sample_event;
     end
   end
