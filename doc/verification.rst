@@ -111,15 +111,43 @@ made. A log read taken during the traffic must return 0 or the entry's final
 value. ``PASS_COUNT`` and ``FAIL_COUNT`` must equal the model's counts, and
 ``SKIP_DROPS`` may not exceed the skip columns sent.
 
-Ready and valid outputs are watched in every cycle. ``axisN_tready``,
-``axil_awready``, ``axil_wready`` and ``axil_arready`` must be low while a
-reset pin of their domain is low and until the second edge after it rises
-(the fourth in ``reset_pulse``, since no logic leaves reset earlier),
-``axil_bvalid`` and ``axil_rvalid`` low while ``cfg_rst_n`` is low, and the
-flags low once ``core_rst_n`` has been low for three edges. ``axil_awready``
-and ``axil_wready`` must always be equal. Each AXI4-Lite write must answer in
-the cycle after its handshake, each register read two cycles after it, and
-each log read two to four cycles after it.
+Ready and valid outputs are watched in every cycle, with the edges counted
+from the reset pins as they stand at each ``core_clk`` edge, so that a pin
+moved off the usual drive point is counted at the right edge. Each output
+must be low as the table says. The fifth ``core_clk`` edge after the rise is
+the earliest at which the ``core_clk`` registers leave reset, and the second
+``cfg_clk`` edge the earliest for the ``cfg_clk`` registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Low
+   * - ``axisN_tready``
+     - While ``core_rst_n`` is low, and until the fifth ``core_clk`` edge
+       after it rises
+   * - ``axil_awready``, ``axil_wready``, ``axil_arready``
+     - From the third ``cfg_clk`` edge after ``core_rst_n`` falls until the
+       fifth ``core_clk`` edge after it rises, and while ``cfg_rst_n`` is low
+       and until the second ``cfg_clk`` edge after it rises
+   * - ``axil_bvalid``, ``axil_rvalid``
+     - While ``cfg_rst_n`` is low and until the second ``cfg_clk`` edge after
+       it rises
+   * - ``flag_pass``, ``flag_fail``
+     - Once ``core_rst_n`` has been low for three edges
+
+``axil_awready`` and ``axil_wready`` must always be equal. A response monitor
+takes the AXI4-Lite pins in the ``core_clk`` cycle before each ``cfg_clk``
+edge, where they hold what that edge sees, and pairs every handshake with its
+one response. A write must raise ``bvalid`` in the cycle after its handshake
+and hold it until ``bready``, a register read must raise ``rvalid`` two
+cycles after it, and a log read two to four cycles after it. A ``bvalid`` or
+``rvalid`` with no handshake waiting for it, such as a second response to one
+handshake, fails the run, and so does a new handshake while the last one is
+unanswered. A ``cfg_rst_n`` reset drops the waiting handshakes, because it
+loses the response in progress. Around a ``core_rst_n`` fall the readies may
+still rise at the first two ``cfg_clk`` edges, and every access taken then is
+held to the same rules.
 
 The model tests the start patterns on the kept bytes, after skip and
 alignment symbols are removed, so a pattern may have fill among its bytes or
@@ -259,13 +287,18 @@ Test plan
        each still has about 120 words to go when its last beat is written.
        Ports 0 and 1 have a full start FIFO with a beat waiting, ports 2 and
        3 offer a first beat in the cycle the pin falls. The first round has a
-       log read taken just before the pin falls. The second round has a write
-       offered in the cycle the pin falls and a log read offered during the
-       reset.
-     - Readies low with the pin, the cut log read ends with SLVERR and 0, the
-       other accesses complete after the release, STATUS, counters and log
-       levels cleared, the beat held across the reset is the first queued
-       after it, and the first packet after deskew passes.
+       log read whose handshake is in the ``cfg_clk`` cycle before the pin
+       falls, and the third one whose handshake is a cycle earlier, each
+       after a read of the same entry. The second round has a write offered
+       in the cycle the pin falls and a log read offered during the reset.
+     - The ready and response rules above. The log read of the first round
+       ends with SLVERR and 0, since no ``cfg_clk`` edge between its
+       handshake and the fall could have brought its data. The one of the
+       third round ends with SLVERR and 0, or with OKAY and the entry read
+       before it. A log read taken after the release ends with OKAY and 0.
+       The write takes effect. STATUS, counters and log levels are cleared,
+       the beat held across the reset is the first queued after it, and the
+       first packet after deskew passes.
      - DR-4, DR-5, case 3
    * - ``reset_cfg``
      - ``cfg_rst_n`` alone in the middle of a 3,200-byte packet on every port,
@@ -362,11 +395,13 @@ Test plan
      - ``core_rst_n`` pulses seen low by 4, 5, 6 and 16 ``core_clk`` edges,
        between packets, with the first beat of the next expected packet
        offered on every port from the cycle the pin falls until it is
-       taken, and on every other pulse a read of ``ID`` offered with it.
-     - ``axisN_tready`` and the AXI4-Lite readies low from the fall until the
-       fourth edge after the rise, the held beat taken after that and first
-       in the queue, so the packet sent after deskew passes. The read ends
-       with OKAY and the ID value.
+       taken, and a read offered with each pulse, of ``ID`` on every other
+       pulse and of a port's ``PASS_COUNT`` on the others.
+     - ``axisN_tready`` low from the fall until the fifth edge after the rise,
+       the AXI4-Lite readies and responses by the rules above, the held beat
+       taken after that and first in the queue, so the packet sent after
+       deskew passes. The read ends with OKAY, with the ID value or with the
+       count from before the pulse or 0.
      - Resets
    * - ``sop_fill``
      - ``SOP0`` 0x33AA55FB with byte 0 a control symbol and ``LOST_RUN`` 0 on
@@ -409,7 +444,9 @@ Test plan
      - Every handshake that the master sees is answered once, within 300 ns,
        with OKAY and the ID value for the read, and ``LOST_RUN`` then reads
        0x55. No response comes before the handshake. A write that the
-       master did not see taken is held until it is.
+       master did not see taken is held until it is. At the pins the
+       response monitor holds each response to its cycle, and the readies
+       are low from the third ``cfg_clk`` edge after the fall.
      - AXI4-Lite, Resets
 
 DR-6, DR-12 and DR-14 concern the floorplan, hold buffers and cell count, and

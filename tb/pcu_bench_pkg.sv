@@ -55,6 +55,7 @@ package pcu_bench_pkg;
     bit [1:0]  bresp;
     bit        arvalid;
     bit        arready;
+    bit [12:0] araddr;
     bit        rvalid;
     bit        rready;
     bit [1:0]  rresp;
@@ -649,6 +650,8 @@ package pcu_bench_pkg;
     longint             cycle;
     int                 timeout;
     bit                 check_ready_pair;
+    realtime            write_handshake;
+    realtime            read_handshake;
     bit [12:0]          aw_addr;
     bit                 aw_valid;
     bit [31:0]          w_data;
@@ -674,6 +677,8 @@ package pcu_bench_pkg;
       cycle = 0;
       timeout = 800;
       check_ready_pair = 1'b0;
+      write_handshake = 0.0;
+      read_handshake = 0.0;
     endfunction
 
     function void check_sample();
@@ -716,6 +721,7 @@ package pcu_bench_pkg;
       waited = 0;
       forever begin
         sample_point();
+        write_handshake = $realtime + 0.25 * core_period;
         if (pins.awready && pins.wready) break;
         if (pins.awready != pins.wready) bench_error("awready and wready not raised together");
         waited++;
@@ -776,6 +782,7 @@ package pcu_bench_pkg;
       waited = 0;
       forever begin
         sample_point();
+        read_handshake = $realtime + 0.25 * core_period;
         if (pins.arready) break;
         waited++;
         if (waited > timeout) begin
@@ -1206,57 +1213,160 @@ package pcu_bench_pkg;
     return board.flagged[port];
   endfunction
 
-  // Ready and valid outputs while a reset pin is low and until the
-  // synchronized release: they must fall with the pin and stay low until
-  // release_edges edges after it rises, two unless a run asks for more
+  // Edges after a reset pin rises until its logic leaves reset: the second
+  // cfg_clk edge, and the fifth core_clk edge at the end of the core tree
+  localparam int CFG_RELEASE_EDGES = 2;
+  localparam int CORE_RELEASE_EDGES = 5;
+
+  // The AXI4-Lite readies may still rise at the first two cfg_clk edges
+  // after core_rst_n falls
+  localparam int AXIL_CORE_FALL_EDGES = 3;
+
+  // Ready and valid outputs around each reset, counted from the pins as they
+  // stand at each core_clk edge, so that a pin moved off the usual drive
+  // point is counted at the right edge
   class reset_monitor;
     int                 core_edges;
     int                 core_low_edges;
+    int                 core_fall_cfg_edges;
     int                 cfg_edges;
+    bit                 core_pin;
     bit                 enabled;
-    int                 release_edges;
 
     function new();
-      release_edges = 2;
       core_edges = 0;
       core_low_edges = 0;
+      core_fall_cfg_edges = 1000;
       cfg_edges = 0;
+      core_pin = 1'b0;
       enabled = 1'b0;
     endfunction
 
-    // Count edges since each pin rose, from the pins applied before the edge
-    function void count_edge(bit core_pin, bit cfg_pin, bit cfg_edge);
-      if (core_pin) begin
-        if (core_low_edges > 0 && enabled) note($sformatf("core_rst_n high after %0d edges low", core_low_edges));
+    // Count edges since each pin rose, and cfg_clk edges since core_rst_n fell
+    function void count_edge(bit core_pin_now, bit cfg_pin_now, bit cfg_edge);
+      if (core_pin_now) begin
+        if (!core_pin && enabled) note($sformatf("core_rst_n high after %0d edges low", core_low_edges));
         core_edges++;
         core_low_edges = 0;
       end else begin
+        if (core_pin) core_fall_cfg_edges = 0;
         core_edges = 0;
         core_low_edges++;
       end
-      if (cfg_edge) cfg_edges = cfg_pin ? cfg_edges + 1 : 0;
+      core_pin = core_pin_now;
+      if (cfg_edge && core_fall_cfg_edges < 1000) core_fall_cfg_edges++;
+      if (cfg_edge) cfg_edges = cfg_pin_now ? cfg_edges + 1 : 0;
     endfunction
 
     function void check();
       bit core_held;
+      bit axil_core_held;
       bit cfg_held;
-      core_held = !pins.core_rst_n || core_edges < release_edges;
-      cfg_held = !pins.cfg_rst_n || cfg_edges < 2;
+      core_held = !pins.core_rst_n || core_edges < CORE_RELEASE_EDGES;
+      axil_core_held = core_fall_cfg_edges >= AXIL_CORE_FALL_EDGES && (!core_pin || core_edges < CORE_RELEASE_EDGES);
+      cfg_held = !pins.cfg_rst_n || cfg_edges < CFG_RELEASE_EDGES;
       for (int port = 0; port < 4; port++) begin
         if (core_held && pins.tready[port]) begin
           bench_error($sformatf("axis%0d_tready high with core_rst_n %b, %0d edges after release",
                                 port, pins.core_rst_n, core_edges));
         end
       end
-      if ((core_held || cfg_held) && (pins.awready || pins.wready || pins.arready)) begin
-        bench_error($sformatf("AXI4-Lite ready high in reset (core_rst_n %b, cfg_rst_n %b, edges %0d and %0d)",
-                              pins.core_rst_n, pins.cfg_rst_n, core_edges, cfg_edges));
+      if (axil_core_held && (pins.awready || pins.wready || pins.arready)) begin
+        bench_error($sformatf("AXI4-Lite ready high %0d cfg_clk edges after core_rst_n fell (core_rst_n %b, %0d edges after release)",
+                              core_fall_cfg_edges, pins.core_rst_n, core_edges));
       end
-      if (!pins.cfg_rst_n && (pins.bvalid || pins.rvalid)) begin
-        bench_error("bvalid or rvalid high with cfg_rst_n low");
+      if (cfg_held && (pins.awready || pins.wready || pins.arready)) begin
+        bench_error($sformatf("AXI4-Lite ready high in register reset (cfg_rst_n %b, %0d cfg_clk edges after release)",
+                              pins.cfg_rst_n, cfg_edges));
+      end
+      if (cfg_held && (pins.bvalid || pins.rvalid)) begin
+        bench_error($sformatf("bvalid %b or rvalid %b high in register reset (cfg_rst_n %b, %0d cfg_clk edges after release)",
+                              pins.bvalid, pins.rvalid, pins.cfg_rst_n, cfg_edges));
       end
       if (core_low_edges >= 3 && (pins.flag_pass != 0 || pins.flag_fail != 0)) begin
         bench_error("flag pulse with core_rst_n low");
+      end
+    endfunction
+  endclass
+
+  // Every AXI4-Lite handshake at the pins against its one response. The
+  // pins are taken in the core_clk cycle before each cfg_clk edge, where
+  // they hold what that edge sees. A cfg_rst_n reset loses the response in
+  // progress.
+  class response_monitor;
+    bit                 enabled;
+    bit                 write_open;
+    int                 write_age;
+    bit                 write_answered;
+    bit                 read_open;
+    int                 read_age;
+    bit                 read_answered;
+    bit                 read_is_log;
+    int                 writes;
+    int                 reads;
+
+    function new();
+      enabled = 1'b0;
+      write_open = 1'b0;
+      read_open = 1'b0;
+      writes = 0;
+      reads = 0;
+    endfunction
+
+    function void check();
+      bit write_taken;
+      bit read_taken;
+      if (cfg_cycle_start) return;
+      if (!pins.cfg_rst_n) begin
+        write_open = 1'b0;
+        read_open = 1'b0;
+        return;
+      end
+      write_taken = pins.awvalid && pins.awready && pins.wvalid && pins.wready;
+      read_taken = pins.arvalid && pins.arready;
+
+      // bvalid in the cfg_clk cycle after the handshake, held until bready
+      if (write_open) write_age++;
+      if (pins.bvalid && !write_open) begin
+        bench_error("bvalid with no write taken and unanswered");
+      end else if (pins.bvalid && !write_answered && write_age != 1) begin
+        bench_error($sformatf("bvalid %0d cfg_clk cycles after the write handshake, not 1", write_age));
+      end
+      if (write_open && !pins.bvalid && !write_answered && write_age == 1) begin
+        bench_error("no bvalid in the cfg_clk cycle after the write handshake");
+      end
+      if (pins.bvalid) write_answered = 1'b1;
+      if (pins.bvalid && pins.bready) write_open = 1'b0;
+
+      // rvalid two cfg_clk cycles after the handshake, two to four for a log entry
+      if (read_open) read_age++;
+      if (pins.rvalid && !read_open) begin
+        bench_error("rvalid with no read taken and unanswered");
+      end else if (pins.rvalid && !read_answered && (read_is_log ? (read_age < 2 || read_age > 4) : read_age != 2)) begin
+        bench_error($sformatf("rvalid %0d cfg_clk cycles after the read handshake of %s", read_age,
+                              read_is_log ? "a log entry, not 2 to 4" : "a register, not 2"));
+      end
+      if (read_open && !pins.rvalid && !read_answered && read_age == (read_is_log ? 4 : 2)) begin
+        bench_error($sformatf("no rvalid %0d cfg_clk cycles after the read handshake", read_age));
+      end
+      if (pins.rvalid) read_answered = 1'b1;
+      if (pins.rvalid && pins.rready) read_open = 1'b0;
+
+      // One access of each kind at a time
+      if (write_taken) begin
+        if (write_open) bench_error("write taken while the previous one is still unanswered");
+        write_open = 1'b1;
+        write_age = 0;
+        write_answered = 1'b0;
+        writes++;
+      end
+      if (read_taken) begin
+        if (read_open) bench_error("read taken while the previous one is still unanswered");
+        read_open = 1'b1;
+        read_age = 0;
+        read_answered = 1'b0;
+        read_is_log = pins.araddr >= 13'h1000;
+        reads++;
       end
     endfunction
   endclass
@@ -1270,6 +1380,7 @@ package pcu_bench_pkg;
     scoreboard          board;
     eb_read_log         reads;
     reset_monitor       resets;
+    response_monitor    responses;
     int                 serial;
     bit [31:0]          interim_value [int];
     bit                 core_reset_level;
@@ -1279,6 +1390,7 @@ package pcu_bench_pkg;
       board = new();
       axil = new();
       resets = new();
+      responses = new();
       reads = new();
       read_log = reads;
       board.reads = reads;
@@ -1296,9 +1408,10 @@ package pcu_bench_pkg;
       cfg_reset_level = 1'b0;
     endfunction
 
-    // Called by the top at each core_clk edge, before the bench's processes run
-    function void at_core_edge();
-      resets.count_edge(pins.core_rst_n, pins.cfg_rst_n, cfg_cycle_start);
+    // Called by the top at each core_clk edge with the reset pins as they
+    // stand there, before the bench's processes run
+    function void at_core_edge(bit core_pin, bit cfg_pin);
+      resets.count_edge(core_pin, cfg_pin, cfg_cycle_start);
       if (cfg_cycle_start) axil.cycle++;
     endfunction
 
@@ -1306,6 +1419,7 @@ package pcu_bench_pkg;
     function void at_sample(realtime edge_time);
       if (board.enabled) board.check_cycle(edge_time);
       if (resets.enabled) resets.check();
+      if (responses.enabled) responses.check();
       axil.check_sample();
       for (int port = 0; port < 4; port++) axis[port].sample();
     endfunction
@@ -1333,6 +1447,7 @@ package pcu_bench_pkg;
       cycles(12);
       board.enabled = 1'b1;
       resets.enabled = 1'b1;
+      responses.enabled = 1'b1;
       core_drive_point();
       core_reset_level = 1'b1;
       cfg_reset_level = 1'b1;

@@ -508,6 +508,9 @@ package pcu_test_pkg;
       expected_packet first [4];
       packet_options options;
       bit [31:0] sop1_value;
+      bit [31:0] log_value;
+      realtime fall_time;
+      realtime rise_time;
 
       note("reset_core: core_rst_n alone in mid-traffic");
       setup(300.0, -300.0, -300.0, 300.0, 4);
@@ -568,24 +571,26 @@ package pcu_test_pkg;
           if (!env.models[port].in_packet) bench_error($sformatf("reset_core: port %0d not in a packet", port));
         end
 
+        // Round 0 cuts a log read in the cfg_clk cycle of its handshake,
+        // before any edge could bring its data, and round 2 one cycle later
+        env.axil.read(log_address(0, 0, 0), log_value);
         side_response = 2'b11;
         side_data = '1;
         case (round)
-          0: begin
-            note("reset_core: log read taken, then core_rst_n falls before its data");
+          0, 2: begin
+            note($sformatf("reset_core: log read taken, then core_rst_n falls %0d cfg_clk edges later", round / 2));
             fork
               side_read(log_address(0, 0, 0));
             join_none
             do next_sample(); while (!(pins.arvalid && pins.arready));
+            if (round == 2) repeat (2) next_sample();
           end
-          1: begin
+          default: begin
             note("reset_core: write offered in the cycle core_rst_n falls");
             sop1_value = $urandom;
             fork
               env.axil.write(port_address(2, SOP1_VALUE), sop1_value);
             join_none
-          end
-          default: begin
           end
         endcase
 
@@ -597,6 +602,7 @@ package pcu_test_pkg;
         end
         next_drive();
         env.core_reset_level = 1'b0;
+        fall_time = $realtime + 0.05 * core_period;
         for (int port = 0; port < 4; port++) begin
           env.models[port].reset();
           env.rx[port].stop(24);
@@ -609,20 +615,14 @@ package pcu_test_pkg;
         env.cycles(16 + $urandom_range(8));
         env.core_drive_point();
         env.core_reset_level = 1'b1;
+        rise_time = $realtime + 0.05 * core_period;
         note($sformatf("reset_core: released, round %0d", round));
         env.cycles(40);
 
         // Pending accesses end once the release reaches cfg_clk
         while (env.axil.read_busy || env.axil.write_busy) env.cycles(1);
-        if (round == 0 && (side_response != SLVERR || side_data != 0)) begin
-          bench_error($sformatf("log read cut by core_rst_n ended with rresp %b data %h, expected SLVERR and 0",
-                                side_response, side_data));
-        end
+        check_cut_log_read(log_value, env.axil.read_handshake, fall_time, rise_time);
         if (round == 1) begin
-          if (side_response != OKAY || side_data != 0) begin
-            bench_error($sformatf("log read offered in core reset ended with rresp %b data %h",
-                                  side_response, side_data));
-          end
           env.models[2].settings.sop_value[1] = sop1_value;
           check_register(port_address(2, SOP1_VALUE), sop1_value);
         end
@@ -646,6 +646,24 @@ package pcu_test_pkg;
         env.finish_checks();
       end
     endtask
+
+    // A log read answered after core_rst_n fell. Taken after the release,
+    // it reads entry 0 above a level of 0, so OKAY and 0. Taken before, it
+    // ends with SLVERR and 0, or with OKAY and the entry when its data had
+    // reached cfg_clk, which needs a cfg_clk edge between handshake and fall.
+    function void check_cut_log_read(bit [31:0] entry, realtime handshake, realtime fall_time, realtime rise_time);
+      string text;
+      text = $sformatf("log read taken at %0.1f ns, core_rst_n low from %0.1f to %0.1f ns, ended with rresp %b data %h",
+                       handshake, fall_time, rise_time, side_response, side_data);
+      if (handshake > rise_time) begin
+        if (side_response != OKAY || side_data != 0) bench_error($sformatf("%s, expected OKAY and 0", text));
+      end else if (handshake + 2.0 * core_period > fall_time) begin
+        if (side_response != SLVERR || side_data != 0) bench_error($sformatf("%s, expected SLVERR and 0", text));
+      end else if (!(side_response == SLVERR && side_data == 0) && !(side_response == OKAY && side_data == entry)) begin
+        bench_error($sformatf("%s, expected SLVERR and 0 or OKAY and %h", text, entry));
+      end
+      note(text);
+    endfunction
 
     // cfg_rst_n alone in mid-traffic
     task reset_cfg();
@@ -1493,18 +1511,20 @@ package pcu_test_pkg;
 
     // Short core_rst_n pulses, seen low by 4, 5, 6 and 16 core_clk edges,
     // each with the first beat of the next expected packet offered on every
-    // port from the cycle the pin falls until it is taken. No logic leaves
-    // reset before the fourth edge after the rise, so tready must stay low
-    // until then, and the beat must be the first one queued after the reset.
+    // port from the cycle the pin falls until it is taken. No core_clk logic
+    // leaves reset before the fifth edge after the rise, so tready must stay
+    // low until then, and the beat must be the first one queued after the
+    // reset. A register read is offered as the pin falls.
     task reset_pulse();
       int edges [6] = '{4, 5, 6, 16, 4, 5};
       expected_packet first [4];
       packet_options options;
       realtime rise_time;
+      bit [12:0] address;
+      bit [31:0] old_value;
 
       note("reset_pulse: short core_rst_n pulses with a beat offered across each");
       setup(300.0, -300.0, 300.0, -300.0, 3);
-      env.resets.release_edges = 4;
       foreach (edges[round]) begin
         for (int port = 0; port < 4; port++) repeat (2) env.send_random(port, 16, 120, 0);
         env.drain(4000);
@@ -1516,14 +1536,14 @@ package pcu_test_pkg;
           env.axis[port].push_packet(first[port]);
         end
 
-        // Offer a register read as the pin falls
+        // Offer a read of ID or of a counter as the pin falls
         side_response = 2'b11;
-        side_data = '0;
-        if (round % 2 == 1) begin
-          fork
-            side_read(ID_ADDRESS);
-          join_none
-        end
+        side_data = '1;
+        address = (round % 2 == 1) ? ID_ADDRESS : port_address(round / 2, PASS_COUNT);
+        old_value = (round % 2 == 1) ? ID_VALUE : env.models[round / 2].pass_count;
+        fork
+          side_read(address);
+        join_none
         env.core_drive_point();
         env.core_reset_level = 1'b0;
         note($sformatf("reset_pulse: round %0d, core_rst_n falls at %0.1f ns", round, $realtime + 0.05 * core_period));
@@ -1539,15 +1559,18 @@ package pcu_test_pkg;
         for (int port = 0; port < 4; port++) begin
           if (first[port].accepted_beats == 0) begin
             bench_error($sformatf("reset_pulse: port %0d beat offered across the pulse never taken", port));
-          end else if (first[port].accept_time[0] < rise_time + 4.0 * core_period) begin
+          end else if (first[port].accept_time[0] < rise_time + (CORE_RELEASE_EDGES + 0.5) * core_period) begin
             bench_error($sformatf("reset_pulse: port %0d took its beat %0.1f cycles after core_rst_n rose",
                                   port, (first[port].accept_time[0] - rise_time) / core_period));
           end
         end
+        // The read ends with OKAY, and a counter with its old or its reset value
         while (env.axil.read_busy) env.cycles(1);
-        if (round % 2 == 1 && (side_response != OKAY || side_data != ID_VALUE)) begin
-          bench_error($sformatf("reset_pulse: read of ID across the pulse gave rresp %b data %h",
-                                side_response, side_data));
+        if (side_response != OKAY || (side_data != old_value && (round % 2 == 1 || side_data != 0))) begin
+          bench_error($sformatf("reset_pulse: read of %h across the pulse gave rresp %b data %h, expected OKAY and %h%s",
+                                address, side_response, side_data, old_value, (round % 2 == 1) ? "" : " or 0"));
+        end else begin
+          note($sformatf("reset_pulse: read of %h across the pulse gave %h", address, side_data));
         end
         for (int port = 0; port < 4; port++) env.check_status(port, 4'h0, 1'b0);
 
