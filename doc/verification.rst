@@ -304,12 +304,17 @@ Test plan
      - ``cfg_rst_n`` alone in the middle of a 3,200-byte packet on every port,
        with a write response and a read response held by ``bready`` and
        ``rready``, a write offered in the cycle the pin falls and held across
-       the release, and new beats on every AXI4-Stream.
+       the release, and new beats on every AXI4-Stream. Then two pulses of
+       exactly two ``cfg_clk`` cycles, falling in the first and in the second
+       ``core_clk`` cycle of a ``cfg_clk`` cycle, each with a write response
+       and a read response held by ``bready`` and ``rready`` across it.
      - ``bvalid`` and ``rvalid`` fall with the pin, the held write is taken
        after the release, registers return to their reset values, beats are
        taken during the reset, every port fails its cut packet as short,
        counters and logs are kept, and the queued packets pass after the
-       ports are configured again.
+       ports are configured again. After each short pulse the cut responses
+       do not show again in the 12 cycles after the pin rises, and a write
+       and a read of ``LOST_RUN`` then work.
      - DR-5
    * - ``reset_rx``
      - ``rx_rst_nN`` alone on each port in turn, twice at different pointer

@@ -665,27 +665,11 @@ package pcu_test_pkg;
       note(text);
     endfunction
 
-    // cfg_rst_n alone in mid-traffic
-    task reset_cfg();
-      int gate [4];
-      bit [31:0] written;
+    // Leave a write response and a read response waiting, held by bready and rready
+    task hold_responses();
       int waited;
-      int accepted_before;
       bit write_taken;
       bit read_taken;
-      expected_packet held [4];
-      packet_options options;
-
-      note("reset_cfg: cfg_rst_n alone in mid-traffic");
-      setup(-300.0, 300.0, 0.0, -300.0, 5);
-      for (int port = 0; port < 4; port++) begin
-        repeat (3) env.send_random(port, 16, 200, 25);
-        gate[port] = long_packet(port, 3200);
-      end
-      for (int port = 0; port < 4; port++) wait_gate(gate[port], 4000);
-      env.cycles(30 + $urandom_range(20));
-
-      // Leave a write response and a read response waiting
       while (env.axil.write_busy || env.axil.read_busy) env.cycles(1);
       env.axil.write_busy = 1'b1;
       env.axil.read_busy = 1'b1;
@@ -715,6 +699,29 @@ package pcu_test_pkg;
       repeat (3) env.axil.drive_point();
       env.axil.sample_point();
       if (!pins.bvalid || !pins.rvalid) bench_error("reset_cfg: responses not waiting before the reset");
+    endtask
+
+    // cfg_rst_n alone in mid-traffic, then pulses of exactly two cfg_clk cycles
+    task reset_cfg();
+      int gate [4];
+      bit [31:0] written;
+      bit [31:0] value;
+      int waited;
+      int accepted_before;
+      expected_packet held [4];
+      packet_options options;
+
+      note("reset_cfg: cfg_rst_n alone in mid-traffic");
+      setup(-300.0, 300.0, 0.0, -300.0, 5);
+      for (int port = 0; port < 4; port++) begin
+        repeat (3) env.send_random(port, 16, 200, 25);
+        gate[port] = long_packet(port, 3200);
+      end
+      for (int port = 0; port < 4; port++) wait_gate(gate[port], 4000);
+      env.cycles(30 + $urandom_range(20));
+
+      // Leave a write response and a read response waiting
+      hold_responses();
 
       // A new write offered in the cycle the pin falls, held through the reset
       env.axil.drive_point();
@@ -794,6 +801,41 @@ package pcu_test_pkg;
         repeat (4) env.send_random(port, 16, 200, 25);
       end
       env.finish_checks();
+
+      // The shortest pulse, falling in either core_clk cycle of a cfg_clk
+      // cycle. The responses it cuts must not show again after the pin
+      // rises, while bready and rready are still low.
+      for (int phase = 0; phase < 2; phase++) begin
+        note($sformatf("reset_cfg: pulse of two cfg_clk cycles from core_clk cycle %0d of a cfg_clk cycle", phase));
+        hold_responses();
+        do next_sample(); while (cfg_cycle_start != phase[0]);
+        next_drive();
+        env.cfg_reset_level = 1'b0;
+        for (int port = 0; port < 4; port++) begin
+          void'(env.rx[port].cut(24));
+          env.models[port].settings.set_defaults();
+        end
+        env.cycles(4);
+        next_drive();
+        env.cfg_reset_level = 1'b1;
+        for (int cycle = 0; cycle < 12; cycle++) begin
+          next_sample();
+          if (pins.bvalid || pins.rvalid || pins.awready || pins.arready) begin
+            bench_error($sformatf("reset_cfg: bvalid %b rvalid %b awready %b arready %b %0d cycles after cfg_rst_n rose from a pulse of two cfg_clk cycles",
+                                  pins.bvalid, pins.rvalid, pins.awready, pins.arready, cycle));
+          end
+        end
+        env.axil.b_ready = 1'b1;
+        env.axil.r_ready = 1'b1;
+        env.axil.write_busy = 1'b0;
+        env.axil.read_busy = 1'b0;
+
+        // The bus works at once after the release, from register reset values
+        env.axil.write(port_address(phase, LOST_RUN), 32'h20);
+        env.axil.read(port_address(phase, LOST_RUN), value);
+        if (value != 32'h20) bench_error($sformatf("reset_cfg: LOST_RUN reads %h after the pulse and a write of 20", value));
+        check_register(port_address(phase, CTRL), 0);
+      end
     endtask
 
     // rx_rst_nN alone in mid-traffic, twice per port at different pointers
