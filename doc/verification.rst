@@ -154,15 +154,32 @@ alignment symbols are removed, so a pattern may have fill among its bytes or
 a skip column between its first and last byte. It judges a word once three
 kept bytes follow it.
 
-Some starts in ``start_late`` are open, because their expected packet's
-first beat is transferred so close to the start that the interface
-specification leaves open whether the start takes it. The model then
-predicts a pass, and the run repeats the packet's bytes 30 words later with
-nothing new queued. A pass of the open start makes the repeat fail as
-unexpected. A failure of the open start is taken as unexpected or late, and
-the repeat then tells the two apart, since it passes only when it finds the
-packet left behind. The scoreboard corrects the counts and records to match,
-so every later packet is still held to its own expected packet.
+Whether a start with no other packet queued takes its expected packet is
+decided, in the interface specification's Order where requests meet, by the
+cycle E in which the port reads the start's word. The start takes the packet
+when its first beat was transferred by the edge that begins cycle E-3. The
+pins do not show E, so ``start_late`` takes it from the flag probes (see
+Fail-flag latency), which read the E1 read decision of ``pcu_eb_read``
+inside the design. The model judges a word before its read, and can only
+use the bound of Result timing, a read 3 to 5 cycles after the edge T at
+which the word was at the pins, or 6 when a skip column is dropped. A first
+beat transferred by T is therefore in time, and one transferred 3 or more
+cycles after T is too late, and the model predicts both.
+
+The run transfers the first beat at the first ``core_clk`` edge at or after
+T + d. For d from 0 to 2 the transfer falls between T and T + 3, where only E
+decides, so these starts are open in the model, a window three cycles wide.
+The model predicts a pass, and the run repeats the packet's bytes 30 words
+later with nothing new queued. A pass of the open start makes the repeat fail
+as unexpected, and a failure makes it take the packet left behind. The
+scoreboard corrects the counts and records to match, so every later packet
+is still held to its own expected packet. At the end of each sweep every
+start with its own packet next in the queue is then held to the rule at the
+read that the probes placed, the open ones and the rest, so in
+``tb/run_bench.sh`` every start is decided exactly. No start that takes its
+packet may fail as late, because its later beats follow one a cycle. The
+log gives, for each sweep, how far after T the start words were read and how
+many starts were in time.
 
 The model judges the fields of a mismatch record with one tolerance. The
 design reports the differing bytes of its compare word, and a beat that
@@ -434,9 +451,12 @@ Test plan
        each packet with d of -6 or more is sent again 30 words later. Then
        the three sweeps again with port 0 at +100 ppm and no skew.
      - Every result, reason and record, the flag bound of 15 cycles from the
-       pins, no overflow and the lock kept. A beat taken 7 or more cycles
-       before the edge is in time, one taken 12 or more after it is too late
-       for the start, which fails as unexpected. An open start may pass only
+       pins, no overflow and the lock kept. With the probes bound, each start
+       takes its packet exactly when the first beat was transferred by the
+       edge that begins cycle E-3 of the start's word, and fails as
+       unexpected otherwise. Without them, a beat transferred by the edge of
+       the pins is in time and one 3 or more cycles after it is not. No start
+       that takes its packet fails as late, and an open start may pass only
        if each beat was written by the cycle after the read of the word that
        holds the beat's first byte.
      - Order where requests meet, Result timing
@@ -831,11 +851,15 @@ The following is not checked:
 * The exact ``SKIP_DROPS`` count, which depends on the buffer fill. Only its
   upper bound is checked.
 * Which records a log read makes a port drop. Only their number is checked.
-* Which way an open start of ``start_late`` goes, with its first beat
-  transferred between 6 cycles before and 11 cycles after the edge of its
-  word. The interface specification does not fix that boundary, so a pass,
-  an unexpected start and a late one are all accepted, as long as the
-  repeat of its bytes, the counts and the records agree with it.
+* Which way an open start of ``start_late`` goes in a build without the
+  probes, such as the sign-off command's runs. With its first beat
+  transferred 0 to 2 cycles after the edge of its word at the pins, a pass
+  and an unexpected start are both accepted there, as long as the repeat of
+  its bytes, the counts and the records agree with it. The window is three
+  cycles wide because Result timing places the read only 3 to 5 cycles
+  after that edge. The runs of this branch read the start words up to 5.9
+  cycles after it at +300 ppm with 6 words of skew, as the buffers fill
+  before a skip column is dropped.
 * How many aligner holds the buffers absorb between skip columns. The
   interface specification does not say, and six holds without a column
   overflow a port at +300 ppm with 3 words of skew, so the bench sends a

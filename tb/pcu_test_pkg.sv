@@ -7,6 +7,11 @@ package pcu_test_pkg;
   import pcu_model_pkg::*;
   import pcu_bench_pkg::*;
 
+  // Values of d for which start_late cannot tell without the read cycle E
+  // whether a start takes its packet
+  localparam int START_OPEN_FIRST = 0;
+  localparam int START_OPEN_LAST = 2;
+
   class bench_tests;
     bench_env  env;
     int        next_gate;
@@ -1822,13 +1827,15 @@ package pcu_test_pkg;
       env.check_status(0, 4'h0, 1'b1);
     endtask
 
-    // One packet for each d, twice. A beat taken 7 or more cycles before the
-    // edge is in time for any design that meets the result timing, and one
-    // taken 12 or more cycles after it comes after the start was judged, so
-    // the start fails as unexpected and the next packet, which repeats its
-    // bytes, takes it. In between the start is open: it may take its packet
-    // or fail as unexpected or late, and the same repeat then either finds
-    // the queue empty or takes the packet left behind.
+    // One packet for each d, twice. A start takes its expected packet when
+    // the first beat was transferred by the edge that begins cycle E-3, E
+    // being the read of the start's word, which is 3 to 5 cycles after the
+    // edge of the pins, or 6 when a skip column is dropped. A beat
+    // transferred by that edge is therefore in time, one transferred 3 or
+    // more cycles after it is not, and the start then fails as unexpected
+    // while the next packet, which repeats its bytes, takes it. The model
+    // leaves open the starts with d from 0 to 2, and each start is then held
+    // to the rule at the read that the probes place.
     task start_sweep(int column_interval, int mode);
       int word;
       int last_column;
@@ -1840,6 +1847,17 @@ package pcu_test_pkg;
       expected_packet earlier;
       int holds;
       bit shifted;
+      bit slot_early [$];
+      bit slot_taken [$];
+      int in_time_count;
+      int missed_count;
+      real read_low;
+      real read_high;
+      real read_cycles;
+      int open_taken;
+      realtime start_read;
+      bit in_time;
+      bit taken;
       packet_options options;
       rx_job job;
       realtime present;
@@ -1862,9 +1880,11 @@ package pcu_test_pkg;
       for (int round = 0; round < 2; round++) begin
         for (int d = -16; d <= 18; d++) begin
           packet = env.new_expected(0, 0, $urandom_range(40, 1), 10);
-          packet.open_start = !shifted && d > -7 && d < 12;
+          packet.open_start = !shifted && d >= START_OPEN_FIRST && d <= START_OPEN_LAST;
           slot_word.push_back(word);
           slot_packet.push_back(mode == 1 ? earlier : packet);
+          slot_early.push_back(!shifted && d > -7 && d <= START_OPEN_LAST);
+          slot_taken.push_back(!shifted && d <= START_OPEN_LAST);
 
           // A skip column in the gap before the packet when one is due
           if (word + 30 - last_column >= column_interval) begin
@@ -1880,11 +1900,12 @@ package pcu_test_pkg;
             if (d > -7) push_at(word + 30, packet);
           end
 
-          // An open start's packet goes to the model between the starts
-          if (packet.open_start) begin
+          // A packet that may be in time goes to the model between the starts,
+          // since the model judges the word before the beat is transferred
+          if (slot_early[$]) begin
             while (env.rx[0].next_index < word - 12) env.cycles(1);
             env.models[0].push_expected(packet);
-            open_count++;
+            if (packet.open_start) open_count++;
           end
 
           // Offer the first beat at the drive point before the planned edge
@@ -1940,7 +1961,67 @@ package pcu_test_pkg;
           end
         end
       end
-      note($sformatf("start_late: %0d packets, %0d with open starts", slot_packet.size(), open_count));
+      // A start that takes its packet has its first beat, and each later beat
+      // follows a cycle after the one before, so no such start fails as late
+      foreach (slot_packet[i]) begin
+        packet = slot_packet[i];
+        if (shifted || !slot_taken[i] || packet.result == null || packet.result.reason != LATE) continue;
+        taken = 1'b1;
+        for (int beat = 1; beat < packet.beats(); beat++) begin
+          if (packet.accept_time[beat] > packet.accept_time[beat - 1] + core_period + 0.01) taken = 1'b0;
+        end
+        if (taken) begin
+          bench_error($sformatf("%s: start at word %0d took its packet and failed as late, with every beat transferred in the cycle after the one before",
+                                packet.result.describe(), slot_word[i]));
+        end
+      end
+
+      // Hold each start with no packet ahead of its own to the rule at its read
+      in_time_count = 0;
+      missed_count = 0;
+      read_low = 100.0;
+      read_high = -100.0;
+      open_taken = 0;
+      foreach (slot_packet[i]) begin
+        packet = slot_packet[i];
+        read_word = slot_word[i];
+        if (!probes_bound) break;
+        if (env.reads.read_word[0][read_word % 4096] != read_word) begin
+          bench_error($sformatf("start_late: no EB read of word %0d placed", read_word));
+          continue;
+        end
+        start_read = env.reads.read_time[0][read_word % 4096];
+        read_cycles = (start_read - slot_present[i]) / core_period;
+        if (read_cycles < read_low) read_low = read_cycles;
+        if (read_cycles > read_high) read_high = read_cycles;
+        if (shifted) continue;
+        in_time = packet.accept_time[0] <= start_read - 3.0 * core_period + 0.01;
+        taken = slot_taken[i] && packet.result != null && packet.result.reason != UNEXPECTED;
+        if (in_time) in_time_count++;
+        else missed_count++;
+        if (packet.open_start && taken) open_taken++;
+        if (in_time && !taken) begin
+          bench_error($sformatf("start_late: start at word %0d read at %0.1f ns, first beat transferred at %0.1f ns, %0.0f cycles before cycle E-3 began, in time, but the start failed as unexpected",
+                                read_word, start_read, packet.accept_time[0],
+                                (start_read - 3.0 * core_period - packet.accept_time[0]) / core_period));
+        end
+        if (!in_time && taken) begin
+          bench_error($sformatf("start_late: start at word %0d read at %0.1f ns, first beat transferred at %0.1f ns, %0.0f cycles after cycle E-3 began, too late, but the start took the packet",
+                                read_word, start_read, packet.accept_time[0],
+                                (packet.accept_time[0] - (start_read - 3.0 * core_period)) / core_period));
+        end
+      end
+      if (probes_bound) begin
+        note($sformatf("start_late: %0d packets, start words read %0.2f to %0.2f cycles after the pins", slot_packet.size(),
+                       read_low, read_high));
+        if (!shifted) begin
+          note($sformatf("start_late: %0d starts in time for their packet and %0d not, the %0d open in the model took %0d",
+                         in_time_count, missed_count, open_count, open_taken));
+        end
+      end else begin
+        note($sformatf("start_late: %0d packets, %0d open starts taken either way, since this build has no probe that places E",
+                       slot_packet.size(), open_count));
+      end
     endtask
 
     // A packet whose first byte is byte 0 of the given word
