@@ -109,7 +109,7 @@
     "plusargs": [
       "+test=workload",
       "+test=registers",
-      "+test=reset_core",
+      "+test=reset_core,reset_pulse,axil_reset",
       "+test=reset_cfg",
       "+test=reset_rx",
       "+test=skew_ppm",
@@ -117,10 +117,8 @@
       "+test=packet_ends",
       "+test=queues",
       "+test=fail_log",
-      "+test=reset_pulse",
       "+test=sop_fill",
-      "+test=start_late",
-      "+test=axil_reset"
+      "+test=start_late"
     ]
   },
   "spec": "doc/interface.rst",

@@ -70,14 +70,16 @@
     "plusargs": [
       "+test=workload",
       "+test=registers",
-      "+test=reset_core",
+      "+test=reset_core,reset_pulse",
       "+test=reset_cfg",
       "+test=reset_rx",
       "+test=skew_ppm",
       "+test=sop_offsets",
       "+test=packet_ends",
       "+test=queues",
-      "+test=fail_log"
+      "+test=fail_log",
+      "+test=sop_fill",
+      "+test=start_late"
     ]
   },
   "spec": "doc/specification.rst",

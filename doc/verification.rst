@@ -29,6 +29,20 @@ NAME is ``build/bench/NAME.log``. Set ``BENCH_BUILD`` to another folder to
 keep your build apart from a shared one, and ``BENCH_JOBS`` to limit
 Verilator's build threads (8 by default).
 
+The sign-off command runs the bench from the lists in ``design.json`` (top
+level) and ``designs/pcu_port.json`` (the partition, at ``dut.u_port0``),
+and takes at most twelve runs from each. A plusarg may therefore name
+several runs separated by commas, such as
+``+test=reset_core,reset_pulse,axil_reset``. They run in turn in one
+simulation, and before each later one the bench pulls every reset pin low
+and returns its models, drivers and port settings to their start. Its
+watchdog is the sum of theirs. The top's list joins ``reset_core``,
+``reset_pulse`` and ``axil_reset`` this way, and the partition's list joins
+``reset_core`` and ``reset_pulse`` and leaves out ``axil_reset``, which
+sends no packet and so does not exercise the partition. Every other run is
+in both lists on its own. ``tb/run_bench.sh`` runs each of the fourteen
+alone, and you can pass it a joined name too.
+
 A run passes when its last line is ``BENCH PASS``. Each failed check prints a
 line that starts with ``BENCH FAIL``, and the run then ends with
 ``BENCH FAIL`` and the error count. Every run has a watchdog of 25,000 core

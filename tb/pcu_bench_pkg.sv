@@ -1439,6 +1439,29 @@ package pcu_bench_pkg;
       next_drive();
     endtask
 
+    // Forget the state of the run before, with every result flagged, for
+    // another run in the same simulation
+    task restart();
+      note("restart: every reset pin low, models, drivers and settings back to their start");
+      core_reset_level = 1'b0;
+      cfg_reset_level = 1'b0;
+      for (int port = 0; port < 4; port++) begin
+        rx[port].reset_level = 1'b0;
+        rx[port].jobs.delete();
+        rx[port].planned_tokens = 0;
+        rx[port].cut_tail = 0;
+        rx[port].column_interval = 0;
+        rx[port].column_requested = 1'b0;
+        foreach (rx[port].skew[lane]) rx[port].skew[lane] = 0;
+        rx[port].period = core_period * 0.9997;
+        axis[port].items.delete();
+        axis[port].valid_percent = 100;
+        models[port].reset();
+        models[port].settings.set_defaults();
+      end
+      cycles(12);
+    endtask
+
     // Hold every reset, then release them together
     task reset_all();
       core_reset_level = 1'b0;

@@ -29,17 +29,49 @@ package pcu_test_pkg;
       side_response = '0;
     endfunction
 
-    // Watchdog of each run, in core_clk cycles
-    function int time_limit(string name);
-      case (name)
-        "workload": return 30000;
-        "fail_log": return 30000;
-        "start_late": return 40000;
-        default: return 25000;
-      endcase
+    // Runs named in one plusarg, separated by commas
+    function void split_runs(string names, output string parts [$]);
+      int first;
+      parts.delete();
+      first = 0;
+      for (int i = 0; i <= names.len(); i++) begin
+        if (i == names.len() || names[i] == ",") begin
+          if (i > first) parts.push_back(names.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
     endfunction
 
-    task run(string name);
+    // Watchdog of each run, in core_clk cycles, summed over joined runs
+    function int time_limit(string names);
+      string parts [$];
+      int total;
+      split_runs(names, parts);
+      total = 0;
+      foreach (parts[i]) begin
+        case (parts[i])
+          "workload": total += 30000;
+          "fail_log": total += 30000;
+          "start_late": total += 40000;
+          default: total += 25000;
+        endcase
+      end
+      return total;
+    endfunction
+
+    // Run each named run in turn in one simulation. The sign-off command
+    // takes at most twelve runs, so its lists join some of them. Each later
+    // run starts from the state after time zero and resets the design itself.
+    task run(string names);
+      string parts [$];
+      split_runs(names, parts);
+      foreach (parts[i]) begin
+        if (i > 0) env.restart();
+        run_one(parts[i]);
+      end
+    endtask
+
+    task run_one(string name);
       case (name)
         "workload": workload();
         "registers": registers();
