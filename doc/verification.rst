@@ -454,7 +454,8 @@ Test plan
      - Receive data, Packets
    * - ``start_late``
      - Port 0 at +300 ppm with lanes 0, 1 and 3 six words behind lane 2, a
-       skip column about every 2,900 words, ``SOP0`` the single control
+       skip column about every 2,900 stream words, counted across the
+       sweeps and the idle between them, ``SOP0`` the single control
        symbol 0xFB, packets of 1 to 40 bytes at byte 0, 30 words apart. The
        first beat of each packet's expected packet is transferred d cycles
        after the ``rx_clk`` edge at which the packet's first word was at the
@@ -871,9 +872,11 @@ The following is not checked:
   and an unexpected start are both accepted there, as long as the repeat of
   its bytes, the counts and the records agree with it. The window is three
   cycles wide because Result timing places the read only 3 to 5 cycles
-  after that edge. The runs of this branch read the start words up to 5.9
-  cycles after it at +300 ppm with 6 words of skew, as the buffers fill
-  before a skip column is dropped.
+  after that edge, or 6 with a dropped skip column. In the run with the
+  default seed the start words were read 3.2 to 5.4 cycles after it, and
+  with ``+verilator+seed+1`` to ``+verilator+seed+8`` at most 5.7, the
+  latest at +300 ppm with 6 words of skew as the buffers fill before a skip
+  column is dropped.
 * How many aligner holds the buffers absorb between skip columns. The
   interface specification does not say, and six holds without a column
   overflow a port at +300 ppm with 3 words of skew, so the bench sends a

@@ -19,6 +19,7 @@ package pcu_test_pkg;
     bit        traffic_done;
     bit [31:0] side_data;
     bit [1:0]  side_response;
+    int        column_word;
 
     function new(bench_env env);
       this.env = env;
@@ -27,6 +28,7 @@ package pcu_test_pkg;
       traffic_done = 1'b0;
       side_data = '0;
       side_response = '0;
+      column_word = 0;
     endfunction
 
     // Runs named in one plusarg, separated by commas
@@ -1832,6 +1834,10 @@ package pcu_test_pkg;
       env.disable_pattern(0, 1);
       env.reset_all();
       env.bring_up(4'h1);
+
+      // Count the skip-column spacing in stream words across every sweep,
+      // idle between them included
+      column_word = env.rx[0].next_index;
       note("start_late: each start finds the packet before it queued");
       start_sweep(2900, 1);
       note("start_late: each start finds the packet before it queued, and its bytes differ");
@@ -1870,7 +1876,6 @@ package pcu_test_pkg;
     // to the rule at the read that the probes place.
     task start_sweep(int column_interval, int mode);
       int word;
-      int last_column;
       int open_count;
       int slot_word [$];
       expected_packet slot_packet [$];
@@ -1900,7 +1905,6 @@ package pcu_test_pkg;
       int read_word;
 
       word = env.rx[0].next_index + 40;
-      last_column = word;
       holds = env.reads.holds[0];
       open_count = 0;
       earlier = null;
@@ -1919,10 +1923,10 @@ package pcu_test_pkg;
           slot_taken.push_back(!shifted && d <= START_OPEN_LAST);
 
           // A skip column in the gap before the packet when one is due
-          if (word + 30 - last_column >= column_interval) begin
+          if (word + 30 - column_word >= column_interval) begin
             job = new(JOB_SKIP);
             env.rx[0].jobs.push_back(job);
-            last_column = word;
+            column_word = word;
           end
           if (shifted) begin
             push_at(word, mode == 1 ? earlier : packet);
