@@ -102,6 +102,8 @@ package pcu_test_pkg;
                      env.board.latest_margin[2], env.board.latest_margin[3]));
       for (int port = 0; port < 4; port++) note($sformatf("flag latency: tightest %s", env.board.tightest[port]));
       env.reads.report();
+      note($sformatf("AXI4-Lite: %0d writes and %0d reads taken at the pins, each held to its one response",
+                     env.responses.writes, env.responses.reads));
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL %0d errors", errors);
       $finish;
