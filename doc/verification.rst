@@ -74,13 +74,13 @@ Inputs change a quarter of a cycle after the rising edge of their clock and
 outputs are sampled at three quarters, so no input moves at an edge. Resets
 are applied at 0.3 of a cycle. The top raises one event at each edge, drive
 point and sample point, and counts them. Under Verilator an event that fires
-while no process waits on it stays triggered, and the next wait on it ends
-at once, on a point that has passed. Every wait in the bench therefore goes
-through ``next_edge``, ``next_drive`` or ``next_sample`` of
-``pcu_bench_pkg``, which wait until the count moves, and you should use them
-for any wait you add. A direct ``@(core_edge_event)`` can end a cycle early. Results are judged only once every reset has
-been low for 12 cycles, so gate-level runs from any start are judged after
-reset has acted.
+while no process waits on it stays triggered, and the next wait on it ends at
+once, on a point that has passed. Every wait in the bench therefore goes
+through ``next_edge``, ``next_drive`` or ``next_sample`` of ``pcu_bench_pkg``,
+which wait until the count moves, and you should use them for any wait you
+add. A direct ``@(core_edge_event)`` can end a cycle early. Results are judged
+only once every reset has been low for 12 cycles, so gate-level runs from any
+start are judged after reset has acted.
 
 The ``axil_reset`` run is the exception. It places a ``core_rst_n`` pulse
 at a chosen time within the cycle, and its master sees the AXI4-Lite outputs
@@ -318,10 +318,10 @@ Test plan
        each still has about 120 words to go when its last beat is written.
        Ports 0 and 1 have a full start FIFO with a beat waiting, ports 2 and
        3 offer a first beat in the cycle the pin falls. The first round has a
-       log read whose handshake is in the ``cfg_clk`` cycle before the pin
-       falls, and the third one whose handshake is a cycle earlier, each
-       after a read of the same entry. The second round has a write offered
-       in the cycle the pin falls and a log read offered during the reset.
+       log read taken at the ``cfg_clk`` edge just before the pin falls, and
+       the third one taken a ``cfg_clk`` cycle earlier, each after a read of
+       the same entry. The second round has a write offered in the cycle
+       the pin falls and a log read offered during the reset.
      - The ready and response rules above. The log read of the first round
        ends with SLVERR and 0, since no ``cfg_clk`` edge between its
        handshake and the fall could have brought its data. The one of the
