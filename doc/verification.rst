@@ -29,6 +29,20 @@ NAME is ``build/bench/NAME.log``. Set ``BENCH_BUILD`` to another folder to
 keep your build apart from a shared one, and ``BENCH_JOBS`` to limit
 Verilator's build threads (8 by default).
 
+The sign-off command runs the bench from the lists in ``design.json`` (top
+level) and ``designs/pcu_port.json`` (the partition, at ``dut.u_port0``),
+and takes at most twelve runs from each. A plusarg may therefore name
+several runs separated by commas, such as
+``+test=reset_core,reset_pulse,axil_reset``. They run in turn in one
+simulation, and before each later one the bench pulls every reset pin low
+and returns its models, drivers and port settings to their start. Its
+watchdog is the sum of theirs. The top's list joins ``reset_core``,
+``reset_pulse`` and ``axil_reset`` this way, and the partition's list joins
+``reset_core`` and ``reset_pulse`` and leaves out ``axil_reset``, which
+sends no packet and so does not exercise the partition. Every other run is
+in both lists on its own. ``tb/run_bench.sh`` runs each of the fourteen
+alone, and you can pass it a joined name too.
+
 A run passes when its last line is ``BENCH PASS``. Each failed check prints a
 line that starts with ``BENCH FAIL``, and the run then ends with
 ``BENCH FAIL`` and the error count. Every run has a watchdog of 25,000 core
@@ -58,9 +72,15 @@ Clocks and timing
 
 Inputs change a quarter of a cycle after the rising edge of their clock and
 outputs are sampled at three quarters, so no input moves at an edge. Resets
-are applied at 0.3 of a cycle. Results are judged only once every reset has
-been low for 12 cycles, so gate-level runs from any start are judged after
-reset has acted.
+are applied at 0.3 of a cycle. The top raises one event at each edge, drive
+point and sample point, and counts them. Under Verilator an event that fires
+while no process waits on it stays triggered, and the next wait on it ends at
+once, on a point that has passed. Every wait in the bench therefore goes
+through ``next_edge``, ``next_drive`` or ``next_sample`` of ``pcu_bench_pkg``,
+which wait until the count moves, and you should use them for any wait you
+add. A direct ``@(core_edge_event)`` can end a cycle early. Results are judged
+only once every reset has been low for 12 cycles, so gate-level runs from any
+start are judged after reset has acted.
 
 The ``axil_reset`` run is the exception. It places a ``core_rst_n`` pulse
 at a chosen time within the cycle, and its master sees the AXI4-Lite outputs
@@ -105,30 +125,75 @@ made. A log read taken during the traffic must return 0 or the entry's final
 value. ``PASS_COUNT`` and ``FAIL_COUNT`` must equal the model's counts, and
 ``SKIP_DROPS`` may not exceed the skip columns sent.
 
-Ready and valid outputs are watched in every cycle. ``axisN_tready``,
-``axil_awready``, ``axil_wready`` and ``axil_arready`` must be low while a
-reset pin of their domain is low and until the second edge after it rises
-(the fourth in ``reset_pulse``, since no logic leaves reset earlier),
-``axil_bvalid`` and ``axil_rvalid`` low while ``cfg_rst_n`` is low, and the
-flags low once ``core_rst_n`` has been low for three edges. ``axil_awready``
-and ``axil_wready`` must always be equal. Each AXI4-Lite write must answer in
-the cycle after its handshake, each register read two cycles after it, and
-each log read two to four cycles after it.
+Ready and valid outputs are watched in every cycle, with the edges counted
+from the reset pins as they stand at each ``core_clk`` edge, so that a pin
+moved off the usual drive point is counted at the right edge. Each output
+must be low as the table says. The fifth ``core_clk`` edge after the rise is
+the earliest at which the ``core_clk`` registers leave reset, and the second
+``cfg_clk`` edge the earliest for the ``cfg_clk`` registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Low
+   * - ``axisN_tready``
+     - While ``core_rst_n`` is low, and until the fifth ``core_clk`` edge
+       after it rises
+   * - ``axil_awready``, ``axil_wready``, ``axil_arready``
+     - From the third ``cfg_clk`` edge after ``core_rst_n`` falls until the
+       fifth ``core_clk`` edge after it rises, and while ``cfg_rst_n`` is low
+       and until the second ``cfg_clk`` edge after it rises
+   * - ``axil_bvalid``, ``axil_rvalid``
+     - While ``cfg_rst_n`` is low and until the second ``cfg_clk`` edge after
+       it rises
+   * - ``flag_pass``, ``flag_fail``
+     - Once ``core_rst_n`` has been low for three edges
+
+``axil_awready`` and ``axil_wready`` must always be equal. A response monitor
+takes the AXI4-Lite pins in the ``core_clk`` cycle before each ``cfg_clk``
+edge, where they hold what that edge sees, and pairs every handshake with its
+one response. A write must raise ``bvalid`` in the cycle after its handshake
+and hold it until ``bready``, a register read must raise ``rvalid`` two
+cycles after it, and a log read two to four cycles after it. A ``bvalid`` or
+``rvalid`` with no handshake waiting for it, such as a second response to one
+handshake, fails the run, and so does a new handshake while the last one is
+unanswered. A ``cfg_rst_n`` reset drops the waiting handshakes, because it
+loses the response in progress. Around a ``core_rst_n`` fall the readies may
+still rise at the first two ``cfg_clk`` edges, and every access taken then is
+held to the same rules.
 
 The model tests the start patterns on the kept bytes, after skip and
 alignment symbols are removed, so a pattern may have fill among its bytes or
 a skip column between its first and last byte. It judges a word once three
 kept bytes follow it.
 
-Some starts in ``start_late`` are open, because their expected packet's
-first beat is transferred so close to the start that the interface
-specification leaves open whether the start takes it. The model then
-predicts a pass, and the run repeats the packet's bytes 30 words later with
-nothing new queued. A pass of the open start makes the repeat fail as
-unexpected. A failure of the open start is taken as unexpected or late, and
-the repeat then tells the two apart, since it passes only when it finds the
-packet left behind. The scoreboard corrects the counts and records to match,
-so every later packet is still held to its own expected packet.
+Whether a start with no other packet queued takes its expected packet is
+decided, in the interface specification's Order where requests meet, by the
+cycle E in which the port reads the start's word. The start takes the packet
+when its first beat was transferred by the edge that begins cycle E-3. The
+pins do not show E, so ``start_late`` takes it from the flag probes (see
+Fail-flag latency), which read the E1 read decision of ``pcu_eb_read``
+inside the design. The model judges a word before its read, and can only
+use the bound of Result timing, a read 3 to 5 cycles after the edge T at
+which the word was at the pins, or 6 when a skip column is dropped. A first
+beat transferred by T is therefore in time, and one transferred 3 or more
+cycles after T is too late, and the model predicts both.
+
+The run transfers the first beat at the first ``core_clk`` edge at or after
+T + d. For d from 0 to 2 the transfer falls between T and T + 3, where only E
+decides, so these starts are open in the model, a window three cycles wide.
+The model predicts a pass, and the run repeats the packet's bytes 30 words
+later with nothing new queued. A pass of the open start makes the repeat fail
+as unexpected, and a failure makes it take the packet left behind. The
+scoreboard corrects the counts and records to match, so every later packet
+is still held to its own expected packet. At the end of each sweep every
+start with its own packet next in the queue is then held to the rule at the
+read that the probes placed, the open ones and the rest, so in
+``tb/run_bench.sh`` every start is decided exactly. No start that takes its
+packet may fail as late, because its later beats follow one a cycle. The
+log gives, for each sweep, how far after T the start words were read and how
+many starts were in time.
 
 The model judges the fields of a mismatch record with one tolerance. The
 design reports the differing bytes of its compare word, and a beat that
@@ -253,24 +318,34 @@ Test plan
        each still has about 120 words to go when its last beat is written.
        Ports 0 and 1 have a full start FIFO with a beat waiting, ports 2 and
        3 offer a first beat in the cycle the pin falls. The first round has a
-       log read taken just before the pin falls. The second round has a write
-       offered in the cycle the pin falls and a log read offered during the
-       reset.
-     - Readies low with the pin, the cut log read ends with SLVERR and 0, the
-       other accesses complete after the release, STATUS, counters and log
-       levels cleared, the beat held across the reset is the first queued
-       after it, and the first packet after deskew passes.
+       log read taken at the ``cfg_clk`` edge just before the pin falls, and
+       the third one taken a ``cfg_clk`` cycle earlier, each after a read of
+       the same entry. The second round has a write offered in the cycle
+       the pin falls and a log read offered during the reset.
+     - The ready and response rules above. The log read of the first round
+       ends with SLVERR and 0, since no ``cfg_clk`` edge between its
+       handshake and the fall could have brought its data. The one of the
+       third round ends with SLVERR and 0, or with OKAY and the entry read
+       before it. A log read taken after the release ends with OKAY and 0.
+       The write takes effect. STATUS, counters and log levels are cleared,
+       the beat held across the reset is the first queued after it, and the
+       first packet after deskew passes.
      - DR-4, DR-5, case 3
    * - ``reset_cfg``
      - ``cfg_rst_n`` alone in the middle of a 3,200-byte packet on every port,
        with a write response and a read response held by ``bready`` and
        ``rready``, a write offered in the cycle the pin falls and held across
-       the release, and new beats on every AXI4-Stream.
+       the release, and new beats on every AXI4-Stream. Then two pulses of
+       exactly two ``cfg_clk`` cycles, falling in the first and in the second
+       ``core_clk`` cycle of a ``cfg_clk`` cycle, each with a write response
+       and a read response held by ``bready`` and ``rready`` across it.
      - ``bvalid`` and ``rvalid`` fall with the pin, the held write is taken
        after the release, registers return to their reset values, beats are
        taken during the reset, every port fails its cut packet as short,
        counters and logs are kept, and the queued packets pass after the
-       ports are configured again.
+       ports are configured again. After each short pulse the cut responses
+       do not show again in the 12 cycles after the pin rises, and a write
+       and a read of ``LOST_RUN`` then work.
      - DR-5
    * - ``reset_rx``
      - ``rx_rst_nN`` alone on each port in turn, twice at different pointer
@@ -356,11 +431,13 @@ Test plan
      - ``core_rst_n`` pulses seen low by 4, 5, 6 and 16 ``core_clk`` edges,
        between packets, with the first beat of the next expected packet
        offered on every port from the cycle the pin falls until it is
-       taken, and on every other pulse a read of ``ID`` offered with it.
-     - ``axisN_tready`` and the AXI4-Lite readies low from the fall until the
-       fourth edge after the rise, the held beat taken after that and first
-       in the queue, so the packet sent after deskew passes. The read ends
-       with OKAY and the ID value.
+       taken, and a read offered with each pulse, of ``ID`` on every other
+       pulse and of a port's ``PASS_COUNT`` on the others.
+     - ``axisN_tready`` low from the fall until the fifth edge after the rise,
+       the AXI4-Lite readies and responses by the rules above, the held beat
+       taken after that and first in the queue, so the packet sent after
+       deskew passes. The read ends with OKAY, with the ID value or with the
+       count from before the pulse or 0.
      - Resets
    * - ``sop_fill``
      - ``SOP0`` 0x33AA55FB with byte 0 a control symbol and ``LOST_RUN`` 0 on
@@ -377,7 +454,8 @@ Test plan
      - Receive data, Packets
    * - ``start_late``
      - Port 0 at +300 ppm with lanes 0, 1 and 3 six words behind lane 2, a
-       skip column about every 2,900 words, ``SOP0`` the single control
+       skip column about every 2,900 stream words, counted across the
+       sweeps and the idle between them, ``SOP0`` the single control
        symbol 0xFB, packets of 1 to 40 bytes at byte 0, 30 words apart. The
        first beat of each packet's expected packet is transferred d cycles
        after the ``rx_clk`` edge at which the packet's first word was at the
@@ -388,9 +466,12 @@ Test plan
        each packet with d of -6 or more is sent again 30 words later. Then
        the three sweeps again with port 0 at +100 ppm and no skew.
      - Every result, reason and record, the flag bound of 15 cycles from the
-       pins, no overflow and the lock kept. A beat taken 7 or more cycles
-       before the edge is in time, one taken 12 or more after it is too late
-       for the start, which fails as unexpected. An open start may pass only
+       pins, no overflow and the lock kept. With the probes bound, each start
+       takes its packet exactly when the first beat was transferred by the
+       edge that begins cycle E-3 of the start's word, and fails as
+       unexpected otherwise. Without them, a beat transferred by the edge of
+       the pins is in time and one 3 or more cycles after it is not. No start
+       that takes its packet fails as late, and an open start may pass only
        if each beat was written by the cycle after the read of the word that
        holds the beat's first byte.
      - Order where requests meet, Result timing
@@ -403,7 +484,9 @@ Test plan
      - Every handshake that the master sees is answered once, within 300 ns,
        with OKAY and the ID value for the read, and ``LOST_RUN`` then reads
        0x55. No response comes before the handshake. A write that the
-       master did not see taken is held until it is.
+       master did not see taken is held until it is. At the pins the
+       response monitor holds each response to its cycle, and the readies
+       are low from the third ``cfg_clk`` edge after the fall.
      - AXI4-Lite, Resets
 
 DR-6, DR-12 and DR-14 concern the floorplan, hold buffers and cell count, and
@@ -783,11 +866,17 @@ The following is not checked:
 * The exact ``SKIP_DROPS`` count, which depends on the buffer fill. Only its
   upper bound is checked.
 * Which records a log read makes a port drop. Only their number is checked.
-* Which way an open start of ``start_late`` goes, with its first beat
-  transferred between 6 cycles before and 11 cycles after the edge of its
-  word. The interface specification does not fix that boundary, so a pass,
-  an unexpected start and a late one are all accepted, as long as the
-  repeat of its bytes, the counts and the records agree with it.
+* Which way an open start of ``start_late`` goes in a build without the
+  probes, such as the sign-off command's runs. With its first beat
+  transferred 0 to 2 cycles after the edge of its word at the pins, a pass
+  and an unexpected start are both accepted there, as long as the repeat of
+  its bytes, the counts and the records agree with it. The window is three
+  cycles wide because Result timing places the read only 3 to 5 cycles
+  after that edge, or 6 with a dropped skip column. In the run with the
+  default seed the start words were read 3.2 to 5.4 cycles after it, and
+  with ``+verilator+seed+1`` to ``+verilator+seed+8`` at most 5.7, the
+  latest at +300 ppm with 6 words of skew as the buffers fill before a skip
+  column is dropped.
 * How many aligner holds the buffers absorb between skip columns. The
   interface specification does not say, and six holds without a column
   overflow a port at +300 ppm with 3 words of skew, so the bench sends a

@@ -7,6 +7,11 @@ package pcu_test_pkg;
   import pcu_model_pkg::*;
   import pcu_bench_pkg::*;
 
+  // Values of d for which start_late cannot tell without the read cycle E
+  // whether a start takes its packet
+  localparam int START_OPEN_FIRST = 0;
+  localparam int START_OPEN_LAST = 2;
+
   class bench_tests;
     bench_env  env;
     int        next_gate;
@@ -14,6 +19,7 @@ package pcu_test_pkg;
     bit        traffic_done;
     bit [31:0] side_data;
     bit [1:0]  side_response;
+    int        column_word;
 
     function new(bench_env env);
       this.env = env;
@@ -22,19 +28,52 @@ package pcu_test_pkg;
       traffic_done = 1'b0;
       side_data = '0;
       side_response = '0;
+      column_word = 0;
     endfunction
 
-    // Watchdog of each run, in core_clk cycles
-    function int time_limit(string name);
-      case (name)
-        "workload": return 30000;
-        "fail_log": return 30000;
-        "start_late": return 40000;
-        default: return 25000;
-      endcase
+    // Runs named in one plusarg, separated by commas
+    function void split_runs(string names, output string parts [$]);
+      int first;
+      parts.delete();
+      first = 0;
+      for (int i = 0; i <= names.len(); i++) begin
+        if (i == names.len() || names[i] == ",") begin
+          if (i > first) parts.push_back(names.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
     endfunction
 
-    task run(string name);
+    // Watchdog of each run, in core_clk cycles, summed over joined runs
+    function int time_limit(string names);
+      string parts [$];
+      int total;
+      split_runs(names, parts);
+      total = 0;
+      foreach (parts[i]) begin
+        case (parts[i])
+          "workload": total += 30000;
+          "fail_log": total += 30000;
+          "start_late": total += 40000;
+          default: total += 25000;
+        endcase
+      end
+      return total;
+    endfunction
+
+    // Run each named run in turn in one simulation. The sign-off command
+    // takes at most twelve runs, so its lists join some of them. Each later
+    // run starts from the state after time zero and resets the design itself.
+    task run(string names);
+      string parts [$];
+      split_runs(names, parts);
+      foreach (parts[i]) begin
+        if (i > 0) env.restart();
+        run_one(parts[i]);
+      end
+    endtask
+
+    task run_one(string name);
       case (name)
         "workload": workload();
         "registers": registers();
@@ -63,6 +102,8 @@ package pcu_test_pkg;
                      env.board.latest_margin[2], env.board.latest_margin[3]));
       for (int port = 0; port < 4; port++) note($sformatf("flag latency: tightest %s", env.board.tightest[port]));
       env.reads.report();
+      note($sformatf("AXI4-Lite: %0d writes and %0d reads taken at the pins, each held to its one response",
+                     env.responses.writes, env.responses.reads));
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL %0d errors", errors);
       $finish;
@@ -508,6 +549,9 @@ package pcu_test_pkg;
       expected_packet first [4];
       packet_options options;
       bit [31:0] sop1_value;
+      bit [31:0] log_value;
+      realtime fall_time;
+      realtime rise_time;
 
       note("reset_core: core_rst_n alone in mid-traffic");
       setup(300.0, -300.0, -300.0, 300.0, 4);
@@ -568,35 +612,38 @@ package pcu_test_pkg;
           if (!env.models[port].in_packet) bench_error($sformatf("reset_core: port %0d not in a packet", port));
         end
 
+        // Round 0 cuts a log read in the cfg_clk cycle of its handshake,
+        // before any edge could bring its data, and round 2 one cycle later
+        env.axil.read(log_address(0, 0, 0), log_value);
         side_response = 2'b11;
         side_data = '1;
         case (round)
-          0: begin
-            note("reset_core: log read taken, then core_rst_n falls before its data");
+          0, 2: begin
+            note($sformatf("reset_core: log read taken, then core_rst_n falls %0d cfg_clk edges later", round / 2));
             fork
               side_read(log_address(0, 0, 0));
             join_none
-            do @(sample_event); while (!(pins.arvalid && pins.arready));
+            do next_sample(); while (!(pins.arvalid && pins.arready));
+            if (round == 2) repeat (2) next_sample();
           end
-          1: begin
+          default: begin
             note("reset_core: write offered in the cycle core_rst_n falls");
             sop1_value = $urandom;
             fork
               env.axil.write(port_address(2, SOP1_VALUE), sop1_value);
             join_none
           end
-          default: begin
-          end
         endcase
 
         // Ports 2 and 3: a first beat offered into an empty queue in the cycle the pin falls
-        do @(sample_event); while (cfg_cycle_start);
+        do next_sample(); while (cfg_cycle_start);
         for (int port = 2; port < 4; port++) begin
           first[port] = env.new_expected(port, 0, 48, 10);
           env.axis[port].push_packet(first[port]);
         end
-        @(drive_event);
+        next_drive();
         env.core_reset_level = 1'b0;
+        fall_time = $realtime + 0.05 * core_period;
         for (int port = 0; port < 4; port++) begin
           env.models[port].reset();
           env.rx[port].stop(24);
@@ -609,20 +656,14 @@ package pcu_test_pkg;
         env.cycles(16 + $urandom_range(8));
         env.core_drive_point();
         env.core_reset_level = 1'b1;
+        rise_time = $realtime + 0.05 * core_period;
         note($sformatf("reset_core: released, round %0d", round));
         env.cycles(40);
 
         // Pending accesses end once the release reaches cfg_clk
         while (env.axil.read_busy || env.axil.write_busy) env.cycles(1);
-        if (round == 0 && (side_response != SLVERR || side_data != 0)) begin
-          bench_error($sformatf("log read cut by core_rst_n ended with rresp %b data %h, expected SLVERR and 0",
-                                side_response, side_data));
-        end
+        check_cut_log_read(log_value, env.axil.read_handshake, fall_time, rise_time);
         if (round == 1) begin
-          if (side_response != OKAY || side_data != 0) begin
-            bench_error($sformatf("log read offered in core reset ended with rresp %b data %h",
-                                  side_response, side_data));
-          end
           env.models[2].settings.sop_value[1] = sop1_value;
           check_register(port_address(2, SOP1_VALUE), sop1_value);
         end
@@ -647,27 +688,29 @@ package pcu_test_pkg;
       end
     endtask
 
-    // cfg_rst_n alone in mid-traffic
-    task reset_cfg();
-      int gate [4];
-      bit [31:0] written;
+    // A log read answered after core_rst_n fell. Taken after the release,
+    // it reads entry 0 above a level of 0, so OKAY and 0. Taken before, it
+    // ends with SLVERR and 0, or with OKAY and the entry when its data had
+    // reached cfg_clk, which needs a cfg_clk edge between handshake and fall.
+    function void check_cut_log_read(bit [31:0] entry, realtime handshake, realtime fall_time, realtime rise_time);
+      string text;
+      text = $sformatf("log read taken at %0.1f ns, core_rst_n low from %0.1f to %0.1f ns, ended with rresp %b data %h",
+                       handshake, fall_time, rise_time, side_response, side_data);
+      if (handshake > rise_time) begin
+        if (side_response != OKAY || side_data != 0) bench_error($sformatf("%s, expected OKAY and 0", text));
+      end else if (handshake + 2.0 * core_period > fall_time) begin
+        if (side_response != SLVERR || side_data != 0) bench_error($sformatf("%s, expected SLVERR and 0", text));
+      end else if (!(side_response == SLVERR && side_data == 0) && !(side_response == OKAY && side_data == entry)) begin
+        bench_error($sformatf("%s, expected SLVERR and 0 or OKAY and %h", text, entry));
+      end
+      note(text);
+    endfunction
+
+    // Leave a write response and a read response waiting, held by bready and rready
+    task hold_responses();
       int waited;
-      int accepted_before;
       bit write_taken;
       bit read_taken;
-      expected_packet held [4];
-      packet_options options;
-
-      note("reset_cfg: cfg_rst_n alone in mid-traffic");
-      setup(-300.0, 300.0, 0.0, -300.0, 5);
-      for (int port = 0; port < 4; port++) begin
-        repeat (3) env.send_random(port, 16, 200, 25);
-        gate[port] = long_packet(port, 3200);
-      end
-      for (int port = 0; port < 4; port++) wait_gate(gate[port], 4000);
-      env.cycles(30 + $urandom_range(20));
-
-      // Leave a write response and a read response waiting
       while (env.axil.write_busy || env.axil.read_busy) env.cycles(1);
       env.axil.write_busy = 1'b1;
       env.axil.read_busy = 1'b1;
@@ -697,6 +740,29 @@ package pcu_test_pkg;
       repeat (3) env.axil.drive_point();
       env.axil.sample_point();
       if (!pins.bvalid || !pins.rvalid) bench_error("reset_cfg: responses not waiting before the reset");
+    endtask
+
+    // cfg_rst_n alone in mid-traffic, then pulses of exactly two cfg_clk cycles
+    task reset_cfg();
+      int gate [4];
+      bit [31:0] written;
+      bit [31:0] value;
+      int waited;
+      int accepted_before;
+      expected_packet held [4];
+      packet_options options;
+
+      note("reset_cfg: cfg_rst_n alone in mid-traffic");
+      setup(-300.0, 300.0, 0.0, -300.0, 5);
+      for (int port = 0; port < 4; port++) begin
+        repeat (3) env.send_random(port, 16, 200, 25);
+        gate[port] = long_packet(port, 3200);
+      end
+      for (int port = 0; port < 4; port++) wait_gate(gate[port], 4000);
+      env.cycles(30 + $urandom_range(20));
+
+      // Leave a write response and a read response waiting
+      hold_responses();
 
       // A new write offered in the cycle the pin falls, held through the reset
       env.axil.drive_point();
@@ -776,6 +842,41 @@ package pcu_test_pkg;
         repeat (4) env.send_random(port, 16, 200, 25);
       end
       env.finish_checks();
+
+      // The shortest pulse, falling in either core_clk cycle of a cfg_clk
+      // cycle. The responses it cuts must not show again after the pin
+      // rises, while bready and rready are still low.
+      for (int phase = 0; phase < 2; phase++) begin
+        note($sformatf("reset_cfg: pulse of two cfg_clk cycles from core_clk cycle %0d of a cfg_clk cycle", phase));
+        hold_responses();
+        do next_sample(); while (cfg_cycle_start != phase[0]);
+        next_drive();
+        env.cfg_reset_level = 1'b0;
+        for (int port = 0; port < 4; port++) begin
+          void'(env.rx[port].cut(24));
+          env.models[port].settings.set_defaults();
+        end
+        env.cycles(4);
+        next_drive();
+        env.cfg_reset_level = 1'b1;
+        for (int cycle = 0; cycle < 12; cycle++) begin
+          next_sample();
+          if (pins.bvalid || pins.rvalid || pins.awready || pins.arready) begin
+            bench_error($sformatf("reset_cfg: bvalid %b rvalid %b awready %b arready %b %0d cycles after cfg_rst_n rose from a pulse of two cfg_clk cycles",
+                                  pins.bvalid, pins.rvalid, pins.awready, pins.arready, cycle));
+          end
+        end
+        env.axil.b_ready = 1'b1;
+        env.axil.r_ready = 1'b1;
+        env.axil.write_busy = 1'b0;
+        env.axil.read_busy = 1'b0;
+
+        // The bus works at once after the release, from register reset values
+        env.axil.write(port_address(phase, LOST_RUN), 32'h20);
+        env.axil.read(port_address(phase, LOST_RUN), value);
+        if (value != 32'h20) bench_error($sformatf("reset_cfg: LOST_RUN reads %h after the pulse and a write of 20", value));
+        check_register(port_address(phase, CTRL), 0);
+      end
     endtask
 
     // rx_rst_nN alone in mid-traffic, twice per port at different pointers
@@ -1493,43 +1594,45 @@ package pcu_test_pkg;
 
     // Short core_rst_n pulses, seen low by 4, 5, 6 and 16 core_clk edges,
     // each with the first beat of the next expected packet offered on every
-    // port from the cycle the pin falls until it is taken. No logic leaves
-    // reset before the fourth edge after the rise, so tready must stay low
-    // until then, and the beat must be the first one queued after the reset.
+    // port from the cycle the pin falls until it is taken. No core_clk logic
+    // leaves reset before the fifth edge after the rise, so tready must stay
+    // low until then, and the beat must be the first one queued after the
+    // reset. A register read is offered as the pin falls.
     task reset_pulse();
       int edges [6] = '{4, 5, 6, 16, 4, 5};
       expected_packet first [4];
       packet_options options;
       realtime rise_time;
+      bit [12:0] address;
+      bit [31:0] old_value;
 
       note("reset_pulse: short core_rst_n pulses with a beat offered across each");
       setup(300.0, -300.0, 300.0, -300.0, 3);
-      env.resets.release_edges = 4;
       foreach (edges[round]) begin
         for (int port = 0; port < 4; port++) repeat (2) env.send_random(port, 16, 120, 0);
         env.drain(4000);
 
         // Fall in either core_clk cycle of a cfg_clk cycle
-        do @(sample_event); while (cfg_cycle_start == round[0]);
+        do next_sample(); while (cfg_cycle_start == round[0]);
         for (int port = 0; port < 4; port++) begin
           first[port] = env.new_expected(port, 0, 48, 10);
           env.axis[port].push_packet(first[port]);
         end
 
-        // Offer a register read as the pin falls
+        // Offer a read of ID or of a counter as the pin falls
         side_response = 2'b11;
-        side_data = '0;
-        if (round % 2 == 1) begin
-          fork
-            side_read(ID_ADDRESS);
-          join_none
-        end
-        env.drive_point_ahead();
+        side_data = '1;
+        address = (round % 2 == 1) ? ID_ADDRESS : port_address(round / 2, PASS_COUNT);
+        old_value = (round % 2 == 1) ? ID_VALUE : env.models[round / 2].pass_count;
+        fork
+          side_read(address);
+        join_none
+        env.core_drive_point();
         env.core_reset_level = 1'b0;
         note($sformatf("reset_pulse: round %0d, core_rst_n falls at %0.1f ns", round, $realtime + 0.05 * core_period));
         for (int port = 0; port < 4; port++) env.models[port].reset();
-        env.edges(edges[round]);
-        env.drive_point_ahead();
+        env.cycles(edges[round]);
+        env.core_drive_point();
         env.core_reset_level = 1'b1;
         rise_time = $realtime + 0.05 * core_period;
         note($sformatf("reset_pulse: round %0d, core_rst_n low for %0d edges", round, edges[round]));
@@ -1539,15 +1642,18 @@ package pcu_test_pkg;
         for (int port = 0; port < 4; port++) begin
           if (first[port].accepted_beats == 0) begin
             bench_error($sformatf("reset_pulse: port %0d beat offered across the pulse never taken", port));
-          end else if (first[port].accept_time[0] < rise_time + 4.0 * core_period) begin
+          end else if (first[port].accept_time[0] < rise_time + (CORE_RELEASE_EDGES + 0.5) * core_period) begin
             bench_error($sformatf("reset_pulse: port %0d took its beat %0.1f cycles after core_rst_n rose",
                                   port, (first[port].accept_time[0] - rise_time) / core_period));
           end
         end
+        // The read ends with OKAY, and a counter with its old or its reset value
         while (env.axil.read_busy) env.cycles(1);
-        if (round % 2 == 1 && (side_response != OKAY || side_data != ID_VALUE)) begin
-          bench_error($sformatf("reset_pulse: read of ID across the pulse gave rresp %b data %h",
-                                side_response, side_data));
+        if (side_response != OKAY || (side_data != old_value && (round % 2 == 1 || side_data != 0))) begin
+          bench_error($sformatf("reset_pulse: read of %h across the pulse gave rresp %b data %h, expected OKAY and %h%s",
+                                address, side_response, side_data, old_value, (round % 2 == 1) ? "" : " or 0"));
+        end else begin
+          note($sformatf("reset_pulse: read of %h across the pulse gave %h", address, side_data));
         end
         for (int port = 0; port < 4; port++) env.check_status(port, 4'h0, 1'b0);
 
@@ -1730,6 +1836,10 @@ package pcu_test_pkg;
       env.disable_pattern(0, 1);
       env.reset_all();
       env.bring_up(4'h1);
+
+      // Count the skip-column spacing in stream words across every sweep,
+      // idle between them included
+      column_word = env.rx[0].next_index;
       note("start_late: each start finds the packet before it queued");
       start_sweep(2900, 1);
       note("start_late: each start finds the packet before it queued, and its bytes differ");
@@ -1757,16 +1867,17 @@ package pcu_test_pkg;
       env.check_status(0, 4'h0, 1'b1);
     endtask
 
-    // One packet for each d, twice. A beat taken 7 or more cycles before the
-    // edge is in time for any design that meets the result timing, and one
-    // taken 12 or more cycles after it comes after the start was judged, so
-    // the start fails as unexpected and the next packet, which repeats its
-    // bytes, takes it. In between the start is open: it may take its packet
-    // or fail as unexpected or late, and the same repeat then either finds
-    // the queue empty or takes the packet left behind.
+    // One packet for each d, twice. A start takes its expected packet when
+    // the first beat was transferred by the edge that begins cycle E-3, E
+    // being the read of the start's word, which is 3 to 5 cycles after the
+    // edge of the pins, or 6 when a skip column is dropped. A beat
+    // transferred by that edge is therefore in time, one transferred 3 or
+    // more cycles after it is not, and the start then fails as unexpected
+    // while the next packet, which repeats its bytes, takes it. The model
+    // leaves open the starts with d from 0 to 2, and each start is then held
+    // to the rule at the read that the probes place.
     task start_sweep(int column_interval, int mode);
       int word;
-      int last_column;
       int open_count;
       int slot_word [$];
       expected_packet slot_packet [$];
@@ -1775,6 +1886,17 @@ package pcu_test_pkg;
       expected_packet earlier;
       int holds;
       bit shifted;
+      bit slot_early [$];
+      bit slot_taken [$];
+      int in_time_count;
+      int missed_count;
+      real read_low;
+      real read_high;
+      real read_cycles;
+      int open_taken;
+      realtime start_read;
+      bit in_time;
+      bit taken;
       packet_options options;
       rx_job job;
       realtime present;
@@ -1785,7 +1907,6 @@ package pcu_test_pkg;
       int read_word;
 
       word = env.rx[0].next_index + 40;
-      last_column = word;
       holds = env.reads.holds[0];
       open_count = 0;
       earlier = null;
@@ -1797,15 +1918,17 @@ package pcu_test_pkg;
       for (int round = 0; round < 2; round++) begin
         for (int d = -16; d <= 18; d++) begin
           packet = env.new_expected(0, 0, $urandom_range(40, 1), 10);
-          packet.open_start = !shifted && d > -7 && d < 12;
+          packet.open_start = !shifted && d >= START_OPEN_FIRST && d <= START_OPEN_LAST;
           slot_word.push_back(word);
           slot_packet.push_back(mode == 1 ? earlier : packet);
+          slot_early.push_back(!shifted && d > -7 && d <= START_OPEN_LAST);
+          slot_taken.push_back(!shifted && d <= START_OPEN_LAST);
 
           // A skip column in the gap before the packet when one is due
-          if (word + 30 - last_column >= column_interval) begin
+          if (word + 30 - column_word >= column_interval) begin
             job = new(JOB_SKIP);
             env.rx[0].jobs.push_back(job);
-            last_column = word;
+            column_word = word;
           end
           if (shifted) begin
             push_at(word, mode == 1 ? earlier : packet);
@@ -1815,21 +1938,22 @@ package pcu_test_pkg;
             if (d > -7) push_at(word + 30, packet);
           end
 
-          // An open start's packet goes to the model between the starts
-          if (packet.open_start) begin
+          // A packet that may be in time goes to the model between the starts,
+          // since the model judges the word before the beat is transferred
+          if (slot_early[$]) begin
             while (env.rx[0].next_index < word - 12) env.cycles(1);
             env.models[0].push_expected(packet);
-            open_count++;
+            if (packet.open_start) open_count++;
           end
 
           // Offer the first beat at the drive point before the planned edge
           present = env.rx[0].predicted_present(word);
           target = present + d * core_period;
           transfer = 0.1 * core_period + $ceil((target - 0.1 * core_period - 0.001) / core_period) * core_period;
-          while ($realtime < transfer - core_period - 0.01) env.edges(1);
+          while ($realtime < transfer - core_period - 0.01) env.cycles(1);
           env.axis[0].push_packet(packet);
           slot_present.push_back(present);
-          env.edges(1);
+          env.cycles(1);
           if (packet.accepted_beats == 0 || packet.accept_time[0] > transfer + 0.01) begin
             bench_error($sformatf("start_late: first beat of the packet at word %0d not taken at %0.1f ns",
                                   word, transfer));
@@ -1875,7 +1999,67 @@ package pcu_test_pkg;
           end
         end
       end
-      note($sformatf("start_late: %0d packets, %0d with open starts", slot_packet.size(), open_count));
+      // A start that takes its packet has its first beat, and each later beat
+      // follows a cycle after the one before, so no such start fails as late
+      foreach (slot_packet[i]) begin
+        packet = slot_packet[i];
+        if (shifted || !slot_taken[i] || packet.result == null || packet.result.reason != LATE) continue;
+        taken = 1'b1;
+        for (int beat = 1; beat < packet.beats(); beat++) begin
+          if (packet.accept_time[beat] > packet.accept_time[beat - 1] + core_period + 0.01) taken = 1'b0;
+        end
+        if (taken) begin
+          bench_error($sformatf("%s: start at word %0d took its packet and failed as late, with every beat transferred in the cycle after the one before",
+                                packet.result.describe(), slot_word[i]));
+        end
+      end
+
+      // Hold each start with no packet ahead of its own to the rule at its read
+      in_time_count = 0;
+      missed_count = 0;
+      read_low = 100.0;
+      read_high = -100.0;
+      open_taken = 0;
+      foreach (slot_packet[i]) begin
+        packet = slot_packet[i];
+        read_word = slot_word[i];
+        if (!probes_bound) break;
+        if (env.reads.read_word[0][read_word % 4096] != read_word) begin
+          bench_error($sformatf("start_late: no EB read of word %0d placed", read_word));
+          continue;
+        end
+        start_read = env.reads.read_time[0][read_word % 4096];
+        read_cycles = (start_read - slot_present[i]) / core_period;
+        if (read_cycles < read_low) read_low = read_cycles;
+        if (read_cycles > read_high) read_high = read_cycles;
+        if (shifted) continue;
+        in_time = packet.accept_time[0] <= start_read - 3.0 * core_period + 0.01;
+        taken = slot_taken[i] && packet.result != null && packet.result.reason != UNEXPECTED;
+        if (in_time) in_time_count++;
+        else missed_count++;
+        if (packet.open_start && taken) open_taken++;
+        if (in_time && !taken) begin
+          bench_error($sformatf("start_late: start at word %0d read at %0.1f ns, first beat transferred at %0.1f ns, %0.0f cycles before cycle E-3 began, in time, but the start failed as unexpected",
+                                read_word, start_read, packet.accept_time[0],
+                                (start_read - 3.0 * core_period - packet.accept_time[0]) / core_period));
+        end
+        if (!in_time && taken) begin
+          bench_error($sformatf("start_late: start at word %0d read at %0.1f ns, first beat transferred at %0.1f ns, %0.0f cycles after cycle E-3 began, too late, but the start took the packet",
+                                read_word, start_read, packet.accept_time[0],
+                                (packet.accept_time[0] - (start_read - 3.0 * core_period)) / core_period));
+        end
+      end
+      if (probes_bound) begin
+        note($sformatf("start_late: %0d packets, start words read %0.2f to %0.2f cycles after the pins", slot_packet.size(),
+                       read_low, read_high));
+        if (!shifted) begin
+          note($sformatf("start_late: %0d starts in time for their packet and %0d not, the %0d open in the model took %0d",
+                         in_time_count, missed_count, open_count, open_taken));
+        end
+      end else begin
+        note($sformatf("start_late: %0d packets, %0d open starts taken either way, since this build has no probe that places E",
+                       slot_packet.size(), open_count));
+      end
     endtask
 
     // A packet whose first byte is byte 0 of the given word
@@ -1932,7 +2116,7 @@ package pcu_test_pkg;
 
       // Offer at the drive point after cfg_clk edge X; the slave raises its
       // readies at X+1 and the master completes the handshake at X+2
-      do env.drive_point_ahead(); while (!cfg_cycle_start);
+      do env.core_drive_point(); while (!cfg_cycle_start);
       if (is_write) begin
         env.axil.aw_addr = port_address(0, LOST_RUN);
         env.axil.w_data = 32'h55;

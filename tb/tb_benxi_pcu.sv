@@ -196,13 +196,15 @@ module tb_benxi_pcu;
       wire_rvalid = rvalid_wire;
       wire_rresp = rresp_wire;
       wire_rdata = rdata_wire;
-      env.at_core_edge();
+      env.at_core_edge(core_rst_n, cfg_rst_n);
       core_edge_time = $realtime;
+      edge_count++;
       -> core_edge_event;
 
       #(core_period * 0.25);
       for (int port = 0; port < 4; port++) env.axis[port].drive();
       drive_time = $realtime;
+      drive_count++;
       -> drive_event;
 
       #(core_period * 0.05);
@@ -240,11 +242,13 @@ module tb_benxi_pcu;
       pins.bresp = axil_bresp;
       pins.arvalid = axil_arvalid;
       pins.arready = axil_arready;
+      pins.araddr = axil_araddr;
       pins.rvalid = axil_rvalid;
       pins.rready = axil_rready;
       pins.rresp = axil_rresp;
       pins.rdata = axil_rdata;
       env.at_sample($realtime - 0.75 * core_period);
+      sample_count++;
       -> sample_event;
     end
   end
