@@ -218,10 +218,12 @@ only.
 The bench times every flag of every run from that read. ``tb/pcu_flag_probe.sv``
 binds a probe into ``benxi_pcu`` which, three quarters into every
 ``core_clk`` cycle, samples for each port the read decision of
-``pcu_eb_read`` (``pass``, ``drop``, ``locked`` and ``hold``), the word read,
-and the partition's flag pins. The bench places each read in the stream it
-sent. The first word passed after a lock is the last alignment word sent, and
-each later read takes the next word, or the word after a dropped skip column.
+``pcu_eb_read`` (``pass``, ``locked``, ``hold`` and whether the read took the
+skip column behind its word), the word read, and the partition's flag pins.
+The bench places each read in the stream it sent. The first word passed after
+a lock is the last alignment word sent, and each later read takes the next
+word, or the word two on after a read that took the skip column behind its
+word, whether that column was dropped or passed over.
 A placed read must equal the bench's copy of that word, or the port stays
 unplaced until it locks again. When the scoreboard matches a flag at the pins
 to the model's result, it looks up the read of the result's word and requires

@@ -4,7 +4,7 @@
 
 module pcu_flag_probe (
   input logic [3:0]        read_pass,
-  input logic [3:0]        read_drop,
+  input logic [3:0]        read_take,
   input logic [3:0]        read_locked,
   input logic [3:0]        read_hold,
   input logic [3:0][127:0] read_data,
@@ -19,11 +19,20 @@ module pcu_flag_probe (
 
   initial probes_bound = 1'b1;
 
+  // A read that takes the skip column behind its word puts the next read two words on
+  bit [3:0] column_taken = '0;
+
   // Sample with the pins, three quarters into each core_clk cycle
   always @(sample_event) begin
     for (int port = 0; port < 4; port++) begin
-      read_log.sample(port, $realtime - 0.75 * core_period, read_pass[port], read_drop[port],
-                      read_locked[port], read_hold[port], read_data[port], read_ctrl[port]);
+      read_log.sample(port, $realtime - 0.75 * core_period, read_pass[port],
+                      read_pass[port] && column_taken[port], read_locked[port], read_hold[port],
+                      read_data[port], read_ctrl[port]);
+      if (!read_locked[port]) begin
+        column_taken[port] = 1'b0;
+      end else if (read_pass[port]) begin
+        column_taken[port] = read_take[port];
+      end
     end
 
     // Check that the top adds no register between partition and pin
@@ -39,8 +48,8 @@ endmodule
 bind benxi_pcu pcu_flag_probe u_flag_probe (
   .read_pass      ({u_port3.u_eb_read.pass, u_port2.u_eb_read.pass,
                     u_port1.u_eb_read.pass, u_port0.u_eb_read.pass}),
-  .read_drop      ({u_port3.u_eb_read.drop, u_port2.u_eb_read.drop,
-                    u_port1.u_eb_read.drop, u_port0.u_eb_read.drop}),
+  .read_take      ({u_port3.u_eb_read.lane_move[0] == 2'd2, u_port2.u_eb_read.lane_move[0] == 2'd2,
+                    u_port1.u_eb_read.lane_move[0] == 2'd2, u_port0.u_eb_read.lane_move[0] == 2'd2}),
   .read_locked    ({u_port3.u_eb_read.locked, u_port2.u_eb_read.locked,
                     u_port1.u_eb_read.locked, u_port0.u_eb_read.locked}),
   .read_hold      ({u_port3.u_eb_read.hold, u_port2.u_eb_read.hold,
