@@ -289,9 +289,11 @@ read. The largest delay is therefore E+9, against a limit of 10 cycles.
 
 The word is read 3 to 5 cycles after the ``rx_clkN`` edge at which the last of
 its four lane words was present at the ``phy_`` pins (capture, buffer write,
-two synchronizer stages and the sampling phase). The flag is therefore high at
-most 15 core cycles after that edge, or 16 when the port also drops a skip
-column in that window or passes over one that follows the word.
+two synchronizer stages and the sampling phase), and up to 6 cycles after it
+while the buffers hold one word more than their steady fill, until a skip
+column is dropped. The flag is therefore high at most 15 core cycles after
+that edge, or 16 in that state or when the port passes over a skip column
+that follows the word.
 
 The counters change in the cycle after the flag. The fail record enters the
 log's FIFO in the cycle after the flag and is written at the earliest two
