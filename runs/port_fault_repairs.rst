@@ -1,0 +1,154 @@
+Run record: port_fault_repairs
+==============================
+
+RTL changes after the freeze for four faults that a report showed at the
+top-level ports, each with input that the interface specification allows,
+and for a fifth of the same kind that the check of every output gated by a
+raw reset pin found. Each fault has a bench run that fails on the RTL of
+commit 1f25332 and passes on the repaired RTL (commit 556559b). Both levels
+are then laid out once for all of them.
+
+Stream ready after a short core reset
+-------------------------------------
+
+``axisN_tready`` was ``tready_q & rst_pin_n``. The core reset reaches the
+intake's registers through the two stages of the synchronizer and three
+distribution stages. After a pulse that five or fewer ``core_clk`` edges see,
+the pin is high again while ``tready_q`` is still 1, so a beat transfers and
+the reset that follows erases it. Run ``reset_pulse`` on 1f25332::
+
+   [525.9 ns] BENCH FAIL axis0_tready high with core_rst_n 1, 0 edges after release
+
+``pcu_reset_ctrl`` now gives each intake the AND of the stages between the
+synchronizer's output and the intake (``queue_early_rst_n``), and
+``tready_q`` loads 0 while it is low. The synchronizer output is low from the
+second edge after the fall, and every later stage holds the 0 until the next
+one has it, so ``tready_q`` is 0 from before the pin can rise until the first
+edge after the intake's own reset ends. The output still falls with the pin.
+The first synchronizer stage is not read.
+
+AXI4-Lite readies on ``core_rst_n``
+-----------------------------------
+
+The readies were gated by the raw ``core_rst_n`` pin, and the handshake was
+confirmed from ``core_pin_sync_n``, a second sample of the same pin. A pin
+that fell 200 ps before a ``cfg_clk`` edge was seen high by a master that
+samples through 0.4 ns of wire and low by the synchronizer. Run
+``axil_reset`` on 1f25332::
+
+   [372.1 ns] BENCH FAIL axil_reset: write of LOST_RUN taken at 72.1 ns, no bvalid within 300 ns
+
+The readies, ``bvalid`` and ``rvalid`` now come from registers. The core
+reset stops new transfers through ``core_alive``, and the confirmation logic
+is gone. The readies are 0 from the third ``cfg_clk`` edge after the fall,
+and every access taken before then is answered.
+
+The same check on ``cfg_rst_n`` found that after a pulse of two ``cfg_clk``
+cycles, a held write response showed on ``axil_bvalid`` again after the pin
+rose, because the slave's registers are reset two edges after the
+synchronizer's first stage. The outputs are now also gated by the
+synchronized reset. Run ``reset_cfg`` on 1f25332::
+
+   BENCH FAIL bvalid 1 or rvalid 1 high in register reset (cfg_rst_n 1, 0 cfg_clk edges after release)
+
+Start entry that arrives just in time
+-------------------------------------
+
+A start entry that reached the partition one cycle after the hit's S1 cycle
+was taken in S2, its first beat was read a cycle late, and the aligner held
+the first compare word, which froze A2 and held the E1 read. The held cycle
+stays in the elastic buffers until a skip column is dropped. With
+``rx_clk0`` 300 ppm fast and six words of lane skew, run ``start_late`` on
+1f25332 held the read at d = 4, overflowed lane 2 while locked
+(``STATUS`` 0x00000004) and then missed flags::
+
+   [7484.9 ns] BENCH FAIL no flag for port 0 packet 231 fail UNEXPECTED beat 0 by its bound
+
+S2 now gets the start count that its word saw in S1, so a start takes an
+expected packet only when the packet's start is in the partition's queue in
+cycle E+1, and a later entry stays queued for the next start. A hit without a
+start raises no stall and no aligner hold. An assertion (``late_start_check``)
+checks that no first beat is read from S2 for a hit without a start in S1. A
+first beat transferred at edge T is counted when T is no later than the edge
+that begins E-3. The bench decides every start by that rule from the E1 read
+that its probe sees.
+
+Start pattern with fill among its bytes
+---------------------------------------
+
+``pcu_sop_search`` tested the four bytes at each offset as received, and the
+window's last three bytes came from the next buffer entry even when that was
+a skip column. Run ``sop_fill`` on 1f25332 (case a, pattern FB 55 AA at bytes
+13 to 15, a skip column, then 0x33)::
+
+   [500.9 ns] BENCH FAIL port 1: flag_fail, expected port 1 packet 0 pass
+
+A first attempt tested one skip or alignment symbol inside the pattern in the
+read cycle. It found case b but not case a, because the word after the
+column is not yet readable when the word before it is read, and it missed
+placed timing by 8.9 ps into ``e1_match``. The repair that stands:
+
+* A skip column behind the word is taken with it. When the buffers are high
+  it is dropped in the same cycle, as before, with the lookahead read from
+  the entry after it. Otherwise E1 passes no word for one cycle, points the
+  lookahead read past the column, and then passes the word and the column
+  together, which leaves the fill as reading the column would have.
+* The search takes four lookahead bytes and allows one skip or alignment
+  symbol inside the pattern. Its layouts are tested in the read cycle and
+  registered beside E1, where they are combined.
+
+The bound is stated in the interface specification (Packets): one symbol
+inside a word, a single skip column between words, and after a dropped
+column only the first three bytes of the next word. The bench's model tests
+the kept bytes with any number of symbols and columns removed. It agrees
+with the RTL on every input the bench sends, but would not on two symbols in
+a pattern, two adjacent columns, an alignment column, or a pattern that needs
+the fourth byte after a dropped column. The bench sends none of these.
+
+Results
+-------
+
+``tb/run_bench.sh`` at commit 556559b: 14 passed, 0 failed. Flag latency
+from the E1 read is 7 to 9 cycles in every run; ``pass_latency_last_byte``
+is 10 in ``sop_offsets`` (9 before), where the end word is read after a
+bubble.
+
+Placed trial builds in a scratch checkout, 6 threads for the partition and
+4 for the top, the top on the partition's views from ``3_place``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1f25332
+     - 556559b
+   * - ``pcu_port`` cells after synthesis
+     - 30,477
+     - 31,626
+   * - ``pcu_port`` placed setup, func / shift
+     - +4.9 / +37.4 ps
+     - -1.5 / -1.5 ps
+   * - ``pcu_port`` worst path
+     - ``u_tracker.rd_ptr``
+     - the E1 read into ``u_eb_read.rp2_slot[0][27]``
+   * - ``benxi_pcu`` placed setup, func
+     - not run
+     - +49.6 ps (``axis3_tready``)
+
+The partition's worst paths at placement are in the E1 read and the search
+layouts (``e1_layout``, +1.4 ps), the logic that the repair of the start
+search added to that cycle.
+
+Not checked here
+----------------
+
+* The start search was not tried on inputs outside its bound.
+* In builds without the probes, such as the sign-off command's runs,
+  ``start_late`` accepts either outcome for a first beat transferred 0 to 2
+  cycles after its word's edge, since the read cycle is known there only to
+  within the 3 to 6 cycles of Result timing.
+* The bench holds the AXI4-Lite readies low only until the earliest release;
+  a late rise is not caught.
+* Coverage without ``sop_fill`` left lines at 99.6% and branches at 98.8%,
+  with holes in ``pcu_eb_write`` (83), ``pcu_result`` (56) and
+  ``pcu_tracker`` (318, 402, 782, 793, 826).
