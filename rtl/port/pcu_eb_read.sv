@@ -165,7 +165,7 @@ module pcu_eb_read #(
 
   logic [1:0]  plain_move [4];
   logic [1:0]  lane_move [4];
-  pointer_t    pointer_next [4];
+  pointer_t [3:0] pointer_next;
   logic [EB_DEPTH-1:0] slot2_next [3];
   logic [4:0]  jump_count;
   logic        locked_next;
@@ -532,8 +532,14 @@ module pcu_eb_read #(
       pointer_t now;
       pointer_t plain;
       pointer_t column;
-      now = '{count: rp_count[lane], slot: rp_slot[lane], slot1: rp1_slot[lane], look: look_q[lane],
-              gray: rp_gray[lane], gray1: rp1_gray[lane], gray2: rp2_gray[lane], gray3: rp3_gray[lane]};
+      now.count = rp_count[lane];
+      now.slot  = rp_slot[lane];
+      now.slot1 = rp1_slot[lane];
+      now.look  = look_q[lane];
+      now.gray  = rp_gray[lane];
+      now.gray1 = rp1_gray[lane];
+      now.gray2 = rp2_gray[lane];
+      now.gray3 = rp3_gray[lane];
       plain = moved(now, plain_move[lane], jump_count);
       if (&fill_high) begin
         column = moved(now, PASS_BY, jump_count);

@@ -162,44 +162,53 @@ module pcu_sop_search (
     end
   end
 
-  // Test each pattern at every offset, one layout at a time, in entry
-  // 4 pattern + layout. The pattern's bytes are the kept byte at the offset
-  // and the next three kept bytes, with at most one skip or alignment symbol
-  // among them, either nowhere or after pattern byte 0, 1 or 2.
-  function automatic void test_layouts(input logic [19:0] removed, input logic [19:0] fits [2][4],
-                                       output logic [15:0] layout [8]);
-    for (int pattern = 0; pattern < 2; pattern++) begin
-      for (int offset = 0; offset < 16; offset++) begin
-        logic head;
-        head = ((pattern == 0) ? (|config_sop0_mask) : (|config_sop1_mask))
-            && fits[pattern][0][offset];
-        layout[4*pattern][offset] = head
-          && fits[pattern][1][offset+1] && fits[pattern][2][offset+2] && fits[pattern][3][offset+3];
-        layout[4*pattern+1][offset] = head && removed[offset+1]
-          && fits[pattern][1][offset+2] && fits[pattern][2][offset+3] && fits[pattern][3][offset+4];
-        layout[4*pattern+2][offset] = head && removed[offset+2]
-          && fits[pattern][1][offset+1] && fits[pattern][2][offset+3] && fits[pattern][3][offset+4];
-        layout[4*pattern+3][offset] = head && removed[offset+3]
-          && fits[pattern][1][offset+1] && fits[pattern][2][offset+2] && fits[pattern][3][offset+4];
-      end
-    end
-  endfunction
-
   // Test the window as read, and again with the lookahead bytes taken from
   // the entry after a dropped column, whose fourth byte is not read and fits
   // only a pattern byte that is not compared. Whether the column is dropped
   // is known late in the read, so it picks between the two results.
   always_comb begin
-    drop_removed = look_removed;
-    drop_fits    = look_fits;
-    drop_removed[19:16] = {1'b0, past_removed};
+    drop_removed = {1'b0, past_removed, look_removed[15:0]};
     for (int pattern = 0; pattern < 2; pattern++) begin
       for (int index = 0; index < 4; index++) begin
-        drop_fits[pattern][index][19:16] = {trailing[pattern][index], past_fits[pattern][index]};
+        drop_fits[pattern][index] = {trailing[pattern][index], past_fits[pattern][index],
+                                     look_fits[pattern][index][15:0]};
       end
     end
-    test_layouts(look_removed, look_fits, look_layout);
-    test_layouts(drop_removed, drop_fits, past_layout);
+
+    // Test each pattern at every offset in four layouts, entry 4 pattern +
+    // layout: the kept byte at the offset and the next three kept bytes, with
+    // one skip or alignment symbol among them nowhere or after pattern byte
+    // 0, 1 or 2
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int offset = 0; offset < 16; offset++) begin
+        logic on;
+        logic head;
+        logic drop_head;
+        on = (pattern == 0) ? (|config_sop0_mask) : (|config_sop1_mask);
+
+        // test the window as read
+        head = on && look_fits[pattern][0][offset];
+        look_layout[4*pattern][offset] = head && look_fits[pattern][1][offset+1]
+          && look_fits[pattern][2][offset+2] && look_fits[pattern][3][offset+3];
+        look_layout[4*pattern+1][offset] = head && look_removed[offset+1] && look_fits[pattern][1][offset+2]
+          && look_fits[pattern][2][offset+3] && look_fits[pattern][3][offset+4];
+        look_layout[4*pattern+2][offset] = head && look_removed[offset+2] && look_fits[pattern][1][offset+1]
+          && look_fits[pattern][2][offset+3] && look_fits[pattern][3][offset+4];
+        look_layout[4*pattern+3][offset] = head && look_removed[offset+3] && look_fits[pattern][1][offset+1]
+          && look_fits[pattern][2][offset+2] && look_fits[pattern][3][offset+4];
+
+        // test it with the bytes after a dropped column
+        drop_head = on && drop_fits[pattern][0][offset];
+        past_layout[4*pattern][offset] = drop_head && drop_fits[pattern][1][offset+1]
+          && drop_fits[pattern][2][offset+2] && drop_fits[pattern][3][offset+3];
+        past_layout[4*pattern+1][offset] = drop_head && drop_removed[offset+1] && drop_fits[pattern][1][offset+2]
+          && drop_fits[pattern][2][offset+3] && drop_fits[pattern][3][offset+4];
+        past_layout[4*pattern+2][offset] = drop_head && drop_removed[offset+2] && drop_fits[pattern][1][offset+1]
+          && drop_fits[pattern][2][offset+3] && drop_fits[pattern][3][offset+4];
+        past_layout[4*pattern+3][offset] = drop_head && drop_removed[offset+3] && drop_fits[pattern][1][offset+1]
+          && drop_fits[pattern][2][offset+2] && drop_fits[pattern][3][offset+4];
+      end
+    end
     for (int layout = 0; layout < 8; layout++) begin
       read_layout[layout][11:0]  = look_layout[layout][11:0];
       read_layout[layout][15:12] = read_past ? past_layout[layout][15:12] : look_layout[layout][15:12];
