@@ -551,7 +551,7 @@ Order where requests meet
        that decision when its first beat was transferred no later than the
        ``core_clk`` edge that begins cycle E-3. A first beat transferred by
        the ``rx_clkN`` edge at which the start's word was at the pins is
-       therefore always in time, and one transferred 3 or more cycles after
+       therefore always in time, and one transferred 4 or more cycles after
        that edge is in time only when the port holds its read. An expected
        packet that misses a start stays queued for the next one.
    * - Packet needs a beat not yet written
