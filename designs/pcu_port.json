@@ -78,7 +78,7 @@
       "+test=packet_ends",
       "+test=queues",
       "+test=fail_log",
-      "+test=sop_fill",
+      "+test=sop_fill,sop_layouts",
       "+test=start_late"
     ]
   },

@@ -87,6 +87,7 @@ package pcu_test_pkg;
         "fail_log": fail_log();
         "reset_pulse": reset_pulse();
         "sop_fill": sop_fill();
+        "sop_layouts": sop_layouts();
         "start_late": start_late();
         "axil_reset": axil_reset();
         default: bench_error($sformatf("unknown run %s", name));
@@ -1770,11 +1771,11 @@ package pcu_test_pkg;
     endtask
 
     // Bytes of a packet that a stream may split anywhere, even in its pattern
-    function rx_job loose_packet(int port, expected_packet packet);
+    function rx_job loose_packet(int port, int pattern, expected_packet packet);
       rx_job job;
       packet_options options;
       options = new();
-      job = env.packet_job(port, 0, packet, options);
+      job = env.packet_job(port, pattern, packet, options);
       foreach (job.tokens[i]) job.tokens[i].pattern_tail = 1'b0;
       return job;
     endfunction
@@ -1791,7 +1792,7 @@ package pcu_test_pkg;
       job = env.offset_job(13);
       job.idle_only = 1'b1;
       env.rx[port].jobs.push_back(job);
-      job = loose_packet(port, packet);
+      job = loose_packet(port, 0, packet);
       rest = new(JOB_RAW);
       while (job.tokens.size() > 3) rest.tokens.push_front(job.tokens.pop_back());
       column = new(JOB_SKIP);
@@ -1811,9 +1812,189 @@ package pcu_test_pkg;
       job = env.offset_job($urandom_range(11));
       job.idle_only = 1'b1;
       env.rx[port].jobs.push_back(job);
-      job = loose_packet(port, packet);
+      job = loose_packet(port, 0, packet);
       job.tokens.insert(after, env.rx[port].fill_token(code));
       env.rx[port].jobs.push_back(job);
+      env.rx[port].jobs.push_back(env.idle_job(32));
+    endfunction
+
+    // Start patterns with one skip or alignment symbol at every place, at
+    // every offset, and skip columns after each pattern byte. SOP0 compares
+    // all four bytes. SOP1 leaves bit 4 of byte 1 uncompared, and each packet
+    // sends that bit opposite to SOP1_VALUE. SOP1 compares byte 3 at first
+    // and then leaves it uncompared, so that it fits any byte.
+    task sop_layouts();
+      bit [31:0] drops_before [4];
+      bit [31:0] drops_after [4];
+      int columns [4];
+      int fast [4];
+      int groups_done [4];
+      rx_job job;
+
+      note("sop_layouts: both patterns with one symbol at each place, at all 16 offsets");
+      for (int port = 0; port < 4; port++) begin
+        env.set_ppm(port, -300.0);
+        set_skew(port, 3);
+        env.models[port].settings.sop_value[0] = 32'h33AA_55FB;
+        env.models[port].settings.sop_mask[0] = 32'hFFFF_FFFF;
+        env.models[port].settings.sop_flags[0] = 4'b0001;
+        env.models[port].settings.sop_flag_mask[0] = 4'b1111;
+        env.models[port].settings.sop_value[1] = 32'hC25A_D6FD;
+        env.models[port].settings.sop_mask[1] = 32'hFFFF_EFFF;
+        env.models[port].settings.sop_flags[1] = 4'b0001;
+        env.models[port].settings.sop_flag_mask[1] = 4'b1111;
+      end
+      env.reset_all();
+      env.bring_up(4'hF);
+      in_word_layouts();
+
+      // A skip column after each pattern byte, passed over at -300 ppm
+      note("sop_layouts: skip columns inside patterns at offsets 12 to 15, passed over");
+      for (int port = 0; port < 4; port++) env.axil.read(port_address(port, SKIP_DROPS), drops_before[port]);
+      for (int port = 0; port < 4; port++) begin
+        for (int pattern = 0; pattern < 2; pattern++) begin
+          for (int offset = 12; offset < 16; offset++) begin
+            for (int gap = 0; gap < 4; gap++) begin
+              if (last_compared(port, pattern, offset, gap) <= 19) send_layout(port, pattern, offset, gap, 1'b1);
+            end
+          end
+        end
+      end
+      env.drain(6000);
+      for (int port = 0; port < 4; port++) begin
+        env.axil.read(port_address(port, SKIP_DROPS), drops_after[port]);
+        if (drops_after[port] != drops_before[port]) begin
+          bench_error($sformatf("sop_layouts: port %0d at -300 ppm dropped %0d skip columns", port,
+                                drops_after[port] - drops_before[port]));
+        end
+      end
+
+      // Leave SOP1 byte 3 uncompared
+      note("sop_layouts: SOP1 with byte 3 uncompared");
+      for (int port = 0; port < 4; port++) begin
+        env.models[port].settings.sop_mask[1] = 32'h00FF_EFFF;
+        env.models[port].settings.sop_flag_mask[1] = 4'b0111;
+        env.configure(port);
+      end
+      env.cycles(20);
+      in_word_layouts();
+
+      // The same columns dropped, with rx_clk 1% fast and a column about
+      // every 100 words. After a dropped column only the first three bytes
+      // of the next word take part, so no compared byte lies further.
+      note("sop_layouts: skip columns inside patterns at offsets 12 to 15, dropped at rx_clk 1% fast");
+      for (int port = 0; port < 4; port++) begin
+        fast[port] = new_gate();
+        groups_done[port] = new_gate();
+        columns[port] = 0;
+        repeat (6) begin
+          job = new(JOB_SKIP);
+          env.rx[port].jobs.push_back(job);
+          env.rx[port].jobs.push_back(env.idle_job(16 * 4));
+        end
+        job = new(JOB_MARK);
+        job.gate = fast[port];
+        env.rx[port].jobs.push_back(job);
+        env.rx[port].jobs.push_back(env.idle_job(16 * 200));
+        for (int pattern = 0; pattern < 2; pattern++) begin
+          for (int offset = 12; offset < 16; offset++) begin
+            for (int gap = 0; gap < 4; gap++) begin
+              if (last_compared(port, pattern, offset, gap) <= 18) begin
+                send_layout(port, pattern, offset, gap, 1'b1);
+                env.rx[port].jobs.push_back(env.idle_job(16 * 96));
+                columns[port]++;
+              end
+            end
+          end
+        end
+        job = new(JOB_MARK);
+        job.gate = groups_done[port];
+        env.rx[port].jobs.push_back(job);
+        repeat (6) begin
+          job = new(JOB_SKIP);
+          env.rx[port].jobs.push_back(job);
+          env.rx[port].jobs.push_back(env.idle_job(16 * 8));
+        end
+      end
+      for (int port = 0; port < 4; port++) begin
+        wait_gate(fast[port], 4000);
+        env.set_ppm(port, 10000.0);
+        env.axil.read(port_address(port, SKIP_DROPS), drops_before[port]);
+      end
+
+      // Count the drops of the columns inside patterns
+      for (int port = 0; port < 4; port++) begin
+        wait_gate(groups_done[port], 8000);
+        env.axil.read(port_address(port, SKIP_DROPS), drops_after[port]);
+        note($sformatf("sop_layouts: port %0d at +1%% dropped %0d skip columns while it sent the %0d inside patterns",
+                       port, drops_after[port] - drops_before[port], columns[port]));
+        if (drops_after[port] - drops_before[port] < columns[port]) begin
+          bench_error($sformatf("sop_layouts: port %0d dropped too few columns to test the patterns after them", port));
+        end
+      end
+      env.drain(4000);
+      for (int port = 0; port < 4; port++) env.set_ppm(port, -300.0);
+      for (int port = 0; port < 4; port++) void'(send_good(port, 0, $urandom_range(80, 16)));
+      env.finish_checks();
+      for (int port = 0; port < 4; port++) env.check_status(port, 4'h0, 1'b1);
+    endtask
+
+    // Symbol inside the word or among the first four bytes of the next
+    task in_word_layouts();
+      for (int port = 0; port < 4; port++) begin
+        for (int pattern = 0; pattern < 2; pattern++) begin
+          for (int offset = 0; offset < 16; offset++) begin
+            for (int gap = 0; gap < 4; gap++) begin
+              if (last_compared(port, pattern, offset, gap) <= 19) send_layout(port, pattern, offset, gap, 1'b0);
+            end
+          end
+        end
+      end
+      env.drain(6000);
+    endtask
+
+    // Byte position of a pattern's last compared byte from the word start,
+    // with a symbol after pattern byte gap - 1 (none for gap 0)
+    function int last_compared(int port, int pattern, int offset, int gap);
+      port_settings settings;
+      int last;
+      settings = env.models[port].settings;
+      last = 0;
+      for (int k = 0; k < 4; k++) begin
+        if (settings.sop_mask[pattern][8*k +: 8] != 8'h00 || settings.sop_flag_mask[pattern][k]) last = k;
+      end
+      return offset + last + ((gap > 0 && gap <= last) ? 1 : 0);
+    endfunction
+
+    // One packet whose pattern starts at offset, with a symbol after pattern
+    // byte gap - 1, and a skip column at the word boundary when column is set
+    function void send_layout(int port, int pattern, int offset, int gap, bit column);
+      expected_packet packet;
+      rx_job job;
+      rx_job rest;
+      bit [7:0] code;
+      packet = env.new_expected(port, pattern, $urandom_range(40, 20), 10);
+      if (pattern == 1) begin
+        packet.data[1][4] = !env.models[port].settings.sop_value[1][12];
+        packet.compare[1] = 1'b1;
+      end
+      env.axis[port].push_packet(packet);
+      job = env.offset_job(offset);
+      job.idle_only = 1'b1;
+      env.rx[port].jobs.push_back(job);
+      job = loose_packet(port, pattern, packet);
+      code = (offset + gap) % 2 ? env.models[port].settings.skip_code : env.models[port].settings.align_code;
+      if (gap > 0) job.tokens.insert(gap, env.rx[port].fill_token(code));
+      if (column) begin
+        rest = new(JOB_RAW);
+        while (job.tokens.size() > 16 - offset) rest.tokens.push_front(job.tokens.pop_back());
+        env.rx[port].jobs.push_back(job);
+        job = new(JOB_SKIP);
+        env.rx[port].jobs.push_back(job);
+        env.rx[port].jobs.push_back(rest);
+      end else begin
+        env.rx[port].jobs.push_back(job);
+      end
       env.rx[port].jobs.push_back(env.idle_job(32));
     endfunction
 
