@@ -1826,10 +1826,6 @@ package pcu_test_pkg;
     task sop_layouts();
       bit [31:0] drops_before [4];
       bit [31:0] drops_after [4];
-      int columns [4];
-      int fast [4];
-      int groups_done [4];
-      rx_job job;
 
       note("sop_layouts: both patterns with one symbol at each place, at all 16 offsets");
       for (int port = 0; port < 4; port++) begin
@@ -1869,6 +1865,8 @@ package pcu_test_pkg;
         end
       end
 
+      dropped_layouts();
+
       // Leave SOP1 byte 3 uncompared
       note("sop_layouts: SOP1 with byte 3 uncompared");
       for (int port = 0; port < 4; port++) begin
@@ -1878,10 +1876,24 @@ package pcu_test_pkg;
       end
       env.cycles(20);
       in_word_layouts();
+      dropped_layouts();
+      for (int port = 0; port < 4; port++) void'(send_good(port, 0, $urandom_range(80, 16)));
+      env.finish_checks();
+      for (int port = 0; port < 4; port++) env.check_status(port, 4'h0, 1'b1);
+    endtask
 
-      // The same columns dropped, with rx_clk 1% fast and a column about
-      // every 100 words. After a dropped column only the first three bytes
-      // of the next word take part, so no compared byte lies further.
+    // The column cases again with rx_clk 1% fast and a column about every
+    // 100 words, so that every column is dropped. After a dropped column
+    // only the first three bytes of the next word take part, so no compared
+    // byte lies further.
+    task dropped_layouts();
+      bit [31:0] drops_before [4];
+      bit [31:0] drops_after [4];
+      int columns [4];
+      int fast [4];
+      int groups_done [4];
+      rx_job job;
+
       note("sop_layouts: skip columns inside patterns at offsets 12 to 15, dropped at rx_clk 1% fast");
       for (int port = 0; port < 4; port++) begin
         fast[port] = new_gate();
@@ -1934,9 +1946,6 @@ package pcu_test_pkg;
       end
       env.drain(4000);
       for (int port = 0; port < 4; port++) env.set_ppm(port, -300.0);
-      for (int port = 0; port < 4; port++) void'(send_good(port, 0, $urandom_range(80, 16)));
-      env.finish_checks();
-      for (int port = 0; port < 4; port++) env.check_status(port, 4'h0, 1'b1);
     endtask
 
     // Symbol inside the word or among the first four bytes of the next
