@@ -39,9 +39,10 @@ and returns its models, drivers and port settings to their start. Its
 watchdog is the sum of theirs. The top's list joins ``reset_core``,
 ``reset_pulse`` and ``axil_reset`` this way, and the partition's list joins
 ``reset_core`` and ``reset_pulse`` and leaves out ``axil_reset``, which
-sends no packet and so does not exercise the partition. Every other run is
-in both lists on its own. ``tb/run_bench.sh`` runs each of the fourteen
-alone, and you can pass it a joined name too.
+sends no packet and so does not exercise the partition. Both lists join
+``sop_fill`` and ``sop_layouts``. Every other run is in both lists on its
+own. ``tb/run_bench.sh`` runs each of the fifteen alone, and you can pass it
+a joined name too.
 
 A run passes when its last line is ``BENCH PASS``. Each failed check prints a
 line that starts with ``BENCH FAIL``, and the run then ends with
@@ -454,6 +455,23 @@ Test plan
        expected packet. The run prints how many of the 12 columns each port
        dropped.
      - Receive data, Packets
+   * - ``sop_layouts``
+     - ``SOP0`` 0x33AA55FB with all four bytes compared, and ``SOP1``
+       0xC25AD6FD with bit 4 of byte 1 uncompared and sent opposite to the
+       value, on every port at -300 ppm with three words of skew. Both
+       patterns at all 16 offsets, with no symbol or one skip or alignment
+       symbol after pattern byte 0, 1 or 2, inside the word or among the
+       first four bytes of the next. Then a skip column after each pattern
+       byte at offsets 12 to 15, passed over at -300 ppm, and again with
+       ``rx_clk`` 1% fast and a column about every 100 words, so that each
+       column is dropped. The in-word and dropped cases are sent again with
+       ``SOP1`` byte 3 uncompared. Each case keeps its last compared byte
+       within the bound of the interface specification (Packets), the
+       fourth byte of the next word, or the third after a dropped column.
+     - Every packet passes and takes its own expected packet. No column is
+       dropped at -300 ppm, and at 1% fast at least as many columns are
+       dropped as were sent inside patterns.
+     - Packets
    * - ``start_late``
      - Port 0 at +300 ppm with lanes 0, 1 and 3 six words behind lane 2, a
        skip column about every 2,900 stream words, counted across the
@@ -551,16 +569,17 @@ the partition (Partition mutants).
      - Control logic, caught
      - Required
    * - ``benxi_pcu``
-     - 28 of 30
-     - 16 of 20
+     - 27 of 30
+     - 17 of 20
      - 26 and 14
    * - ``pcu_port``
      - 27 of 30
-     - 14 of 20
+     - 13 of 20
      - 26 and 14
 
-The six survivors of the top's check are below, with the reason that no run
-catches them.
+The partition's control draw is one short of its bar, and its survivors are
+under Partition mutants. The six survivors of the top's check, three in each
+draw, are below with the reason that no run catches them.
 
 .. list-table::
    :header-rows: 1
@@ -568,36 +587,32 @@ catches them.
 
    * - Mutant
      - Reason
-   * - ``pcu_stream_intake.sv:107``, port 2, ``last_count > 5'd16`` compared
+   * - ``pcu_stream_intake.sv:108``, port 2, ``last_count > 5'd16`` compared
        with 18
      - Redundant logic. The tracker again takes a count of 0 or above 16 as
        16 when it reads the beat back, so a count of 17 or 18 stored in the
        queue still counts as 16. The bench sends 0, 17, 18, 19 and 31.
-   * - ``pcu_tracker.sv:252``, port 1, ``START_DEPTH`` compared as 5
+   * - ``pcu_tracker.sv:264``, port 1, ``START_DEPTH`` compared as 5
      - An entry of the partition's start queue past its last valid start
        loads an undefined value. The entry is always written again before it
        becomes valid.
-   * - ``pcu_aligner.sv:348``, port 0, offset copy 4 kept through a core reset
-     - The offset is used only while a packet is open, and every packet start
-       loads all five copies first.
-   * - ``pcu_aligner.sv:390``, port 1, ``next_full`` stuck at 1
+   * - ``pcu_tracker.sv:343``, port 3, sign bit of ``deficit_next`` stuck at
+       0 in ``stall_next``
+     - S1 and S2 then also stall for a cycle when a first beat is due from S2
+       while the packet being read is already ahead of its words. Not
+       analysed further. The partition's check catches a constant of the same
+       comparison in ``sop_offsets``.
+   * - ``pcu_aligner.sv:391``, port 1, ``next_full`` stuck at 1
      - A2 also holds when a compare word waits in the token queue while a
        packet is open. That happens only at a gap shorter than 16 fill bytes,
        where the interface specification allows the port to hold its read for
        a cycle.
-   * - ``pcu_eb_read.sv:477``, port 3, ``settle`` loaded with 0 at a new
-       deskew
-     - The overflow and lag checks then run in the three cycles after a new
-       deskew starts, on read pointers from before it. That marks a lane only
-       if it was within a word of overflowing, and drops at most three more
-       words while the port is unlocked. A test would need an alignment
-       column or a second lane's overflow inside those three cycles, which
-       the bench cannot place from the pins.
-   * - ``pcu_tracker.sv:585``, port 1, ``stop_reads`` never set
-     - A lost start no longer ends the reads of the packet before it. Those
-       reads end anyway once that packet is read to its last beat or six beats
-       past its start, and their beats are passed over at the next start, so
-       no result changes in any sequence the bench sends.
+   * - ``pcu_aligner.sv:349``, port 0, offset copy 4 kept through a core reset
+     - The offset is used only while a packet is open, and every packet start
+       loads all five copies first.
+   * - ``pcu_tracker.sv:255``, port 0, ``queue_count`` loaded while A2 holds
+     - A2 holds only after a gap shorter than 16 fill bytes, as for
+       ``next_full`` above.
 
 Partition mutants
 ~~~~~~~~~~~~~~~~~
@@ -622,9 +637,19 @@ caught by the earlier case of a start pattern among discarded bytes, which
 draws different random packets since the cases above were added. That catch
 depends on the draw and can be lost when the run changes.
 
+The start search that tests patterns with fill removed brought three more
+survivors in ``pcu_sop_search.sv``, and ``sop_layouts`` was added for them.
+Each shows only for a case that ``sop_fill`` did not send. An inverted skip
+mark at the second byte after a dropped column needs ``SOP1`` compared in
+full, with its byte 3 there. An inverted ``SOP1`` mask bit after a dropped
+column needs a pattern byte there that differs from the value in an
+uncompared bit. A lost fit at one offset with a symbol after pattern byte 2
+needs that offset.
+
 With these cases the partition check reached the counts in the table under
-Mutation check. The nine survivors are below. The first has no effect at the ports. The others have
-not been traced to a test, and each row says how far the analysis went.
+Mutation check. The ten survivors are below. The first has no effect at the
+ports, and the others have not been traced to a test. Each row says how far
+the analysis went.
 
 .. list-table::
    :header-rows: 1
@@ -639,36 +664,50 @@ not been traced to a test, and each row says how far the analysis went.
        after it always comes from a start, which takes its number from the
        cleared ``next_number``. Record numbers after each core reset are
        checked in ``reset_core``.
-   * - ``pcu_eb_read.sv:221``, ``head_avail[2]`` stuck at 1
+   * - ``pcu_tracker.sv:264``, ``index + queue_pops < START_DEPTH`` inverted
+     - The change reaches only entry 3 of the start queue, which then loads
+       another entry after a pop. After a pop entry 3 is past the last valid
+       start, and it is written again before it becomes valid, so no result
+       changes.
+   * - ``pcu_eb_read.sv:247``, ``head_avail[2]`` stuck at 1
      - A locked read needs two words on every lane, so a lane is never empty
        while the port is locked and reading. The mutant can act only during
-       deskew, and no case was found in which it changes a result there.
+       deskew. Deskews with lane 2 alone the latest lane, by 1 to 6 words,
+       did not catch it.
+   * - ``pcu_eb_read.sv:430``, ``passing`` cleared when the word after the
+       column is not yet written
+     - The port then takes the column again with one more bubble, and reads
+       the same words in the same places, one cycle later. Only the flag
+       timing from the pins changes, by a cycle, and at -300 ppm the next
+       late word takes that cycle back.
    * - ``pcu_result.sv:60``, ``c1_valid && c1_live`` stuck at 1 in ``judged``
      - The change shows only for a compare word that is not valid or not
        live, arrives while the packet is open and has not failed, and still
        carries its last, late, long or compared flag. No sequence from the
        pins that produces such a word was found.
-   * - ``pcu_tracker.sv:503``, ``head[3]`` stuck at 1 in ``slot_valid``
+   * - ``pcu_tracker.sv:516``, ``head[3]`` stuck at 1 in ``slot_valid``
      - An empty ring is then taken as holding a beat. That beat is used only
        if a stale entry carries the same tag and queue pointer as the beat
        that the compare waits for. No case for this was found.
-   * - ``pcu_tracker.sv:389``, ``s2_read_cancel`` never set
-     - A first-beat read that S1 predicted wrongly is not cancelled. The new
-       case with a lost start and a match in one word was aimed at this
-       mutant, but no result changes in it.
-   * - ``pcu_tracker.sv:389``, ``rd_tag == cmp_tag`` stuck at 1
+   * - ``pcu_tracker.sv:402``, ``s2_read_cancel`` never set
+     - A first-beat read that S1 predicted wrongly is not cancelled. In
+       every case tried, among them a lost start and a match in one word with
+       one packet of up to 45 beats queued, the cancel came in a cycle that
+       issued a new read or found the read port idle, so it had nothing to
+       stop.
+   * - ``pcu_tracker.sv:402``, ``rd_tag == cmp_tag`` stuck at 1
      - A lost start then also ends reads of a packet other than the one that
-       the compare holds. Not analysed further. It is close to the top-level
-       survivor on ``stop_reads`` above.
-   * - ``pcu_tracker.sv:252``, ``index + queue_pops < START_DEPTH`` inverted
-     - Not analysed.
+       the compare holds. Damaged starts each followed at the minimum gap by
+       a packet of 200 to 600 bytes reach this, and no result changes.
    * - ``pcu_classify.sv:203``, ``s2_lost_ok`` loaded while frozen
-     - Needs an aligner hold, which happens only after a gap under 16 fill
-       bytes, in the cycle that a lost start sits in S2. Not analysed further.
+     - Needs an aligner hold in the cycle that a lost start sits in S2. A2
+       holds only after a gap under 16 fill bytes.
    * - ``pcu_eb_write.sv:84``, receive reset handshake not waiting for the
        core side in ``HOLD``
      - Needs a receive reset that is released before the core side has
-       answered the handshake. Not analysed further.
+       answered the handshake. A pulse of two ``cfg_clk`` cycles, with the
+       two ``rx_clk`` stages of its synchronizer, already lasts longer than
+       the answer, so the shortest legal pulse does not reach it.
 
 Scan shift simulation
 ---------------------
