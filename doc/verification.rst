@@ -673,7 +673,8 @@ the analysis went.
      - A locked read needs two words on every lane, so a lane is never empty
        while the port is locked and reading. The mutant can act only during
        deskew. Deskews with lane 2 alone the latest lane, by 1 to 6 words,
-       did not catch it.
+       and enables with unread alignment words still in the buffers did not
+       catch it.
    * - ``pcu_eb_read.sv:430``, ``passing`` cleared when the word after the
        column is not yet written
      - The port then takes the column again with one more bubble, and reads
@@ -705,9 +706,10 @@ the analysis went.
    * - ``pcu_eb_write.sv:84``, receive reset handshake not waiting for the
        core side in ``HOLD``
      - Needs a receive reset that is released before the core side has
-       answered the handshake. A pulse of two ``cfg_clk`` cycles, with the
-       two ``rx_clk`` stages of its synchronizer, already lasts longer than
-       the answer, so the shortest legal pulse does not reach it.
+       answered the handshake. Pulses of 4 to 6 ns, the shortest that the
+       interface specification allows, did not catch it. The synchronizer
+       adds two or three ``rx_clk`` cycles to the pulse, which then outlasts
+       the core side's answer.
 
 Scan shift simulation
 ---------------------
