@@ -648,8 +648,8 @@ needs that offset.
 
 With these cases the partition check reached the counts in the table under
 Mutation check. The ten survivors are below. The first has no effect at the
-ports, and the others have not been traced to a test. Each row says how far
-the analysis went.
+ports, and the fourth only one that Result timing allows. The others have not
+been traced to a test. Each row says how far the analysis went.
 
 .. list-table::
    :header-rows: 1
@@ -675,12 +675,19 @@ the analysis went.
        deskew. Deskews with lane 2 alone the latest lane, by 1 to 6 words,
        and enables with unread alignment words still in the buffers did not
        catch it.
-   * - ``pcu_eb_read.sv:430``, ``passing`` cleared when the word after the
-       column is not yet written
-     - The port then takes the column again with one more bubble, and reads
-       the same words in the same places, one cycle later. Only the flag
-       timing from the pins changes, by a cycle, and at -300 ppm the next
-       late word takes that cycle back.
+   * - ``pcu_eb_read.sv:430``, ``passing`` cleared while the read waits for
+       the entry after the column
+     - The lookahead stays on the entry after the column, so the port reads
+       the word with the right lookahead bytes and then the column as a word
+       of skip symbols, which has no kept bytes. Every word is searched and
+       compared as before, one cycle later, and the buffers hold one word
+       more than their steady fill until the write pointer next stands still.
+       Result timing allows that state. The runs with 16 fill bytes between
+       packets never hold the read, so there the wait comes only from a write
+       pointer that stands still in the passing cycle, at -300 ppm. A trial
+       of 3,000 starts per port split by a column at -300 ppm met six such
+       cycles. The mutant made one more read at each and passed, with a least
+       flag margin of 3 cycles where the design has 4.
    * - ``pcu_result.sv:60``, ``c1_valid && c1_live`` stuck at 1 in ``judged``
      - The change shows only for a compare word that is not valid or not
        live, arrives while the packet is open and has not failed, and still
@@ -699,7 +706,12 @@ the analysis went.
    * - ``pcu_tracker.sv:402``, ``rd_tag == cmp_tag`` stuck at 1
      - A lost start then also ends reads of a packet other than the one that
        the compare holds. Damaged starts each followed at the minimum gap by
-       a packet of 200 to 600 bytes reach this, and no result changes.
+       a packet of 200 to 600 bytes reach this, and no result changes. The
+       change also needs the compare to hold a live or skipped packet. In 24
+       rounds on each port, with the next packet 16 fill bytes or no fill
+       after the damaged bytes, every lost start that reached the compare
+       while a short packet's remaining beats were still being skipped found
+       the reads on that short packet.
    * - ``pcu_classify.sv:203``, ``s2_lost_ok`` loaded while frozen
      - Needs an aligner hold in the cycle that a lost start sits in S2. A2
        holds only after a gap under 16 fill bytes.
