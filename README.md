@@ -20,63 +20,37 @@ and M7 routes. The routed partition of run `pcu_port_route_fourth` is in
 
 ## Status
 
-Both levels are signed off on their built databases. The partition
-`pcu_port` gives SIGNOFF PASS (run `pcu_port_route_fourth`, again in the
-`make signoff` of commit a4e30b7). The top `benxi_pcu` passed all its
-checks in that `make signoff` (run `benxi_pcu_route_grid`; run record
-`benxi_pcu_route_grid`) and printed SIGNOFF FAIL only on the pending row of
-`ir`, whose miss is gone and which is removed. Sign-off of the top run
-again on that database without the row, at commit a718785, gave
-`SIGNOFF PASS benxi_pcu: 29 passed`. Static drop is now 1.45% on VDD and
-1.58% on VSS against 2% (2.59% before), setup +5.6 ps at SS and hold
-+1.2 ps at FF.
+The RTL at this commit carries five repairs after the freeze, each for a
+fault that a report showed at the ports with input that the interface
+specification allows (run record `port_fault_repairs`; specification, RTL
+freeze):
 
-The top reached this state from the routed database of release 1.0
-through six stages after routing: a Vt swap for setup, two passes that
-extract the routed wires, repair on them and route every net again, M8
-straps over the core and M5 straps in the channels between the SRAMs, and a
-Vt swap for hold and for the SRAM clocks (see the constraints guide, Repair
-after routing). Placement and the clock tree were not built again.
+- `axisN_tready` stays 0 until a core reset has reached the queue, also
+  after a pulse that only five `core_clk` edges see;
+- the AXI4-Lite readies and responses come from registers, so that every
+  handshake the master sees across a `core_rst_n` edge is answered, and a
+  short `cfg_rst_n` pulse no longer shows a lost response again;
+- a start takes its expected packet only when the packet's start is in the
+  partition's queue in the hit's S1 cycle, and no read is held for a late
+  start entry, which had overflowed a lane at six words of skew;
+- the start pattern is tested with skip and alignment symbols removed, one
+  inside a word, and across a skip column between words.
 
-The own checks of that `make signoff`: scan shift passes through every
-chain of both levels, the reset simulation passes, flat timing passes in
-both modes at SS and FF (setup +3.4 ps at SS, hold +1.2 ps at FF), and the
-skew schedule is within 15 ps of plan at SS, TT and FF. `make targets`
-fails on one target, skew across the hierarchy: `cfg_clk` 176.2 ps and
-`core_clk` 115.3 ps against 100 ps, set by single register-field flops
-behind the repair's clock buffers for slew and by the top's own gated
-branches; it needs the balanced trunk of the tree stage, and stays on
-`signoff/pending`. The top's hold repair reads the partitions' delay arcs
-early, since the partition's Liberty view gives its outputs about 18 ps
-later than flat timing at FF; sign-off times the top on that view as
-written, so flat timing is the check for those paths (constraints guide,
-Repair after routing).
+All fifteen bench runs pass (`tb/run_bench.sh`), four of them new for these
+faults, and each new run fails on the RTL of commit 1f25332. The partition
+grew from 30,477 to 31,626 cells after synthesis.
 
-No `make signoff` from a clean checkout has signed off the top yet (run
-record `clean_build`). On a new machine, a fresh clone on 12 threads
-rebuilt the partition to SIGNOFF PASS with the figures of run
-`pcu_port_route_fourth` to the last digit, and the top's stages up to the
-tree reproduced the working build. The top of commit f43f5b2 gave
-`SIGNOFF FAIL benxi_pcu: 26 passed; failed: clocks, electrical`, with
-`slack` passing all 36 items (setup +8.5 ps at SS, hold +3.3 ps at FF) and
-`ir` 1.59%:
+Neither level has been laid out or signed off with these repairs yet.
+The mutation check of the partition's control logic catches 13 of 20
+mutants against 14 (signoff/pending).
 
-- `electrical`: one net, 332.3 ps against the 320 ps slew limit at SS, an
-  `AO221x1` whose net the route of `5_6_timing` made longer than that
-  stage had timed;
-- `clocks`: `u_intake2.tready_q` 57.5 ps after the mean `core_clk`
-  arrival at SS (limit 50 ps), since `5_4_fix` found port registers through
-  buffers and inverters only and this one reaches its output through logic.
-
-A new stage after the Vt swaps, `5_8_finish`, resizes such drivers, and
-`5_4_fix` now finds port registers through logic from the ports with a
-budget, ahead of its hold repair. Its first run (commit 945afff) walked
-from every port, moved 758 flops and stalled in an incremental route; the
-walk and the route are corrected, and `make signoff` at the last commit
-rebuilds the top from `5_4_fix`. That run has not been made: the top's
-sign-off from a clean checkout stays open. The working build's figures
-below are from run `benxi_pcu_route_grid`, which is not rebuilt by the
-committed flow as it stands.
+The layout figures in the table below are from the levels built before
+these repairs: the partition of run `pcu_port_route_fourth` (SIGNOFF PASS)
+and the top of run `benxi_pcu_route_grid` (SIGNOFF PASS at commit
+a718785), both on the RTL of commit 125a74b with the two earlier changes
+after the freeze. The own checks of that build passed apart from skew
+across the hierarchy, and no `make signoff` from a clean checkout signed
+off that top either (run record `clean_build`).
 
 The partition's Liberty view reads about 18 ps late at FF because the
 installed model writer builds each clock-to-output table from the latest
@@ -84,9 +58,10 @@ arrival only (constraints guide, Repair after routing); this is a limit of
 the tool, and flat timing is the check for those paths. Release 1.0
 (commit e1923a5, run record `release_1_0`) is still the last release.
 
-The RTL was frozen at commit 125a74b. Two changes followed, each for a
-failing report (specification, RTL freeze): the assertions are armed after
-four reset cycles, and the stream inputs land in port registers. Top-level
+The RTL was frozen at commit 125a74b. The changes that followed, each for a
+failing test or a report, are listed in the specification (RTL freeze): the
+assertions are armed after four reset cycles, the stream inputs land in
+port registers, and the five repairs above. Top-level
 figures rest on the SRAMs' typical-only views and the partition's Liberty
 views, so they are estimates.
 
