@@ -351,9 +351,12 @@ that for a core area A the die height h solves (5h - 4.32)(h - 4.32) = A. The
 partition row needs a width of 20 um at the west end, four partitions, three
 channels and 4 um at the east end. Where that is wider than the strip
 from the area, the strip is widened and the utilization falls below 52%.
-The partitions repeat every 29 M5 strap pitches (158.688 um), the smallest
-whole number of pitches that leaves a channel of at least 9 um, so the
-channels are 9.648 um. The first partition is placed on the M5 track grid
+The partitions repeat at the largest whole number of M5 strap pitches that
+keeps the channels at 10 um or less, and the channel must be at least one
+strap pitch wide so that a strap of the top's grid stands in it. For the
+partition of 152.496 um that is 29 pitches (158.688 um), with channels of
+6.192 um. The partition of the RTL before the repairs after the freeze was
+149.040 um wide, and the same 29 pitches left 9.648 um. The first partition is placed on the M5 track grid
 (22.176 um), and since the step is a whole number of tracks (3,306), every
 partition pin lies on a top M5 track. The macro stage stops if one does not.
 

@@ -36,15 +36,16 @@ set height [expr {(12 * $margin + sqrt(144 * $margin ** 2 - 20 * (4 * $margin **
 
 # Widen the strip if the partition row does not fit
 # The row starts 20 um from the core's west edge and has 4 um to spare at the
-# east end. The partitions repeat at a whole number of M5 strap pitches, so
-# that the top's straps stand on the same tracks over every partition edge,
-# with channels of 9 to 10 um.
+# east end. The partitions repeat at the largest whole number of M5 strap
+# pitches that keeps the channels at 10 um or less, so that the top's straps
+# stand on the same tracks over every partition edge. A channel narrower
+# than one strap pitch could miss a strap of the top's grid.
 set west_end 20.0
 set strap_pitch 5.472
-set partition_pitch [expr {ceil(($partition_width + 9.0) / $strap_pitch) * $strap_pitch}]
+set partition_pitch [expr {floor(($partition_width + 10.0) / $strap_pitch) * $strap_pitch}]
 set channel [expr {$partition_pitch - $partition_width}]
-if {$channel > 10.0} {
-  utl::error FLW 63 [format "channels of %.3f um are over 10 um" $channel]
+if {$channel < $strap_pitch} {
+  utl::error FLW 63 [format "channels of %.3f um are narrower than the strap pitch" $channel]
 }
 set row_width [expr {$west_end + 4 * $partition_width + 3 * $channel + 4.0}]
 if {5 * $height - 2 * $margin < $row_width} {
