@@ -245,8 +245,8 @@ The design specification sets the shapes and the targets: a 5:1 strip, 58%
 utilization in the partitions and 52% at the top, channels of at most 10 um
 between partitions.
 The flow computes the sizes from each synthesis of each level, so the
-numbers below come from runs ``pcu_port_route_third`` and
-``benxi_pcu_route_second`` (see their run records).
+partition's numbers below come from a build of the RTL of commit c71b25d and
+the top's from run ``benxi_pcu_route_second`` (see its run record).
 
 Partition
 ~~~~~~~~~
@@ -262,13 +262,13 @@ so that the edge rails keep their vias to the M5 straps.
    * - Step
      - Value
    * - Cells after synthesis
-     - 30,477 (estimate 22,000, ceiling 44,000)
+     - 32,102 (estimate 22,000, ceiling 44,000)
    * - Cell area after the scan flop swap
-     - 4,853.2 um2
+     - 5,079.9 um2
    * - Core at 58%
-     - 146.880 x 56.970 um, 211 rows
+     - 150.336 x 58.320 um, 216 rows, 57.9% after rounding
    * - Die
-     - 149.040 x 59.130 um
+     - 152.496 x 60.480 um
 
 Data flow north. The PHY pins sit on the south edge in lane order, lanes 0
 and 1 west of ``rx_clk`` and lanes 2 and 3 east of it, with ``rx_clk`` at the
