@@ -544,8 +544,8 @@ simulations and the skew schedule pass. What stays open stands in
        for it; sign-off's timing of the top uses the view as written, and
        flat timing is the check for paths from partition outputs.
    * - Cell counts
-     - 30,477 per partition and 16,913 at the top after synthesis, against
-       estimates of 22,000 and 15,000
+     - 32,102 per partition and 16,716 at the top after synthesis of the
+       RTL of commit c71b25d, against estimates of 22,000 and 15,000
      - The specification plans these sizes (Sizes, Planned size).
 
 Two limits of the function concern the link and stay as they are. The link
