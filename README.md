@@ -38,9 +38,11 @@ freeze):
 
 All fifteen bench runs pass (`tb/run_bench.sh`), four of them new for these
 faults, and each new run fails on the RTL of commit 1f25332. The partition
-grew from 30,477 to 31,626 cells after synthesis.
+grew by 5% after synthesis, which takes its die over the area goal (table
+below).
 
-Neither level has been laid out or signed off with these repairs yet.
+Neither level has been laid out or signed off with these repairs yet,
+apart from the partition's floorplan.
 The mutation check of the partition's control logic catches 13 of 20
 mutants against 14 (signoff/pending).
 
@@ -50,7 +52,9 @@ and the top of run `benxi_pcu_route_grid` (SIGNOFF PASS at commit
 a718785), both on the RTL of commit 125a74b with the two earlier changes
 after the freeze. The own checks of that build passed apart from skew
 across the hierarchy, and no `make signoff` from a clean checkout signed
-off that top either (run record `clean_build`).
+off that top either (run record `clean_build`). The partition's die area is
+the exception, taken from the floorplan of a clean build of the repaired
+RTL (commit c71b25d).
 
 The partition's Liberty view reads about 18 ps late at FF because the
 installed model writer builds each clock-to-output table from the latest
@@ -72,7 +76,7 @@ views, so they are estimates.
 | Flat timing across the hierarchy | met | func SS setup +3.4 ps, hold +18.5 ps; shift SS setup +10.9 ps; FF hold +1.2 ps in both modes (`make flat-timing`) | both routed levels | met |
 | Utilization, partition | 58% | 58.0% at floorplan, 66.3% routed | `pcu_port_route_fourth` | met at floorplan |
 | Utilization, top | 52% | 51.8% at floorplan, 53.9% routed | `benxi_pcu_route_grid` | met at floorplan |
-| Die area goal | 8,860 um2 partition, 87,000 um2 top | 8,812.7 um2, 86,455.2 um2 | both | met |
+| Die area goal | 8,860 um2 partition, 87,000 um2 top | 9,223.0 um2 at floorplan, 86,455.2 um2 | partition: commit c71b25d; top: `benxi_pcu_route_grid` | partition missed (the repaired RTL's cells at 58%), top met |
 | Channels between partitions | at most 10 um | 9.648 um | `benxi_pcu_route_grid` | met |
 | Expected-queue read | at most 4 cycles | 4 cycles, RTL assertion in every bench run | bench | met |
 | Fail flag from EB read | at most 10 cycles | 8 at most at the minimum packet gap (`workload`, `fail_log`) and 9 at most in any run (`sop_offsets`), from the EB read to the flag pin on all 5,703 timed flags of `tb/run_bench.sh`; not timed in the sign-off bench or on netlists | `fail_flag_latency` | met in RTL simulation |
@@ -105,11 +109,11 @@ the buffers until a skip column is dropped, so that repeated short gaps
 overflow them. The interface specification states the minimum gap and both
 effects.
 
-The partition has 30,477 cells after synthesis and the top 16,913, against
-estimates of 22,000 and 15,000; the design specification (Sizes, Planned
-size) derives both from the RTL units. `EB_DEPTH` 12 is the only depth
-that holds the lane-skew budget (design review DR-1). Nothing was padded or
-cut.
+The partition has 32,102 cells after synthesis and the top 16,716 (RTL of
+commit c71b25d), against estimates of 22,000 and 15,000; the design
+specification (Sizes, Planned size) derives both from the RTL units.
+`EB_DEPTH` 12 is the only depth that holds the lane-skew budget (design
+review DR-1). Nothing was padded or cut.
 
 The specification is in `doc/`: `interface.rst` (ports, registers and
 behaviour, the document to verify from), `specification.rst` (structure,
