@@ -307,25 +307,25 @@ left out, see below), so the pitch varies within a group:
      - Mean pitch (M5 tracks)
    * - ``config_``, ``status_``
      - north
-     - 1.740 to 72.348
+     - 1.740 to 74.220
      - 264
      - 5
-     - 5.6
+     - 5.7
    * - ``xq_``, ``fail_``, ``flag_``
      - north
-     - 76.524 to 147.516
+     - 78.348 to 150.972
      - 244
      - 5
-     - 6.1
+     - 6.2
    * - PHY lanes 0 and 1
      - south
-     - 44.892 to 72.348
+     - 46.620 to 74.220
      - 72
      - 7
      - 8.1
    * - PHY lanes 2 and 3
      - south
-     - 76.524 to 104.124
+     - 78.348 to 105.852
      - 72
      - 7
      - 8.1
