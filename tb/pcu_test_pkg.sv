@@ -90,6 +90,7 @@ package pcu_test_pkg;
         "sop_layouts": sop_layouts();
         "start_late": start_late();
         "axil_reset": axil_reset();
+        "lost_holds": lost_holds();
         default: bench_error($sformatf("unknown run %s", name));
       endcase
     endtask
@@ -1591,6 +1592,70 @@ package pcu_test_pkg;
         end
         gates[gate[port]] = 1'b1;
       end
+    endtask
+
+    // A lost start held in S2 while the aligner holds its read, with LOST_RUN
+    // 16. Two packets of 16 bytes follow a packet of 48 with no fill between,
+    // then one of 17 and one of 16 each follow a single idle, so that the
+    // aligner's queue of compare words is full as the last one ends. That
+    // word ends with 12 kept bytes, and the next word of 16 kept bytes makes
+    // the lost start and waits in S2 while A2 holds. The lost packet is 200
+    // beats long, so the queue locks unless the lost start frees its beats.
+    task lost_holds();
+      int lengths [5] = '{48, 16, 16, 17, 16};
+      expected_packet chain [4][5];
+      expected_packet lost [4];
+      expected_packet good [4];
+      packet_options options;
+      rx_job job;
+
+      note("lost_holds: lost starts of 200-beat packets held in S2 by a full aligner queue");
+      for (int port = 0; port < 4; port++) env.models[port].settings.lost_run = 8'd16;
+      setup(300.0, 300.0, 300.0, 300.0, 2);
+      for (int round = 0; round < 2; round++) begin
+
+        // Queue the expected packets before the stream, so that every start finds one
+        for (int port = 0; port < 4; port++) begin
+          for (int link = 0; link < 5; link++) begin
+            chain[port][link] = env.new_expected(port, link % 2, lengths[link], 10);
+            env.axis[port].push_packet(chain[port][link]);
+          end
+          lost[port] = env.new_expected(port, 0, 3200 - 16 * port, 0);
+          env.axis[port].push_packet(lost[port]);
+          good[port] = env.new_expected(port, 1, $urandom_range(60, 20), 10);
+          env.axis[port].push_packet(good[port]);
+        end
+        for (int port = 0; port < 4; port++) begin
+          for (int waited = 0; waited < 400 && lost[port].accepted_beats == 0; waited++) env.cycles(1);
+          if (lost[port].accepted_beats == 0) bench_error($sformatf("port %0d: lost packet not taken", port));
+        end
+        env.cycles(20);
+
+        // Send the chain, the kept bytes and a good packet
+        for (int port = 0; port < 4; port++) begin
+          env.rx[port].jobs.push_back(env.offset_job(0));
+          for (int link = 0; link < 5; link++) begin
+            options = new();
+            if (link >= 3) env.rx[port].jobs.push_back(idle_byte_job(port));
+            env.rx[port].jobs.push_back(env.packet_job(port, link % 2, chain[port][link], options));
+          end
+          env.rx[port].jobs.push_back(idle_byte_job(port));
+          env.rx[port].jobs.push_back(garbage_job(12 + 16 + 4 * round));
+          env.rx[port].jobs.push_back(env.fill_job(16));
+          options = new();
+          env.rx[port].jobs.push_back(env.packet_job(port, 1, good[port], options));
+          env.rx[port].jobs.push_back(env.fill_job(16));
+
+          // Drop skip columns for the words that the holds left in the buffers
+          repeat (4) begin
+            job = new(JOB_SKIP);
+            env.rx[port].jobs.push_back(job);
+          end
+          env.rx[port].jobs.push_back(env.fill_job(16));
+        end
+        env.drain(6000);
+      end
+      env.finish_checks();
     endtask
 
     // Short core_rst_n pulses, seen low by 4, 5, 6 and 16 core_clk edges,
