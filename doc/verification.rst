@@ -40,9 +40,9 @@ watchdog is the sum of theirs. The top's list joins ``reset_core``,
 ``reset_pulse`` and ``axil_reset`` this way, and the partition's list joins
 ``reset_core`` and ``reset_pulse`` and leaves out ``axil_reset``, which
 sends no packet and so does not exercise the partition. Both lists join
-``sop_fill`` and ``sop_layouts``. Every other run is in both lists on its
-own. ``tb/run_bench.sh`` runs each of the fifteen alone, and you can pass it
-a joined name too.
+``sop_fill`` and ``sop_layouts``, and ``packet_ends`` and ``lost_holds``.
+Every other run is in both lists on its own. ``tb/run_bench.sh`` runs each
+of the sixteen alone, and you can pass it a joined name too.
 
 A run passes when its last line is ``BENCH PASS``. Each failed check prints a
 line that starts with ``BENCH FAIL``, and the run then ends with
@@ -508,6 +508,20 @@ Test plan
        response monitor holds each response to its cycle, and the readies
        are low from the third ``cfg_clk`` edge after the fall.
      - AXI4-Lite, Resets
+   * - ``lost_holds``
+     - ``LOST_RUN`` of 16 and every ``rx_clk`` at +300 ppm. With all expected
+       packets queued first, packets of 48, 16 and 16 bytes at byte 0 with
+       no fill between, then packets of 17 and 16 bytes each one idle after
+       the last. Twelve kept bytes end the last packet's word, and the next
+       word of 16 kept bytes makes a lost start of a 200-beat packet, then a
+       good packet. Twice on every port, the second time with four more kept
+       bytes.
+     - Every result and record. The aligner's queue of compare words is full
+       when the last packet ends, so A2 holds for a cycle while the lost
+       start waits in S2, and the lost start must still take and skip its
+       packet. Otherwise the queue locks and the good packet is never
+       written.
+     - Packets, Comparison and results, Result timing
 
 DR-6, DR-12 and DR-14 concern the floorplan, hold buffers and cell count, and
 are covered by flow runs, not by the bench. The RTL's own assertions, which
@@ -548,6 +562,8 @@ failed on the RTL of that time.
      - ``packet_ends`` (flag latency bound)
    * - A read one to four beats ahead of the write pointer taken as written
      - ``packet_ends`` (no late failure where one was due), ``reset_core``
+   * - A lost start's ``s2_lost_ok`` loaded while S2 is frozen
+     - ``lost_holds`` (the 200-beat lost packet locks the queue)
    * - The RTL before the fix of the lost start's read stop. After a reset
        the compare tag and the first read's tag were both 0, so a lost start
        ended the next packet's reads.
@@ -574,12 +590,12 @@ the partition (Partition mutants).
      - 26 and 14
    * - ``pcu_port``
      - 27 of 30
-     - 13 of 20
+     - 14 of 20
      - 26 and 14
 
-The partition's control draw is one short of its bar, and its survivors are
-under Partition mutants. The six survivors of the top's check, three in each
-draw, are below with the reason that no run catches them.
+The partition's survivors are under Partition mutants. The six survivors of
+the top's check, three in each draw, are below with the reason that no run
+catches them.
 
 .. list-table::
    :header-rows: 1
@@ -646,8 +662,27 @@ column needs a pattern byte there that differs from the value in an
 uncompared bit. A lost fit at one offset with a symbol after pattern byte 2
 needs that offset.
 
+The run ``lost_holds`` was added for a survivor in ``pcu_classify.sv``,
+which loads ``s2_lost_ok`` while S2 is frozen. The lost start then takes the
+``lost_ok`` of the word in S1, which is 0, and its packet is neither skipped
+nor freed. The change needs a lost start in S2 during an A2 hold, and A2
+holds only when the aligner's queue of compare words is full. The run fills
+that queue with packets at gaps of no fill or one idle, and makes the lost
+packet 200 beats long, so that the queue locks without the skip.
+
+Keep such a case within what the interface specification states for a short
+gap, since the port and the model part beyond it. In trials, a fifth start
+in five words found the port's own start queue empty and failed as
+unexpected. A last packet whose word made two compare words put the lost
+start's flag 11 cycles after its read. A word whose match starts and ends a
+packet restarts the port's run count, so kept bytes after that packet's idle
+in the same word do not count towards ``LOST_RUN``, while the model counts
+them. The run therefore opens the chain with a 48-byte packet, so that its
+five starts come in seven words, ends it with a 16-byte packet, and has no
+match in the word where the lost run begins.
+
 With these cases the partition check reached the counts in the table under
-Mutation check. The ten survivors are below. The first has no effect at the
+Mutation check. The nine survivors are below. The first has no effect at the
 ports, and the others have not been traced to a test. Each row says how far
 the analysis went.
 
@@ -700,9 +735,6 @@ the analysis went.
      - A lost start then also ends reads of a packet other than the one that
        the compare holds. Damaged starts each followed at the minimum gap by
        a packet of 200 to 600 bytes reach this, and no result changes.
-   * - ``pcu_classify.sv:203``, ``s2_lost_ok`` loaded while frozen
-     - Needs an aligner hold in the cycle that a lost start sits in S2. A2
-       holds only after a gap under 16 fill bytes.
    * - ``pcu_eb_write.sv:84``, receive reset handshake not waiting for the
        core side in ``HOLD``
      - Needs a receive reset that is released before the core side has
