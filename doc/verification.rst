@@ -679,7 +679,11 @@ packet restarts the port's run count, so kept bytes after that packet's idle
 in the same word do not count towards ``LOST_RUN``, while the model counts
 them. The run therefore opens the chain with a 48-byte packet, so that its
 five starts come in seven words, ends it with a 16-byte packet, and has no
-match in the word where the lost run begins.
+match in the word where the lost run begins. Even so, the 17-byte packet's
+flag comes 10 cycles after the read of the word that ends it, with one hold
+cycle between. That is one cycle more than Result timing gives for a carry
+and a hold, since the word waits behind a full queue, but within the
+bench's bound of 10 cycles from the read.
 
 With these cases the partition check reached the counts in the table under
 Mutation check. The nine survivors are below. The first has no effect at the
