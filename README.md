@@ -36,15 +36,15 @@ freeze):
 - the start pattern is tested with skip and alignment symbols removed, one
   inside a word, and across a skip column between words.
 
-All fifteen bench runs pass (`tb/run_bench.sh`), four of them new for these
-faults, and each new run fails on the RTL of commit 1f25332. The partition
+All sixteen bench runs pass (`tb/run_bench.sh`). Four of them are new for
+these faults, and each of those fails on the RTL of commit 1f25332. Two more
+(`sop_layouts`, `lost_holds`) catch mutants of the new logic, and the
+mutation checks of both levels pass. The partition
 grew by 5% after synthesis, which takes its die over the area goal (table
 below).
 
 Neither level has been laid out or signed off with these repairs yet,
 apart from the partition's floorplan.
-The mutation check of the partition's control logic catches 13 of 20
-mutants against 14 (signoff/pending).
 
 The layout figures in the table below are from the levels built before
 these repairs: the partition of run `pcu_port_route_fourth` (SIGNOFF PASS)
@@ -92,7 +92,7 @@ views, so they are estimates.
 | Scan shift simulation, every chain | passes | passes on both routed levels (Verilator); on the top with the trace through the scan mux (commit 011b629) | `make scan-shift-*` | met |
 | Four-state reset simulation | no unknown control output | passes | `make reset-sim` | met |
 | Coverage, partition and top | 90% lines and branches | 99.5% and 98.1%; 99.6% and 98.6% | sign-off | met |
-| Mutants caught, partition and top | 26 of 30, 14 of 20 | 27 and 14; 28 and 16 | sign-off | met |
+| Mutants caught, partition and top | 26 of 30, 14 of 20 | 27 and 14; 27 and 17 (commit of this README, `signoff run --only mutants`) | sign-off | met |
 | Sign-off (`signoff run`) | SIGNOFF PASS | partition: SIGNOFF PASS; top: SIGNOFF PASS, 29 checks (commit a718785) | `benxi_pcu_route_grid` | met on the built levels |
 
 The partition's figures come from run `pcu_port_route_fourth`, built with
