@@ -108,7 +108,9 @@ the fourth byte after a dropped column. The bench sends none of these.
 Results
 -------
 
-``tb/run_bench.sh`` at commit 556559b: 14 passed, 0 failed. Flag latency
+``tb/run_bench.sh`` at commit 556559b: 14 passed, 0 failed. Two runs
+added for the mutation check (``sop_layouts``, ``lost_holds``) make 16, all
+passing on the RTL of commit c71b25d. Flag latency
 from the E1 read is 7 to 9 cycles in every run; ``pass_latency_last_byte``
 is 10 in ``sop_offsets`` (9 before), where the end word is read after a
 bubble.
@@ -139,6 +141,77 @@ The partition's worst paths at placement are in the E1 read and the search
 layouts (``e1_layout``, +1.4 ps), the logic that the repair of the start
 search added to that cycle.
 
+Layout
+------
+
+Commit c71b25d rewrote three constructs of the new logic that Icarus
+Verilog, which the reset simulation uses, does not compile (a function with
+an unpacked array output, a whole unpacked array copy, and a member of a
+struct in an unpacked array). Synthesis then gave 32,102 cells against
+31,626 at commit 556559b, with the same 6,400 flops.
+
+A ``make signoff`` of commit c71b25d ran from a clean clone on 12 threads
+(run ``pcu_port_route_repairs``). Later commits change only the bench, the
+documents, the pending list and the top's floorplan script, and were pulled
+into the clone before the top's floorplan stage.
+
+* The partition's hold repair after the tree (``4_3_repair``) took over two
+  hours, against under five minutes for the RTL of commit 1f25332 on 4
+  threads. It stood at its first pass while the machine ran other jobs
+  beside its 12 threads. A stack sample showed the time in the parallel
+  search of each trial's timing update (``BfsIterator::visitParallel``,
+  ``sched_yield``), and the same repair on 3 threads of a copy placed 921
+  hold buffers in 53 s. The stage finished within minutes once the other
+  jobs ended. ``final-pcu_port`` took 9,531 s in all.
+* Partition sign-off::
+
+     SIGNOFF FAIL pcu_port (not signed off): 24 passed; failed: goals; open: mutants; ...
+             fail die_area_um2: 9223 (at most 8860)
+
+  Every other check passed: setup +1.9 ps at SS, hold +1.4 ps at FF, 0 DRC,
+  LVS, equivalence, gate-level simulation, crossings, static drop 0.26%,
+  power 15.93 mW. ``mutants`` was open on the pending row of that commit;
+  the bench of the later commits passes the check on the same RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``pcu_port_route_fourth``
+     - ``pcu_port_route_repairs``
+   * - Cells after synthesis
+     - 30,477
+     - 32,102
+   * - Die
+     - 149.040 x 59.130 um, 8,812.7 um2
+     - 152.496 x 60.480 um, 9,223.0 um2
+   * - Setup at SS / hold at FF (sign-off)
+     - +3.4 / +5.2 ps
+     - +1.9 / +1.4 ps
+   * - Wire length
+     - 197,769 um
+     - 205,921 um
+   * - Power
+     - 15.44 mW
+     - 15.93 mW
+
+The die-area goals were set at the freeze from the frozen RTL's cells at
+the requirements' 58% and 52%. The repaired partition at 58% misses its
+goal, and a trial floorplan of the top on its placed views gives 669.600 x
+133.920 um (89,672.6 um2) against 87,000 um2. Both stand in the pending list.
+
+The wider partition also stopped the top's floorplan: the smallest whole
+number of M5 strap pitches that left a 9 um channel gave 11.664 um, over the
+requirements' 10 um (FLW 63). The top now takes the largest whole number of
+pitches with a channel of 10 um or less and at least one strap pitch, which
+is 29 pitches and 6.192 um channels here (9.648 um for the old width). The
+trial floorplan passed ``make check-floorplan-benxi_pcu``. The narrower
+channels have not been routed yet.
+
+The top was still building when this record was written: its tree and
+repairs were done and detailed routing had begun. The top's sign-off and the
+project's own checks of the repaired RTL were not run.
+
 Not checked here
 ----------------
 
@@ -152,3 +225,16 @@ Not checked here
 * Coverage without ``sop_fill`` left lines at 99.6% and branches at 98.8%,
   with holes in ``pcu_eb_write`` (83), ``pcu_result`` (56) and
   ``pcu_tracker`` (318, 402, 782, 793, 826).
+* Found by the mutation trials and not repaired, since they lie outside
+  the reported faults: with starts in five consecutive words and no fill
+  between them, the fifth start failed as unexpected with its expected
+  packet queued long before, because the partition's start queue ran dry;
+  and when a packet starts and ends in one word, kept bytes after its idle
+  in that word are not counted toward ``LOST_RUN``, which the model and the
+  rule of reason 5 count. Both were seen only with gaps under 16 fill bytes
+  or damaged bytes one idle after a packet.
+* In ``lost_holds`` one flag comes 10 cycles after the read of its word
+  with one hold cycle, one more than Result timing's formula and within the
+  requirement. A trial with no fill put a lost start's flag at 11 cycles.
+* The catch of ``lost_holds`` rests on a hold at an exact cycle, which the
+  sign-off bench, built without the probes, does not check.

@@ -14,18 +14,18 @@ benxi_pcu,setup_slack_ns,0.005592
 benxi_pcu,synth_cells,16913
 benxi_pcu,timed_endpoints,35642
 benxi_pcu,wire_length_um,416226
-pcu_port,bench_cycles,14233
-pcu_port,bench_words_per_cycle,0.99953
-pcu_port,cell_area_um2,5550.47
-pcu_port,core_area_um2,8367.75
-pcu_port,die_area_um2,8812.74
-pcu_port,excepted_endpoints,772
+pcu_port,bench_cycles,14146
+pcu_port,bench_words_per_cycle,0.99972
+pcu_port,cell_area_um2,5821.98
+pcu_port,core_area_um2,8767.6
+pcu_port,die_area_um2,9222.96
+pcu_port,excepted_endpoints,2404
 pcu_port,exceptions,13
-pcu_port,hold_slack_ns,0.005175
+pcu_port,hold_slack_ns,0.001365
 pcu_port,max_delays_ns,0.8
 pcu_port,period_ns,1
-pcu_port,power_mw,15.4355
-pcu_port,setup_slack_ns,0.003435
-pcu_port,synth_cells,30477
-pcu_port,timed_endpoints,31615
-pcu_port,wire_length_um,197769
+pcu_port,power_mw,15.9282
+pcu_port,setup_slack_ns,0.001889
+pcu_port,synth_cells,32102
+pcu_port,timed_endpoints,32420
+pcu_port,wire_length_um,205921

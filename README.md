@@ -15,8 +15,8 @@ The picture is the routed top of run `benxi_pcu_route_grid` (flow of
 commit a4e30b7): the four `pcu_port` partitions in a row along the south
 edge, each port's three queue SRAMs above it, the two fail logs above the
 channels between ports 0 and 1 and between ports 2 and 3, and the top's M6
-and M7 routes. The routed partition of run `pcu_port_route_fourth` is in
-`runs/pcu_port_route.png`.
+and M7 routes. The routed partition of run `pcu_port_route_repairs`, on the
+repaired RTL, is in `runs/pcu_port_route.png`.
 
 ## Status
 
@@ -43,18 +43,26 @@ mutation checks of both levels pass. The partition
 grew by 5% after synthesis, which takes its die over the area goal (table
 below).
 
-Neither level has been laid out or signed off with these repairs yet,
-apart from the partition's floorplan.
+A `make signoff` of commit c71b25d, whose RTL is that of this commit, ran
+from a clean clone on 12 threads (run record `port_fault_repairs`, run
+`pcu_port_route_repairs`). The partition was built to GDS and its sign-off
+passed every check but two: `goals`, on a die of 9,223.0 um2 against the
+8,860 um2 set at the freeze (`signoff/pending`), and `mutants`, open at that
+commit's bench. The bench that this commit adds catches 14 of 20 control
+mutants and passes the check on the same RTL. Setup is +1.9 ps at SS and
+hold +1.4 ps at FF, static drop 0.26%, power 15.93 mW. The top had reached
+detailed routing after its clock tree when this README was written, with a
+trial floorplan of 89,672.6 um2 against the 87,000 um2 goal
+(`signoff/pending`); it is not signed off on the repaired RTL, and its own
+checks were not run.
 
-The layout figures in the table below are from the levels built before
-these repairs: the partition of run `pcu_port_route_fourth` (SIGNOFF PASS)
-and the top of run `benxi_pcu_route_grid` (SIGNOFF PASS at commit
-a718785), both on the RTL of commit 125a74b with the two earlier changes
-after the freeze. The own checks of that build passed apart from skew
-across the hierarchy, and no `make signoff` from a clean checkout signed
-off that top either (run record `clean_build`). The partition's die area is
-the exception, taken from the floorplan of a clean build of the repaired
-RTL (commit c71b25d).
+The top's figures in the table below are from the level built before these
+repairs: run `benxi_pcu_route_grid` (SIGNOFF PASS at commit a718785), on the
+RTL of commit 125a74b with the two earlier changes after the freeze. The own
+checks of that build passed apart from skew across the hierarchy, and no
+`make signoff` from a clean checkout signed off that top either (run record
+`clean_build`). Rows that name run `pcu_port_route_fourth` are of the
+partition before the repairs.
 
 The partition's Liberty view reads about 18 ps late at FF because the
 installed model writer builds each clock-to-output table from the latest
@@ -71,12 +79,12 @@ views, so they are estimates.
 
 | Target (requirements) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, partition | 1.0 GHz at SS | setup +3.4 ps func, +10.9 ps shift at SS; hold +5.2 ps at FF (sign-off) | `pcu_port_route_fourth` | met |
+| Clock, partition | 1.0 GHz at SS | setup +1.9 ps func and shift at SS; hold +1.4 ps at FF (sign-off) | `pcu_port_route_repairs` | met |
 | Clock, top | 1.0 GHz at SS | setup +5.6 ps func at SS; hold +1.2 ps at FF (sign-off) | `benxi_pcu_route_grid` | met |
 | Flat timing across the hierarchy | met | func SS setup +3.4 ps, hold +18.5 ps; shift SS setup +10.9 ps; FF hold +1.2 ps in both modes (`make flat-timing`) | both routed levels | met |
-| Utilization, partition | 58% | 58.0% at floorplan, 66.3% routed | `pcu_port_route_fourth` | met at floorplan |
+| Utilization, partition | 58% | 57.9% at floorplan, 66.8% routed | `pcu_port_route_repairs` | met at floorplan |
 | Utilization, top | 52% | 51.8% at floorplan, 53.9% routed | `benxi_pcu_route_grid` | met at floorplan |
-| Die area goal | 8,860 um2 partition, 87,000 um2 top | 9,223.0 um2 at floorplan, 86,455.2 um2 | partition: commit c71b25d; top: `benxi_pcu_route_grid` | partition missed (the repaired RTL's cells at 58%), top met |
+| Die area goal | 8,860 um2 partition, 87,000 um2 top | 9,223.0 um2 (sign-off); top 89,672.6 um2 at a trial floorplan on the repaired partition (86,455.2 um2 before) | `pcu_port_route_repairs`; trial floorplan | missed at both levels with the repaired RTL's cells at 58% and 52% (`signoff/pending`) |
 | Channels between partitions | at most 10 um | 9.648 um | `benxi_pcu_route_grid` | met |
 | Expected-queue read | at most 4 cycles | 4 cycles, RTL assertion in every bench run | bench | met |
 | Fail flag from EB read | at most 10 cycles | 8 at most at the minimum packet gap (`workload`, `fail_log`) and 9 at most in any run (`sop_offsets`), from the EB read to the flag pin on all 5,703 timed flags of `tb/run_bench.sh`; not timed in the sign-off bench or on netlists | `fail_flag_latency` | met in RTL simulation |
@@ -88,19 +96,20 @@ views, so they are estimates.
 | Skew across the hierarchy | 100 ps | `cfg_clk` 176.2 ps, `core_clk` 115.3 ps at SS, set by single register-field flops behind the repair's clock buffers and by the top's gated branches; the receive clocks 27.0 to 36.0 ps | `make targets` | open |
 | Insertion | 600 ps `core_clk`, 350 ps `rx_clk` | 580.6 ps `core_clk`, 319.7 ps at most on the receive clocks, at SS | `make targets` | met |
 | Skew schedule, within 15 ps of plan at SS and FF | PHY -150, A2 +50, SRAM -100, reset synchronizer -100, partition pins | every offset within 6.7 ps of its tree-stage value at SS, TT and FF; SRAM clocks +2.2 ps at SS, -3.1 ps at FF | `make targets` | met |
-| Static IR drop | 1% partition, 2% top, 3% in sum | 0.28% partition, 1.58% top, 1.86% in sum | sign-off of both levels | met |
+| Static IR drop | 1% partition, 2% top, 3% in sum | 0.26% partition (`pcu_port_route_repairs`), 1.58% top (`benxi_pcu_route_grid`), 1.84% in sum | sign-off of both levels | met |
 | Scan shift simulation, every chain | passes | passes on both routed levels (Verilator); on the top with the trace through the scan mux (commit 011b629) | `make scan-shift-*` | met |
 | Four-state reset simulation | no unknown control output | passes | `make reset-sim` | met |
 | Coverage, partition and top | 90% lines and branches | 99.5% and 98.1%; 99.6% and 98.6% | sign-off | met |
 | Mutants caught, partition and top | 26 of 30, 14 of 20 | 27 and 14; 27 and 17 (commit of this README, `signoff run --only mutants`) | sign-off | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS | partition: SIGNOFF PASS; top: SIGNOFF PASS, 29 checks (commit a718785) | `benxi_pcu_route_grid` | met on the built levels |
+| Sign-off (`signoff run`) | SIGNOFF PASS | partition of the repaired RTL: SIGNOFF FAIL on `goals` (die area) alone, `mutants` open at commit c71b25d; top of the repaired RTL not built; before the repairs both levels gave SIGNOFF PASS | `pcu_port_route_repairs`, `benxi_pcu_route_grid` | open |
 
-The partition's figures come from run `pcu_port_route_fourth`, built with
-the flow of commit bcea234, whose partition scripts are unchanged since.
-The top's figures come from the `make signoff` of commit a4e30b7 (run
-`benxi_pcu_route_grid`), whose top scripts are unchanged since. Bench,
-coverage and mutants ran again in that run and gave the figures of release
-1.0, on the same RTL.
+Rows naming run `pcu_port_route_repairs` come from the `make signoff` of
+commit c71b25d; later commits change no partition script or RTL. Rows naming
+`pcu_port_route_fourth` (flow of commit bcea234) or `benxi_pcu_route_grid`
+(the `make signoff` of commit a4e30b7) are of the RTL before the repairs;
+the top's floorplan script has changed since (channels of 6.192 um for the
+wider partition), so that run is not rebuilt by the committed flow. The
+coverage row is of that older RTL; the mutants row is of this commit.
 
 With gaps shorter than the 16 fill bytes that the interface specification
 requires between packets, a second start in the same word is missed. Each
