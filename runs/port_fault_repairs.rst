@@ -171,7 +171,10 @@ into the clone before the top's floorplan stage.
   Every other check passed: setup +1.9 ps at SS, hold +1.4 ps at FF, 0 DRC,
   LVS, equivalence, gate-level simulation, crossings, static drop 0.26%,
   power 15.93 mW. ``mutants`` was open on the pending row of that commit;
-  the bench of the later commits passes the check on the same RTL.
+  the bench of the later commits passes the check on the same RTL. Sign-off
+  of the same database with the bench of commit 6014e38::
+
+     SIGNOFF OPEN pcu_port (not signed off): 26 passed; open: goals; ...
 
 .. list-table::
    :header-rows: 1

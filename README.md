@@ -48,8 +48,8 @@ from a clean clone on 12 threads (run record `port_fault_repairs`, run
 `pcu_port_route_repairs`). The partition was built to GDS and its sign-off
 passed every check but two: `goals`, on a die of 9,223.0 um2 against the
 8,860 um2 set at the freeze (`signoff/pending`), and `mutants`, open at that
-commit's bench. The bench that this commit adds catches 14 of 20 control
-mutants and passes the check on the same RTL. Setup is +1.9 ps at SS and
+commit's bench. Signed off again on the same database with the bench of
+commit 6014e38, it gave `SIGNOFF OPEN pcu_port: 26 passed; open: goals`. Setup is +1.9 ps at SS and
 hold +1.4 ps at FF, static drop 0.26%, power 15.93 mW. The top had reached
 detailed routing after its clock tree when this README was written, with a
 trial floorplan of 89,672.6 um2 against the 87,000 um2 goal
@@ -101,7 +101,7 @@ views, so they are estimates.
 | Four-state reset simulation | no unknown control output | passes | `make reset-sim` | met |
 | Coverage, partition and top | 90% lines and branches | 99.5% and 98.1%; 99.6% and 98.6% | sign-off | met |
 | Mutants caught, partition and top | 26 of 30, 14 of 20 | 27 and 14; 27 and 17 (commit of this README, `signoff run --only mutants`) | sign-off | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS | partition of the repaired RTL: SIGNOFF FAIL on `goals` (die area) alone, `mutants` open at commit c71b25d; top of the repaired RTL not built; before the repairs both levels gave SIGNOFF PASS | `pcu_port_route_repairs`, `benxi_pcu_route_grid` | open |
+| Sign-off (`signoff run`) | SIGNOFF PASS | partition of the repaired RTL: SIGNOFF OPEN, 26 passed, open on `goals` (die area) alone (bench of commit 6014e38); top of the repaired RTL not built; before the repairs both levels gave SIGNOFF PASS | `pcu_port_route_repairs`, `benxi_pcu_route_grid` | open |
 
 Rows naming run `pcu_port_route_repairs` come from the `make signoff` of
 commit c71b25d; later commits change no partition script or RTL. Rows naming
