@@ -247,10 +247,12 @@ foreach net {VDD VSS} {
 # wide, through M1 and M2 rails 18 nm wide; the cells up to 6 um from it
 # dropped 18.1 mV, 2.59%, the worst on the top (run benxi_pcu_route_fix).
 # Each channel gets more straps of each net at the SRAM grids' pitch of
-# 2.16 um, from the existing strap's tracks outwards while they stand on the
-# rails. Each takes the existing strap's via stack at every rail of its net,
-# and the net's M6 straps in the channel are drawn across the channel with a
-# V5 array onto each new strap.
+# 2.16 um, from the westmost existing strap's tracks outwards while they stand
+# on the rails. A channel wider than the core grid's strap pitch holds more
+# than one existing strap of a net; a new strap within 0.5 um of any existing
+# M5 strap of either net is left out. Each takes the westmost strap's via stack
+# at every rail of its net, and the net's M6 straps in the channel are drawn
+# across the channel with a V5 array onto each new strap.
 set m3 [$tech findLayer M3]
 set m5 [$tech findLayer M5]
 set m6 [$tech findLayer M6]
@@ -276,6 +278,21 @@ proc via_at {net via x y} {
   set bounds [$via getBBox]
   odb::dbSBox_create [dict get $swire $net] $via [expr {$x - ([$bounds xMin] + [$bounds xMax]) / 2}] \
     [expr {$y - ([$bounds yMin] + [$bounds yMax]) / 2}] STRIPE
+}
+
+# Centres of the existing M5 straps of both nets in each channel
+set strap_clearance [expr {round(0.5 * $dbu)}]
+foreach channel $channels {
+  lassign $channel cx0 cy0 cx1 cy1
+  set centres {}
+  foreach net {VDD VSS} {
+    foreach wire [[dict get $swire $net] getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+      if {[$wire xMin] < $cx0 || [$wire xMax] > $cx1 || [$wire yMax] <= $cy0 || [$wire yMin] >= $cy1} continue
+      lappend centres [expr {([$wire xMin] + [$wire xMax]) / 2}]
+    }
+  }
+  dict set channel_straps $channel $centres
 }
 
 foreach net {VDD VSS} {
@@ -312,10 +329,10 @@ foreach net {VDD VSS} {
     }
     set rails [lsort -unique -integer $rails]
     set m6_spans [lsort -unique $m6_spans]
-    if {[llength $straps] != 1 || [llength $rails] == 0 || [llength $m6_spans] == 0} {
-      utl::error FLW 94 "$label: [llength $straps] M5 straps, [llength $rails] rails, [llength $m6_spans] M6 straps; expected one strap, rails and M6"
+    if {[llength $straps] == 0 || [llength $rails] == 0 || [llength $m6_spans] == 0} {
+      utl::error FLW 94 "$label: [llength $straps] M5 straps, [llength $rails] rails, [llength $m6_spans] M6 straps; expected straps, rails and M6"
     }
-    set strap [lindex $straps 0]
+    set strap [lindex [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $straps] 0]
     set strap_x0 [$strap xMin]
     set strap_x1 [$strap xMax]
     set strap_center [expr {($strap_x0 + $strap_x1) / 2}]
@@ -353,7 +370,16 @@ foreach net {VDD VSS} {
       for {set step 1} {1} {incr step} {
         set x0 [expr {$strap_x0 + $direction * $step * $channel_pitch}]
         if {$x0 < $rail_left + $rail_margin || $x0 + $strap_x1 - $strap_x0 > $rail_right - $rail_margin} break
-        lappend positions $x0
+        set centre [expr {$x0 + ($strap_x1 - $strap_x0) / 2}]
+        set clear 1
+        foreach existing [dict get $channel_straps $channel] {
+          if {abs($existing - $centre) < $strap_clearance} {
+            set clear 0
+          }
+        }
+        if {$clear} {
+          lappend positions $x0
+        }
       }
     }
     if {[llength $positions] == 0} {
@@ -400,8 +426,8 @@ foreach net {VDD VSS} {
       utl::error FLW 97 "$label: no M6 strap of the net crosses the channel's M5 strap"
     }
     dict incr added $net,channel $shapes_added
-    puts [format "%s: %d straps beside the one at %.3f um, %d rails, %d M6 straps, %d shapes" $label \
-      [llength $positions] [expr {$strap_x0 / double($dbu)}] [llength $rails] $m6_count $shapes_added]
+    puts [format "%s: %d straps beside the %d at %.3f um and east, %d rails, %d M6 straps, %d shapes" $label \
+      [llength $positions] [llength $straps] [expr {$strap_x0 / double($dbu)}] [llength $rails] $m6_count $shapes_added]
   }
 }
 
