@@ -438,16 +438,35 @@ rows of the channels between the SRAMs, 2.57% on VDD and 2.59% on VSS (run
 cells at a channel's far end, up to 6 um from its strap, saw the most
 drop. The partitions' supply pins came next, at 2.04% on VSS, since their
 current climbed the M7 straps up to 10.8 um to the nearest M8 strap.
-``5_5_power`` therefore also adds two or three M5 straps of each net in
-every channel under 20 um wide, at the SRAM grids' pitch of 2.16 um from
-the existing strap, each with the existing strap's V2 to V4 via stack at
+``5_5_power`` therefore also adds M5 straps of each net in every channel
+under 20 um wide, at the SRAM grids' pitch of 2.16 um from the westmost
+existing strap of the net, each with that strap's V2 to V4 via stack at
 every rail of its net, and draws the net's M6 straps in the channel across
-them with V5 arrays. The channel straps cross signal wires on M3 to M6, so
+them with V5 arrays. A channel wider than the core grid's strap pitch of
+5.472 um holds two existing straps of a net, and a new strap within 0.5 um
+of any existing M5 strap of either net is left out. On the build of the
+repaired RTL (run ``benxi_pcu_route_repairs``) the eight 12 um channels
+then had four or five straps of each net, and the two 9.9 um channels two. The channel straps cross signal wires on M3 to M6, so
 the next stage, which routes every signal net again on its guides, routes
 around them. A static-drop model of the routed top in OpenROAD's solver,
 with sign-off's instance powers and sources, gave 18.0 mV before (sign-off:
 18.0 mV) and 10.8 mV with both additions; sign-off of the result gave
 1.45% on VDD and 1.58% on VSS (run ``benxi_pcu_route_grid``).
+
+The core grid's M6 straps stand every 10.8 um from the core's bottom edge.
+With the core 129.6 um high for the repaired RTL, the last one lies 10.3 um
+under the core's top edge, so the top rows of each channel took their
+supply up the channel's M5 straps from it. Sign-off of the build of the
+repaired RTL before ``5_9_eco`` read its worst drop there, 2.07% on VSS
+(14.5 mV at 162.054, 129.600 um), with cells 0.8 um from a strap at
+13.8 mV. The SRAMs' own grids have M6 straps up to 2 um under their top
+edges, joined through their M7 straps to the M8 straps over the SRAM band.
+``5_9_eco`` draws the topmost M6 strap of each net of the SRAMs on both
+sides of a channel into it, with a V5 array onto each M5 strap of the net
+there. Where the two SRAMs' straps stand at the same height they are
+joined across the channel; where they do not (the two channels beside the
+fail logs, which stand 8.4 um lower), each stops 0.2 um from the channel's
+middle. The next step, routing every signal net again, routes around them.
 
 The specification's limit of 3% static drop on each rail is the sum over
 both levels, since a partition's drop adds to the top's at its pins. It is
@@ -539,7 +558,7 @@ Repair after routing
 ~~~~~~~~~~~~~~~~~~~~
 
 The top's repair before routing works on the global routes with placement
-estimates for the wires. After detailed routing the top runs six more
+estimates for the wires. After detailed routing the top runs seven more
 stages on the routed database:
 
 .. list-table::
@@ -598,6 +617,17 @@ stages on the routed database:
        while setup and hold keep their floors. The changed cells are placed
        with the rest locked and every signal net is routed again on its
        guides. With nothing to change it passes the database through.
+   * - ``5_9_eco``
+     - Extracts the database of ``5_8_finish``. Register clock pins still
+       over 57 ps of slew at TT are grouped by place, each group within
+       10 um, and each group gets a ``BUFx12`` at its centre. Hold is then
+       repaired at FF in both modes with 5 ps of margin while keeping 10 ps
+       of setup slack, with the partitions' delay arcs read early. The nets
+       that these changes touch are estimated from placement, and every
+       other net keeps its extracted wires. The topmost M6 straps of the
+       SRAMs' own grids are drawn into the channels between them (see Top
+       level). The new cells are placed with every other cell locked, and
+       every signal net is routed again on its guides.
 
 The repair of ``5_4_fix`` times its new cells without wires. Once routed,
 the flops behind its clock buffers for slew missed hold at FF by up to
@@ -605,7 +635,19 @@ the flops behind its clock buffers for slew missed hold at FF by up to
 (-60.8 ps at SS on port 3's clock-gate enables), so the second pass repairs
 on the routed result. Routing only the changed nets in detail, with the other
 wires kept, stalled at about 2,900 router markers, so both stages route
-every net again on its guides.
+every net again on its guides. The clock buffers for slew that
+``5_6_timing`` adds are timed without wires in the same way: on the build
+of the repaired RTL (run ``benxi_pcu_route_repairs``) one of them drove 13
+register-field flops 30 ps later than that repair saw, and the scan shift
+paths into them missed hold at FF by up to 24.6 ps after routing, with
+109 ps of clock slew at TT at the flops, which the Vt swaps of ``5_7_hold``
+do not mend. ``5_9_eco`` repairs those on the extracted wires. The earlier
+repairs timed a changed net with no wire at all, since the extracted wires
+left no estimate behind; ``5_9_eco`` estimates every net from placement
+before it reads the extracted wires over them, so that the repair's own
+changes are timed on placement estimates. Routing only its changed nets
+with the other wires kept stood at 2,558 markers after the router's first
+pass of 9 minutes, so it also routes every net again.
 
 The partition's Liberty view, written by ``write_timing_model``, gives each
 output one table of delay from ``core_clk`` against load. At FF it gives the

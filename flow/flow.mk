@@ -237,6 +237,7 @@ script_5_5_power = benxi_pcu/power_eco.tcl
 script_5_6_timing = benxi_pcu/route_timing.tcl benxi_pcu/route_timing_apply.tcl
 script_5_7_hold = benxi_pcu/route_hold.tcl benxi_pcu/route_hold_apply.tcl benxi_pcu/offset_report.tcl
 script_5_8_finish = benxi_pcu/route_finish.tcl
+script_5_9_eco = benxi_pcu/route_eco.tcl benxi_pcu/route_eco_apply.tcl benxi_pcu/channel_m6.tcl
 script_6_final = common/final.tcl $(1)/offset_report.tcl
 
 env_4_3_repair = BENXI_MODE=func BENXI_INPUT=4_2_offsets.odb BENXI_OUTPUT=4_3_repair.odb
@@ -255,6 +256,7 @@ input_5_5_power = 5_4_fix
 input_5_6_timing = 5_5_power
 input_5_7_hold = 5_6_timing
 input_5_8_finish = 5_7_hold
+input_5_9_eco = 5_8_finish
 input_6_final = 5_route
 
 # One OpenROAD session per stage after placement

@@ -31,12 +31,12 @@ build/benxi_pcu/$(1).odb: build/benxi_pcu/$(input_$(1)).odb build/benxi_pcu/stam
 endef
 
 $(foreach stage,4_1_cts 4_2_offsets,$(eval $(call top_tree_rule,$(stage))))
-$(foreach stage,4_3_repair 4_4_shift $(ROUTE_STAGES) 5_3_eco 5_4_fix 5_5_power 5_6_timing 5_7_hold 5_8_finish 6_final,$(eval $(call late_stage_rule,benxi_pcu,$(stage))))
+$(foreach stage,4_3_repair 4_4_shift $(ROUTE_STAGES) 5_3_eco 5_4_fix 5_5_power 5_6_timing 5_7_hold 5_8_finish 5_9_eco 6_final,$(eval $(call late_stage_rule,benxi_pcu,$(stage))))
 
 build/benxi_pcu/4_cts.odb: build/benxi_pcu/4_4_shift.odb
 	cp $< $@
 
-# Repair the routed database in six stages
+# Repair the routed database in seven stages
 # 5_3_eco swaps RVT cells of the failing paths to LVT with the partition's
 # scripts, since an LVT twin has the same footprint and pins. 5_4_fix
 # repairs hold, slew and the clock pins on the extracted wires and routes
@@ -46,8 +46,11 @@ build/benxi_pcu/4_cts.odb: build/benxi_pcu/4_4_shift.odb
 # of the repaired database and routes again. 5_7_hold swaps LVT cells on the
 # last hold misses and on the SRAM clock branches to RVT, which needs no
 # routing. 5_8_finish gives the drivers of nets still over a slew or
-# capacitance limit a larger drive and routes their nets again.
-build/benxi_pcu/5_route.odb: build/benxi_pcu/5_8_finish.odb
+# capacitance limit a larger drive and routes their nets again. 5_9_eco
+# gives the endpoints still under 5 ps of hold at FF a hold buffer on the
+# extracted wires, draws the SRAMs' topmost M6 straps into the channels
+# between them, and routes every signal net again on its guides.
+build/benxi_pcu/5_route.odb: build/benxi_pcu/5_9_eco.odb
 	cp $< $@
 
 # 5_7_hold brings the SRAM clocks back to the offset that the tree stage's
