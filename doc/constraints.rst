@@ -465,7 +465,7 @@ edges, joined through their M7 straps to the M8 straps over the SRAM band.
 sides of a channel into it, with a V5 array onto each M5 strap of the net
 there. Where the two SRAMs' straps stand at the same height they are
 joined across the channel; where they do not (the two channels beside the
-fail logs, which stand 8.4 um lower), each stops 0.2 um from the channel's
+fail logs, which are 8.4 um taller, so that their grids start lower), each stops 0.2 um from the channel's
 middle. The next step, routing every signal net again, routes around them.
 
 The specification's limit of 3% static drop on each rail is the sum over
