@@ -467,6 +467,9 @@ there. Where the two SRAMs' straps stand at the same height they are
 joined across the channel; where they do not (the two channels beside the
 fail logs, which are 8.4 um taller, so that their grids start lower), each stops 0.2 um from the channel's
 middle. The next step, routing every signal net again, routes around them.
+Sign-off of the result gave 1.75% on VDD and 1.87% on VSS (run
+``benxi_pcu_route_repairs``), the worst now at (320.760, 129.060) um, in the
+top rows east of port 1's queue SRAMs, outside any channel under 20 um.
 
 The specification's limit of 3% static drop on each rail is the sum over
 both levels, since a partition's drop adds to the top's at its pins. It is

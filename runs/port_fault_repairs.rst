@@ -211,9 +211,113 @@ is 29 pitches and 6.192 um channels here (9.648 um for the old width). The
 trial floorplan passed ``make check-floorplan-benxi_pcu``. The narrower
 channels have not been routed yet.
 
-The top was still building when this record was written: its tree and
-repairs were done and detailed routing had begun. The top's sign-off and the
-project's own checks of the repaired RTL were not run.
+Top level
+---------
+
+The top of the same clone (run ``benxi_pcu_route_repairs``) was built on 12
+threads on the routed partition's views. Its stages up to ``5_3_eco`` ran
+in the ``make signoff`` above; a later session pulled the commits after
+6014e38 into the clone, which change only documents, and ran the rest of
+``final-benxi_pcu`` on 12 threads with nothing else on the machine, from
+``5_4_fix`` on, since the stop had cut that stage. The stamps of every
+earlier stage matched, and the floorplan stage had run with the current
+floorplan script. Two stages were then changed and the build resumed from
+the stage that changed:
+
+* ``5_5_power`` stopped with FLW 94: the 12 um channels between the SRAMs
+  hold two core-grid M5 straps of a net, where the stage expected one. It
+  now takes the westmost strap as its pattern and leaves out new straps
+  within 0.5 um of an existing one (commit 88fbed3).
+* Sign-off of the result after ``5_8_finish``, on a copy of its database
+  and without ``--record``, failed ``record`` (its areas against the run
+  table of the older top) and three checks of the layout:
+
+  * ``slack``: hold at FF -24.6 ps, 11 endpoints, on scan shift paths into
+    13 register-field flops behind ``timing_clock_slew_0`` of
+    ``5_6_timing``, which that stage's repair had timed without its wires;
+  * ``clocks``: clock slew at TT 109.3 ps against 60 ps at the same flops,
+    and ``core_clk`` port skew at SS 51.8 ps against 50 ps at the four
+    scan lockup latches;
+  * ``ir``: 2.07% on VSS (14.5 mV) in the top rows of the channel between
+    ``u_queue0.u_ram_low`` and ``u_log0``, 10.3 um above the core grid's last
+    M6 strap.
+
+  Every other check passed on that copy (DRC on 188 windows, LVS,
+  equivalence, gate-level simulation, crossings, power).
+
+The new stage ``5_9_eco`` (commit 7bc6dbb; constraints guide, Repair after
+routing) splits the clock net of those 13 flops into six groups, each with a
+``BUFx12``, repairs hold with 28 buffers while the changed nets are
+estimated from placement and the rest keep their extracted wires, draws
+the SRAMs' topmost M6 straps into the ten channels, and routes every signal
+net again (0 markers after 40 minutes). Routing only its changed nets, with
+the other wires kept, had stood at 2,558 markers after the first pass and
+was stopped.
+
+Sign-off of the result::
+
+   SIGNOFF FAIL benxi_pcu (not signed off): 26 passed; failed: clocks; open: levels, goals; ...
+           fail port_skew/func/SS/core_clk: 0.05291 ns (at most 0.05), scan_lockup_1/CLK at 0.4576, mean 0.4047; 4 of 612 port registers over
+
+``levels`` is open on the partition's goal, and ``goals`` on the top's die
+of 89,672.8 um2 against 87,000 um2. Every other check passed: setup
++3.5 ps at SS (an output path to ``scan_out[1]``), hold +3.0 ps at FF, clock
+slew 54.9 ps at TT, static drop 1.75% on VDD and 1.87% on VSS, DRC (188 of
+938 windows), LVS, equivalence, gate-level simulation, crossings, bench,
+coverage and mutants, power 207.6 mW. The port-skew miss is in the pending
+list with its cause: the four latches at the die's west edge hang on a
+clock buffer for slew fed over about 97 um, and a latch is judged on its
+falling edge, which comes later through that tree than the rising one.
+The branches near them arrive no earlier, and moving the latches up their
+branch puts them back on the long wire. It needs that net split at or
+after the tree stage and was not tried here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``benxi_pcu_route_grid``
+     - ``benxi_pcu_route_repairs``
+   * - Cells after synthesis
+     - 16,913
+     - 16,716
+   * - Die
+     - 657.504 x 131.490 um, 86,455.2 um2
+     - 669.600 x 133.920 um, 89,672.8 um2
+   * - Placed cells, fill, taps and end caps aside
+     - 29,258
+     - 27,906
+   * - Setup at SS / hold at FF (sign-off)
+     - +5.6 / +1.2 ps
+     - +3.5 / +3.0 ps
+   * - Static drop, VDD / VSS
+     - 1.45 / 1.58%
+     - 1.75 / 1.87%
+   * - Wire length
+     - 416,226 um
+     - 405,795 um
+   * - Power
+     - 208.5 mW
+     - 207.6 mW
+
+The project's own checks, the steps of ``scripts/signoff_all.sh`` after the
+sign-off, then ran in the clone on 4 threads beside the top's sign-off:
+
+* scan shift simulation of both routed levels, and its check on a broken
+  chain: pass;
+* ``reset-sim``: pass;
+* ``flat-timing``: pass; func SS setup +1.9 ps, hold +6.0 ps; FF hold
+  +3.0 ps in both modes;
+* offset reports at the tree stage and on the final top: pass;
+* ``make targets``: fail on three items. Skew across the hierarchy at SS is
+  140.8 ps on ``cfg_clk`` (core_clk 90.5 ps, rx clocks 38.5 ps at most,
+  which pass), and the core reset synchronizer's offset is 19.5 ps from its
+  plan at SS and 15.6 ps at TT. Both are in the pending list. Utilization
+  51.8% and 57.9% at the floorplans, SLVT 0%, hold buffers 8.53% of the
+  top's cell area and 6.93% of the partition's, insertion 511.1 ps on
+  ``core_clk`` and 328.3 ps at most on the rx clocks at SS, static drop
+  2.13% in sum: pass.
+
 
 Not checked here
 ----------------

@@ -81,3 +81,6 @@ clean_build_f43f5b2,benxi_pcu,routed (sign-off) SS,shift,80.2,0.0,20.5,0,0,4747,
 clean_build_f43f5b2,benxi_pcu,routed (sign-off) FF,shift,314.6,0.0,3.3,0,0,4747,29278
 pcu_port_route_repairs,pcu_port,routed (sign-off) SS,func,1.9,0.0,15.5,0,0,5822,37472
 pcu_port_route_repairs,pcu_port,routed (sign-off) FF,func,173.8,0.0,1.4,0,0,5822,37472
+benxi_pcu_route_repairs,benxi_pcu,routed (sign-off) SS,func,3.5,0.0,6.0,0,0,4547,27906
+benxi_pcu_route_repairs,benxi_pcu,routed (sign-off) FF,func,240.9,0.0,3.0,0,0,4547,27906
+benxi_pcu_route_repairs,benxi_pcu,routed (sign-off) SS,shift,167.0,0.0,6.0,0,0,4547,27906

@@ -1,19 +1,19 @@
 name,figure,value
-benxi_pcu,bench_cycles,14233
-benxi_pcu,bench_words_per_cycle,0.99953
-benxi_pcu,cell_area_um2,4745.12
-benxi_pcu,core_area_um2,83065.4
-benxi_pcu,die_area_um2,86455.2
+benxi_pcu,bench_cycles,14146
+benxi_pcu,bench_words_per_cycle,0.99972
+benxi_pcu,cell_area_um2,4547.31
+benxi_pcu,core_area_um2,86220.3
+benxi_pcu,die_area_um2,89672.8
 benxi_pcu,excepted_endpoints,24
 benxi_pcu,exceptions,25
-benxi_pcu,hold_slack_ns,0.001191
+benxi_pcu,hold_slack_ns,0.003028
 benxi_pcu,max_delays_ns,0.8
 benxi_pcu,period_ns,1
-benxi_pcu,power_mw,208.529
-benxi_pcu,setup_slack_ns,0.005592
-benxi_pcu,synth_cells,16913
-benxi_pcu,timed_endpoints,35642
-benxi_pcu,wire_length_um,416226
+benxi_pcu,power_mw,207.629
+benxi_pcu,setup_slack_ns,0.00352
+benxi_pcu,synth_cells,16716
+benxi_pcu,timed_endpoints,35637
+benxi_pcu,wire_length_um,405795
 pcu_port,bench_cycles,14146
 pcu_port,bench_words_per_cycle,0.99972
 pcu_port,cell_area_um2,5821.98

@@ -9,14 +9,14 @@ port is a hardened partition (`pcu_port`, placed four times). The top level
 registers and the pass and fail flags. The target is ASAP7 at 1.0 GHz at the
 slow corner (SS, 0.63 V, 100 C).
 
-![Routed top level, 657.5 x 131.5 um: four partitions along the south edge, the queue SRAMs and fail logs along the north edge, M6 and M7 over them](runs/benxi_pcu_route.png)
+![Routed top level, 669.6 x 133.9 um: four partitions along the south edge, the queue SRAMs and fail logs along the north edge, M6 and M7 over them](runs/benxi_pcu_route.png)
 
-The picture is the routed top of run `benxi_pcu_route_grid` (flow of
-commit a4e30b7): the four `pcu_port` partitions in a row along the south
-edge, each port's three queue SRAMs above it, the two fail logs above the
-channels between ports 0 and 1 and between ports 2 and 3, and the top's M6
-and M7 routes. The routed partition of run `pcu_port_route_repairs`, on the
-repaired RTL, is in `runs/pcu_port_route.png`.
+The picture is the routed top of run `benxi_pcu_route_repairs` (RTL of
+commit c71b25d, flow of commit 7bc6dbb): the four `pcu_port` partitions in
+a row along the south edge, each port's three queue SRAMs above it, the two
+fail logs between ports 0 and 1 and between ports 2 and 3, and the top's M6
+and M7 routes. The routed partition of run `pcu_port_route_repairs` is in
+`runs/pcu_port_route.png`.
 
 ## Status
 
@@ -44,25 +44,38 @@ grew by 5% after synthesis, which takes its die over the area goal (table
 below).
 
 A `make signoff` of commit c71b25d, whose RTL is that of this commit, ran
-from a clean clone on 12 threads (run record `port_fault_repairs`, run
-`pcu_port_route_repairs`). The partition was built to GDS and its sign-off
-passed every check but two: `goals`, on a die of 9,223.0 um2 against the
-8,860 um2 set at the freeze (`signoff/pending`), and `mutants`, open at that
-commit's bench. Signed off again on the same database with the bench of
-commit 6014e38, it gave `SIGNOFF OPEN pcu_port: 26 passed; open: goals`. Setup is +1.9 ps at SS and
-hold +1.4 ps at FF, static drop 0.26%, power 15.93 mW. The top had reached
-detailed routing after its clock tree when this README was written, with a
-trial floorplan of 89,672.6 um2 against the 87,000 um2 goal
-(`signoff/pending`); it is not signed off on the repaired RTL, and its own
-checks were not run.
+from a clean clone on 12 threads (run record `port_fault_repairs`). The
+partition (run `pcu_port_route_repairs`) was built to GDS; signed off with
+the bench of commit 6014e38 it gives `SIGNOFF OPEN pcu_port: 26 passed;
+open: goals`, on a die of 9,223.0 um2 against the 8,860 um2 set at the
+freeze (`signoff/pending`). Setup is +1.9 ps at SS and hold +1.4 ps at FF,
+static drop 0.26%, power 15.93 mW.
 
-The top's figures in the table below are from the level built before these
-repairs: run `benxi_pcu_route_grid` (SIGNOFF PASS at commit a718785), on the
-RTL of commit 125a74b with the two earlier changes after the freeze. The own
-checks of that build passed apart from skew across the hierarchy, and no
-`make signoff` from a clean checkout signed off that top either (run record
-`clean_build`). Rows that name run `pcu_port_route_fourth` are of the
-partition before the repairs.
+The top of the same clone (run `benxi_pcu_route_repairs`) was finished in a
+later session with two flow changes, each of which the build resumed from:
+the power stage takes channels that hold two core-grid straps of a net
+(commit 88fbed3), and a new stage `5_9_eco` repairs the clock slew, hold and
+static drop that sign-off of the earlier result failed (commit 7bc6dbb;
+constraints guide, Repair after routing). Its sign-off gives
+`SIGNOFF FAIL benxi_pcu: 26 passed; failed: clocks; open: levels, goals`:
+
+- `clocks` fails on one item, the `core_clk` port skew at SS, 52.9 ps
+  against 50 ps at the four scan lockup latches at the die's west edge
+  (36.1 ps at TT and 31.9 ps at FF pass). It is in `signoff/pending` with
+  its cause; the top is therefore not signed off.
+- `levels` is open on the partition's goal and `goals` on the top's die,
+  89,672.8 um2 against 87,000 um2.
+- Setup is +3.5 ps at SS and hold +3.0 ps at FF, clock slew 54.9 ps at TT,
+  static drop 1.87%, DRC, LVS, equivalence, gate-level simulation,
+  crossings, bench, coverage and mutants pass; power 207.6 mW.
+
+The project's own checks of both levels pass (scan shift, reset
+simulation, flat timing, offset reports) apart from `make targets`, which
+fails on `cfg_clk` skew across the hierarchy (140.8 ps against 100 ps) and
+on the core reset synchronizer's offset (19.5 ps from its plan at SS,
+15.6 ps at TT, against 15 ps); both are in `signoff/pending`. Top-level
+figures rest on the SRAMs' typical-only views and the partition's Liberty
+views, so they are estimates.
 
 The partition's Liberty view reads about 18 ps late at FF because the
 installed model writer builds each clock-to-output table from the latest
@@ -73,43 +86,39 @@ the tool, and flat timing is the check for those paths. Release 1.0
 The RTL was frozen at commit 125a74b. The changes that followed, each for a
 failing test or a report, are listed in the specification (RTL freeze): the
 assertions are armed after four reset cycles, the stream inputs land in
-port registers, and the five repairs above. Top-level
-figures rest on the SRAMs' typical-only views and the partition's Liberty
-views, so they are estimates.
+port registers, and the five repairs above.
 
 | Target (requirements) | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Clock, partition | 1.0 GHz at SS | setup +1.9 ps func and shift at SS; hold +1.4 ps at FF (sign-off) | `pcu_port_route_repairs` | met |
-| Clock, top | 1.0 GHz at SS | setup +5.6 ps func at SS; hold +1.2 ps at FF (sign-off) | `benxi_pcu_route_grid` | met |
-| Flat timing across the hierarchy | met | func SS setup +3.4 ps, hold +18.5 ps; shift SS setup +10.9 ps; FF hold +1.2 ps in both modes (`make flat-timing`) | both routed levels | met |
-| Utilization, partition | 58% | 57.9% at floorplan, 66.8% routed | `pcu_port_route_repairs` | met at floorplan |
-| Utilization, top | 52% | 51.8% at floorplan, 53.9% routed | `benxi_pcu_route_grid` | met at floorplan |
-| Die area goal | 8,860 um2 partition, 87,000 um2 top | 9,223.0 um2 (sign-off); top 89,672.6 um2 at a trial floorplan on the repaired partition (86,455.2 um2 before) | `pcu_port_route_repairs`; trial floorplan | missed at both levels with the repaired RTL's cells at 58% and 52% (`signoff/pending`) |
-| Channels between partitions | at most 10 um | 9.648 um | `benxi_pcu_route_grid` | met |
+| Clock, top | 1.0 GHz at SS | setup +3.5 ps func at SS; hold +3.0 ps at FF (sign-off) | `benxi_pcu_route_repairs` | met |
+| Flat timing across the hierarchy | met | func SS setup +1.9 ps, hold +6.0 ps; FF hold +3.0 ps in both modes (`make flat-timing`) | both routed levels of the repaired RTL | met |
+| Utilization, partition | 58% | 57.9% at floorplan, 66.4% routed (`make targets`) | `pcu_port_route_repairs` | met at floorplan |
+| Utilization, top | 52% | 51.8% at floorplan, 53.6% routed (`make targets`) | `benxi_pcu_route_repairs` | met at floorplan |
+| Die area goal | 8,860 um2 partition, 87,000 um2 top | 9,223.0 um2 and 89,672.8 um2 (sign-off) | `pcu_port_route_repairs`, `benxi_pcu_route_repairs` | missed at both levels with the repaired RTL's cells at 58% and 52% (`signoff/pending`) |
+| Channels between partitions | at most 10 um | 6.192 um | `benxi_pcu_route_repairs` | met |
 | Expected-queue read | at most 4 cycles | 4 cycles, RTL assertion in every bench run | bench | met |
 | Fail flag from EB read | at most 10 cycles | 8 at most at the minimum packet gap (`workload`, `fail_log`) and 9 at most in any run (`sop_offsets`), from the EB read to the flag pin on all 5,703 timed flags of `tb/run_bench.sh`; not timed in the sign-off bench or on netlists | `fail_flag_latency` | met in RTL simulation |
 | Throughput, slowest port | at least 0.999 words/cycle | 0.99972 (`tb/run_bench.sh`), 0.99953 (sign-off bench) | bench `workload` | met |
 | SLVT share | at most 25% | 0% on both levels | `make targets` | met |
-| Hold buffers, partition | under 10% of cell area | 7.18%: 3,903 buffers, 398.3 um2 of 5,550.3 um2 (`make targets`) | `pcu_port_route_fourth` | met |
-| Hold buffers, top | under 10% of cell area | 9.28%: 4,278 buffers, 436.5 um2 of 4,703.7 um2 (`make targets`) | `benxi_pcu_route_grid` | met |
-| Skew within the partition, apart from offsets | 80 ps | 25.6 ps `core_clk`, 27.0 ps `rx_clk` at SS | `make targets` | met |
-| Skew across the hierarchy | 100 ps | `cfg_clk` 176.2 ps, `core_clk` 115.3 ps at SS, set by single register-field flops behind the repair's clock buffers and by the top's gated branches; the receive clocks 27.0 to 36.0 ps | `make targets` | open |
-| Insertion | 600 ps `core_clk`, 350 ps `rx_clk` | 580.6 ps `core_clk`, 319.7 ps at most on the receive clocks, at SS | `make targets` | met |
-| Skew schedule, within 15 ps of plan at SS and FF | PHY -150, A2 +50, SRAM -100, reset synchronizer -100, partition pins | every offset within 6.7 ps of its tree-stage value at SS, TT and FF; SRAM clocks +2.2 ps at SS, -3.1 ps at FF | `make targets` | met |
-| Static IR drop | 1% partition, 2% top, 3% in sum | 0.26% partition (`pcu_port_route_repairs`), 1.58% top (`benxi_pcu_route_grid`), 1.84% in sum | sign-off of both levels | met |
-| Scan shift simulation, every chain | passes | passes on both routed levels (Verilator); on the top with the trace through the scan mux (commit 011b629) | `make scan-shift-*` | met |
+| Hold buffers, partition | under 10% of cell area | 6.93% of cell area (`make targets`) | `pcu_port_route_repairs` | met |
+| Hold buffers, top | under 10% of cell area | 8.53% of cell area (`make targets`) | `benxi_pcu_route_repairs` | met |
+| Skew within the partition, apart from offsets | 80 ps | 26.8 ps `core_clk`, 38.2 ps `rx_clk` at SS | `make targets`, `pcu_port_route_repairs` | met |
+| Skew across the hierarchy | 100 ps | `cfg_clk` 140.8 ps at SS; `core_clk` 90.5 ps and the receive clocks 38.5 ps at most pass | `make targets`, `benxi_pcu_route_repairs` | open (`signoff/pending`) |
+| Insertion | 600 ps `core_clk`, 350 ps `rx_clk` | 511.1 ps `core_clk`, 328.3 ps at most on the receive clocks, at SS | `make targets`, `benxi_pcu_route_repairs` | met |
+| Skew schedule, within 15 ps of plan at SS and FF | PHY -150, A2 +50, SRAM -100, reset synchronizer -100, partition pins | every offset within 10 ps of plan at SS, TT and FF but the core reset synchronizer's: -19.5 ps from plan at SS, -15.6 ps at TT, -13.6 ps at FF | `make targets`, `benxi_pcu_route_repairs` | open (`signoff/pending`) |
+| Static IR drop | 1% partition, 2% top, 3% in sum | 0.26% partition, 1.87% top, 2.13% in sum | sign-off of both levels, `pcu_port_route_repairs`, `benxi_pcu_route_repairs` | met |
+| Scan shift simulation, every chain | passes | passes on both routed levels of the repaired RTL (Verilator) | `make scan-shift-*` | met |
 | Four-state reset simulation | no unknown control output | passes | `make reset-sim` | met |
-| Coverage, partition and top | 90% lines and branches | 99.5% and 98.1%; 99.6% and 98.6% | sign-off | met |
-| Mutants caught, partition and top | 26 of 30, 14 of 20 | 27 and 14; 27 and 17 (commit of this README, `signoff run --only mutants`) | sign-off | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS | partition of the repaired RTL: SIGNOFF OPEN, 26 passed, open on `goals` (die area) alone (bench of commit 6014e38); top of the repaired RTL not built; before the repairs both levels gave SIGNOFF PASS | `pcu_port_route_repairs`, `benxi_pcu_route_grid` | open |
+| Coverage, partition and top | 90% lines and branches | 99.6% and 98.4%; 99.6% and 98.8% | sign-off, `pcu_port_route_repairs`, `benxi_pcu_route_repairs` | met |
+| Mutants caught, partition and top | 26 of 30, 14 of 20 | 27 and 14; 27 and 17 | sign-off, `pcu_port_route_repairs`, `benxi_pcu_route_repairs` | met |
+| Sign-off (`signoff run`) | SIGNOFF PASS | partition: SIGNOFF OPEN, 26 passed, open on `goals` (bench of commit 6014e38); top: SIGNOFF FAIL, 26 passed, failed on `clocks` (`core_clk` port skew at SS, 52.9 ps against 50 ps), open on `levels` and `goals` | `pcu_port_route_repairs`, `benxi_pcu_route_repairs` | open |
 
 Rows naming run `pcu_port_route_repairs` come from the `make signoff` of
 commit c71b25d; later commits change no partition script or RTL. Rows naming
-`pcu_port_route_fourth` (flow of commit bcea234) or `benxi_pcu_route_grid`
-(the `make signoff` of commit a4e30b7) are of the RTL before the repairs;
-the top's floorplan script has changed since (channels of 6.192 um for the
-wider partition), so that run is not rebuilt by the committed flow. The
-coverage row is of that older RTL; the mutants row is of this commit.
+`benxi_pcu_route_repairs` come from the top of the same clone, finished with
+the flow of commit 7bc6dbb (run record `port_fault_repairs`); later commits
+change no flow script or RTL.
 
 With gaps shorter than the 16 fill bytes that the interface specification
 requires between packets, a second start in the same word is missed. Each
@@ -158,11 +167,13 @@ the skew schedule, and gathers the hand-off views of both levels with
 `make handoff`. Each level's sign-off records its figures in
 `runs/signoff.csv`. From an empty build folder on 12 threads
 (`THREADS=12 make signoff`, run record `clean_build`) the partition took
-35 minutes to GDS and 7 minutes to sign off, and the top about 2 h 15 min
-to its Vt swaps, most of it in detailed routing: the top routes after the
-tree and again in `5_4_fix`, `5_6_timing` and `5_8_finish`. Sign-off of
-the top takes about 25 minutes and the own checks about 60 minutes more
-(run record `release_1_0`). The router's result depends on the thread
+35 minutes to GDS and 7 minutes to sign off. The top of run
+`benxi_pcu_route_repairs` took about 55 minutes to the end of its first detailed
+route and about three hours more for the stages after it on 12 threads, most of it
+in detailed routing: the top routes after the tree and again in `5_4_fix`,
+`5_6_timing`, `5_8_finish` and `5_9_eco`, about 40 minutes each. Sign-off of
+the top took 22 minutes on 10 threads, and the own checks about 50 minutes
+on 4 threads beside it (run record `port_fault_repairs`). The router's result depends on the thread
 count: at 12 threads the partition rebuilt its working run exactly, and at
 8 threads it did not.
 
