@@ -316,7 +316,14 @@ sign-off, then ran in the clone on 4 threads beside the top's sign-off:
   51.8% and 57.9% at the floorplans, SLVT 0%, hold buffers 8.53% of the
   top's cell area and 6.93% of the partition's, insertion 511.1 ps on
   ``core_clk`` and 328.3 ps at most on the rx clocks at SS, static drop
-  2.13% in sum: pass.
+  2.13% in sum: pass;
+* ``make skew-schedule``, which wrote the tables of the skew schedule from
+  this build: pass;
+* ``make handoff``, the hand-off views of both levels and their read-back:
+  pass.
+
+Nine of the ten steps passed. The top's hand-off views were written from
+the database that fails the port-skew item.
 
 
 Not checked here
