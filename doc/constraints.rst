@@ -366,22 +366,24 @@ partition pin lies on a top M5 track. The macro stage stops if one does not.
    * - Step
      - Value
    * - Cells after synthesis
-     - 17,113 (estimate 15,000, ceiling 30,000), 14 SRAMs and 4 partitions
+     - 16,716 (estimate 15,000, ceiling 30,000), 14 SRAMs and 4 partitions
    * - Top cells after the scan flop swap
-     - 3,022.0 um2
+     - 2,986.4 um2
    * - SRAMs
      - 4,775.2 um2 (12 x 8.36 x 33.6 um and 2 x 16.72 x 42 um)
    * - Partition footprints
-     - 35,250.9 um2
+     - 36,891.8 um2 (4 x 152.496 x 60.480 um)
    * - Core at 52%
-     - 653.184 x 127.170 um, 51.8% after rounding to whole rows
+     - 665.280 x 129.600 um, 51.8% after rounding to whole rows
    * - Die
-     - 657.504 x 131.490 um
+     - 669.600 x 133.920 um
    * - Partition row
-     - 20 + 4 x 149.04 + 3 x 9.648 + 4 = 649.1 um, within the core's 653.2 um
+     - 20 + 4 x 152.496 + 3 x 6.192 + 4 = 652.6 um, within the core's 665.3 um
 
-The partitions sit in R0 along the south edge of the core, in name order from
-west to east, starting 20 um from the core's west edge with 9.648 um channels.
+The table gives the floorplan of run ``benxi_pcu_route_repairs`` (RTL of
+commit c71b25d). The partitions sit in R0 along the south edge of the core,
+in name order from west to east, starting 20 um from the core's west edge
+with 6.192 um channels.
 They stand 4.32 um (sixteen rows) above the core's south edge. The tap
 stage cuts the rows within 2 um of a macro, so eight rows stay below the
 partitions, and they hold the port buffers of the PHY and receive pins,

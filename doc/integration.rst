@@ -22,12 +22,14 @@ items.
 Outline and placement
 ---------------------
 
-The top's routed die in run ``benxi_pcu_route_third`` is 657.504 by
-131.490 um (86,455.2 um2), with the core 2.16 um inside it. The floorplan
+The top's routed die in run ``benxi_pcu_route_repairs`` is 669.600 by
+133.920 um (89,672.6 um2), with the core 2.16 um inside it. The floorplan
 stage sizes the die from the synthesized cell area of each run, at 52%
 utilization of the top's cells, SRAMs and partition footprints, so the die
 changes when the netlist does. The specification's limit on the
-die area is 87,000 um2. The block is built for R0, with the PHY to its south.
+die area is 87,000 um2; this die is 3.1% over it, since the repairs after
+the RTL freeze added cells and the floorplan keeps the 52% utilization. The
+block is built for R0, with the PHY to its south.
 
 .. list-table::
    :header-rows: 1
@@ -36,11 +38,11 @@ die area is 87,000 um2. The block is built for R0, with the PHY to its south.
    * - Object
      - Place
    * - Partitions
-     - 149.04 by 59.13 um each (run ``pcu_port_route_fourth``), in R0, in
-       name order from west to east. The first starts 20 um from the core's
-       west edge (x = 22.176 um in run ``benxi_pcu_route_third``), and each
-       next one 158.688 um further east (29 pitches of the M5 straps), which
-       leaves channels of 9.648 um. They stand 4.32 um above the core's south
+     - 152.496 by 60.48 um each (run ``pcu_port_route_repairs``), in R0,
+       in name order from west to east. The first starts 20 um from the
+       core's west edge (x = 22.176 um in run ``benxi_pcu_route_repairs``),
+       and each next one 158.688 um further east (29 pitches of the M5
+       straps), which leaves channels of 6.192 um. They stand 4.32 um above the core's south
        edge, over eight rows that hold the port buffers of the PHY and receive
        pins.
    * - Queue SRAMs
@@ -422,15 +424,15 @@ shares.
      - Run
    * - ``pcu_port``
      - 1%
-     - 0.28% (1.95 mV)
-     - ``pcu_port_route_fourth``, sign-off
+     - 0.26%
+     - ``pcu_port_route_repairs``, sign-off
    * - ``benxi_pcu``
      - 2%
-     - 1.58% on ``VSS`` (11.1 mV), 1.45% on ``VDD`` (10.2 mV)
-     - ``benxi_pcu_route_grid``, sign-off
+     - 1.87% on ``VSS`` (13.1 mV), 1.75% on ``VDD`` (12.2 mV)
+     - ``benxi_pcu_route_repairs``, sign-off
    * - Both, added
      - 3%
-     - 1.86%
+     - 2.13%
      - both runs above
 
 Each SRAM's own grid took the top's drop from 8.95% (run
@@ -438,10 +440,13 @@ Each SRAM's own grid took the top's drop from 8.95% (run
 ``benxi_pcu_route_third``), the M8 straps over the SRAMs to 2.59% (run
 ``benxi_pcu_route_fix``), and M8 straps over the whole core with M5 straps
 in the channels between the SRAMs to 1.58% (run ``benxi_pcu_route_grid``).
-The worst drop now stands in the core's top rows just east of
-``u_queue1.u_ram_low`` (320.9 um, 127.2 um). Sign-off reported 15.44 mW for a partition (run
-``pcu_port_route_fourth``) and 208.5 mW for the top (run
-``benxi_pcu_route_grid``), both at TT for the bench's workload.
+On the taller core of the repaired RTL the top rows of the channels rose to
+2.07%, and the SRAMs' topmost M6 straps drawn into the channels brought the
+top to 1.87% (run ``benxi_pcu_route_repairs``). The worst drop now stands in
+the core's top rows just east of port 1's last queue SRAM (320.8 um,
+129.1 um). Sign-off reported 15.93 mW for a partition (run
+``pcu_port_route_repairs``) and 207.6 mW for the top (run
+``benxi_pcu_route_repairs``), both at TT for the bench's workload.
 
 
 Views
@@ -515,27 +520,44 @@ estimates of the partition for the same reason.
 Open items
 ----------
 
-The partition ``pcu_port`` is signed off (SIGNOFF PASS, run
-``pcu_port_route_fourth``, also with ``--release``). The top ``benxi_pcu``
-gives SIGNOFF PASS on the database of run ``benxi_pcu_route_grid`` (29
-checks, commit a718785). Flat timing, the scan shift and reset
-simulations and the skew schedule pass. What stays open stands in
-``signoff/pending`` with its figure.
+Neither level of the repaired RTL is signed off. The partition gives
+SIGNOFF OPEN on its die-area goal alone (run ``pcu_port_route_repairs``).
+The top gives SIGNOFF FAIL on one item, the ``core_clk`` port skew at SS,
+and is open on the die-area goal (run ``benxi_pcu_route_repairs``). Flat
+timing, the scan shift and reset simulations and the hand-off read-back
+pass; the skew schedule misses on one offset. Before the repairs both
+levels gave SIGNOFF PASS (runs ``pcu_port_route_fourth`` and
+``benxi_pcu_route_grid``). What stays open stands in ``signoff/pending``
+with its figure.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 44 38
 
    * - Item
-     - Figure (run ``benxi_pcu_route_grid``)
+     - Figure (run ``benxi_pcu_route_repairs``)
      - Cause, and the change that it needs
+   * - Port skew of the scan lockup latches
+     - 52.9 ps from the mean ``core_clk`` arrival at SS against 50 ps, at
+       ``scan_lockup_0`` to ``scan_lockup_3`` (36.1 ps at TT, 31.9 ps at FF)
+     - They stand at the die's west edge behind a clock buffer for slew fed
+       over about 97 um, and a latch is judged on its falling edge. The net
+       of ``clkbuf_4_0_0_core_clk_regs`` needs splitting at or after the
+       tree stage.
+   * - Die area
+     - 9,223.0 um2 per partition and 89,672.6 um2 at the top, against
+       8,860 and 87,000 um2
+     - The repairs after the freeze added 5% of cells, and both floorplans
+       keep the requirements' utilization.
    * - Skew across both levels
-     - ``cfg_clk`` 176.2 ps and ``core_clk`` 115.3 ps at SS against 100 ps
-       (``make targets``); the receive clocks within 36 ps
-     - Five single register-field flops behind the repair's clock buffers
-       for slew are the latest ``cfg_clk`` flops; the top's gated
-       ``core_clk`` branches come up to 115 ps before its latest leaves.
-       Both need the balanced trunk and local trees of the tree stage.
+     - ``cfg_clk`` 140.8 ps at SS against 100 ps (``make targets``);
+       ``core_clk`` 90.5 ps and the receive clocks within 38.5 ps
+     - ``cfg_clk``'s mean stands 34.0 ps after ``core_clk``'s, against
+       9.2 ps at the tree stage. It needs the balanced trunk and local
+       trees of the tree stage.
+   * - Reset synchronizer offset
+     - -119.5 ps against the planned -100 ps at SS (``make targets``)
+     - No stage after the tree sets it again.
    * - Partition timing view
      - Its outputs' delay from ``core_clk`` is about 18 ps longer at FF
        than flat timing gives: the installed model writer builds each
