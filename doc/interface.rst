@@ -284,16 +284,17 @@ Result timing
 Let E be the cycle in which the port reads from its elastic buffers the word
 that holds the byte or event of a result (E1 in the design specification).
 The flag is high in cycle E+7, plus one cycle if the byte is carried over to
-the next compare word, plus one cycle for each cycle that the port holds its
-read. The largest delay is therefore E+9, against a limit of 10 cycles.
+the next compare word, plus one cycle if the word waits for the word after a
+skip column that is not dropped, plus one cycle for each cycle that the port
+holds its read. A word waits when a start pattern can begin in its last four
+bytes. Packets at the minimum gap never hold the read, so the largest delay
+is then E+9, against a limit of 10 cycles.
 
 The word is read 3 to 5 cycles after the ``rx_clkN`` edge at which the last of
 its four lane words was present at the ``phy_`` pins (capture, buffer write,
-two synchronizer stages and the sampling phase), and up to 6 cycles after it
-while the buffers hold one word more than their steady fill, until a skip
-column is dropped. The flag is therefore high at most 15 core cycles after
-that edge, or 16 in that state or when the port passes over a skip column
-that follows the word.
+two synchronizer stages and the sampling phase). The flag is therefore high at
+most 15 core cycles after that edge, or 16 when the port also drops a skip
+column in that window.
 
 The counters change in the cycle after the flag. The fail record enters the
 log's FIFO in the cycle after the flag and is written at the earliest two
@@ -546,13 +547,14 @@ Order where requests meet
    * - Packet start with no expected packet queued
      - The packet fails as unexpected and takes no expected packet. The port
        decides this in cycle E+1, the cycle after it reads the start's word
-       (see Result timing), or later by each cycle that it holds its read
-       then. An expected packet with no other queued ahead of it counts for
-       that decision when its first beat was transferred no later than the
-       ``core_clk`` edge that begins cycle E-3. A first beat transferred by
-       the ``rx_clkN`` edge at which the start's word was at the pins is
-       therefore always in time, and one transferred 4 or more cycles after
-       that edge is in time only when the port holds its read. An expected
+       (see Result timing), or later by each cycle that it holds its read or
+       that the word waits then. An expected packet with no other queued
+       ahead of it counts for that decision when its first beat was
+       transferred no later than the ``core_clk`` edge that begins cycle E-3.
+       A first beat transferred by the ``rx_clkN`` edge at which the start's
+       word was at the pins is therefore always in time, and one transferred
+       4 or more cycles after that edge is in time only when the port holds
+       its read or the word waits. An expected
        packet that misses a start stays queued for the next one.
    * - Packet needs a beat not yet written
      - The packet fails as late. The beat is not awaited. The first beat of a

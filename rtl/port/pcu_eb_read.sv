@@ -29,8 +29,7 @@ module pcu_eb_read #(
 
   // word read in this cycle, in stream order, with the first four bytes of
   // the lookahead entry, and the first three bytes of the entry after it for
-  // a read that drops the lookahead entry as a skip column. A word is passed
-  // when read_word is set, unless the late read_bubble holds it back.
+  // a read that drops the lookahead entry as a skip column
   output logic [127:0] read_data,
   output logic [15:0]  read_ctrl,
   output logic [31:0]  read_look_data,
@@ -39,7 +38,9 @@ module pcu_eb_read #(
   output logic [2:0]   read_past_ctrl,
   output logic         read_past,
   output logic         read_word,
-  output logic         read_bubble,
+  input  logic         read_tail_start,
+  output logic         read_wait,
+  output logic         e1_wait,
 
   // E1 register
   output logic         e1_valid,
@@ -71,7 +72,6 @@ module pcu_eb_read #(
     logic [4:0]          count;
     logic [EB_DEPTH-1:0] slot;
     logic [EB_DEPTH-1:0] slot1;
-    logic [EB_DEPTH-1:0] look;
     logic [4:0]          gray;
     logic [4:0]          gray1;
     logic [4:0]          gray2;
@@ -157,8 +157,6 @@ module pcu_eb_read #(
   logic [3:0]  look_skip_now;
   logic        look_column;
   logic [3:0]  head_align_q;
-  logic [EB_DEPTH-1:0] look_q [4];
-  logic        passing;
   logic [3:0]  flags_ok;
   logic [3:0]  behind;
   logic [3:0]  overflow_now;
@@ -169,14 +167,13 @@ module pcu_eb_read #(
   logic [EB_DEPTH-1:0] slot2_next [3];
   logic [4:0]  jump_count;
   logic        locked_next;
-  logic        plain_pass;
-  logic        plain_passing;
   logic        column_turn;
   logic        take_column;
   logic        pass;
   logic        drop;
-  logic        bubble;
-  logic        passing_next;
+  logic        defer;
+  logic        finish;
+  logic        still_waiting;
   logic        brk_now;
   logic        rejump;
   logic [3:0]  overflow_set;
@@ -267,23 +264,20 @@ module pcu_eb_read #(
 
   // Keep the head's alignment mark from the cycle before, when the entry was
   // the head or the lookahead, so that the lock decision starts from
-  // registers. A jump or a pass-by leaves it unknown for one cycle. Here and
-  // below, a lane that takes a skip column passes by or stays, and the late
-  // column mark picks that last.
+  // registers. A jump or a pass-by leaves it unknown for one cycle.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       flags_ok <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        flags_ok[lane] <= take_column ? !(&fill_high)
-                                      : (plain_move[lane] == STAY) || (plain_move[lane] == ADVANCE);
+        flags_ok[lane] <= (lane_move[lane] == STAY) || (lane_move[lane] == ADVANCE);
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (!take_column && plain_move[lane] == ADVANCE) begin
+      if (lane_move[lane] == ADVANCE) begin
         head_align_q[lane] <= look_align_now[lane];
       end else begin
         head_align_q[lane] <= head_align_now[lane];
@@ -319,7 +313,7 @@ module pcu_eb_read #(
       stepped <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        stepped[lane] <= !take_column && plain_move[lane] == ADVANCE;
+        stepped[lane] <= (lane_move[lane] == ADVANCE);
       end
     end
   end
@@ -346,15 +340,11 @@ module pcu_eb_read #(
       fill_high <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        if (take_column) begin
-          fill_high[lane] <= !(&fill_high) && more_avail[lane];
-        end else begin
-          case (plain_move[lane])
-            STAY:    fill_high[lane] <= more_avail[lane];
-            ADVANCE: fill_high[lane] <= third_avail[lane];
-            default: fill_high[lane] <= 1'b0;
-          endcase
-        end
+        case (lane_move[lane])
+          STAY:    fill_high[lane] <= more_avail[lane];
+          ADVANCE: fill_high[lane] <= third_avail[lane];
+          default: fill_high[lane] <= 1'b0;
+        endcase
       end
     end
   end
@@ -372,9 +362,10 @@ module pcu_eb_read #(
     end
     jump_count    = sync_count;
     locked_next   = locked;
-    plain_pass    = 1'b0;
-    plain_passing = 1'b0;
+    pass          = 1'b0;
     column_turn   = 1'b0;
+    finish        = 1'b0;
+    still_waiting = 1'b0;
     rejump        = 1'b0;
     overflow_set  = '0;
     if (!run) begin
@@ -408,7 +399,7 @@ module pcu_eb_read #(
       end else begin
         locked_next = 1'b1;
         if (!hold && (&look_avail)) begin
-          plain_pass = 1'b1;
+          pass = 1'b1;
           for (int lane = 0; lane < 4; lane++) begin
             plain_move[lane] = ADVANCE;
           end
@@ -427,19 +418,16 @@ module pcu_eb_read #(
           end
         end
       end
-    end else if (passing) begin
-      // Read the word held back by a bubble and pass the column behind it.
-      // The lookahead entry is then the one after the column.
-      plain_passing = 1'b1;
-      if (!hold && (&more_avail)) begin
-        plain_pass    = 1'b1;
-        plain_passing = 1'b0;
-        for (int lane = 0; lane < 4; lane++) begin
-          plain_move[lane] = PASS_BY;
-        end
+    end else if (e1_wait) begin
+      // Finish the search of the waiting word with the head, the word after
+      // its skip column, which is read in the next cycle
+      if (!hold && (&head_avail)) begin
+        finish = 1'b1;
+      end else begin
+        still_waiting = 1'b1;
       end
     end else if (!hold && (&look_avail)) begin
-      plain_pass  = 1'b1;
+      pass        = 1'b1;
       column_turn = 1'b1;
       for (int lane = 0; lane < 4; lane++) begin
         plain_move[lane] = ADVANCE;
@@ -447,26 +435,22 @@ module pcu_eb_read #(
     end
   end
 
-  // Take a skip column behind the word together with it, so that the start
-  // search sees the entry after the column. The column is dropped in the
-  // same cycle, which is what brings the fill back down, when every lane
-  // shows one word more than a read needs, the one word of drift that the
-  // depth allows at the full skew. Otherwise it costs a bubble ahead of the
-  // word, which leaves the fill as it was.
-  assign take_column  = column_turn && look_column;
-  assign drop         = take_column && (&fill_high);
-  assign bubble       = take_column && !(&fill_high);
-  assign pass         = take_column ? (&fill_high) : plain_pass;
-  assign passing_next = plain_passing || bubble;
+  // Pass over a skip column behind the word in the same read. When every
+  // lane shows one word more than a read needs, the one word of drift that
+  // the depth allows at the full skew, the column counts as dropped and the
+  // search reads past it. Otherwise the word after the column may not be
+  // written yet, so a word that can start a pattern in its last four bytes
+  // waits one cycle in E1 for it. The read itself never stops, because at
+  // the full skew the leading lane would overwrite a word not yet read.
+  assign take_column = column_turn && look_column;
+  assign drop        = take_column && (&fill_high);
+  assign defer       = take_column && !(&fill_high) && read_tail_start;
+  assign read_wait   = defer || still_waiting;
 
   // Apply the lookahead's mark to the moves
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (take_column) begin
-        lane_move[lane] = (&fill_high) ? PASS_BY : STAY;
-      end else begin
-        lane_move[lane] = plain_move[lane];
-      end
+      lane_move[lane] = take_column ? PASS_BY : plain_move[lane];
     end
   end
 
@@ -484,7 +468,6 @@ module pcu_eb_read #(
         next.count = step(now.count, 5'd1);
         next.slot  = now.slot1;
         next.slot1 = rotate(now.slot1);
-        next.look  = rotate(now.slot1);
         next.gray  = now.gray1;
         next.gray1 = now.gray2;
         next.gray2 = now.gray3;
@@ -494,7 +477,6 @@ module pcu_eb_read #(
         next.count = step(now.count, 5'd2);
         next.slot  = rotate(now.slot1);
         next.slot1 = rotate(rotate(now.slot1));
-        next.look  = rotate(rotate(now.slot1));
         next.gray  = now.gray2;
         next.gray1 = now.gray3;
         next.gray2 = gray_of(step(now.count, 5'd4));
@@ -504,7 +486,6 @@ module pcu_eb_read #(
         next.count = jump;
         next.slot  = slot_of(jump);
         next.slot1 = slot_of(step(jump, 5'd1));
-        next.look  = slot_of(step(jump, 5'd1));
         next.gray  = gray_of(jump);
         next.gray1 = gray_of(step(jump, 5'd1));
         next.gray2 = gray_of(step(jump, 5'd2));
@@ -525,32 +506,22 @@ module pcu_eb_read #(
   endfunction
 
   // Work out the pointers after the move both ways and pick with the late
-  // mark last. A bubble points the lookahead read at the entry after the
-  // column, from a register and not through a mux after the read.
+  // mark last
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       pointer_t now;
-      pointer_t plain;
-      pointer_t column;
       now.count = rp_count[lane];
       now.slot  = rp_slot[lane];
       now.slot1 = rp1_slot[lane];
-      now.look  = look_q[lane];
       now.gray  = rp_gray[lane];
       now.gray1 = rp1_gray[lane];
       now.gray2 = rp2_gray[lane];
       now.gray3 = rp3_gray[lane];
-      plain = moved(now, plain_move[lane], jump_count);
-      if (&fill_high) begin
-        column = moved(now, PASS_BY, jump_count);
-      end else begin
-        column = now;
-        column.look = rotate(now.slot1);
-      end
-      pointer_next[lane] = take_column ? column : plain;
+      pointer_next[lane] = take_column ? moved(now, PASS_BY, jump_count)
+                                       : moved(now, plain_move[lane], jump_count);
     end
     for (int lane = 0; lane < 3; lane++) begin
-      slot2_next[lane] = take_column ? moved_slot2(rp2_slot[lane], (&fill_high) ? PASS_BY : STAY, jump_count)
+      slot2_next[lane] = take_column ? moved_slot2(rp2_slot[lane], PASS_BY, jump_count)
                                      : moved_slot2(rp2_slot[lane], plain_move[lane], jump_count);
     end
   end
@@ -563,7 +534,6 @@ module pcu_eb_read #(
       rp_count[lane] <= pointer_next[lane].count;
       rp_slot[lane]  <= pointer_next[lane].slot;
       rp1_slot[lane] <= pointer_next[lane].slot1;
-      look_q[lane]   <= pointer_next[lane].look;
       rp_gray[lane]  <= pointer_next[lane].gray;
       rp1_gray[lane] <= pointer_next[lane].gray1;
       rp2_gray[lane] <= pointer_next[lane].gray2;
@@ -574,12 +544,12 @@ module pcu_eb_read #(
     end
   end
 
-  // Mark a word held back by a bubble until it is read
+  // Mark a word that waits in E1 for the end of its start search
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      passing <= 1'b0;
+      e1_wait <= 1'b0;
     end else begin
-      passing <= passing_next;
+      e1_wait <= read_wait;
     end
   end
 
@@ -637,9 +607,8 @@ module pcu_eb_read #(
     end
   end
 
-  assign read_past   = drop;
-  assign read_word   = plain_pass;
-  assign read_bubble = bubble;
+  assign read_past = drop;
+  assign read_word = pass || finish;
 
   // Load the E1 register
   always_ff @(posedge core_clk) begin
@@ -647,13 +616,14 @@ module pcu_eb_read #(
       e1_valid <= 1'b0;
       e1_brk   <= 1'b0;
     end else if (!hold) begin
-      e1_valid <= pass;
+      e1_valid <= (pass && !defer) || finish;
       e1_brk   <= brk_now || brk_pending;
     end
   end
 
+  // Keep a waiting word, whose last bytes the search still reads
   always_ff @(posedge core_clk) begin
-    if (!hold) begin
+    if (!hold && !e1_wait) begin
       e1_data <= read_data;
       for (int stream_byte = 0; stream_byte < 16; stream_byte++) begin
         // Mark fill symbols here, where the word has time to spare
@@ -692,7 +662,7 @@ module pcu_eb_read #(
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       head_slot[EB_DEPTH*lane +: EB_DEPTH] = rp_slot[lane];
-      look_slot[EB_DEPTH*lane +: EB_DEPTH] = look_q[lane];
+      look_slot[EB_DEPTH*lane +: EB_DEPTH] = rp1_slot[lane];
     end
     for (int lane = 0; lane < 3; lane++) begin
       look2_slot[EB_DEPTH*lane +: EB_DEPTH] = rp2_slot[lane];

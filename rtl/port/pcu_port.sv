@@ -105,7 +105,9 @@ module pcu_port #(
   logic [2:0]   read_past_ctrl;
   logic         read_past;
   logic         read_word;
-  logic         read_bubble;
+  logic         read_tail_start;
+  logic         read_wait;
+  logic         e1_wait;
 
   logic         hit_direct;
   logic         hit_split;
@@ -288,7 +290,9 @@ module pcu_port #(
     .read_past_ctrl    (read_past_ctrl),
     .read_past         (read_past),
     .read_word         (read_word),
-    .read_bubble       (read_bubble),
+    .read_tail_start   (read_tail_start),
+    .read_wait         (read_wait),
+    .e1_wait           (e1_wait),
     .e1_valid          (e1_valid),
     .e1_brk            (e1_brk),
     .e1_data           (e1_data),
@@ -319,7 +323,9 @@ module pcu_port #(
     .read_past_ctrl    (read_past_ctrl),
     .read_past         (read_past),
     .read_word         (read_word),
-    .read_bubble       (read_bubble),
+    .read_tail_start   (read_tail_start),
+    .read_wait         (read_wait),
+    .e1_wait           (e1_wait),
     .e1_valid          (e1_valid),
     .e1_brk            (e1_brk),
     .e1_data           (e1_data),

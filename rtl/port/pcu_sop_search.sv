@@ -15,7 +15,8 @@ module pcu_sop_search (
 
   // word being read in E1, with the first bytes of its lookahead entry, or
   // of the entry after that when the read drops the lookahead as a skip
-  // column (read_past)
+  // column (read_past). While e1_wait is set, E1 holds a word read with a
+  // skip column behind it, and the head is the word after that column.
   input  logic [127:0] read_data,
   input  logic [15:0]  read_ctrl,
   input  logic [31:0]  read_look_data,
@@ -24,7 +25,9 @@ module pcu_sop_search (
   input  logic [2:0]   read_past_ctrl,
   input  logic         read_past,
   input  logic         read_word,
-  input  logic         read_bubble,
+  output logic         read_tail_start,
+  input  logic         read_wait,
+  input  logic         e1_wait,
 
   // E1 register
   input  logic         e1_valid,
@@ -91,7 +94,8 @@ module pcu_sop_search (
   logic [15:0]  past_layout [8];
   logic [15:0]  read_layout [8];
   logic [15:0]  e1_layout [8];
-  logic         e1_bubble;
+  logic         e1_hidden;
+  logic [3:0]   e1_tail_ctrl;
   logic [15:0]  match;
   logic [15:0]  first_hit;
   logic [15:0]  pre;
@@ -104,8 +108,14 @@ module pcu_sop_search (
   logic [4:0]   run_tail;
   logic [4:0]   before_hit;
 
-  assign window_data = {read_look_data, read_data};
-  assign window_ctrl = {read_look_ctrl, read_ctrl};
+  // Take the last bytes of a waiting word from E1, with the first bytes of
+  // the word after its skip column
+  assign window_data[95:0]   = read_data[95:0];
+  assign window_ctrl[11:0]   = read_ctrl[11:0];
+  assign window_data[159:96] = e1_wait ? {read_data[31:0], e1_data[127:96]}
+                                       : {read_look_data, read_data[127:96]};
+  assign window_ctrl[19:12]  = e1_wait ? {read_ctrl[3:0], e1_tail_ctrl}
+                                       : {read_look_ctrl, read_ctrl[15:12]};
 
   // Test one byte against one pattern byte
   function automatic logic fits_byte(input logic flag, input logic [7:0] data,
@@ -215,22 +225,44 @@ module pcu_sop_search (
     end
   end
 
+  // Mark a word whose last four bytes can begin a pattern, which must wait
+  // for the word after a skip column that is not dropped
+  always_comb begin
+    read_tail_start = 1'b0;
+    for (int offset = 12; offset < 16; offset++) begin
+      read_tail_start = read_tail_start || ((|config_sop0_mask) && look_fits[0][0][offset])
+                                        || ((|config_sop1_mask) && look_fits[1][0][offset]);
+    end
+  end
+
   // Keep the layouts beside the E1 register, and join both patterns' layouts
   // there, which the read cycle has no time for. They are cleared for a
-  // cycle without a word, and a bubble, which is known late, is kept in a
-  // register of its own, so that the match needs no E1 valid bit, whose
-  // fan-out would slow the lowest-offset pick.
+  // cycle without a word. A waiting word keeps its first twelve and takes
+  // its last four when the search finishes. Its wait, which is known late,
+  // is kept in a register of its own, so that the match needs no E1 valid
+  // bit, whose fan-out would slow the lowest-offset pick.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       for (int layout = 0; layout < 8; layout++) begin
         e1_layout[layout] <= '0;
       end
-      e1_bubble <= 1'b0;
-    end else if (!hold) begin
-      for (int layout = 0; layout < 8; layout++) begin
-        e1_layout[layout] <= read_layout[layout] & {16{read_word}};
+      e1_hidden <= 1'b0;
+    end else begin
+      e1_hidden <= read_wait;
+      if (!hold) begin
+        for (int layout = 0; layout < 8; layout++) begin
+          e1_layout[layout][15:12] <= read_layout[layout][15:12] & {4{read_word}};
+          if (!e1_wait) begin
+            e1_layout[layout][11:0] <= read_layout[layout][11:0] & {12{read_word}};
+          end
+        end
       end
-      e1_bubble <= read_bubble;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!hold && !e1_wait) begin
+      e1_tail_ctrl <= read_ctrl[15:12];
     end
   end
 
@@ -239,7 +271,7 @@ module pcu_sop_search (
     for (int layout = 0; layout < 8; layout++) begin
       match = match | e1_layout[layout];
     end
-    match = match & {16{!e1_bubble}};
+    match = match & {16{!e1_hidden}};
   end
 
   // Keep the lowest offset
