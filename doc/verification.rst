@@ -42,13 +42,14 @@ watchdog is the sum of theirs. The top's list joins ``reset_core``,
 sends no packet and so does not exercise the partition. Both lists join
 ``sop_fill`` and ``sop_layouts``, and ``packet_ends`` and ``lost_holds``.
 Every other run is in both lists on its own. ``tb/run_bench.sh`` runs each
-of the sixteen alone, and you can pass it a joined name too.
+of the sixteen alone, and also ``start_burst`` and ``idle_skew``, which are
+not yet in the sign-off lists. You can pass it a joined name too.
 
 A run passes when its last line is ``BENCH PASS``. Each failed check prints a
 line that starts with ``BENCH FAIL``, and the run then ends with
 ``BENCH FAIL`` and the error count. Every run has a watchdog of 25,000 core
 cycles (30,000 for ``workload`` and ``fail_log``, 40,000 for
-``start_late``).
+``start_late`` and ``idle_skew``).
 
 The bench needs a timescale of ``1ns/1fs``, because a receive clock 300 ppm
 off ``core_clk`` differs from it by 0.3 ps. The clock gate wrapper
@@ -522,6 +523,35 @@ Test plan
        packet. Otherwise the queue locks and the good packet is never
        written.
      - Packets, Comparison and results, Result timing
+   * - ``start_burst``
+     - ``SOP0`` the single control symbol 0xFB. Every expected packet is
+       queued before the stream, so each start finds its packet about 20
+       places ahead. Port 0 alone at the ``core_clk`` rate, 24 times five
+       packets of 2, 4, 4, 4 and 1 to 64 bytes that start at bytes 0, 2, 6,
+       10 and 14 of five consecutive words, each followed by 16 idles. Then
+       the same on every port, with ``rx_clk`` at +300, -300, +150 and -150
+       ppm and three words of skew on ports 1 to 3. Last, 600 packets of 1 to
+       4 bytes on every port at the minimum gap of mixed fill.
+     - Every packet takes its own expected packet and passes, with no failure
+       as unexpected, within the flag bound. Counters, logs, no overflow and
+       the lock kept. The tracker's assertion ``late_start_check`` holds, so
+       no start in S2 reads its first beat without an entry of the port's
+       start queue found in S1.
+     - Packets, Order where requests meet, Result timing
+   * - ``idle_skew``
+     - Every port locked, then 30,000 words of idle with a skip column after
+       every 5 to 16 of them and no alignment word. Port 0 has ``rx_clk``
+       300 ppm fast (0.9997 ns) with lanes 1 to 3 six words behind lane 0,
+       port 1 the same clock with lane 2 six words ahead of the others, port
+       2 150 ppm fast (0.99985 ns) with lane 0 six words behind, and port 3
+       the same clock with lanes 0 to 3 five, eight, five and two words late.
+       Then one packet on every port.
+     - ``STATUS``, read every 500 cycles, shows no overflow and the port
+       locked. The packet after the idle stretch passes. An overwrite can
+       need one phase of ``rx_clk`` against ``core_clk``, which turns once
+       in 3,333 words at 300 ppm and in 6,667 at 150 ppm, so the stretch
+       spans several turns.
+     - DR-1, Receive data
 
 DR-6, DR-12 and DR-14 concern the floorplan, hold buffers and cell count, and
 are covered by flow runs, not by the bench. The RTL's own assertions, which

@@ -55,6 +55,7 @@ package pcu_test_pkg;
           "workload": total += 30000;
           "fail_log": total += 30000;
           "start_late": total += 40000;
+          "idle_skew": total += 40000;
           default: total += 25000;
         endcase
       end
@@ -91,6 +92,8 @@ package pcu_test_pkg;
         "start_late": start_late();
         "axil_reset": axil_reset();
         "lost_holds": lost_holds();
+        "start_burst": start_burst();
+        "idle_skew": idle_skew();
         default: bench_error($sformatf("unknown run %s", name));
       endcase
     endtask
@@ -1657,6 +1660,196 @@ package pcu_test_pkg;
       end
       env.finish_checks();
     endtask
+
+    // Starts in consecutive words with SOP0 the single control symbol 0xFB.
+    // Five packets of 2, 4, 4, 4 and 1 to 64 bytes start at bytes 0, 2, 6,
+    // 10 and 14 of five words, each followed by 16 idles, then packets of 1
+    // to 4 bytes at the minimum gap. The expected packets are queued before
+    // the stream, so each start finds its packet about 20 places ahead.
+    task start_burst();
+      real ppm [4] = '{300.0, -300.0, 150.0, -150.0};
+      expected_packet packets [4][$];
+
+      note("start_burst: port 0 alone at the core_clk rate, five starts in five words");
+      for (int port = 0; port < 4; port++) begin
+        env.set_ppm(port, 0.0);
+        foreach (env.rx[port].skew[lane]) env.rx[port].skew[lane] = 0;
+        single_symbol_pattern(port);
+      end
+      env.reset_all();
+      env.bring_up(4'h1);
+      queue_bursts(0, 24, 0, packets[0]);
+      env.drain(4000);
+      env.check_status(0, 4'h0, 1'b1);
+
+      // Relock port 0 at +300 ppm and bring up the others
+      note("start_burst: every port, rx_clk at +300, -300, +150 and -150 ppm");
+      env.enable(0, 1'b0);
+      env.models[0].unlock();
+      for (int port = 0; port < 4; port++) begin
+        env.set_ppm(port, ppm[port]);
+        env.rx[port].column_interval = 1500;
+        if (port > 0) begin
+          set_skew(port, 3);
+          env.configure(port);
+        end
+        env.enable(port, 1'b1);
+      end
+      env.cycles(30);
+      for (int port = 0; port < 4; port++) env.lock(port);
+      env.cycles(60);
+      for (int port = 0; port < 4; port++) env.check_status(port, 4'h0, 1'b1);
+      for (int port = 0; port < 4; port++) queue_bursts(port, 24, 0, packets[port]);
+      env.drain(4000);
+
+      note("start_burst: packets of 1 to 4 bytes at the minimum gap on every port");
+      for (int port = 0; port < 4; port++) queue_bursts(port, 0, 600, packets[port]);
+      env.drain(6000);
+      env.finish_checks();
+      for (int port = 0; port < 4; port++) env.check_status(port, 4'h0, 1'b1);
+
+      // Every packet was sent to pass, so a failure in the model is the stimulus's
+      for (int port = 0; port < 4; port++) begin
+        foreach (packets[port][i]) begin
+          if (packets[port][i].result == null || !packets[port][i].result.pass) begin
+            bench_error($sformatf("start_burst: port %0d packet of serial %0d not a pass in the model",
+                                  port, packets[port][i].serial));
+            break;
+          end
+        end
+        note($sformatf("start_burst: port %0d, %0d packets", port, packets[port].size()));
+      end
+    endtask
+
+    // SOP0 the control symbol 0xFB alone, SOP1 off
+    function void single_symbol_pattern(int port);
+      env.models[port].settings.sop_value[0] = 32'h0000_00FB;
+      env.models[port].settings.sop_mask[0] = 32'h0000_00FF;
+      env.models[port].settings.sop_flags[0] = 4'b0001;
+      env.models[port].settings.sop_flag_mask[0] = 4'b0001;
+      env.disable_pattern(port, 1);
+    endfunction
+
+    // Queue every expected packet first, then hold the stream until the
+    // start FIFO is full, so that no start waits for its packet
+    task queue_bursts(int port, int bursts, int singles, ref expected_packet packets [$]);
+      int lengths [5] = '{2, 4, 4, 4, 0};
+      expected_packet packet;
+      packet_options options;
+      rx_job jobs [$];
+      rx_job job;
+      int gate;
+      int accepted;
+
+      gate = new_gate();
+      job = new(JOB_GATE);
+      job.gate = gate;
+      env.rx[port].jobs.push_back(job);
+      accepted = env.axis[port].accepted;
+
+      // Bursts of five, each opening at byte 0 of a word
+      for (int burst = 0; burst < bursts; burst++) begin
+        job = env.offset_job(0);
+        job.idle_only = 1'b1;
+        jobs.push_back(job);
+        for (int link = 0; link < 5; link++) begin
+          packet = env.new_expected(port, 0, link < 4 ? lengths[link] : $urandom_range(64, 1), 10);
+          env.axis[port].push_packet(packet);
+          packets.push_back(packet);
+          options = new();
+          job = env.packet_job(port, 0, packet, options);
+          job.ready_beats = 0;
+          jobs.push_back(job);
+          jobs.push_back(env.idle_job(16));
+        end
+      end
+
+      // Packets of 1 to 4 bytes, with mixed fill after the first idle
+      for (int single = 0; single < singles; single++) begin
+        packet = env.new_expected(port, 0, $urandom_range(4, 1), 10);
+        env.axis[port].push_packet(packet);
+        packets.push_back(packet);
+        options = new();
+        job = env.packet_job(port, 0, packet, options);
+        job.ready_beats = 0;
+        jobs.push_back(job);
+        jobs.push_back(env.fill_job(16));
+      end
+      foreach (jobs[i]) env.rx[port].jobs.push_back(jobs[i]);
+
+      // 16 starts in the top's FIFO and 4 taken ahead by the port
+      for (int waited = 0; waited < 400 && env.axis[port].accepted - accepted < 20 &&
+           env.axis[port].busy(); waited++) begin
+        env.cycles(1);
+      end
+      env.cycles(20);
+      gates[gate] = 1'b1;
+    endtask
+
+    // An idle link with a skip column every 5 to 16 words and no alignment
+    // word after the lock, at the tolerated skew of 6 words. Each port runs
+    // one case: rx_clk 300 ppm fast with lanes 1 to 3 six words behind lane
+    // 0, or with lane 2 six words ahead; 150 ppm fast with lane 0 six words
+    // behind, or with lanes 0 to 3 five, eight, five and two words late.
+    task idle_skew();
+      realtime periods [4] = '{0.9997, 0.9997, 0.99985, 0.99985};
+      int skews [4][4] = '{'{0, 6, 6, 6}, '{6, 6, 0, 6}, '{6, 0, 0, 0}, '{5, 8, 5, 2}};
+      bit [31:0] value;
+      bit [3:0] failed;
+      int cycle;
+
+      note("idle_skew: idle words and skip columns at 6 words of skew, rx_clk 300 and 150 ppm fast");
+      for (int port = 0; port < 4; port++) begin
+        env.rx[port].period = periods[port] * core_period;
+        env.rx[port].skew = skews[port];
+        env.pick_pattern(port, 0, port);
+        env.disable_pattern(port, 1);
+      end
+      env.reset_all();
+      env.bring_up(4'hF);
+      for (int port = 0; port < 4; port++) idle_columns(port, 30000);
+
+      // Poll STATUS while the buffers drift
+      failed = '0;
+      cycle = 0;
+      while (cycle < 30000) begin
+        env.cycles(500);
+        cycle += 500;
+        for (int port = 0; port < 4; port++) begin
+          env.axil.read(port_address(port, STATUS), value);
+          if (!failed[port] && (value[3:0] != 0 || !value[4])) begin
+            failed[port] = 1'b1;
+            bench_error($sformatf("idle_skew: port %0d STATUS %h about %0d cycles into the idle stretch, expected locked with no overflow",
+                                  port, value, cycle));
+          end
+        end
+        if (cycle % 3000 == 0) note($sformatf("idle_skew: %0d cycles idle, %0d ports failed", cycle, $countones(failed)));
+      end
+
+      // A packet after the idle stretch must still compare
+      note("idle_skew: one packet on every port after the idle stretch");
+      for (int port = 0; port < 4; port++) begin
+        void'(send_good(port, 0, $urandom_range(80, 16)));
+        idle_columns(port, 64);
+      end
+      env.finish_checks();
+      for (int port = 0; port < 4; port++) env.check_status(port, 4'h0, 1'b1);
+    endtask
+
+    // Idle words with a skip column after every 5 to 16 of them
+    function void idle_columns(int port, int words);
+      rx_job job;
+      int count;
+      int sent;
+      sent = 0;
+      while (sent < words) begin
+        count = $urandom_range(16, 5);
+        env.rx[port].jobs.push_back(env.idle_job(16 * count));
+        job = new(JOB_SKIP);
+        env.rx[port].jobs.push_back(job);
+        sent += count + 1;
+      end
+    endfunction
 
     // Short core_rst_n pulses, seen low by 4, 5, 6 and 16 core_clk edges,
     // each with the first beat of the next expected packet offered on every
