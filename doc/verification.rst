@@ -49,7 +49,7 @@ A run passes when its last line is ``BENCH PASS``. Each failed check prints a
 line that starts with ``BENCH FAIL``, and the run then ends with
 ``BENCH FAIL`` and the error count. Every run has a watchdog of 25,000 core
 cycles (30,000 for ``workload`` and ``fail_log``, 40,000 for
-``start_late`` and ``idle_skew``).
+``start_late``, 80,000 for ``idle_skew``).
 
 The bench needs a timescale of ``1ns/1fs``, because a receive clock 300 ppm
 off ``core_clk`` differs from it by 0.3 ps. The clock gate wrapper
@@ -530,7 +530,7 @@ Test plan
        packets of 2, 4, 4, 4 and 1 to 64 bytes that start at bytes 0, 2, 6,
        10 and 14 of five consecutive words, each followed by 16 idles. Then
        the same on every port, with ``rx_clk`` at +300, -300, +150 and -150
-       ppm and three words of skew on ports 1 to 3. Last, 600 packets of 1 to
+       ppm and three words of skew on ports 1 to 3. Last, 1,500 packets of 1 to
        4 bytes on every port at the minimum gap of mixed fill.
      - Every packet takes its own expected packet and passes, with no failure
        as unexpected, within the flag bound. Counters, logs, no overflow and
@@ -539,7 +539,7 @@ Test plan
        start queue found in S1.
      - Packets, Order where requests meet, Result timing
    * - ``idle_skew``
-     - Every port locked, then 30,000 words of idle with a skip column after
+     - Every port locked, then 60,000 words of idle with a skip column after
        every 5 to 16 of them and no alignment word. Port 0 has ``rx_clk``
        300 ppm fast (0.9997 ns) with lanes 1 to 3 six words behind lane 0,
        port 1 the same clock with lane 2 six words ahead of the others, port

@@ -55,7 +55,7 @@ package pcu_test_pkg;
           "workload": total += 30000;
           "fail_log": total += 30000;
           "start_late": total += 40000;
-          "idle_skew": total += 40000;
+          "idle_skew": total += 80000;
           default: total += 25000;
         endcase
       end
@@ -1703,7 +1703,7 @@ package pcu_test_pkg;
       env.drain(4000);
 
       note("start_burst: packets of 1 to 4 bytes at the minimum gap on every port");
-      for (int port = 0; port < 4; port++) queue_bursts(port, 0, 600, packets[port]);
+      for (int port = 0; port < 4; port++) queue_bursts(port, 0, 1500, packets[port]);
       env.drain(6000);
       env.finish_checks();
       for (int port = 0; port < 4; port++) env.check_status(port, 4'h0, 1'b1);
@@ -1807,12 +1807,12 @@ package pcu_test_pkg;
       end
       env.reset_all();
       env.bring_up(4'hF);
-      for (int port = 0; port < 4; port++) idle_columns(port, 30000);
+      for (int port = 0; port < 4; port++) idle_columns(port, 60000);
 
       // Poll STATUS while the buffers drift
       failed = '0;
       cycle = 0;
-      while (cycle < 30000) begin
+      while (cycle < 60000) begin
         env.cycles(500);
         cycle += 500;
         for (int port = 0; port < 4; port++) begin
@@ -1823,7 +1823,7 @@ package pcu_test_pkg;
                                   port, value, cycle));
           end
         end
-        if (cycle % 3000 == 0) note($sformatf("idle_skew: %0d cycles idle, %0d ports failed", cycle, $countones(failed)));
+        if (cycle % 5000 == 0) note($sformatf("idle_skew: %0d cycles idle, %0d ports failed", cycle, $countones(failed)));
       end
 
       // A packet after the idle stretch must still compare
