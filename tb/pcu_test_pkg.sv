@@ -1826,6 +1826,13 @@ package pcu_test_pkg;
         if (cycle % 5000 == 0) note($sformatf("idle_skew: %0d cycles idle, %0d ports failed", cycle, $countones(failed)));
       end
 
+      // Report the columns dropped
+      for (int port = 0; port < 4; port++) begin
+        env.axil.read(port_address(port, SKIP_DROPS), value);
+        note($sformatf("idle_skew: port %0d dropped %0d of %0d skip columns", port, value,
+                       env.rx[port].columns_sent));
+      end
+
       // A packet after the idle stretch must still compare
       note("idle_skew: one packet on every port after the idle stretch");
       for (int port = 0; port < 4; port++) begin
