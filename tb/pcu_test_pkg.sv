@@ -1708,7 +1708,7 @@ package pcu_test_pkg;
       env.finish_checks();
       for (int port = 0; port < 4; port++) env.check_status(port, 4'h0, 1'b1);
 
-      // Every packet was sent to pass, so a failure in the model is the stimulus's
+      // Check the stimulus: the model passes every packet
       for (int port = 0; port < 4; port++) begin
         foreach (packets[port][i]) begin
           if (packets[port][i].result == null || !packets[port][i].result.pass) begin
@@ -1747,7 +1747,7 @@ package pcu_test_pkg;
       env.rx[port].jobs.push_back(job);
       accepted = env.axis[port].accepted;
 
-      // Bursts of five, each opening at byte 0 of a word
+      // Send bursts of five, each from byte 0 of a word
       for (int burst = 0; burst < bursts; burst++) begin
         job = env.offset_job(0);
         job.idle_only = 1'b1;
@@ -1764,7 +1764,7 @@ package pcu_test_pkg;
         end
       end
 
-      // Packets of 1 to 4 bytes, with mixed fill after the first idle
+      // Send packets of 1 to 4 bytes, mixed fill after the first idle
       for (int single = 0; single < singles; single++) begin
         packet = env.new_expected(port, 0, $urandom_range(4, 1), 10);
         env.axis[port].push_packet(packet);
@@ -1777,7 +1777,7 @@ package pcu_test_pkg;
       end
       foreach (jobs[i]) env.rx[port].jobs.push_back(jobs[i]);
 
-      // 16 starts in the top's FIFO and 4 taken ahead by the port
+      // Wait for 16 starts in the top's FIFO and 4 taken ahead by the port
       for (int waited = 0; waited < 400 && env.axis[port].accepted - accepted < 20 &&
            env.axis[port].busy(); waited++) begin
         env.cycles(1);
@@ -1833,7 +1833,7 @@ package pcu_test_pkg;
                        env.rx[port].columns_sent));
       end
 
-      // A packet after the idle stretch must still compare
+      // Send a packet after the idle stretch
       note("idle_skew: one packet on every port after the idle stretch");
       for (int port = 0; port < 4; port++) begin
         void'(send_good(port, 0, $urandom_range(80, 16)));
