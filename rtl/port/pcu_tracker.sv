@@ -240,9 +240,9 @@ module pcu_tracker (
       xq_start_ready <= 1'b0;
     end else begin
       start_count <= start_count - 3'(queue_pops) + 3'(start_push);
-      // Ready assumes a transfer in this cycle, so the start that it lets
-      // through two cycles later always finds room.
-      xq_start_ready <= (start_count + 3'(start_push) + 3'(xq_start_ready)) <= 3'(START_DEPTH - 1);
+      // Ready counts this cycle's pops and assumes a transfer in this cycle,
+      // so a start in every word keeps two starts queued and none overfills.
+      xq_start_ready <= (start_count - 3'(queue_pops) + 3'(start_push) + 3'(xq_start_ready)) <= 3'(START_DEPTH - 1);
     end
   end
 
@@ -270,9 +270,9 @@ module pcu_tracker (
   assign queue_entry0 = start_entry[0];
   assign queue_entry1 = start_entry[1];
 
-  // Predict the start of a hit in S1 from the hit now in S2
-  assign predict_ptr = s2_word_hit ? start_entry[1] : start_entry[0];
-  assign predict_ok  = start_count > {2'd0, s2_word_hit};
+  // Predict the start of a hit in S1, past the one that the hit in S2 takes
+  assign predict_ptr = (s2_word_hit && queue_count != 3'd0) ? start_entry[1] : start_entry[0];
+  assign predict_ok  = start_count > {2'd0, s2_word_hit && queue_count != 3'd0};
 
   // Choose this cycle's read: a first beat from S2, then one from S1, then
   // the next beat of the packet being read
