@@ -435,16 +435,18 @@ module pcu_eb_read #(
     end
   end
 
-  // Pass over a skip column behind the word in the same read. When every
+  // Pass over a skip column behind the word in the same read when every
   // lane shows one word more than a read needs, the one word of drift that
-  // the depth allows at the full skew, the column counts as dropped and the
-  // search reads past it. Otherwise the word after the column may not be
-  // written yet, so a word that can start a pattern in its last four bytes
-  // waits one cycle in E1 for it. The read itself never stops, because at
-  // the full skew the leading lane would overwrite a word not yet read.
-  assign take_column = column_turn && look_column;
+  // the depth allows at the full skew. The column then counts as dropped and
+  // the search reads past it. Below that fill a column is read as a word of
+  // its own, unless the word before it can start a pattern in its last four
+  // bytes: that word takes the column with it and waits one cycle in E1 for
+  // the word after the column, which may not be written yet. The wait stands
+  // in for the column's own read, so the fill moves as if the column had
+  // been read, and the leading lane at the full skew keeps its spare entry.
+  assign take_column = column_turn && look_column && ((&fill_high) || read_tail_start);
   assign drop        = take_column && (&fill_high);
-  assign defer       = take_column && !(&fill_high) && read_tail_start;
+  assign defer       = take_column && !(&fill_high);
   assign read_wait   = defer || still_waiting;
 
   // Apply the lookahead's mark to the moves
