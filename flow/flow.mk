@@ -237,7 +237,8 @@ script_5_5_power = benxi_pcu/power_eco.tcl
 script_5_6_timing = benxi_pcu/route_timing.tcl benxi_pcu/route_timing_apply.tcl
 script_5_7_hold = benxi_pcu/route_hold.tcl benxi_pcu/route_hold_apply.tcl benxi_pcu/offset_report.tcl
 script_5_8_finish = benxi_pcu/route_finish.tcl
-script_5_9_eco = benxi_pcu/route_eco.tcl benxi_pcu/route_eco_apply.tcl benxi_pcu/channel_m6.tcl
+script_5_9_eco = benxi_pcu/route_eco.tcl benxi_pcu/route_eco_apply.tcl benxi_pcu/channel_m6.tcl \
+  benxi_pcu/lockup_rehang.tcl common/lockup_clock.tcl benxi_pcu/offset_report.tcl
 script_6_final = common/final.tcl $(1)/offset_report.tcl
 
 env_4_3_repair = BENXI_MODE=func BENXI_INPUT=4_2_offsets.odb BENXI_OUTPUT=4_3_repair.odb

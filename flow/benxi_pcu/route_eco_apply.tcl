@@ -114,6 +114,74 @@ dict for {net iterms} $slow {
   }
 }
 
+# Move the lockup latches still more than 40 ps from their clock's mean
+# On the build of the repaired RTL the four core_clk latches at the west
+# edge hung on a clock buffer for slew fed over about 97 um, and sign-off
+# read 52.9 ps of port skew at SS against 50 ps.
+read_mode func
+source $::env(BENXI_ROOT)/flow/common/lockup_clock.tcl
+source $::env(BENXI_ROOT)/flow/benxi_pcu/lockup_rehang.tcl
+rehang_lockup_clocks scan_lockup_* 40.0 60.0
+
+# Bring the core reset synchronizer's clock back to the tree stage's offset
+# Its clock branch is its own (offsets.tcl), while the repairs after routing
+# move the other core_clk arrivals. On the build of the repaired RTL it came
+# 19.5 ps earlier at SS than the tree stage had put it, where the skew
+# schedule allows 15 ps. Its LVT buffers go to RVT one at a time, and a
+# buffer goes in ahead of its repeater while it is still 10 ps early.
+source $::env(BENXI_ROOT)/flow/benxi_pcu/offset_report.tcl
+set plan_file $build/reports/clock_offsets_4_cts_SS.txt
+set file [open $plan_file]
+set plan_text [read $file]
+close $file
+if {![regexp {offset reset_sync clock core_clk sinks \d+ planned_ps \S+ measured_ps (\S+)} $plan_text -> reset_tree]} {
+  utl::error FLW 101 "$plan_file gives no measured reset synchronizer offset"
+}
+proc reset_offset {} {
+  return [expr {[average_arrival [reset_offset_pins]] - [average_arrival [unscheduled_clock_pins core_clk]]}]
+}
+proc limit_count {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+set reset_now [reset_offset]
+set setup_floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd max]], 5.0)}]
+set limits_before [limit_count]
+puts [format "reset synchronizer offset at SS %.1f ps, %.1f ps at the tree stage" $reset_now $reset_tree]
+foreach kind {clk_repeater clk_feed clk_delay_0 clk_delay_1 clk_delay_2} {
+  if {$reset_now >= $reset_tree - 5.0} break
+  set inst [$block findInst core_reset_sync_$kind]
+  if {$inst eq "NULL"} continue
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} continue
+  replace_cell [get_cells [$inst getName]] ${base}_ASAP7_75t_R
+  set offset [reset_offset]
+  if {abs($offset - $reset_tree) >= abs($reset_now - $reset_tree)
+      || [sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_floor || [limit_count] > $limits_before} {
+    replace_cell [get_cells [$inst getName]] $master
+    puts [format "core_reset_sync_%s stays LVT: offset %.1f ps with it RVT" $kind $offset]
+    break
+  }
+  set reset_now $offset
+  puts [format "core_reset_sync_%s swapped to RVT: offset %.1f ps" $kind $reset_now]
+}
+set repeater [$block findInst core_reset_sync_clk_repeater]
+set trims 0
+while {$repeater ne "NULL" && $reset_now < $reset_tree - 10.0 && $trims < 3} {
+  lassign [$repeater getLocation] x y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins core_reset_sync_clk_repeater/A] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 0.27 * (1 + $trims)}]] \
+    -buffer_name core_reset_sync_clk_trim_$trims -net_name core_reset_sync_clk_trim_${trims}_net
+  foreach net [list [[[$block findInst core_reset_sync_clk_trim_$trims] findITerm A] getNet] \
+                   [[[$block findInst core_reset_sync_clk_trim_$trims] findITerm Y] getNet]] {
+    est::estimate_parasitic_net [get_nets [$net getName]]
+  }
+  set reset_now [reset_offset]
+  puts [format "core_reset_sync_clk_trim_%d added: offset %.1f ps" $trims $reset_now]
+  incr trims
+}
+puts [format "reset synchronizer offset at SS %.1f ps against %.1f ps at the tree stage, setup %.2f ps" \
+  $reset_now $reset_tree [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
 # Repair hold in both modes
 # The margin of 5 ps covers the wire of each buffer's new net, which the
 # repair times without parasitics, and the setup margin of 10 ps keeps the
