@@ -49,7 +49,7 @@ A run passes when its last line is ``BENCH PASS``. Each failed check prints a
 line that starts with ``BENCH FAIL``, and the run then ends with
 ``BENCH FAIL`` and the error count. Every run has a watchdog of 25,000 core
 cycles (30,000 for ``workload`` and ``fail_log``, 40,000 for
-``start_late``, 80,000 for ``idle_skew``).
+``start_late``, 100,000 for ``idle_skew``).
 
 The bench needs a timescale of ``1ns/1fs``, because a receive clock 300 ppm
 off ``core_clk`` differs from it by 0.3 ps. The clock gate wrapper
@@ -545,12 +545,18 @@ Test plan
        port 1 the same clock with lane 2 six words ahead of the others, port
        2 150 ppm fast (0.99985 ns) with lane 0 six words behind, and port 3
        the same clock with lanes 0 to 3 five, eight, five and two words late.
-       Then one packet on every port.
+       Then every port at -300 ppm with the same skew, 5,000 words to settle
+       and 12,000 more. Then one packet on every port.
      - ``STATUS``, read every 500 cycles, shows no overflow and the port
        locked. The packet after the idle stretch passes. An overwrite can
        need one phase of ``rx_clk`` against ``core_clk``, which turns once
        in 3,333 words at 300 ppm and in 6,667 at 150 ppm, so the stretch
-       spans several turns.
+       spans several turns. Over the W words of the fast stretch, a clock N
+       ppm fast must drop about N x W / 1,000,000 columns, and
+       ``SKIP_DROPS`` must lie within 3 below and 2 above that figure, which
+       allows for the fill at the lock and the word of drift not yet
+       dropped. No column is dropped in the 12,000 slow words, where the
+       buffers stay at their steady fill.
      - DR-1, Receive data
 
 DR-6, DR-12 and DR-14 concern the floorplan, hold buffers and cell count, and
@@ -984,8 +990,9 @@ The following is not checked:
   only in ``tb/run_bench.sh``.
 * Results while the port is unlocked after an overflow. The overflow runs
   send no packets then.
-* The exact ``SKIP_DROPS`` count, which depends on the buffer fill. Only its
-  upper bound is checked.
+* The exact ``SKIP_DROPS`` count, which depends on the buffer fill. The
+  ``idle_skew`` run holds it to a window around the drift, and every other
+  run checks only its upper bound.
 * Which records a log read makes a port drop. Only their number is checked.
 * Which way an open start of ``start_late`` goes in a build without the
   probes, such as the sign-off command's runs. With its first beat

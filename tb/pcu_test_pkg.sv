@@ -55,7 +55,7 @@ package pcu_test_pkg;
           "workload": total += 30000;
           "fail_log": total += 30000;
           "start_late": total += 40000;
-          "idle_skew": total += 80000;
+          "idle_skew": total += 100000;
           default: total += 25000;
         endcase
       end
@@ -1791,12 +1791,19 @@ package pcu_test_pkg;
     // one case: rx_clk 300 ppm fast with lanes 1 to 3 six words behind lane
     // 0, or with lane 2 six words ahead; 150 ppm fast with lane 0 six words
     // behind, or with lanes 0 to 3 five, eight, five and two words late.
+    // Then every port at 300 ppm slow with the same skew.
     task idle_skew();
       realtime periods [4] = '{0.9997, 0.9997, 0.99985, 0.99985};
       int skews [4][4] = '{'{0, 6, 6, 6}, '{6, 6, 0, 6}, '{6, 0, 0, 0}, '{5, 8, 5, 2}};
       bit [31:0] value;
+      bit [31:0] drops_before [4];
+      int words_before [4];
+      int columns_before [4];
       bit [3:0] failed;
-      int cycle;
+      int words;
+      real expected;
+      int lowest;
+      int highest;
 
       note("idle_skew: idle words and skip columns at 6 words of skew, rx_clk 300 and 150 ppm fast");
       for (int port = 0; port < 4; port++) begin
@@ -1807,30 +1814,60 @@ package pcu_test_pkg;
       end
       env.reset_all();
       env.bring_up(4'hF);
-      for (int port = 0; port < 4; port++) idle_columns(port, 60000);
+      for (int port = 0; port < 4; port++) begin
+        env.axil.read(port_address(port, SKIP_DROPS), drops_before[port]);
+        words_before[port] = env.rx[port].next_index;
+        columns_before[port] = env.rx[port].columns_sent;
+        idle_columns(port, 60000);
+      end
 
       // Poll STATUS while the buffers drift
       failed = '0;
-      cycle = 0;
-      while (cycle < 60000) begin
-        env.cycles(500);
-        cycle += 500;
-        for (int port = 0; port < 4; port++) begin
-          env.axil.read(port_address(port, STATUS), value);
-          if (!failed[port] && (value[3:0] != 0 || !value[4])) begin
-            failed[port] = 1'b1;
-            bench_error($sformatf("idle_skew: port %0d STATUS %h about %0d cycles into the idle stretch, expected locked with no overflow",
-                                  port, value, cycle));
-          end
-        end
-        if (cycle % 5000 == 0) note($sformatf("idle_skew: %0d cycles idle, %0d ports failed", cycle, $countones(failed)));
-      end
+      poll_idle(failed);
 
-      // Report the columns dropped
+      // Check the columns dropped against the drift
       for (int port = 0; port < 4; port++) begin
         env.axil.read(port_address(port, SKIP_DROPS), value);
-        note($sformatf("idle_skew: port %0d dropped %0d of %0d skip columns", port, value,
-                       env.rx[port].columns_sent));
+        words = env.rx[port].next_index - words_before[port];
+
+        // W words at N ppm fast are read in W(1 - N*1e-6) cycles, so about W*N*1e-6 columns drop
+        expected = words * (1.0 - env.rx[port].period / core_period);
+        lowest = int'(expected) - 3;
+        highest = int'(expected) + 2;
+        note($sformatf("idle_skew: port %0d dropped %0d of %0d skip columns over %0d words, %0d to %0d expected",
+                       port, value - drops_before[port], env.rx[port].columns_sent - columns_before[port],
+                       words, lowest, highest));
+        if (int'(value - drops_before[port]) < lowest || int'(value - drops_before[port]) > highest) begin
+          bench_error($sformatf("idle_skew: port %0d dropped %0d skip columns over %0d words at %0.0f ppm fast, expected %0d to %0d",
+                                port, value - drops_before[port], words,
+                                1.0e6 * (core_period / env.rx[port].period - 1.0), lowest, highest));
+        end
+      end
+
+      // Slow every receive clock and let the extra word of fill drain.
+      // At 300 ppm slow the clock alone takes the one cycle in 3,333 that
+      // may carry no word, and the buffers stay at their steady fill, so no
+      // column may be dropped.
+      note("idle_skew: rx_clk 300 ppm slow, no skip column dropped once the fill settles");
+      for (int port = 0; port < 4; port++) begin
+        env.set_ppm(port, -300.0);
+        idle_columns(port, 5000);
+      end
+      poll_idle(failed);
+      for (int port = 0; port < 4; port++) begin
+        env.axil.read(port_address(port, SKIP_DROPS), drops_before[port]);
+        columns_before[port] = env.rx[port].columns_sent;
+        idle_columns(port, 12000);
+      end
+      poll_idle(failed);
+      for (int port = 0; port < 4; port++) begin
+        env.axil.read(port_address(port, SKIP_DROPS), value);
+        note($sformatf("idle_skew: port %0d at 300 ppm slow dropped %0d of %0d skip columns",
+                       port, value - drops_before[port], env.rx[port].columns_sent - columns_before[port]));
+        if (value != drops_before[port]) begin
+          bench_error($sformatf("idle_skew: port %0d dropped %0d skip columns at 300 ppm slow with its buffers at steady fill",
+                                port, value - drops_before[port]));
+        end
       end
 
       // Send a packet after the idle stretch
@@ -1841,6 +1878,26 @@ package pcu_test_pkg;
       end
       env.finish_checks();
       for (int port = 0; port < 4; port++) env.check_status(port, 4'h0, 1'b1);
+    endtask
+
+    // Read STATUS of every port every 500 cycles until the idle jobs are sent
+    task poll_idle(ref bit [3:0] failed);
+      bit [31:0] value;
+      int cycle;
+      cycle = 0;
+      while (env.rx[0].busy() || env.rx[1].busy() || env.rx[2].busy() || env.rx[3].busy()) begin
+        env.cycles(500);
+        cycle += 500;
+        for (int port = 0; port < 4; port++) begin
+          env.axil.read(port_address(port, STATUS), value);
+          if (!failed[port] && (value[3:0] != 0 || !value[4])) begin
+            failed[port] = 1'b1;
+            bench_error($sformatf("idle_skew: port %0d STATUS %h about %0d cycles into an idle stretch, expected locked with no overflow",
+                                  port, value, cycle));
+          end
+        end
+        if (cycle % 5000 == 0) note($sformatf("idle_skew: %0d cycles idle, %0d ports failed", cycle, $countones(failed)));
+      end
     endtask
 
     // Idle words with a skip column after every 5 to 16 of them
