@@ -37,9 +37,17 @@ foreach inst [$block getInsts] {
 # The platform bars every fractional-drive cell, these among them. One HB
 # cell gives the delay of several BUFx2, so hold repair needs far fewer cells.
 unset_dont_use [get_lib_cells HB*]
+
+# Repair hold on three threads
+# On 12 threads each trial's timing update spun in the parallel search
+# (sched_yield), and the partition's repair stood at its first pass for
+# over 25 minutes, where 3 threads of a copy placed 921 buffers in 53 s.
+set threads [thread_count]
+set_thread_count 3
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 25} message]} {
   puts "hold repair stopped: $message"
 }
+set_thread_count $threads
 
 # Legalize
 detailed_placement
