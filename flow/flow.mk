@@ -227,7 +227,7 @@ ROUTE_STAGES = 5_1_grt 5_2_route
 
 script_4_1_cts = common/cts.tcl
 script_4_2_offsets = $(1)/offsets.tcl $(1)/offset_report.tcl common/lockup_clock.tcl
-script_4_3_repair = common/post_cts.tcl
+script_4_3_repair = common/post_cts.tcl pcu_port/capture_delay.tcl
 script_4_4_shift = common/post_cts.tcl
 script_5_1_grt = common/global_route.tcl
 script_5_3_eco = pcu_port/eco.tcl pcu_port/eco_apply.tcl

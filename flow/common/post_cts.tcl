@@ -38,6 +38,13 @@ foreach inst [$block getInsts] {
 # cell gives the delay of several BUFx2, so hold repair needs far fewer cells.
 unset_dont_use [get_lib_cells HB*]
 
+# Delay the partition's PHY capture data ahead of the buffer rows
+if {$mode eq "func" && [llength [get_cells -quiet u_eb_write.entry_data*]]} {
+  source $::env(BENXI_ROOT)/flow/pcu_port/capture_delay.tcl
+  set delays [delay_capture_outputs {u_eb_write.entry_data*} {u_eb_store.*} HB4xp67_ASAP7_75t_R 4]
+  puts "$delays delay cells ahead of the buffer rows"
+}
+
 # Repair hold on three threads
 # On 12 threads each trial's timing update spun in the parallel search
 # (sched_yield), and the partition's repair stood at its first pass for
