@@ -625,7 +625,13 @@ stages on the routed database:
    * - ``5_9_eco``
      - Extracts the database of ``5_8_finish``. Register clock pins still
        over 57 ps of slew at TT are grouped by place, each group within
-       10 um, and each group gets a ``BUFx12`` at its centre. Hold is then
+       10 um, and each group gets a ``BUFx12`` at its centre. A lockup
+       latch still more than 40 ps from its clock's mean arrival at SS moves
+       to the clock net, driven within 60 um of it, that brings it nearest.
+       The core reset synchronizer's output flop is brought back towards
+       its offset at the tree stage: its own clock buffers go to RVT one at
+       a time, and a ``BUFx2`` goes in ahead of its repeater while it is
+       still 10 ps early. Hold is then
        repaired at FF in both modes with 5 ps of margin while keeping 10 ps
        of setup slack, with the partitions' delay arcs read early. The nets
        that these changes touch are estimated from placement, and every
