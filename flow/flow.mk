@@ -227,8 +227,8 @@ ROUTE_STAGES = 5_1_grt 5_2_route
 
 script_4_1_cts = common/cts.tcl
 script_4_2_offsets = $(1)/offsets.tcl $(1)/offset_report.tcl common/lockup_clock.tcl
-script_4_3_repair = common/post_cts.tcl pcu_port/capture_delay.tcl
-script_4_4_shift = common/post_cts.tcl
+script_4_3_repair = common/post_cts.tcl pcu_port/capture_delay.tcl pcu_port/hold_delay.tcl
+script_4_4_shift = common/post_cts.tcl pcu_port/hold_delay.tcl
 script_5_1_grt = common/global_route.tcl
 script_5_3_eco = pcu_port/eco.tcl pcu_port/eco_apply.tcl
 script_5_2_route = $(if $(filter benxi_pcu,$(1)),benxi_pcu/detail_route.tcl,common/detail_route.tcl)

@@ -38,23 +38,24 @@ foreach inst [$block getInsts] {
 # cell gives the delay of several BUFx2, so hold repair needs far fewer cells.
 unset_dont_use [get_lib_cells HB*]
 
-# Delay the partition's PHY capture data ahead of the buffer rows
-if {$mode eq "func" && [llength [get_cells -quiet u_eb_write.entry_data*]]} {
-  source $::env(BENXI_ROOT)/flow/pcu_port/capture_delay.tcl
-  set delays [delay_capture_outputs {u_eb_write.entry_data*} {u_eb_store.*} HB4xp67_ASAP7_75t_R 4]
-  puts "$delays delay cells ahead of the buffer rows"
+# Delay the partition's PHY capture data ahead of the buffer rows, then
+# give its hold endpoints delay cells at their pins
+if {$::env(BENXI_LEVEL) eq "pcu_port"} {
+  if {$mode eq "func"} {
+    source $::env(BENXI_ROOT)/flow/pcu_port/capture_delay.tcl
+    set delays [delay_capture_outputs {u_eb_write.entry_data*} {u_eb_store.*} HB4xp67_ASAP7_75t_R 4]
+    puts "$delays delay cells ahead of the buffer rows"
+  }
+  source $::env(BENXI_ROOT)/flow/pcu_port/hold_delay.tcl
+  set delays [delay_hold_endpoints 5.0 150.0 {{HB1xp67_ASAP7_75t_R 20 55} {HB2xp67_ASAP7_75t_R 35 95}
+    {HB3xp67_ASAP7_75t_R 50 140} {HB4xp67_ASAP7_75t_R 70 200}} 4]
+  puts "$delays delay cells at hold endpoints"
 }
 
-# Repair hold on three threads
-# On 12 threads each trial's timing update spun in the parallel search
-# (sched_yield), and the partition's repair stood at its first pass for
-# over 25 minutes, where 3 threads of a copy placed 921 buffers in 53 s.
-set threads [thread_count]
-set_thread_count 3
+# Repair hold
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 25} message]} {
   puts "hold repair stopped: $message"
 }
-set_thread_count $threads
 
 # Legalize
 detailed_placement
