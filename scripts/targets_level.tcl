@@ -53,9 +53,11 @@ foreach inst [$block getInsts] {
   }
 
   # Count hold buffers
-  # repair_timing -hold names every buffer it adds holdN, and no other step
-  # uses that prefix, so the name alone picks them out.
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  # repair_timing -hold names every buffer it adds holdN, and the partition's
+  # delay cells ahead of the tool's repair are capture_delay_N and
+  # hold_delay_N with a number appended. No other step uses those prefixes,
+  # so the name alone picks them out.
+  if {[regexp {^(hold[0-9]+|capture_delay_[0-9]+|hold_delay_[0-9]+)$} [$inst getName]]} {
     if {![regexp {^(BUF|HB)} $name]} {
       puts "FAIL [$inst getName] is a $name, not a buffer or delay cell"
       exit 1
