@@ -558,6 +558,17 @@ pins, the PHY lane order, the routing layer, every flop a scan flop, and
 every chain traced from ``scan_out`` back to ``scan_in`` through a lockup
 latch, covering every flop once.
 
+The partition's hold repair after the tree does not start with
+``repair_timing -hold``, which times the whole design again after each
+trial and stood for over an hour on the repaired RTL. The PHY capture
+registers are clocked early by plan, so each capture output first gets one
+``HB4xp67`` ahead of all its buffer-row loads (``capture_delay.tcl``). The
+endpoints still under 5 ps of hold then get delay cells at their own pins
+in passes, each pass timing the design once (``hold_delay.tcl``), and the
+tool's repair finds what is left. ``make targets`` counts both kinds of
+cell as hold buffers. The repair at the global routes still runs the
+tool's repair alone, which took about 20 minutes there.
+
 
 Repair after routing
 ~~~~~~~~~~~~~~~~~~~~

@@ -724,9 +724,10 @@ and a hold, since the word waits behind a full queue, but within the
 bench's bound of 10 cycles from the read.
 
 With these cases the partition check reached the counts in the table under
-Mutation check. The nine survivors are below. The first has no effect at the
-ports, and the fourth only one that Result timing allows. The others have not
-been traced to a test. Each row says how far the analysis went.
+Mutation check. The nine survivors are below, from the sign-off of run
+``pcu_port_route_rebuild``. The first has no effect at the ports. The
+others have not been traced to a test. Each row says how far the analysis
+went.
 
 .. list-table::
    :header-rows: 1
@@ -746,25 +747,18 @@ been traced to a test. Each row says how far the analysis went.
        another entry after a pop. After a pop entry 3 is past the last valid
        start, and it is written again before it becomes valid, so no result
        changes.
-   * - ``pcu_eb_read.sv:247``, ``head_avail[2]`` stuck at 1
+   * - ``pcu_eb_read.sv:244``, ``head_avail[2]`` stuck at 1
      - A locked read needs two words on every lane, so a lane is never empty
        while the port is locked and reading. The mutant can act only during
        deskew. Deskews with lane 2 alone the latest lane, by 1 to 6 words,
        and enables with unread alignment words still in the buffers did not
        catch it.
-   * - ``pcu_eb_read.sv:430``, ``passing`` cleared while the read waits for
-       the entry after the column
-     - The lookahead stays on the entry after the column, so the port reads
-       the word with the right lookahead bytes and then the column as a word
-       of skip symbols, which has no kept bytes. Every word is searched and
-       compared as before, one cycle later, and the buffers hold one word
-       more than their steady fill until the write pointer next stands still.
-       Result timing allows that state. The runs with 16 fill bytes between
-       packets never hold the read, so there the wait comes only from a write
-       pointer that stands still in the passing cycle, at -300 ppm. A trial
-       of 3,000 starts per port split by a column at -300 ppm met six such
-       cycles. The mutant made one more read at each and passed, with a least
-       flag margin of 3 cycles where the design has 4.
+   * - ``pcu_sop_search.sv:142``, ``mask[8*later +: 8] == 8'd0`` stuck at
+       0 in ``trailing``
+     - ``trailing`` is then never set, so a byte position after the
+       pattern's last compared byte must hold a kept byte, where a skip or
+       alignment symbol there would otherwise fit. Found in the sign-off of
+       run ``pcu_port_route_rebuild``; not analysed further.
    * - ``pcu_result.sv:60``, ``c1_valid && c1_live`` stuck at 1 in ``judged``
      - The change shows only for a compare word that is not valid or not
        live, arrives while the packet is open and has not failed, and still

@@ -84,3 +84,7 @@ pcu_port_route_repairs,pcu_port,routed (sign-off) FF,func,173.8,0.0,1.4,0,0,5822
 benxi_pcu_route_repairs,benxi_pcu,routed (sign-off) SS,func,3.5,0.0,6.0,0,0,4547,27906
 benxi_pcu_route_repairs,benxi_pcu,routed (sign-off) FF,func,240.9,0.0,3.0,0,0,4547,27906
 benxi_pcu_route_repairs,benxi_pcu,routed (sign-off) SS,shift,167.0,0.0,6.0,0,0,4547,27906
+pcu_port_route_rebuild,pcu_port,global route,func,-27.4,-557.2,0.1,,,5824,
+pcu_port_route_rebuild,pcu_port,routed (sign-off) SS,func,0.7,0.0,,0,0,5792,
+pcu_port_route_rebuild,pcu_port,routed (sign-off) FF,func,,,-5.1,0,0,5792,
+pcu_port_route_rebuild,pcu_port,routed (sign-off) FF,shift,,,-8.7,0,0,5792,

@@ -15,15 +15,15 @@ The picture is the routed top of run `benxi_pcu_route_repairs` (RTL of
 commit c71b25d, flow of commit 7bc6dbb): the four `pcu_port` partitions in
 a row along the south edge, each port's three queue SRAMs above it, the two
 fail logs between ports 0 and 1 and between ports 2 and 3, and the top's M6
-and M7 routes. The routed partition of run `pcu_port_route_repairs` is in
-`runs/pcu_port_route.png`.
+and M7 routes, on the RTL before the last two repairs. The routed partition
+of run `pcu_port_route_rebuild` (this RTL) is in `runs/pcu_port_route.png`.
 
 ## Status
 
-The RTL at this commit carries five repairs after the freeze, each for a
+The RTL at this commit carries seven repairs after the freeze, each for a
 fault that a report showed at the ports with input that the interface
-specification allows (run record `port_fault_repairs`; specification, RTL
-freeze):
+specification allows (run records `port_fault_repairs` and
+`start_queue_skip_column`; specification, RTL freeze):
 
 - `axisN_tready` stays 0 until a core reset has reached the queue, also
   after a pulse that only five `core_clk` edges see;
@@ -34,48 +34,66 @@ freeze):
   partition's queue in the hit's S1 cycle, and no read is held for a late
   start entry, which had overflowed a lane at six words of skew;
 - the start pattern is tested with skip and alignment symbols removed, one
-  inside a word, and across a skip column between words.
+  inside a word, and across a skip column between words;
+- the partition's start queue is refilled against the starts taken in the
+  same cycle, so that starts in consecutive words keep two starts queued;
+- a skip column is taken with the word before it only when it is dropped or
+  a start pattern can span it, so that the read never stands still for a
+  column and a lane at six words of skew no longer overflows on an idle
+  link.
 
-All sixteen bench runs pass (`tb/run_bench.sh`). Four of them are new for
-these faults, and each of those fails on the RTL of commit 1f25332. Two more
-(`sop_layouts`, `lost_holds`) catch mutants of the new logic, and the
-mutation checks of both levels pass. The partition
-grew by 5% after synthesis, which takes its die over the area goal (table
-below).
+All eighteen bench runs pass (`tb/run_bench.sh`). Six of them are new for
+these faults: four fail on the RTL of commit 1f25332 and two
+(`start_burst`, `idle_skew`) on that of commit 087c93e. `idle_skew` also
+holds `SKIP_DROPS` to the receive clock's drift.
 
-A `make signoff` of commit c71b25d, whose RTL is that of this commit, ran
-from a clean clone on 12 threads (run record `port_fault_repairs`). The
-partition (run `pcu_port_route_repairs`) was built to GDS; signed off with
-the bench of commit 6014e38 it gives `SIGNOFF OPEN pcu_port: 26 passed;
-open: goals`, on a die of 9,223.0 um2 against the 8,860 um2 set at the
-freeze (`signoff/pending`). Setup is +1.9 ps at SS and hold +1.4 ps at FF,
-static drop 0.26%, power 15.93 mW.
+A `make signoff` of commit 768a96e (flow and RTL as at this commit) ran
+from a clean clone on 12 threads (run `pcu_port_route_rebuild`, run record
+`start_queue_skip_column`). The partition was built to GDS and gives
+`SIGNOFF FAIL pcu_port: 24 passed; failed: slack, electrical; open: goals`:
 
-The top of the same clone (run `benxi_pcu_route_repairs`) was finished in a
-later session with two flow changes, each of which the build resumed from:
-the power stage takes channels that hold two core-grid straps of a net
-(commit 88fbed3), and a new stage `5_9_eco` repairs the clock slew, hold and
-static drop that sign-off of the earlier result failed (commit 7bc6dbb;
-constraints guide, Repair after routing). Its sign-off gives
-`SIGNOFF FAIL benxi_pcu: 26 passed; failed: clocks; open: levels, goals`:
+- `slack` fails on hold, by 5.1 ps at FF in functional mode on the
+  `config_lost_run` input registers (3 endpoints) and by 8.7 ps at FF in
+  shift mode on the `SE` pins of 16 buffer-row flops behind `scan_en`.
+  Setup is +0.7 ps at SS in both modes.
+- `electrical` fails on slew at SS: the output net of the receive reset
+  synchronizer, which also feeds a scan input across the block, reaches
+  392 ps against 320 ps at 5 pins.
+- `goals` is open on the die, 9,316.6 um2 against 8,860 um2
+  (`signoff/pending`, with the three attempts at the area).
+- Equivalence, crossings, bench, coverage, mutants, gate-level simulation,
+  routing, DRC, LVS and static drop pass; power 16.4 mW.
 
-- `clocks` fails on one item, the `core_clk` port skew at SS, 52.9 ps
-  against 50 ps at the four scan lockup latches at the die's west edge
-  (36.1 ps at TT and 31.9 ps at FF pass). It is in `signoff/pending` with
-  its cause; the top is therefore not signed off.
-- `levels` is open on the partition's goal and `goals` on the top's die,
-  89,672.8 um2 against 87,000 um2.
-- Setup is +3.5 ps at SS and hold +3.0 ps at FF, clock slew 54.9 ps at TT,
-  static drop 1.87%, DRC, LVS, equivalence, gate-level simulation,
-  crossings, bench, coverage and mutants pass; power 207.6 mW.
+The partition has no repair stage after routing that adds cells, so these
+misses need one, or more margin at the global routes. The partition's hold
+repair after the tree now gives the PHY capture registers' data one delay
+cell ahead of the buffer rows and then the remaining endpoints delay cells
+in passes, because `repair_timing -hold` stood for over an hour on the
+repaired RTL (constraints guide, Running the flow).
 
-The project's own checks of both levels pass (scan shift, reset
-simulation, flat timing, offset reports) apart from `make targets`, which
-fails on `cfg_clk` skew across the hierarchy (140.8 ps against 100 ps) and
-on the core reset synchronizer's offset (19.5 ps from its plan at SS,
-15.6 ps at TT, against 15 ps); both are in `signoff/pending`. Top-level
-figures rest on the SRAMs' typical-only views and the partition's Liberty
-views, so they are estimates.
+The top was not built. Its floorplan stops with FLW-0063: the partition is
+now 153.4 um wide, and the only partition pitch in whole M5 strap pitches
+that keeps the channels at 10 um or less leaves channels of 5.3 um, under
+one strap pitch. The partition's outline has to be reshaped to a width that
+fits the top's strap pitch before the top can be laid out.
+
+The top has not been laid out on this RTL. Its top-level RTL is unchanged,
+but it is built on the partition's views, and its last layout (run
+`benxi_pcu_route_repairs`, RTL of commit c71b25d, flow of commit 7bc6dbb)
+used those of the earlier partition. That layout gave `SIGNOFF FAIL
+benxi_pcu: 26 passed; failed: clocks; open: levels, goals`: the `core_clk`
+port skew of the four scan lockup latches at the die's west edge was
+52.9 ps at SS against 50 ps, the die 89,672.8 um2 against the 87,000 um2
+goal, and `make targets` failed on `cfg_clk` skew across the hierarchy
+(140.8 ps against 100 ps) and on the core reset synchronizer's offset
+(19.5 ps from its plan at SS against 15 ps). Stage `5_9_eco` now moves a
+lockup latch still more than 40 ps from its clock's mean and brings the
+reset synchronizer's clock back towards its tree-stage offset (constraints
+guide, Repair after routing). Neither change has yet run on a routed top,
+and all four items stay in `signoff/pending`. The top's rows in the table
+below are those of run `benxi_pcu_route_repairs` and are not of this RTL.
+Top-level figures rest on the SRAMs' typical-only views and the
+partition's Liberty views, so they are estimates.
 
 The partition's Liberty view reads about 18 ps late at FF because the
 installed model writer builds each clock-to-output table from the latest
@@ -86,39 +104,40 @@ the tool, and flat timing is the check for those paths. Release 1.0
 The RTL was frozen at commit 125a74b. The changes that followed, each for a
 failing test or a report, are listed in the specification (RTL freeze): the
 assertions are armed after four reset cycles, the stream inputs land in
-port registers, and the five repairs above.
+port registers, and the seven repairs above.
 
 | Target (requirements) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, partition | 1.0 GHz at SS | setup +1.9 ps func and shift at SS; hold +1.4 ps at FF (sign-off) | `pcu_port_route_repairs` | met |
-| Clock, top | 1.0 GHz at SS | setup +3.5 ps func at SS; hold +3.0 ps at FF (sign-off) | `benxi_pcu_route_repairs` | met |
+| Clock, partition | 1.0 GHz at SS | setup +0.7 ps func and shift at SS; hold -5.1 ps func and -8.7 ps shift at FF (sign-off) | `pcu_port_route_rebuild` | open: hold missed |
+| Clock, top | 1.0 GHz at SS | setup +3.5 ps func at SS; hold +3.0 ps at FF (sign-off), earlier RTL | `benxi_pcu_route_repairs` | not built on this RTL |
 | Flat timing across the hierarchy | met | func SS setup +1.9 ps, hold +6.0 ps; FF hold +3.0 ps in both modes (`make flat-timing`) | both routed levels of the repaired RTL | met |
-| Utilization, partition | 58% | 57.9% at floorplan, 66.4% routed (`make targets`) | `pcu_port_route_repairs` | met at floorplan |
+| Utilization, partition | 58% | 58.0% at floorplan (5,136.7 um2 of cells), 65.4% routed (sign-off cell area) | `pcu_port_route_rebuild` | met at floorplan |
 | Utilization, top | 52% | 51.8% at floorplan, 53.6% routed (`make targets`) | `benxi_pcu_route_repairs` | met at floorplan |
-| Die area goal | 8,860 um2 partition, 87,000 um2 top | 9,223.0 um2 and 89,672.8 um2 (sign-off) | `pcu_port_route_repairs`, `benxi_pcu_route_repairs` | missed at both levels with the repaired RTL's cells at 58% and 52% (`signoff/pending`) |
+| Die area goal | 8,860 um2 partition, 87,000 um2 top | 9,316.6 um2 (sign-off, this RTL); top 89,672.8 um2 on the earlier RTL | `pcu_port_route_rebuild`, `benxi_pcu_route_repairs` | missed with the repaired RTL's cells at 58% after three attempts (`signoff/pending`) |
 | Channels between partitions | at most 10 um | 6.192 um | `benxi_pcu_route_repairs` | met |
 | Expected-queue read | at most 4 cycles | 4 cycles, RTL assertion in every bench run | bench | met |
 | Fail flag from EB read | at most 10 cycles | 8 at most at the minimum packet gap (`workload`, `fail_log`) and 9 at most in any run (`sop_offsets`), from the EB read to the flag pin on all 5,703 timed flags of `tb/run_bench.sh`; not timed in the sign-off bench or on netlists | `fail_flag_latency` | met in RTL simulation |
 | Throughput, slowest port | at least 0.999 words/cycle | 0.99972 (`tb/run_bench.sh`), 0.99953 (sign-off bench) | bench `workload` | met |
 | SLVT share | at most 25% | 0% on both levels | `make targets` | met |
-| Hold buffers, partition | under 10% of cell area | 6.93% of cell area (`make targets`) | `pcu_port_route_repairs` | met |
+| Hold buffers, partition | under 10% of cell area | 4.56% after the tree (4,037 cells, 260.7 um2); not measured on the routed partition | `pcu_port_route_rebuild` | met at the tree stage |
 | Hold buffers, top | under 10% of cell area | 8.53% of cell area (`make targets`) | `benxi_pcu_route_repairs` | met |
-| Skew within the partition, apart from offsets | 80 ps | 26.8 ps `core_clk`, 38.2 ps `rx_clk` at SS | `make targets`, `pcu_port_route_repairs` | met |
+| Skew within the partition, apart from offsets | 80 ps | not measured on this build; 26.8 ps `core_clk`, 38.2 ps `rx_clk` at SS on the earlier RTL | `make targets`, `pcu_port_route_repairs` | open on this RTL |
 | Skew across the hierarchy | 100 ps | `cfg_clk` 140.8 ps at SS; `core_clk` 90.5 ps and the receive clocks 38.5 ps at most pass | `make targets`, `benxi_pcu_route_repairs` | open (`signoff/pending`) |
 | Insertion | 600 ps `core_clk`, 350 ps `rx_clk` | 511.1 ps `core_clk`, 328.3 ps at most on the receive clocks, at SS | `make targets`, `benxi_pcu_route_repairs` | met |
 | Skew schedule, within 15 ps of plan at SS and FF | PHY -150, A2 +50, SRAM -100, reset synchronizer -100, partition pins | every offset within 10 ps of plan at SS, TT and FF but the core reset synchronizer's: -19.5 ps from plan at SS, -15.6 ps at TT, -13.6 ps at FF | `make targets`, `benxi_pcu_route_repairs` | open (`signoff/pending`) |
-| Static IR drop | 1% partition, 2% top, 3% in sum | 0.26% partition, 1.87% top, 2.13% in sum | sign-off of both levels, `pcu_port_route_repairs`, `benxi_pcu_route_repairs` | met |
+| Static IR drop | 1% partition, 2% top, 3% in sum | partition passes sign-off's `ir` (this RTL); 0.26% partition, 1.87% top, 2.13% in sum on the earlier RTL | `pcu_port_route_rebuild`, `pcu_port_route_repairs`, `benxi_pcu_route_repairs` | met on the earlier RTL |
 | Scan shift simulation, every chain | passes | passes on both routed levels of the repaired RTL (Verilator) | `make scan-shift-*` | met |
 | Four-state reset simulation | no unknown control output | passes | `make reset-sim` | met |
-| Coverage, partition and top | 90% lines and branches | 99.6% and 98.4%; 99.6% and 98.8% | sign-off, `pcu_port_route_repairs`, `benxi_pcu_route_repairs` | met |
-| Mutants caught, partition and top | 26 of 30, 14 of 20 | 27 and 14; 27 and 17 | sign-off, `pcu_port_route_repairs`, `benxi_pcu_route_repairs` | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS | partition: SIGNOFF OPEN, 26 passed, open on `goals` (bench of commit 6014e38); top: SIGNOFF FAIL, 26 passed, failed on `clocks` (`core_clk` port skew at SS, 52.9 ps against 50 ps), open on `levels` and `goals` | `pcu_port_route_repairs`, `benxi_pcu_route_repairs` | open |
+| Coverage, partition and top | 90% lines and branches | partition passes sign-off's `coverage` (this RTL); 99.6% and 98.8% at the top on the earlier RTL | sign-off, `pcu_port_route_rebuild`, `benxi_pcu_route_repairs` | met |
+| Mutants caught, partition and top | 26 of 30, 14 of 20 | partition passes (sign-off); top 17 on the earlier RTL | sign-off, `pcu_port_route_rebuild`, `benxi_pcu_route_repairs` | met |
+| Sign-off (`signoff run`) | SIGNOFF PASS | partition: SIGNOFF FAIL, 24 passed, failed on `slack` (hold) and `electrical` (slew), open on `goals`; top: not built on this RTL (earlier RTL: SIGNOFF FAIL on `clocks`) | `pcu_port_route_rebuild`, `benxi_pcu_route_repairs` | open |
 
-Rows naming run `pcu_port_route_repairs` come from the `make signoff` of
-commit c71b25d; later commits change no partition script or RTL. Rows naming
-`benxi_pcu_route_repairs` come from the top of the same clone, finished with
-the flow of commit 7bc6dbb (run record `port_fault_repairs`); later commits
-change no flow script or RTL.
+Rows naming run `pcu_port_route_rebuild` come from the `make signoff` of
+commit 768a96e, whose RTL and flow are those of this commit. Rows naming
+`pcu_port_route_repairs` or `benxi_pcu_route_repairs` are of the RTL of
+commit c71b25d, before the last two repairs, with the flow of commit 7bc6dbb
+(run record `port_fault_repairs`); they are kept where this RTL has no
+figure yet.
 
 With gaps shorter than the 16 fill bytes that the interface specification
 requires between packets, a second start in the same word is missed. Each
@@ -127,8 +146,8 @@ the buffers until a skip column is dropped, so that repeated short gaps
 overflow them. The interface specification states the minimum gap and both
 effects.
 
-The partition has 32,102 cells after synthesis and the top 16,716 (RTL of
-commit c71b25d), against estimates of 22,000 and 15,000; the design
+The partition has 32,553 cells after synthesis and the top 16,716 (RTL of
+commit 4647f80), against estimates of 22,000 and 15,000; the design
 specification (Sizes, Planned size) derives both from the RTL units.
 `EB_DEPTH` 12 is the only depth that holds the lane-skew budget (design
 review DR-1). Nothing was padded or cut.
