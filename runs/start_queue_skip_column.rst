@@ -119,10 +119,13 @@ three reaches the goal, which stays in ``signoff/pending``.
 Layout of the partition
 -----------------------
 
-A ``make signoff`` of the repaired RTL ran from a clean clone on 12 threads
-(run ``pcu_port_route_rebuild``). It was stopped and resumed twice at the
-partition's hold repair after the tree (``4_3_repair``), each time from that
-stage, with the flow changes below; the stages before it had run once.
+A ``make signoff`` of the repaired RTL ran from a clean clone of commit
+2040941 on 12 threads (run ``pcu_port_route_rebuild``). It was stopped
+three times at the partition's hold repair after the tree
+(``4_3_repair``), and resumed from that stage with the flow of commits
+1e32cf0, 1ab0a06 and c6cf141; the stages before it had run once. The
+first change, the repair on three threads, was taken out again in the
+last.
 
 * ``repair_timing -hold`` found 4,716 endpoints under its margin and stood
   at its first pass for 25 minutes on 12 threads and 40 more on 3. A stack

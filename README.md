@@ -38,16 +38,16 @@ specification allows (run records `port_fault_repairs` and
 - the partition's start queue is refilled against the starts taken in the
   same cycle, so that starts in consecutive words keep two starts queued;
 - a skip column is taken with the word before it only when it is dropped or
-  a start pattern can span it, so that the read never stands still for a
-  column and a lane at six words of skew no longer overflows on an idle
-  link.
+  a start pattern can span it, so that a column no longer costs a cycle
+  without a read and a lane at six words of skew no longer overflows on
+  an idle link.
 
 All eighteen bench runs pass (`tb/run_bench.sh`). Six of them are new for
 these faults: four fail on the RTL of commit 1f25332 and two
 (`start_burst`, `idle_skew`) on that of commit 087c93e. `idle_skew` also
 holds `SKIP_DROPS` to the receive clock's drift.
 
-A `make signoff` of commit 768a96e (flow and RTL as at this commit) ran
+A `make signoff` of commit c6cf141 (flow and RTL as at this commit) ran
 from a clean clone on 12 threads (run `pcu_port_route_rebuild`, run record
 `start_queue_skip_column`). The partition was built to GDS and gives
 `SIGNOFF FAIL pcu_port: 24 passed; failed: slack, electrical; open: goals`:
@@ -77,8 +77,7 @@ that keeps the channels at 10 um or less leaves channels of 5.3 um, under
 one strap pitch. The partition's outline has to be reshaped to a width that
 fits the top's strap pitch before the top can be laid out.
 
-The top has not been laid out on this RTL. Its top-level RTL is unchanged,
-but it is built on the partition's views, and its last layout (run
+The top-level RTL is unchanged, but the top is built on the partition's views, and its last layout (run
 `benxi_pcu_route_repairs`, RTL of commit c71b25d, flow of commit 7bc6dbb)
 used those of the earlier partition. That layout gave `SIGNOFF FAIL
 benxi_pcu: 26 passed; failed: clocks; open: levels, goals`: the `core_clk`
@@ -133,7 +132,7 @@ port registers, and the seven repairs above.
 | Sign-off (`signoff run`) | SIGNOFF PASS | partition: SIGNOFF FAIL, 24 passed, failed on `slack` (hold) and `electrical` (slew), open on `goals`; top: not built on this RTL (earlier RTL: SIGNOFF FAIL on `clocks`) | `pcu_port_route_rebuild`, `benxi_pcu_route_repairs` | open |
 
 Rows naming run `pcu_port_route_rebuild` come from the `make signoff` of
-commit 768a96e, whose RTL and flow are those of this commit. Rows naming
+commit c6cf141, whose RTL and flow are those of this commit. Rows naming
 `pcu_port_route_repairs` or `benxi_pcu_route_repairs` are of the RTL of
 commit c71b25d, before the last two repairs, with the flow of commit 7bc6dbb
 (run record `port_fault_repairs`); they are kept where this RTL has no
