@@ -16,18 +16,27 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Size the core at 58% and the estimated aspect of 45 by 116 um
-# Height is a whole number of 0.27 um rows and width a multiple of four sites.
+# Hold the core at 148.176 um by 221 rows
+# This is 58% of the cells, the smallest outline within 0.1% of it whose
+# width leaves the top's channels at least one 5.472 um strap pitch and at
+# most 10 um wide (the top's floorplan stops with FLW-0063 otherwise; a
+# width of 153.36 um left 5.33 um). The outline is fixed, so that the top
+# keeps its floorplan across small RTL changes; the floorplan check holds
+# the utilization to 58 +/- 0.5%.
 set utilization 0.58
-set core_area [expr {$cell_area / $utilization}]
-set rows [expr {round(sqrt($core_area * 45.0 / 116.0) / 0.27)}]
+set margin 1.08
+set width 148.176
+set rows 221
 set height [expr {$rows * 0.27}]
-set width [expr {ceil($core_area / $height / 0.216) * 0.216}]
+set actual [expr {$cell_area / ($width * $height)}]
 puts [format "cell area %.1f um2, core %.3f x %.3f um (%d rows), utilization %.1f%%" \
-  $cell_area $width $height $rows [expr {100.0 * $cell_area / ($width * $height)}]]
+  $cell_area $width $height $rows [expr {100.0 * $actual}]]
+if {abs($actual - $utilization) > 0.005} {
+  utl::error FLW 64 [format "utilization %.1f%% is off the partition's 58%%: size the outline again" \
+    [expr {100.0 * $actual}]]
+}
 
 # Keep the rows 1.08 um inside the die, so that the edge rails keep their vias
-set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]
