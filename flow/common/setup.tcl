@@ -38,6 +38,15 @@ proc set_flow_rules {} {
 
 # Read an SDC and stop on any name that matches nothing
 proc read_constraints {sdc} {
+  # Free scan_en before each mode's constraints
+  # read_sdc adds to what was read before, so the functional mode's case
+  # analysis on scan_en stayed in force when shift mode was read after it in
+  # the same session, and the shift paths behind scan_en went unrepaired
+  # (8.7 ps of hold at FF in sign-off of run pcu_port_route_rebuild).
+  set scan_enable [get_ports -quiet scan_en]
+  if {[llength $scan_enable]} {
+    catch {unset_case_analysis $scan_enable}
+  }
   utl::teeStringBegin
   set failed [catch {read_sdc $sdc} message]
   set text [utl::teeStringEnd]
