@@ -56,7 +56,12 @@ if {$incremental} {
 } else {
   estimate_parasitics -placement
 }
-repair_design
+# Repair slew with a margin in the partition
+# Its extracted wires read up to 22% more slew than the global routes did:
+# the receive reset synchronizer's net stood at 392 ps against 320 ps in
+# sign-off (run pcu_port_route_rebuild).
+set slew_margin [expr {$::env(BENXI_LEVEL) eq "pcu_port" ? 15 : 0}]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -repair_tns 100
 # Free the HB delay cells for hold repair
 # The platform bars every fractional-drive cell, these among them. One HB
@@ -66,6 +71,19 @@ unset_dont_use [get_lib_cells HB*]
 # worse in flat timing across the hierarchy than in the block alone, and
 # the first routed partition kept only 1.6 ps of the 5 ps asked for here.
 set hold_margin [expr {$::env(BENXI_LEVEL) eq "pcu_port" ? 8 : 5}]
+# Give the partition's hold endpoints delay cells in passes first
+# repair_timing -hold took most of the stage's 43 minutes on the partition
+# (run pcu_port_route_rebuild), timing the design again after each trial.
+proc delay_partition_holds {margin} {
+  if {$::env(BENXI_LEVEL) ne "pcu_port"} {
+    return
+  }
+  source $::env(BENXI_ROOT)/flow/pcu_port/hold_delay.tcl
+  set delays [delay_hold_endpoints $margin 150.0 {{HB1xp67_ASAP7_75t_R 20 55} {HB2xp67_ASAP7_75t_R 35 95}
+    {HB3xp67_ASAP7_75t_R 50 140} {HB4xp67_ASAP7_75t_R 70 200}} 3]
+  puts "$delays delay cells at hold endpoints"
+}
+delay_partition_holds $hold_margin
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
   puts "hold repair stopped: $message"
 }
@@ -80,7 +98,8 @@ if {$incremental} {
 # Under the functional case analysis scan_en is a constant, and at the top
 # the clock gates' SE pins at the end of its tree reached 438 ps of slew
 # against 320 ps (run benxi_pcu_route_second).
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+delay_partition_holds $hold_margin
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5} message]} {
   puts "hold repair stopped: $message"
 }

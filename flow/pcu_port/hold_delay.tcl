@@ -13,6 +13,7 @@ proc delay_hold_endpoints {margin setup_floor cells passes} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set added 0
+  set serial 0
   for {set pass 0} {$pass < $passes} {incr pass} {
     # read the paths before any other query, which would drop them
     set ends {}
@@ -40,7 +41,10 @@ proc delay_hold_endpoints {margin setup_floor cells passes} {
       if {$setup - $slow < $setup_floor} continue
       set iterm [sta::sta_to_db_pin $pin]
       lassign [[$iterm getInst] getLocation] x y
-      set name hold_delay_$added
+      while {[$block findInst hold_delay_$serial] ne "NULL"} {
+        incr serial
+      }
+      set name hold_delay_$serial
       insert_buffer -buffer_cell $cell -load_pins [list $pin] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name $name -net_name ${name}_net
