@@ -229,9 +229,10 @@ script_4_1_cts = common/cts.tcl
 script_4_2_offsets = $(1)/offsets.tcl $(1)/offset_report.tcl common/lockup_clock.tcl
 script_4_3_repair = common/post_cts.tcl pcu_port/capture_delay.tcl pcu_port/hold_delay.tcl
 script_4_4_shift = common/post_cts.tcl pcu_port/hold_delay.tcl
-script_5_1_grt = common/global_route.tcl
+script_5_1_grt = common/global_route.tcl $(if $(filter pcu_port,$(1)),pcu_port/hold_delay.tcl)
 script_5_3_eco = pcu_port/eco.tcl pcu_port/eco_apply.tcl
 script_5_2_route = $(if $(filter benxi_pcu,$(1)),benxi_pcu/detail_route.tcl,common/detail_route.tcl)
+script_5_4_finish = pcu_port/route_finish.tcl pcu_port/hold_delay.tcl
 script_5_4_fix = benxi_pcu/route_fix.tcl benxi_pcu/route_fix_apply.tcl
 script_5_5_power = benxi_pcu/power_eco.tcl
 script_5_6_timing = benxi_pcu/route_timing.tcl benxi_pcu/route_timing_apply.tcl
@@ -252,6 +253,7 @@ input_4_4_shift = 4_3_repair
 input_5_1_grt = 4_cts
 input_5_2_route = 5_1_grt
 input_5_3_eco = 5_2_route
+input_5_4_finish = 5_3_eco
 input_5_4_fix = 5_3_eco
 input_5_5_power = 5_4_fix
 input_5_6_timing = 5_5_power
@@ -277,12 +279,12 @@ build/$(1)/$(2).odb: build/$(1)/$(input_$(2)).odb build/$(1)/stamps/$(2)
 	@tail -3 build/$(1)/logs/$(2).log
 endef
 
-$(foreach stage,$(CTS_STAGES) $(ROUTE_STAGES) 5_3_eco 6_final,$(eval $(call late_stage_rule,pcu_port,$(stage))))
+$(foreach stage,$(CTS_STAGES) $(ROUTE_STAGES) 5_3_eco 5_4_finish 6_final,$(eval $(call late_stage_rule,pcu_port,$(stage))))
 
 build/pcu_port/4_cts.odb: build/pcu_port/4_4_shift.odb
 	cp $< $@
 
-build/pcu_port/5_route.odb: build/pcu_port/5_3_eco.odb
+build/pcu_port/5_route.odb: build/pcu_port/5_4_finish.odb
 	cp $< $@
 
 # Stream the final layout with the platform's layer map, cells kept as instances
