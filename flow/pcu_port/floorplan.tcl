@@ -9,6 +9,12 @@ check_constrained "functional mode"
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Remove the synthesis buffers, which placement rebuilds where timing needs them
+# ABC's speed script buffers and upsizes for its own load model: 2,896
+# buffers, 216 um2 of the 5,136.7 um2 that sized the core. Placement's
+# repair brought the area back to within 3 um2 of the buffered netlist.
+remove_buffers
+
 # Sum the cell area that sets the core
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -16,17 +22,18 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Hold the core at 148.176 um by 221 rows
+# Hold the core at 148.176 um by 212 rows, 0.54 um inside the die
 # This is 58% of the cells, the smallest outline within 0.1% of it whose
 # width leaves the top's channels at least one 5.472 um strap pitch and at
 # most 10 um wide (the top's floorplan stops with FLW-0063 otherwise; a
 # width of 153.36 um left 5.33 um). The outline is fixed, so that the top
 # keeps its floorplan across small RTL changes; the floorplan check holds
-# the utilization to 58 +/- 0.5%.
+# the utilization to 58 +/- 0.5%. The edge rails keep as many vias to the
+# straps as the inner ones with the rows 0.54 um inside the die.
 set utilization 0.58
-set margin 1.08
+set margin 0.54
 set width 148.176
-set rows 221
+set rows 212
 set height [expr {$rows * 0.27}]
 set actual [expr {$cell_area / ($width * $height)}]
 puts [format "cell area %.1f um2, core %.3f x %.3f um (%d rows), utilization %.1f%%" \
@@ -36,7 +43,6 @@ if {abs($actual - $utilization) > 0.005} {
     [expr {100.0 * $actual}]]
 }
 
-# Keep the rows 1.08 um inside the die, so that the edge rails keep their vias
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]
