@@ -251,10 +251,17 @@ the top's from run ``benxi_pcu_route_second`` (see its run record).
 Partition
 ~~~~~~~~~
 
-The core is the cell area after the scan flop swap over 58%, with the aspect
-of the specification's estimate of 45 by 116 um. Its height is a whole number of 0.27 um rows and its
-width a multiple of four sites (0.216 um). The rows sit 1.08 um inside the die,
-so that the edge rails keep their vias to the M5 straps.
+The core holds the cell area after the scan flop swap at 58%. The synthesis
+buffers are removed before the area is counted, because placement rebuilds
+them only where timing needs them: ABC's speed script added 2,896 buffers
+(216 um2), and the placed area came back to within 3 um2 of the buffered
+netlist's. The outline is fixed in the floorplan script, so that the top's
+floorplan holds across small RTL changes, and the script stops when the
+utilization leaves 58 +/- 0.5%. Its width is the smallest near the
+specification's aspect of 45 by 116 um that leaves the top's channels
+between one M5 strap pitch (5.472 um) and 10 um. The rows sit 0.54 um inside
+the die, where the edge rails keep as many vias to the M5 straps as the
+inner rails.
 
 .. list-table::
    :header-rows: 1
@@ -262,13 +269,15 @@ so that the edge rails keep their vias to the M5 straps.
    * - Step
      - Value
    * - Cells after synthesis
-     - 32,102 (estimate 22,000, ceiling 44,000)
-   * - Cell area after the scan flop swap
-     - 5,079.9 um2
+     - 32,553 (estimate 22,000, ceiling 44,000)
+   * - Cell area after the scan flop swap, without the synthesis buffers
+     - 4,920.6 um2 (5,136.7 um2 with them)
    * - Core at 58%
-     - 150.336 x 58.320 um, 216 rows, 57.9% after rounding
+     - 148.176 x 57.240 um, 212 rows, 58.0%
    * - Die
-     - 152.496 x 60.480 um
+     - 149.256 x 58.320 um, 8,704.6 um2 (goal 8,860 um2)
+   * - Channel at the top
+     - 9.432 um
 
 Data flow north. The PHY pins sit on the south edge in lane order, lanes 0
 and 1 west of ``rx_clk`` and lanes 2 and 3 east of it, with ``rx_clk`` at the
@@ -566,12 +575,31 @@ registers are clocked early by plan, so each capture output first gets one
 endpoints still under 5 ps of hold then get delay cells at their own pins
 in passes, each pass timing the design once (``hold_delay.tcl``), and the
 tool's repair finds what is left. ``make targets`` counts both kinds of
-cell as hold buffers. The repair at the global routes still runs the
-tool's repair alone, which took about 20 minutes there.
+cell as hold buffers. The repair at the global routes gives the
+partition's endpoints under 8 ps of hold delay cells in the same way ahead
+of the tool's repair, and repairs slew and capacitance with a margin of 15%,
+since the extracted wires of the routed partition read up to 22% more slew
+than its global routes.
+
+A session that times both modes reads the shift constraints over the
+functional ones. ``read_sdc`` adds to what it has read, so the flow frees
+``scan_en`` before reading each mode's SDC, or the functional case analysis
+would stay in force and leave the shift paths behind ``scan_en`` untimed.
 
 
 Repair after routing
 ~~~~~~~~~~~~~~~~~~~~
+
+The partition runs two stages on its routed database. ``5_3_eco`` swaps RVT
+cells on failing setup paths and on the drivers of pins over the slew limit
+for their LVT twins, which needs no new routing. ``5_4_finish`` extracts the
+result and repairs slew and capacitance with 5% of margin, then gives the
+endpoints under 8 ps of hold at FF delay cells in both modes while keeping
+20 ps of setup slack. The nets that it changes are timed on placement
+estimates, the others on their extracted wires. The new and resized cells
+are placed with every other cell locked, and every signal net is routed
+again on its guides, since a route of the changed nets alone, with the other
+wires kept, took the whole block again on top of them.
 
 The top's repair before routing works on the global routes with placement
 estimates for the wires. After detailed routing the top runs seven more

@@ -4,7 +4,8 @@
 # and 8.7 ps (shift) at FF and a slew of 392 ps against 320 ps on the receive
 # reset synchronizer's net, none of which the Vt swaps of 5_3_eco can mend.
 # This stage repairs slew and hold on the extracted wires with buffers and
-# delay cells, places only the new cells, and routes the changed nets again.
+# delay cells, places only the new and resized cells, and routes every
+# signal net again on its guides.
 
 source $::env(BENXI_ROOT)/flow/common/setup.tcl
 
@@ -120,7 +121,7 @@ foreach inst $locked {
 check_placement -verbose
 puts "$added cells added, [llength $resized] resized"
 
-# Drop the wires of the nets whose pins changed, and of every net on a resized cell
+# New global routes for the nets whose pins changed, and every net on a resized cell
 set changed {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -141,12 +142,23 @@ dict for {name net} $changed {
     odb::dbWire_destroy $wire
   }
 }
-puts "[dict size $changed] nets with new routes"
+puts "[dict size $changed] nets with new global routes"
 global_connect
 check_supplies 1
 global_route -end_incremental -congestion_report_file $build/reports/congestion_5_4_finish.rpt
 
-# Route the changed nets in detail, the other wires kept
+# Route every signal net again in detail on its guides
+# With only the 367 changed nets unrouted and the other wires kept, the
+# router took the whole block again on top of the kept wires (552,923
+# markers at 30% of its first pass, on the database of run
+# pcu_port_route_rebuild); the top's stage 5_9_eco met the same.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 detailed_route -output_drc $build/reports/5_4_finish_drc.rpt -droute_end_iter 10 -save_guide_updates -verbose 1
 
 save_stage 5_4_finish.odb
