@@ -42,8 +42,9 @@ watchdog is the sum of theirs. The top's list joins ``reset_core``,
 sends no packet and so does not exercise the partition. Both lists join
 ``sop_fill`` and ``sop_layouts``, and ``packet_ends`` and ``lost_holds``.
 Every other run is in both lists on its own. ``tb/run_bench.sh`` runs each
-of the sixteen alone, and also ``start_burst`` and ``idle_skew``, which are
-not yet in the sign-off lists. You can pass it a joined name too.
+of the sixteen alone, and also ``start_burst``, ``idle_skew`` and
+``lost_start_burst``, which are not yet in the sign-off lists. You can pass
+it a joined name too.
 
 A run passes when its last line is ``BENCH PASS``. Each failed check prints a
 line that starts with ``BENCH FAIL``, and the run then ends with
@@ -558,6 +559,20 @@ Test plan
        dropped. No column is dropped in the 12,000 slow words, where the
        buffers stay at their steady fill.
      - DR-1, Receive data
+   * - ``lost_start_burst``
+     - ``LOST_RUN`` of 16 and ``SOP0`` the single control symbol 0xFB, with
+       the expected packets queued before the stream. Port 0 at the
+       ``core_clk`` rate, one-byte packets at bytes 0, 1 and 2 of three
+       consecutive words, 17 data bytes that end at a match at byte 4 of the
+       fifth word, and one-byte packets in the next eleven words, each
+       packet followed by 16 idles. Then 200 packets of 1 to 4 bytes on every
+       port at the minimum gap, one in four after a run of 17 to 36 data
+       bytes, with ``rx_clk`` at the ``core_clk`` rate, +300, -300 and +150
+       ppm.
+     - A lost start and a match in one word. Each lost start fails the
+       oldest expected packet, and every packet after it takes its own
+       expected packet and passes within the flag bound.
+     - Comparison and results, Order where requests meet, Result timing
 
 DR-6, DR-12 and DR-14 concern the floorplan, hold buffers and cell count, and
 are covered by flow runs, not by the bench. The RTL's own assertions, which

@@ -93,6 +93,7 @@ package pcu_test_pkg;
         "axil_reset": axil_reset();
         "lost_holds": lost_holds();
         "start_burst": start_burst();
+        "lost_start_burst": lost_start_burst();
         "idle_skew": idle_skew();
         default: bench_error($sformatf("unknown run %s", name));
       endcase
@@ -1769,6 +1770,165 @@ package pcu_test_pkg;
         packet = env.new_expected(port, 0, $urandom_range(4, 1), 10);
         env.axis[port].push_packet(packet);
         packets.push_back(packet);
+        options = new();
+        job = env.packet_job(port, 0, packet, options);
+        job.ready_beats = 0;
+        jobs.push_back(job);
+        jobs.push_back(env.fill_job(16));
+      end
+      foreach (jobs[i]) env.rx[port].jobs.push_back(jobs[i]);
+
+      // Wait for 16 starts in the top's FIFO and 4 taken ahead by the port
+      for (int waited = 0; waited < 400 && env.axis[port].accepted - accepted < 20 &&
+           env.axis[port].busy(); waited++) begin
+        env.cycles(1);
+      end
+      env.cycles(20);
+      gates[gate] = 1'b1;
+    endtask
+
+    // A lost start and a match in one word, with LOST_RUN 16 and SOP0 the
+    // single control symbol 0xFB. Port 0 alone first, in the words W0 to W15
+    // below, then packets of 1 to 4 bytes on every port, some after a run
+    // of data bytes that ends at the next packet's match.
+    task lost_start_burst();
+      real ppm [4] = '{0.0, 300.0, -300.0, 150.0};
+      expected_packet passing [4][$];
+      expected_packet lost [4][$];
+
+      note("lost_start_burst: port 0 at the core_clk rate, a lost start and a match in word W4");
+      for (int port = 0; port < 4; port++) begin
+        env.set_ppm(port, 0.0);
+        foreach (env.rx[port].skew[lane]) env.rx[port].skew[lane] = 0;
+        single_symbol_pattern(port);
+        env.models[port].settings.lost_run = 8'd16;
+      end
+      env.reset_all();
+      env.bring_up(4'h1);
+      lost_start_words(passing[0], lost[0]);
+      env.drain(4000);
+      env.check_status(0, 4'h0, 1'b1);
+
+      // Relock port 0 and bring up the others
+      note("lost_start_burst: every port, rx_clk at the core_clk rate, +300, -300 and +150 ppm");
+      env.enable(0, 1'b0);
+      env.models[0].unlock();
+      for (int port = 0; port < 4; port++) begin
+        env.set_ppm(port, ppm[port]);
+        env.rx[port].column_interval = 1500;
+        if (port > 0) env.configure(port);
+        env.enable(port, 1'b1);
+      end
+      env.cycles(30);
+      for (int port = 0; port < 4; port++) env.lock(port);
+      env.cycles(60);
+      for (int port = 0; port < 4; port++) env.check_status(port, 4'h0, 1'b1);
+
+      note("lost_start_burst: 200 packets of 1 to 4 bytes on every port, one in four after a lost run");
+      for (int port = 0; port < 4; port++) queue_lost_runs(port, 200, passing[port], lost[port]);
+      env.drain(6000);
+      env.finish_checks();
+      for (int port = 0; port < 4; port++) env.check_status(port, 4'h0, 1'b1);
+
+      // Check the stimulus: the model passes every packet and fails every lost start
+      for (int port = 0; port < 4; port++) begin
+        foreach (passing[port][i]) begin
+          if (passing[port][i].result == null || !passing[port][i].result.pass) begin
+            bench_error($sformatf("lost_start_burst: port %0d packet of serial %0d not a pass in the model",
+                                  port, passing[port][i].serial));
+            break;
+          end
+        end
+        foreach (lost[port][i]) begin
+          if (lost[port][i].result == null || lost[port][i].result.pass ||
+              lost[port][i].result.reason != LOST_START) begin
+            bench_error($sformatf("lost_start_burst: port %0d packet of serial %0d not a lost start in the model",
+                                  port, lost[port][i].serial));
+            break;
+          end
+        end
+        note($sformatf("lost_start_burst: port %0d, %0d packets and %0d lost starts",
+                       port, passing[port].size(), lost[port].size()));
+      end
+    endtask
+
+    // Port 0 from byte 0 of word W0: 0xFB at bytes 0, 1 and 2 of W0 to W2,
+    // each followed by 16 idles. W3 ends with 13 data bytes and W4 begins
+    // with 4 more, so the 17th makes a lost start, and 0xFB follows at byte
+    // 4 of W4. Then 0xFB at bytes 5 to 15 of W5 to W15, each followed by 16
+    // idles. Every expected packet is one beat with its byte 0xFB compared.
+    task lost_start_words(ref expected_packet passing [$], ref expected_packet lost [$]);
+      expected_packet packet;
+      packet_options options;
+      rx_job job;
+      int gate;
+
+      // Start the stream after 100 idle words
+      job = env.offset_job(0);
+      job.idle_only = 1'b1;
+      env.rx[0].jobs.push_back(job);
+      env.rx[0].jobs.push_back(env.idle_job(1600));
+      gate = new_gate();
+      job = new(JOB_MARK);
+      job.gate = gate;
+      env.rx[0].jobs.push_back(job);
+
+      // Queue the expected packets, the fourth for the lost start
+      for (int link = 0; link < 16; link++) begin
+        packet = env.new_expected(0, 0, 1, 0);
+        env.axis[0].push_packet(packet);
+        if (link == 3) begin
+          lost.push_back(packet);
+          env.rx[0].jobs.push_back(garbage_job(17));
+        end else begin
+          passing.push_back(packet);
+          options = new();
+          job = env.packet_job(0, 0, packet, options);
+          job.ready_beats = 0;
+          env.rx[0].jobs.push_back(job);
+          env.rx[0].jobs.push_back(env.idle_job(16));
+        end
+      end
+
+      // Every expected packet must be transferred before W0
+      wait_gate(gate, 400);
+      note($sformatf("lost_start_burst: W0 is stream word %0d", env.rx[0].next_index - 1));
+      foreach (passing[i]) begin
+        if (passing[i].accepted_beats == 0) bench_error("lost_start_burst: an expected packet was not transferred before W0");
+      end
+      if (lost[0].accepted_beats == 0) bench_error("lost_start_burst: the lost start's packet was not transferred before W0");
+    endtask
+
+    // Packets of 1 to 4 bytes at the minimum gap of mixed fill. One in four
+    // comes after a run of 17 to 36 data bytes, which is a lost start that
+    // takes the expected packet queued ahead of the packet. Three runs in
+    // four are 17 to 20 bytes, so that the lost start and the match often
+    // share a word only two words after the last start. The stream is held
+    // until 20 expected packets are taken.
+    task queue_lost_runs(int port, int count, ref expected_packet passing [$], ref expected_packet lost [$]);
+      expected_packet packet;
+      packet_options options;
+      rx_job jobs [$];
+      rx_job job;
+      int gate;
+      int accepted;
+
+      gate = new_gate();
+      job = new(JOB_GATE);
+      job.gate = gate;
+      env.rx[port].jobs.push_back(job);
+      accepted = env.axis[port].accepted;
+
+      for (int single = 0; single < count; single++) begin
+        if ($urandom_range(3) == 0) begin
+          packet = env.new_expected(port, 0, 1, 0);
+          env.axis[port].push_packet(packet);
+          lost.push_back(packet);
+          jobs.push_back(garbage_job(($urandom_range(3) > 0) ? $urandom_range(20, 17) : $urandom_range(36, 21)));
+        end
+        packet = env.new_expected(port, 0, $urandom_range(4, 1), 10);
+        env.axis[port].push_packet(packet);
+        passing.push_back(packet);
         options = new();
         job = env.packet_job(port, 0, packet, options);
         job.ready_beats = 0;
