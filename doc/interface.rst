@@ -549,13 +549,17 @@ Order where requests meet
        decides this in cycle E+1, the cycle after it reads the start's word
        (see Result timing), or later by each cycle that it holds its read or
        that the word waits then. An expected packet with no other queued
-       ahead of it counts for that decision when its first beat was
-       transferred no later than the ``core_clk`` edge that begins cycle E-3.
+       ahead of it when its first beat is transferred counts for that
+       decision when that transfer was no later than the ``core_clk`` edge
+       that begins cycle E-3.
        A first beat transferred by the ``rx_clkN`` edge at which the start's
        word was at the pins is therefore always in time, and one transferred
        4 or more cycles after that edge is in time only when the port holds
-       its read or the word waits. An expected
-       packet that misses a start stays queued for the next one.
+       its read or the word waits. An expected packet that had another
+       queued ahead of it when its first beat was transferred counts on the
+       same terms, and it can also count when the transfer was as late as
+       the edge that begins cycle E-2. An expected packet that misses a start
+       stays queued for the next one.
    * - Packet needs a beat not yet written
      - The packet fails as late. The beat is not awaited. The first beat of a
        packet that its start takes has always been written. Beat b of the

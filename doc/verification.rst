@@ -722,12 +722,10 @@ that queue with packets at gaps of no fill or one idle, and makes the lost
 packet 200 beats long, so that the queue locks without the skip.
 
 Keep such a case within what the interface specification states for a short
-gap, since the port and the model part beyond it. In trials, a lost start
-and a match in one word took two starts in one cycle, and with starts in the
-next consecutive words the third of those found the port's own start queue
-empty and failed as unexpected. The RTL of commit 1f25332 fails that case in
-the same way, so it is listed under Known misses and limits. A last packet whose word made two compare words put the lost
-start's flag 11 cycles after its read. A word whose match starts and ends a
+gap, since the port and the model part beyond it. A lost start and a match
+in one word followed by starts in consecutive words is sent by
+``lost_start_burst``. A last packet whose word made two compare words put
+the lost start's flag 11 cycles after its read. A word whose match starts and ends a
 packet restarts the port's run count, so kept bytes after that packet's idle
 in the same word do not count towards ``LOST_RUN``, while the model counts
 them. The run therefore opens the chain with a 48-byte packet, so that its
@@ -1020,13 +1018,3 @@ The following is not checked:
   interface specification does not say, and six holds without a column
   overflow a port at +300 ppm with 3 words of skew, so the bench sends a
   skip column after every case with a short gap.
-
-* A lost start and a pattern match in one word, followed by packets of 1 to
-  4 bytes that start in consecutive words. Both take a start in one cycle,
-  and the start queue refills one start a cycle, so the third of those
-  packets finds the queue empty, fails as unexpected, and every later packet
-  of the port is compared with the wrong expected packet. The RTL of commit
-  1f25332 fails in the same way. The interface specification requires 16
-  fill bytes after a packet but none after a lost run, so the input is
-  allowed. A start queue of five entries is expected to absorb the second
-  start. It was not built or tried, and no run sends this case.

@@ -30,6 +30,7 @@ module pcu_classify (
   input  logic [7:0]   queue_entry1,
   input  logic [2:0]   next_tag,
   output logic [1:0]   queue_pops,
+  output logic         packet_open,
 
   // first-beat read from this stage
   output logic         read_request,
@@ -156,25 +157,34 @@ module pcu_classify (
   assign read_tag     = s1_direct ? s1_tag : next_tag;
   assign split        = s1_split || (start_ok && (!s1_direct || mispredict));
 
-  // Step the packet state
+  // Step the packet state. The word in S1 continues the packet that this
+  // word leaves open.
+  assign packet_open = !consume ? in_packet
+                     : hit ? !new_end
+                     : !any_idle_pre && in_packet_now;
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       in_packet <= 1'b0;
-      discard   <= 1'b0;
-      budget    <= 8'd0;
+    end else begin
+      in_packet <= packet_open;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      discard <= 1'b0;
+      budget  <= 8'd0;
     end else if (consume) begin
       if (hit) begin
-        in_packet <= !new_end;
-        discard   <= 1'b0;
-        budget    <= config_lost_run;
+        discard <= 1'b0;
+        budget  <= config_lost_run;
       end else if (any_idle_pre) begin
-        in_packet <= 1'b0;
-        discard   <= 1'b0;
-        budget    <= ({3'd0, run_after_idle} > config_lost_run) ? 8'd0
-                     : config_lost_run - {3'd0, run_after_idle};
+        discard <= 1'b0;
+        budget  <= ({3'd0, run_after_idle} > config_lost_run) ? 8'd0
+                   : config_lost_run - {3'd0, run_after_idle};
       end else begin
-        in_packet <= in_packet_now;
-        discard   <= discard_now || lost;
+        discard <= discard_now || lost;
         if (in_packet_now || discard_now || lost || !s1_valid) begin
           budget <= budget_now;
         end else begin

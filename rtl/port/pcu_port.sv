@@ -136,6 +136,7 @@ module pcu_port #(
   logic [7:0]   queue_entry1;
   logic [2:0]   next_tag;
   logic [1:0]   queue_pops;
+  logic         packet_open;
   logic         s2_read_request;
   logic         s2_read_new_tag;
   logic [7:0]   s2_read_ptr;
@@ -381,6 +382,7 @@ module pcu_port #(
     .queue_entry1    (queue_entry1),
     .next_tag        (next_tag),
     .queue_pops      (queue_pops),
+    .packet_open     (packet_open),
     .read_request    (s2_read_request),
     .read_new_tag    (s2_read_new_tag),
     .read_ptr        (s2_read_ptr),
@@ -463,6 +465,7 @@ module pcu_port #(
     .xq_rd_last      (xq_rd_last),
     .xq_release_ptr  (xq_release_ptr),
     .s1_word         (word_kept),
+    .s1_in_packet    (packet_open),
     .s1_hit_direct   (hit_direct),
     .s1_hit_split    (hit_split),
     .s2_word_hit     (s1_valid && (|s1_hit)),

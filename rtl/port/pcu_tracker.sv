@@ -23,6 +23,7 @@ module pcu_tracker (
 
   // first-beat read of a hit seen in S1
   input  logic         s1_word,
+  input  logic         s1_in_packet,
   input  logic         s1_hit_direct,
   input  logic         s1_hit_split,
   input  logic         s2_word_hit,
@@ -82,8 +83,11 @@ module pcu_tracker (
   logic         start_in_valid;
   logic [7:0]   start_in_ptr;
   logic         start_ready_d;
+  logic         start_behind;
   logic         start_push;
+  logic         start_early;
   logic [2:0]   start_count;
+  logic [2:0]   start_count_next;
   logic [7:0]   start_entry [START_DEPTH];
 
   // read requests in flight, one stage per cycle of the queue read
@@ -201,6 +205,7 @@ module pcu_tracker (
   logic         skip_return;
   logic         skip_freed;
 
+  logic         s2_takes;
   logic [7:0]   predict_ptr;
   logic         predict_ok;
   logic [7:0]   outstanding;
@@ -231,7 +236,8 @@ module pcu_tracker (
     start_in_ptr <= xq_start_ptr;
   end
 
-  assign start_push = start_in_valid && start_ready_d;
+  assign start_push       = start_in_valid && start_ready_d;
+  assign start_count_next = start_count - 3'(queue_pops) + 3'(start_push);
 
   // Keep the starts in order, oldest at entry 0
   always_ff @(posedge core_clk) begin
@@ -239,12 +245,28 @@ module pcu_tracker (
       start_count    <= 3'd0;
       xq_start_ready <= 1'b0;
     end else begin
-      start_count <= start_count - 3'(queue_pops) + 3'(start_push);
+      start_count <= start_count_next;
       // Ready counts this cycle's pops and assumes a transfer in this cycle,
       // so a start in every word keeps two starts queued and none overfills.
-      xq_start_ready <= (start_count - 3'(queue_pops) + 3'(start_push) + 3'(xq_start_ready)) <= 3'(START_DEPTH - 1);
+      xq_start_ready <= (start_count_next + 3'(xq_start_ready)) <= 3'(START_DEPTH - 1);
     end
   end
+
+  // Note whether a start enters the edge register behind one that the port
+  // still holds. Such a start may be taken in the cycle in which it is
+  // pushed, because a word that takes two starts leaves the queue one short
+  // for as long as starts follow in consecutive words. A start with none
+  // ahead of it still waits for the push, which keeps the start timing of
+  // the interface.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      start_behind <= 1'b0;
+    end else begin
+      start_behind <= start_count_next != 3'd0;
+    end
+  end
+
+  assign start_early = start_push && start_behind;
 
   // Show S2 only the starts that its word saw in S1. A start that arrives
   // after a hit's S1 cycle is left for the next hit, so that S1 alone
@@ -253,7 +275,7 @@ module pcu_tracker (
     if (!core_reset_n) begin
       queue_count <= 3'd0;
     end else if (!freeze && !read_stall[0]) begin
-      queue_count <= start_count - 3'(queue_pops);
+      queue_count <= start_count - 3'(queue_pops) + 3'(start_early);
     end
   end
 
@@ -271,8 +293,18 @@ module pcu_tracker (
   assign queue_entry1 = start_entry[1];
 
   // Predict the start of a hit in S1, past the one that the hit in S2 takes
-  assign predict_ptr = (s2_word_hit && queue_count != 3'd0) ? start_entry[1] : start_entry[0];
-  assign predict_ok  = start_count > {2'd0, s2_word_hit && queue_count != 3'd0};
+  assign s2_takes    = s2_word_hit && queue_count != 3'd0;
+  assign predict_ok  = start_count + 3'(start_early) > {2'd0, s2_takes};
+
+  always_comb begin
+    if (start_count == {2'd0, s2_takes}) begin
+      predict_ptr = start_in_ptr;
+    end else if (s2_takes) begin
+      predict_ptr = start_entry[1];
+    end else begin
+      predict_ptr = start_entry[0];
+    end
+  end
 
   // Choose this cycle's read: a first beat from S2, then one from S1, then
   // the next beat of the packet being read
@@ -310,8 +342,9 @@ module pcu_tracker (
 
   // Count the words with kept bytes of the packet being read that passed S1
   // without a read of their own. A word of a hit without kept bytes ahead of
-  // the hit belongs to the new packet.
-  assign s1_counts = !freeze && !read_stall[0] && s1_word && !s1_hit_direct;
+  // the hit belongs to the new packet. Kept bytes outside a packet, such as
+  // a run that ends in a lost start, need no beat and are not counted.
+  assign s1_counts = !freeze && !read_stall[0] && s1_word && s1_in_packet && !s1_hit_direct;
 
   always_comb begin
     if (s2_read_request) begin
@@ -872,6 +905,25 @@ module pcu_tracker (
   start_queue_check: assert property (@(posedge core_clk)
     !checks_on || !core_reset_n || (start_count <= 3'(START_DEPTH) && queue_count <= start_count
                                     && 3'(queue_pops) <= queue_count));
+
+  // Two starts are taken in one cycle only if S2 has moved on without a start
+  // since the last time, which the start queue's depth relies on. A lost start
+  // needs more kept bytes than one word holds after the last hit, since
+  // LOST_RUN is 0 or at least 16.
+  logic double_pending;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      double_pending <= 1'b0;
+    end else if (queue_pops == 2'd2) begin
+      double_pending <= 1'b1;
+    end else if (queue_pops == 2'd0 && !freeze && !read_stall[0]) begin
+      double_pending <= 1'b0;
+    end
+  end
+
+  double_start_check: assert property (@(posedge core_clk)
+    !checks_on || !core_reset_n || queue_pops != 2'd2 || !double_pending);
 
   // A first beat is read from S2 only for a hit that found its start in S1
   logic s1_found_start;
