@@ -118,7 +118,7 @@
       "+test=queues",
       "+test=fail_log",
       "+test=sop_fill,sop_layouts",
-      "+test=start_late,start_burst"
+      "+test=start_late,start_burst,lost_start_burst"
     ]
   },
   "spec": "doc/interface.rst",

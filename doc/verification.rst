@@ -40,11 +40,11 @@ watchdog is the sum of theirs. The top's list joins ``reset_core``,
 ``reset_pulse`` and ``axil_reset`` this way, and the partition's list joins
 ``reset_core`` and ``reset_pulse`` and leaves out ``axil_reset``, which
 sends no packet and so does not exercise the partition. Both lists join
-``sop_fill`` and ``sop_layouts``, and ``packet_ends`` and ``lost_holds``.
-Every other run is in both lists on its own. ``tb/run_bench.sh`` runs each
-of the sixteen alone, and also ``start_burst``, ``idle_skew`` and
-``lost_start_burst``, which are not yet in the sign-off lists. You can pass
-it a joined name too.
+``sop_fill`` and ``sop_layouts``, ``packet_ends`` and ``lost_holds``, and
+``start_late``, ``start_burst`` and ``lost_start_burst``. Every other run is
+in both lists on its own, except ``idle_skew``, which is in neither.
+``tb/run_bench.sh`` runs each of the nineteen alone. You can pass it a
+joined name too.
 
 A run passes when its last line is ``BENCH PASS``. Each failed check prints a
 line that starts with ``BENCH FAIL``, and the run then ends with
