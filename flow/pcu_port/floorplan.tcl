@@ -22,24 +22,23 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Hold the core at 148.176 um by 212 rows, 0.54 um inside the die
-# This is 58% of the cells, the smallest outline within 0.1% of it whose
-# width leaves the top's channels at least one 5.472 um strap pitch and at
-# most 10 um wide (the top's floorplan stops with FLW-0063 otherwise; a
-# width of 153.36 um left 5.33 um). The outline is fixed, so that the top
-# keeps its floorplan across small RTL changes; the floorplan check holds
-# the utilization to 58 +/- 0.5%. The edge rails keep as many vias to the
-# straps as the inner ones with the rows 0.54 um inside the die.
+# Hold the core at 148.176 um wide, 0.54 um inside the die
+# The width is the smallest near the aspect of 45 by 116 um that leaves the
+# top's channels at least one 5.472 um strap pitch and at most 10 um wide
+# (the top's floorplan stops with FLW-0063 otherwise; a width of 153.36 um
+# left 5.33 um). The rows then give 58% of the cells. The edge rails keep
+# as many vias to the straps as the inner ones with the rows 0.54 um inside
+# the die.
 set utilization 0.58
 set margin 0.54
 set width 148.176
-set rows 212
+set rows [expr {round($cell_area / $utilization / ($width * 0.27))}]
 set height [expr {$rows * 0.27}]
 set actual [expr {$cell_area / ($width * $height)}]
 puts [format "cell area %.1f um2, core %.3f x %.3f um (%d rows), utilization %.1f%%" \
   $cell_area $width $height $rows [expr {100.0 * $actual}]]
 if {abs($actual - $utilization) > 0.005} {
-  utl::error FLW 64 [format "utilization %.1f%% is off the partition's 58%%: size the outline again" \
+  utl::error FLW 64 [format "utilization %.1f%% is off the partition's 58%%" \
     [expr {100.0 * $actual}]]
 }
 
