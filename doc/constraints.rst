@@ -244,24 +244,21 @@ Floorplan
 The design specification sets the shapes and the targets: a 5:1 strip, 58%
 utilization in the partitions and 52% at the top, channels of at most 10 um
 between partitions.
-The flow computes the sizes from each synthesis of each level, so the
-partition's numbers below come from a build of the RTL of commit c71b25d and
-the top's from run ``benxi_pcu_route_second`` (see its run record).
+The flow computes the sizes from each synthesis of each level. The
+partition's numbers below come from the RTL of commit 3123759.
 
 Partition
 ~~~~~~~~~
 
 The core holds the cell area after the scan flop swap at 58%. The synthesis
 buffers are removed before the area is counted, because placement rebuilds
-them only where timing needs them: ABC's speed script added 2,896 buffers
-(216 um2), and the placed area came back to within 3 um2 of the buffered
-netlist's. The outline is fixed in the floorplan script, so that the top's
-floorplan holds across small RTL changes, and the script stops when the
-utilization leaves 58 +/- 0.5%. Its width is the smallest near the
-specification's aspect of 45 by 116 um that leaves the top's channels
-between one M5 strap pitch (5.472 um) and 10 um. The rows sit 0.54 um inside
-the die, where the edge rails keep as many vias to the M5 straps as the
-inner rails.
+them only where timing needs them: ABC's speed script adds about 2,900
+buffers (213 um2), and the placed area came back to within 3 um2 of the
+buffered netlist's. The core is 148.176 um wide, the smallest width near
+the specification's aspect of 45 by 116 um that leaves the top's channels
+between one M5 strap pitch (5.472 um) and 10 um, and its rows give 58%.
+The rows sit 0.54 um inside the die, where the edge rails keep as many vias
+to the M5 straps as the inner rails.
 
 .. list-table::
    :header-rows: 1
@@ -269,13 +266,15 @@ inner rails.
    * - Step
      - Value
    * - Cells after synthesis
-     - 32,553 (estimate 22,000, ceiling 44,000)
-   * - Cell area after the scan flop swap, without the synthesis buffers
-     - 4,920.6 um2 (5,136.7 um2 with them)
+     - 32,119 (estimate 22,000, ceiling 44,000)
+   * - Cell area after the scan flop swap
+     - 5,077.0 um2, of which 2,904 buffers take 213.3 um2
+   * - Cell area that sizes the core
+     - 4,863.7 um2
    * - Core at 58%
-     - 148.176 x 57.240 um, 212 rows, 58.0%
+     - 148.176 x 56.700 um, 210 rows, 57.9%
    * - Die
-     - 149.256 x 58.320 um, 8,704.6 um2 (goal 8,860 um2)
+     - 149.256 x 57.780 um, 8,624.0 um2 (goal 8,860 um2)
    * - Channel at the top
      - 9.432 um
 
