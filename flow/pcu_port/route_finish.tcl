@@ -3,9 +3,9 @@
 # Sign-off of run pcu_port_route_rebuild read hold misses of 5.1 ps (func)
 # and 8.7 ps (shift) at FF and a slew of 392 ps against 320 ps on the receive
 # reset synchronizer's net, none of which the Vt swaps of 5_3_eco can mend.
-# This stage repairs slew and hold on the extracted wires with buffers and
-# delay cells, places only the new and resized cells, and routes every
-# signal net again on its guides.
+# This stage repairs slew, setup and hold on the extracted wires with
+# buffers, sizing and delay cells, places only the new and resized cells,
+# and routes every signal net again on its guides.
 
 source $::env(BENXI_ROOT)/flow/common/setup.tcl
 
@@ -77,6 +77,13 @@ foreach mode {shift func} {
   read_mode $mode
   repair_design -slew_margin 5 -cap_margin 5
 }
+
+# Repair setup in the functional mode, with a margin for the new routes
+# On the repaired RTL the Vt swaps of 5_3_eco left -9.9 ps at SS on the
+# crossing paths from the buffer rows to the read pointers, through an
+# AND4x1 that drove 20 fF of wire in the rows' crowded region.
+read_mode func
+repair_timing -setup -setup_margin 5 -repair_tns 100
 
 # Delay the hold endpoints, then repair what is left, in both modes
 # The margin of 8 ps covers the wire of each new net, timed from placement,
