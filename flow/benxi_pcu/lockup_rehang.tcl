@@ -41,6 +41,7 @@ proc rehang_lockup_clocks {pattern bar radius} {
       set error [lockup_error $pin $clock $mean]
       $iterm disconnect
       $iterm connect $first_net
+      est::estimate_parasitic_net [get_nets [$first_net getName]]
       est::estimate_parasitic_net [get_nets [$net getName]]
       if {abs($error) < abs($best_error) - 2.0
           && [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] <= $limits} {
