@@ -22,15 +22,15 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Hold the core at 148.176 um wide, 0.54 um inside the die
+# Hold the core at 148.176 um wide, 1.08 um inside the die
 # The width is the smallest near the aspect of 45 by 116 um that leaves the
 # top's channels at least one 5.472 um strap pitch and at most 10 um wide
 # (the top's floorplan stops with FLW-0063 otherwise; a width of 153.36 um
-# left 5.33 um). The rows then give 58% of the cells. The edge rails keep
-# as many vias to the straps as the inner ones with the rows 0.54 um inside
-# the die.
+# left 5.33 um). The rows then give 58% of the cells. With the rows 0.54 um
+# inside the die, the detailed router left 116 of its 226 markers within
+# 10 um of the PHY pins on the south edge, where 1.08 um left none.
 set utilization 0.58
-set margin 0.54
+set margin 1.08
 set width 148.176
 set rows [expr {round($cell_area / $utilization / ($width * 0.27))}]
 set height [expr {$rows * 0.27}]
