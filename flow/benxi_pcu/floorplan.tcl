@@ -35,14 +35,12 @@ set core_area [expr {($cell_area + $sram_area + $partition_area) / $utilization}
 set height [expr {(12 * $margin + sqrt(144 * $margin ** 2 - 20 * (4 * $margin ** 2 - $core_area))) / 10}]
 
 # Widen the strip if the partition row does not fit
-# The row starts 18 um from the core's west edge and has 4 um to spare at the
-# east end. With 20 um the row of the repaired RTL's partitions set the
-# width, and the utilization fell to 51.3%, more than half a point under
-# the 52% target. The partitions repeat at the largest whole number of M5 strap
+# The row starts 20 um from the core's west edge and has 4 um to spare at the
+# east end. The partitions repeat at the largest whole number of M5 strap
 # pitches that keeps the channels at 10 um or less, so that the top's straps
 # stand on the same tracks over every partition edge. A channel narrower
 # than one strap pitch could miss a strap of the top's grid.
-set west_end 18.0
+set west_end 20.0
 set strap_pitch 5.472
 set partition_pitch [expr {floor(($partition_width + 10.0) / $strap_pitch) * $strap_pitch}]
 set channel [expr {$partition_pitch - $partition_width}]
