@@ -257,8 +257,9 @@ buffers (213 um2), and the placed area came back to within 3 um2 of the
 buffered netlist's. The core is 148.176 um wide, the smallest width near
 the specification's aspect of 45 by 116 um that leaves the top's channels
 between one M5 strap pitch (5.472 um) and 10 um, and its rows give 58%.
-The rows sit 0.54 um inside the die, where the edge rails keep as many vias
-to the M5 straps as the inner rails.
+The rows sit 1.08 um inside the die. At 0.54 um the edge rails kept their
+vias, but the detailed router left 116 of its 226 markers within 10 um of
+the PHY pins on the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -274,9 +275,9 @@ to the M5 straps as the inner rails.
    * - Core at 58%
      - 148.176 x 56.700 um, 210 rows, 57.9%
    * - Die
-     - 149.256 x 57.780 um, 8,624.0 um2 (goal 8,860 um2)
+     - 150.336 x 58.860 um, 8,848.8 um2 (goal 8,860 um2)
    * - Channel at the top
-     - 9.432 um
+     - 8.352 um
 
 Data flow north. The PHY pins sit on the south edge in lane order, lanes 0
 and 1 west of ``rx_clk`` and lanes 2 and 3 east of it, with ``rx_clk`` at the
