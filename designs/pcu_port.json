@@ -75,7 +75,7 @@
       "+test=reset_rx",
       "+test=skew_ppm",
       "+test=sop_offsets",
-      "+test=packet_ends,lost_holds",
+      "+test=packet_ends,lost_holds,kept_run_holds",
       "+test=queues",
       "+test=fail_log",
       "+test=sop_fill,sop_layouts",

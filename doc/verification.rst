@@ -40,11 +40,11 @@ watchdog is the sum of theirs. The top's list joins ``reset_core``,
 ``reset_pulse`` and ``axil_reset`` this way, and the partition's list joins
 ``reset_core`` and ``reset_pulse`` and leaves out ``axil_reset``, which
 sends no packet and so does not exercise the partition. Both lists join
-``sop_fill`` and ``sop_layouts``, ``packet_ends`` and ``lost_holds``, and
-``start_late``, ``start_burst`` and ``lost_start_burst``. Every other run is
-in both lists on its own, except ``idle_skew``, which is in neither.
-``tb/run_bench.sh`` runs each of the nineteen alone. You can pass it a
-joined name too.
+``sop_fill`` and ``sop_layouts``, ``packet_ends``, ``lost_holds`` and
+``kept_run_holds``, and ``start_late``, ``start_burst`` and
+``lost_start_burst``. Every other run is in both lists on its own, except
+``idle_skew``, which is in neither. ``tb/run_bench.sh`` runs each of the
+twenty alone. You can pass it a joined name too.
 
 A run passes when its last line is ``BENCH PASS``. Each failed check prints a
 line that starts with ``BENCH FAIL``, and the run then ends with
@@ -524,6 +524,22 @@ Test plan
        packet. Otherwise the queue locks and the good packet is never
        written.
      - Packets, Comparison and results, Result timing
+   * - ``kept_run_holds``
+     - ``LOST_RUN`` of 40 and every ``rx_clk`` at +300 ppm. The chain of
+       ``lost_holds`` with its expected packets queued first, then a run of
+       kept bytes, 16 fill bytes and a good packet, three times on every
+       port. The first run is 44 bytes long and begins after the last
+       packet's idle, with 12 bytes in that packet's word. The second and
+       third are 39 and 40 bytes long and begin 12 idles later, at the next
+       word.
+     - Every result and record. The aligner's queue of compare words is
+       full when the last packet ends, so A2 holds for a cycle while the
+       third word after the last packet's word waits in S1. The first run
+       makes its lost start in that word, and the lost start must still
+       fail its packet. The other runs fill that word with kept bytes, which
+       must count once towards ``LOST_RUN``, so they make no lost start and
+       each good packet passes.
+     - Packets, Comparison and results
    * - ``start_burst``
      - ``SOP0`` the single control symbol 0xFB. Every expected packet is
        queued before the stream, so each start finds its packet about 20
@@ -615,6 +631,12 @@ failed on the RTL of that time.
      - ``packet_ends`` (no late failure where one was due), ``reset_core``
    * - A lost start's ``s2_lost_ok`` loaded while S2 is frozen
      - ``lost_holds`` (the 200-beat lost packet locks the queue)
+   * - ``discard`` of the lost-run count loaded while S1 holds
+     - ``kept_run_holds`` (the lost start in the held word is missed)
+   * - The ``LOST_RUN`` count of a word in S1 charged again in each cycle
+       that S1 holds
+     - ``kept_run_holds`` (the good packet after the run of 39 bytes fails
+       as a lost start)
    * - The RTL before the fix of the lost start's read stop. After a reset
        the compare tag and the first read's tag were both 0, so a lost start
        ended the next packet's reads.
@@ -699,10 +721,19 @@ added for it, each aimed at a survivor of the first run of that check:
 
 The first two catch the run-count mutants in ``pcu_sop_search.sv`` and the
 stuck compare-word mask in ``pcu_tracker.sv:570``. The third catches none of
-the survivors. The stuck ``consume`` in the discard logic (``pcu_classify.sv:166``) is
-caught by the earlier case of a start pattern among discarded bytes, which
-draws different random packets since the cases above were added. That catch
-depends on the draw and can be lost when the run changes.
+the survivors.
+
+The stuck ``consume`` in the discard logic (``pcu_classify.sv:179``) was
+caught for a while by the case of a start pattern among discarded bytes, but
+only with some draws of its random packets. The run ``kept_run_holds`` now
+catches it. With the change, ``discard`` is loaded in every cycle, also
+while S1 and S2 hold. A word that makes a lost start and waits in S1 then
+sets ``discard`` before it moves on, and the lost start is lost with it, so
+the lost packet's expected packet goes to the good packet after it. The run
+makes such a lost start in the word that waits in S1 during an A2 hold. Its
+other two cases catch the same change in the ``LOST_RUN`` count, which
+would charge a held word again in every cycle and so make a false lost start
+from a run of 39 or 40 kept bytes.
 
 The start search that tests patterns with fill removed brought three more
 survivors in ``pcu_sop_search.sv``, and ``sop_layouts`` was added for them.

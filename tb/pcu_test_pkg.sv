@@ -92,6 +92,7 @@ package pcu_test_pkg;
         "start_late": start_late();
         "axil_reset": axil_reset();
         "lost_holds": lost_holds();
+        "kept_run_holds": kept_run_holds();
         "start_burst": start_burst();
         "lost_start_burst": lost_start_burst();
         "idle_skew": idle_skew();
@@ -1660,6 +1661,89 @@ package pcu_test_pkg;
         env.drain(6000);
       end
       env.finish_checks();
+    endtask
+
+    // Runs of kept bytes held in S1 while A2 holds, with LOST_RUN 40. The
+    // chain of lost_holds fills the aligner's queue of compare words, and A2
+    // then holds while the third word after the chain's last word waits in
+    // S1. In round 0 a run of 44 kept bytes begins after the last packet's
+    // idle and makes its lost start in that held word. In rounds 1 and 2
+    // the run begins a word later, after 12 more idles, and is 39 or 40
+    // bytes long, so the held word is full of kept bytes and must count once
+    // towards LOST_RUN.
+    task kept_run_holds();
+      int lengths [5] = '{48, 16, 16, 17, 16};
+      int runs [3] = '{44, 39, 40};
+      expected_packet chain [4][5];
+      expected_packet lost [4];
+      expected_packet good [4][3];
+      packet_options options;
+      rx_job job;
+
+      note("kept_run_holds: runs of kept bytes held in S1 by a full aligner queue, LOST_RUN 40");
+      for (int port = 0; port < 4; port++) env.models[port].settings.lost_run = 8'd40;
+      setup(300.0, 300.0, 300.0, 300.0, 2);
+      for (int round = 0; round < 3; round++) begin
+        if (round == 0) note("kept_run_holds: round 0, a run of 44 kept bytes with its lost start in the held word");
+        else note($sformatf("kept_run_holds: round %0d, a run of %0d kept bytes that fills the held word", round, runs[round]));
+
+        // Queue the expected packets before the stream
+        for (int port = 0; port < 4; port++) begin
+          for (int link = 0; link < 5; link++) begin
+            chain[port][link] = env.new_expected(port, link % 2, lengths[link], 10);
+            env.axis[port].push_packet(chain[port][link]);
+          end
+          if (round == 0) begin
+            lost[port] = env.new_expected(port, 0, $urandom_range(64, 17), 0);
+            env.axis[port].push_packet(lost[port]);
+          end
+          good[port][round] = env.new_expected(port, 1, $urandom_range(60, 20), 10);
+          env.axis[port].push_packet(good[port][round]);
+        end
+        for (int port = 0; port < 4; port++) begin
+          for (int waited = 0; waited < 400 && good[port][round].accepted_beats == 0; waited++) env.cycles(1);
+          if (good[port][round].accepted_beats == 0) bench_error($sformatf("port %0d: good packet not taken", port));
+        end
+        env.cycles(20);
+
+        // Send the chain, the run and a good packet
+        for (int port = 0; port < 4; port++) begin
+          env.rx[port].jobs.push_back(env.offset_job(0));
+          for (int link = 0; link < 5; link++) begin
+            options = new();
+            if (link >= 3) env.rx[port].jobs.push_back(idle_byte_job(port));
+            env.rx[port].jobs.push_back(env.packet_job(port, link % 2, chain[port][link], options));
+          end
+          env.rx[port].jobs.push_back(idle_byte_job(port));
+          if (round > 0) repeat (12) env.rx[port].jobs.push_back(idle_byte_job(port));
+          env.rx[port].jobs.push_back(garbage_job(runs[round]));
+          env.rx[port].jobs.push_back(env.fill_job(16));
+          options = new();
+          env.rx[port].jobs.push_back(env.packet_job(port, 1, good[port][round], options));
+          env.rx[port].jobs.push_back(env.fill_job(16));
+
+          // Drop skip columns for the words that the holds left in the buffers
+          repeat (4) begin
+            job = new(JOB_SKIP);
+            env.rx[port].jobs.push_back(job);
+          end
+          env.rx[port].jobs.push_back(env.fill_job(16));
+        end
+        env.drain(6000);
+      end
+      env.finish_checks();
+
+      // Check the stimulus: the model fails each lost packet and passes every good one
+      for (int port = 0; port < 4; port++) begin
+        if (lost[port].result == null || lost[port].result.pass) begin
+          bench_error($sformatf("kept_run_holds: port %0d lost packet not failed in the model", port));
+        end
+        for (int round = 0; round < 3; round++) begin
+          if (good[port][round].result == null || !good[port][round].result.pass) begin
+            bench_error($sformatf("kept_run_holds: port %0d round %0d good packet not a pass in the model", port, round));
+          end
+        end
+      end
     endtask
 
     // Starts in consecutive words with SOP0 the single control symbol 0xFB.

@@ -7,7 +7,8 @@ cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/bench}
 period_ns=1.0
 runs=(workload registers reset_core reset_cfg reset_rx skew_ppm sop_offsets packet_ends queues fail_log
-      reset_pulse sop_fill sop_layouts start_late axil_reset lost_holds start_burst idle_skew lost_start_burst)
+      reset_pulse sop_fill sop_layouts start_late axil_reset lost_holds kept_run_holds start_burst idle_skew
+      lost_start_burst)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
