@@ -357,14 +357,14 @@ Top level
 The top's utilization counts its own cells, the SRAMs and the four partition
 footprints over its core. The die is 5:1 with the core 2.16 um inside it, so
 that for a core area A the die height h solves (5h - 4.32)(h - 4.32) = A. The
-partition row needs a width of 18 um at the west end, four partitions, three
+partition row needs a width of 20 um at the west end, four partitions, three
 channels and 4 um at the east end. Where that is wider than the strip
 from the area, the strip is widened and the utilization falls below 52%.
 The partitions repeat at the largest whole number of M5 strap pitches that
 keeps the channels at 10 um or less, and the channel must be at least one
 strap pitch wide so that a strap of the top's grid stands in it. For the
-partition of 149.256 um that is 29 pitches (158.688 um), with channels of
-9.432 um. The first partition is placed on the M5 track grid (20.160 um),
+partition of 150.336 um that is 29 pitches (158.688 um), with channels of
+8.352 um. The first partition is placed on the M5 track grid (22.176 um),
 and since the step is a whole number of tracks (3,306), every partition pin
 lies on a top M5 track. The macro stage stops if one does not.
 
@@ -378,17 +378,18 @@ lies on a top M5 track. The macro stage stops if one does not.
    * - SRAMs
      - 4,775.2 um2 (12 x 8.36 x 33.6 um and 2 x 16.72 x 42 um)
    * - Partition footprints
-     - 34,496.0 um2 (4 x 149.256 x 57.780 um)
+     - 35,395.1 um2 (4 x 150.336 x 58.860 um)
    * - Core at 52%
-     - 647.784 x 126.090 um, 51.7%, since the partition row sets the width
+     - 653.184 x 127.170 um, 52.0%
    * - Die
-     - 652.104 x 130.410 um, 85,040.9 um2 (goal 87,000 um2)
+     - 657.504 x 131.490 um, 86,455.2 um2 (goal 87,000 um2)
    * - Partition row
-     - 18 + 4 x 149.256 + 3 x 9.432 + 4 = 647.3 um, within the core's 647.8 um
+     - 20 + 4 x 150.336 + 3 x 8.352 + 4 = 650.4 um, within the core's 653.2 um
 
 The partitions sit in R0 along the south edge of the core, in name order
-from west to east, starting 18 um from the core's west edge with 9.432 um
-channels. With a west end of 20 um the row set a strip of 51.3%.
+from west to east, starting 20 um from the core's west edge with 8.352 um
+channels. The table gives the top's floorplan on the partition of run
+``pcu_port_start_queue``.
 They stand 4.32 um (sixteen rows) above the core's south edge. The tap
 stage cuts the rows within 2 um of a macro, so eight rows stay below the
 partitions, and they hold the port buffers of the PHY and receive pins,
