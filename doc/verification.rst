@@ -681,7 +681,7 @@ catches them.
      - Redundant logic. The tracker again takes a count of 0 or above 16 as
        16 when it reads the beat back, so a count of 17 or 18 stored in the
        queue still counts as 16. The bench sends 0, 17, 18, 19 and 31.
-   * - ``pcu_tracker.sv:264``, port 1, ``START_DEPTH`` compared as 5
+   * - ``pcu_tracker.sv:286``, port 1, ``START_DEPTH`` compared as 5
      - An entry of the partition's start queue past its last valid start
        loads an undefined value. The entry is always written again before it
        becomes valid.
@@ -786,7 +786,7 @@ went.
        after it always comes from a start, which takes its number from the
        cleared ``next_number``. Record numbers after each core reset are
        checked in ``reset_core``.
-   * - ``pcu_tracker.sv:264``, ``index + queue_pops < START_DEPTH`` inverted
+   * - ``pcu_tracker.sv:286``, ``index + queue_pops < START_DEPTH`` inverted
      - The change reaches only entry 3 of the start queue, which then loads
        another entry after a pop. After a pop entry 3 is past the last valid
        start, and it is written again before it becomes valid, so no result
@@ -808,17 +808,17 @@ went.
        live, arrives while the packet is open and has not failed, and still
        carries its last, late, long or compared flag. No sequence from the
        pins that produces such a word was found.
-   * - ``pcu_tracker.sv:516``, ``head[3]`` stuck at 1 in ``slot_valid``
+   * - ``pcu_tracker.sv:549``, ``head[3]`` stuck at 1 in ``slot_valid``
      - An empty ring is then taken as holding a beat. That beat is used only
        if a stale entry carries the same tag and queue pointer as the beat
        that the compare waits for. No case for this was found.
-   * - ``pcu_tracker.sv:402``, ``s2_read_cancel`` never set
+   * - ``pcu_tracker.sv:435``, ``s2_read_cancel`` never set
      - A first-beat read that S1 predicted wrongly is not cancelled. In
        every case tried, among them a lost start and a match in one word with
        one packet of up to 45 beats queued, the cancel came in a cycle that
        issued a new read or found the read port idle, so it had nothing to
        stop.
-   * - ``pcu_tracker.sv:402``, ``rd_tag == cmp_tag`` stuck at 1
+   * - ``pcu_tracker.sv:435``, ``rd_tag == cmp_tag`` stuck at 1
      - A lost start then also ends reads of a packet other than the one that
        the compare holds. Damaged starts each followed at the minimum gap by
        a packet of 200 to 600 bytes reach this, and no result changes. The

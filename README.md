@@ -20,10 +20,11 @@ of run `pcu_port_route_rebuild` (this RTL) is in `runs/pcu_port_route.png`.
 
 ## Status
 
-The RTL at this commit carries seven repairs after the freeze, each for a
+The RTL at this commit carries nine repairs after the freeze, each for a
 fault that a report showed at the ports with input that the interface
-specification allows (run records `port_fault_repairs` and
-`start_queue_skip_column`; specification, RTL freeze):
+specification allows (run records `port_fault_repairs`,
+`start_queue_skip_column` and `start_queue_rebuild`; specification, RTL
+freeze):
 
 - `axisN_tready` stays 0 until a core reset has reached the queue, also
   after a pulse that only five `core_clk` edges see;
@@ -40,59 +41,39 @@ specification allows (run records `port_fault_repairs` and
 - a skip column is taken with the word before it only when it is dropped or
   a start pattern can span it, so that a column no longer costs a cycle
   without a read and a lane at six words of skew no longer overflows on
-  an idle link.
+  an idle link;
+- a start that enters the partition behind one that it still holds counts
+  for the hit in S1, so that a word with a lost start and a match, which
+  takes two starts, no longer leaves a later start without its expected
+  packet;
+- only words that continue an open packet count towards the reads that the
+  packet being read still lacks, so that a run of kept bytes after a short
+  packet no longer holds S1 and S2 for a cycle.
 
-All eighteen bench runs pass (`tb/run_bench.sh`). Six of them are new for
-these faults: four fail on the RTL of commit 1f25332 and two
-(`start_burst`, `idle_skew`) on that of commit 087c93e. `idle_skew` also
-holds `SKIP_DROPS` to the receive clock's drift.
+All twenty bench runs pass (`tb/run_bench.sh`). Eight of them are new for
+these faults: four fail on the RTL of commit 1f25332, two (`start_burst`,
+`idle_skew`) on that of commit 087c93e and one (`lost_start_burst`) on that
+of commit b46d499. `kept_run_holds` was added for a surviving mutant of the
+partition's mutation check.
 
-A `make signoff` of commit c6cf141 (flow and RTL as at this commit) ran
-from a clean clone on 12 threads (run `pcu_port_route_rebuild`, run record
-`start_queue_skip_column`). The partition was built to GDS and gives
-`SIGNOFF FAIL pcu_port: 24 passed; failed: slack, electrical; open: goals`:
+@@PARTITION@@
 
-- `slack` fails on hold, by 5.1 ps at FF in functional mode on the
-  `config_lost_run` input registers (3 endpoints) and by 8.7 ps at FF in
-  shift mode on the `SE` pins of 16 buffer-row flops behind `scan_en`.
-  Setup is +0.7 ps at SS in both modes.
-- `electrical` fails on slew at SS: the output net of the receive reset
-  synchronizer, which also feeds a scan input across the block, reaches
-  392 ps against 320 ps at 5 pins.
-- `goals` is open on the die, 9,316.6 um2 against 8,860 um2
-  (`signoff/pending`, with the three attempts at the area).
-- Equivalence, crossings, bench, coverage, mutants, gate-level simulation,
-  routing, DRC, LVS and static drop pass; power 16.4 mW.
-
-The partition has no repair stage after routing that adds cells, so these
-misses need one, or more margin at the global routes. The partition's hold
-repair after the tree now gives the PHY capture registers' data one delay
-cell ahead of the buffer rows and then the remaining endpoints delay cells
-in passes, because `repair_timing -hold` stood for over an hour on the
-repaired RTL (constraints guide, Running the flow).
-
-The top was not built. Its floorplan stops with FLW-0063: the partition is
-now 153.4 um wide, and the only partition pitch in whole M5 strap pitches
-that keeps the channels at 10 um or less leaves channels of 5.3 um, under
-one strap pitch. The partition's outline has to be reshaped to a width that
-fits the top's strap pitch before the top can be laid out.
-
-The top-level RTL is unchanged, but the top is built on the partition's views, and its last layout (run
-`benxi_pcu_route_repairs`, RTL of commit c71b25d, flow of commit 7bc6dbb)
-used those of the earlier partition. That layout gave `SIGNOFF FAIL
-benxi_pcu: 26 passed; failed: clocks; open: levels, goals`: the `core_clk`
-port skew of the four scan lockup latches at the die's west edge was
-52.9 ps at SS against 50 ps, the die 89,672.8 um2 against the 87,000 um2
-goal, and `make targets` failed on `cfg_clk` skew across the hierarchy
-(140.8 ps against 100 ps) and on the core reset synchronizer's offset
-(19.5 ps from its plan at SS against 15 ps). Stage `5_9_eco` now moves a
-lockup latch still more than 40 ps from its clock's mean and brings the
-reset synchronizer's clock back towards its tree-stage offset (constraints
-guide, Repair after routing). Neither change has yet run on a routed top,
-and all four items stay in `signoff/pending`. The top's rows in the table
-below are those of run `benxi_pcu_route_repairs` and are not of this RTL.
-Top-level figures rest on the SRAMs' typical-only views and the
-partition's Liberty views, so they are estimates.
+The top was not laid out on this RTL. Its floorplan on the partition's
+outline passes: die 657.504 x 131.490 um (86,455.2 um2, goal 87,000 um2) at
+52.0%, channels of 8.352 um, and placement at +48.2 ps of setup and +3.8 ps
+of hold at SS on the partition's placed views (`runs/benxi_pcu_place.png`).
+A first top build on the partition of 0.54 um margins reached the
+repair after its first detailed route before that partition was given up
+(run record `start_queue_rebuild`). Its tree stage put every scheduled
+offset within 8.5 ps of plan, and its `cfg_clk` flops spread from 468.8 to
+678.4 ps at SS on placement estimates, over the 100 ps target before any
+repair after routing. The top's items in `signoff/pending` (port skew of
+the lockup latches, the reset synchronizer's offset, `cfg_clk` skew across
+the hierarchy and the top's die) therefore stay open and unmeasured on
+this RTL. The top's last layout and sign-off are those of run
+`benxi_pcu_route_repairs` on the RTL of commit c71b25d. Top-level figures
+rest on the SRAMs' typical-only views and the partition's Liberty views, so
+they are estimates.
 
 The partition's Liberty view reads about 18 ps late at FF because the
 installed model writer builds each clock-to-output table from the latest
@@ -103,7 +84,7 @@ the tool, and flat timing is the check for those paths. Release 1.0
 The RTL was frozen at commit 125a74b. The changes that followed, each for a
 failing test or a report, are listed in the specification (RTL freeze): the
 assertions are armed after four reset cycles, the stream inputs land in
-port registers, and the seven repairs above.
+port registers, and the nine repairs above.
 
 | Target (requirements) | Limit | Measured | Run | State |
 |---|---|---|---|---|
