@@ -769,7 +769,7 @@ bench's bound of 10 cycles from the read.
 
 With these cases the partition check reached the counts in the table under
 Mutation check. The nine survivors are below, from the sign-off of run
-``pcu_port_route_rebuild``. The first has no effect at the ports. The
+``pcu_port_start_queue``. The first has no effect at the ports. The
 others have not been traced to a test. Each row says how far the analysis
 went.
 

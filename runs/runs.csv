@@ -88,3 +88,12 @@ pcu_port_route_rebuild,pcu_port,global route,func,-27.4,-557.2,0.1,,,5824,
 pcu_port_route_rebuild,pcu_port,routed (sign-off) SS,func,0.7,0.0,,0,0,5792,
 pcu_port_route_rebuild,pcu_port,routed (sign-off) FF,func,,,-5.1,0,0,5792,
 pcu_port_route_rebuild,pcu_port,routed (sign-off) FF,shift,,,-8.7,0,0,5792,
+pcu_port_start_queue_first,pcu_port,global route,func,-156.6,-20767.5,3.0,,,5828,
+pcu_port_start_queue_first,pcu_port,routed (5_3_eco) SS,func,-9.9,-93.8,3.5,,226,,
+pcu_port_start_queue,pcu_port,global route,func,-135.8,-33959.9,-32.5,,,5798,
+pcu_port_start_queue,pcu_port,routed (5_3_eco) SS,func,-57.4,-9366.2,-13.0,,43,,
+pcu_port_start_queue,pcu_port,routed (sign-off) SS,func,-43.9,,,,32,5778,
+pcu_port_start_queue,pcu_port,routed (sign-off) FF,shift,,,-12.2,,32,5778,
+pcu_port_start_queue_buffered,pcu_port,global route,func,-43.7,-558.9,6.3,,,,
+benxi_pcu_start_queue_first,benxi_pcu,global route,func,-104.9,-235.6,-18.8,,,44099,
+benxi_pcu_start_queue_place,benxi_pcu,place,func,48.2,0.0,3.8,,,44163,

@@ -16,16 +16,16 @@ benxi_pcu,timed_endpoints,35637
 benxi_pcu,wire_length_um,405795
 pcu_port,bench_cycles,14146
 pcu_port,bench_words_per_cycle,0.99972
-pcu_port,cell_area_um2,5792.01
-pcu_port,core_area_um2,8858.81
-pcu_port,die_area_um2,9316.62
-pcu_port,excepted_endpoints,2208
+pcu_port,cell_area_um2,5778.42
+pcu_port,core_area_um2,8401.58
+pcu_port,die_area_um2,8848.78
+pcu_port,excepted_endpoints,2224
 pcu_port,exceptions,13
-pcu_port,hold_slack_ns,-0.008726
+pcu_port,hold_slack_ns,-0.012239
 pcu_port,max_delays_ns,0.8
 pcu_port,period_ns,1
-pcu_port,power_mw,16.4052
-pcu_port,setup_slack_ns,0.000668
-pcu_port,synth_cells,32553
-pcu_port,timed_endpoints,32195
-pcu_port,wire_length_um,226336
+pcu_port,power_mw,16.5043
+pcu_port,setup_slack_ns,-0.043937
+pcu_port,synth_cells,32119
+pcu_port,timed_endpoints,32200
+pcu_port,wire_length_um,230995

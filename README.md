@@ -12,11 +12,13 @@ slow corner (SS, 0.63 V, 100 C).
 ![Routed top level, 669.6 x 133.9 um: four partitions along the south edge, the queue SRAMs and fail logs along the north edge, M6 and M7 over them](runs/benxi_pcu_route.png)
 
 The picture is the routed top of run `benxi_pcu_route_repairs` (RTL of
-commit c71b25d, flow of commit 7bc6dbb): the four `pcu_port` partitions in
+commit c71b25d, flow of commit 7bc6dbb, before the repairs of the last
+two run records): the four `pcu_port` partitions in
 a row along the south edge, each port's three queue SRAMs above it, the two
 fail logs between ports 0 and 1 and between ports 2 and 3, and the top's M6
 and M7 routes, on the RTL before the last two repairs. The routed partition
-of run `pcu_port_route_rebuild` (this RTL) is in `runs/pcu_port_route.png`.
+of run `pcu_port_start_queue` (this RTL) is in `runs/pcu_port_route.png`, and
+the placed top on its outline in `runs/benxi_pcu_place.png`.
 
 ## Status
 
@@ -56,7 +58,35 @@ these faults: four fail on the RTL of commit 1f25332, two (`start_burst`,
 of commit b46d499. `kept_run_holds` was added for a surviving mutant of the
 partition's mutation check.
 
-@@PARTITION@@
+The partition was laid out once on this RTL with the flow of this commit
+(run `pcu_port_start_queue`, 15 threads, run record `start_queue_rebuild`,
+picture `runs/pcu_port_route.png`). Its floorplan now leaves the top legal
+channels of 8.352 um, and its die is 8,848.8 um2, under the goal of
+8,860 um2, because the floorplan counts the cells without the synthesis
+buffers that placement rebuilds. Sign-off gives `SIGNOFF FAIL pcu_port: 21
+passed; failed: routing, drc, lvs, slack, electrical, goals`:
+
+- `slack`: setup -43.9 ps at SS in both modes (236 endpoints, worst from
+  the buffer rows into the start search), and hold -12.2 ps at FF and
+  -9.4 ps at TT in shift mode on `scan_en` to buffer-row `SE` pins.
+- `electrical`: 12 pins over the 320 ps slew limit, worst 362 ps at the
+  input of a PHY capture delay cell.
+- `routing`, `drc` and `lvs`: 32 router markers left, among them two shorts,
+  all within the PHY capture rows beside the south-edge pins of lanes 0
+  and 1 (x 43 to 62 um, y 5 to 8 um).
+- `goals` fails only because the die goal is met while its pending row was
+  still listed; the row is now removed.
+- Bench, coverage, mutants, equivalence, gate-level simulation, crossings,
+  clocks, placement, grid, power (16.5 mW) and static drop pass.
+
+The cause of the misses is the density that the die goal asks for: the
+placed cells fill 62% of the core, against 59% in the build of commit
+b46d499, and the hold delay cells and repair buffers crowd the PHY capture
+rows. The routed setup before the repair after routing was -57.4 ps. A
+build of the same flow that counts the buffers (59% placed, die
+9,214.1 um2) reached -43.7 ps on its global routes against -135.8 ps, but
+was stopped before detailed routing. Closing the partition at the goal's
+density needs the capture rows spread, and is open.
 
 The top was not laid out on this RTL. Its floorplan on the partition's
 outline passes: die 657.504 x 131.490 um (86,455.2 um2, goal 87,000 um2) at
@@ -88,36 +118,36 @@ port registers, and the nine repairs above.
 
 | Target (requirements) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, partition | 1.0 GHz at SS | setup +0.7 ps func and shift at SS; hold -5.1 ps func and -8.7 ps shift at FF (sign-off) | `pcu_port_route_rebuild` | open: hold missed |
-| Clock, top | 1.0 GHz at SS | setup +3.5 ps func at SS; hold +3.0 ps at FF (sign-off), earlier RTL | `benxi_pcu_route_repairs` | not built on this RTL |
-| Flat timing across the hierarchy | met | func SS setup +1.9 ps, hold +6.0 ps; FF hold +3.0 ps in both modes (`make flat-timing`) | both routed levels of the repaired RTL | met |
-| Utilization, partition | 58% | 58.0% at floorplan (5,136.7 um2 of cells), 65.4% routed (sign-off cell area) | `pcu_port_route_rebuild` | met at floorplan |
-| Utilization, top | 52% | 51.8% at floorplan, 53.6% routed (`make targets`) | `benxi_pcu_route_repairs` | met at floorplan |
-| Die area goal | 8,860 um2 partition, 87,000 um2 top | 9,316.6 um2 (sign-off, this RTL); top 89,672.8 um2 on the earlier RTL | `pcu_port_route_rebuild`, `benxi_pcu_route_repairs` | missed with the repaired RTL's cells at 58% after three attempts (`signoff/pending`) |
-| Channels between partitions | at most 10 um | 6.192 um | `benxi_pcu_route_repairs` | met |
+| Clock, partition | 1.0 GHz at SS | setup -43.9 ps at SS in both modes; hold -12.2 ps shift at FF, -9.4 ps shift at TT (sign-off) | `pcu_port_start_queue` | open: missed |
+| Clock, top | 1.0 GHz at SS | not laid out on this RTL; placement +48.2 ps on the partition's placed views; earlier RTL setup +3.5 ps, hold +3.0 ps (sign-off) | `benxi_pcu_start_queue_place`, `benxi_pcu_route_repairs` | open |
+| Flat timing across the hierarchy | met | not run on this RTL (no routed top); earlier RTL func SS setup +1.9 ps, hold +6.0 ps | `benxi_pcu_route_repairs` | open on this RTL |
+| Utilization, partition | 58% | 57.9% at floorplan (4,863.7 um2 of cells without the synthesis buffers), 68.8% routed (sign-off cell area 5,778.4 um2) | `pcu_port_start_queue` | met at floorplan |
+| Utilization, top | 52% | 52.0% at floorplan on this RTL | `benxi_pcu_start_queue_place` | met at floorplan |
+| Die area goal | 8,860 um2 partition, 87,000 um2 top | 8,848.8 um2 (sign-off); top 86,455.2 um2 at its floorplan, not routed | `pcu_port_start_queue`, `benxi_pcu_start_queue_place` | partition met; top open until laid out |
+| Channels between partitions | at most 10 um | 8.352 um | `benxi_pcu_start_queue_place` | met |
 | Expected-queue read | at most 4 cycles | 4 cycles, RTL assertion in every bench run | bench | met |
 | Fail flag from EB read | at most 10 cycles | 8 at most at the minimum packet gap (`workload`, `fail_log`) and 9 at most in any run (`sop_offsets`), from the EB read to the flag pin on all 5,703 timed flags of `tb/run_bench.sh`; not timed in the sign-off bench or on netlists | `fail_flag_latency` | met in RTL simulation |
 | Throughput, slowest port | at least 0.999 words/cycle | 0.99972 (`tb/run_bench.sh`), 0.99953 (sign-off bench) | bench `workload` | met |
 | SLVT share | at most 25% | 0% on both levels | `make targets` | met |
-| Hold buffers, partition | under 10% of cell area | 4.56% after the tree (4,037 cells, 260.7 um2); not measured on the routed partition | `pcu_port_route_rebuild` | met at the tree stage |
+| Hold buffers, partition | under 10% of cell area | not measured on the routed partition of this RTL; 4.56% after the tree on the RTL of commit 4647f80 | `pcu_port_route_rebuild` | open |
 | Hold buffers, top | under 10% of cell area | 8.53% of cell area (`make targets`) | `benxi_pcu_route_repairs` | met |
-| Skew within the partition, apart from offsets | 80 ps | not measured on this build; 26.8 ps `core_clk`, 38.2 ps `rx_clk` at SS on the earlier RTL | `make targets`, `pcu_port_route_repairs` | open on this RTL |
+| Skew within the partition, apart from offsets | 80 ps | not measured on this build; 26.8 ps `core_clk`, 38.2 ps `rx_clk` at SS on earlier RTL | `pcu_port_route_repairs` | open on this RTL |
 | Skew across the hierarchy | 100 ps | `cfg_clk` 140.8 ps at SS; `core_clk` 90.5 ps and the receive clocks 38.5 ps at most pass | `make targets`, `benxi_pcu_route_repairs` | open (`signoff/pending`) |
 | Insertion | 600 ps `core_clk`, 350 ps `rx_clk` | 511.1 ps `core_clk`, 328.3 ps at most on the receive clocks, at SS | `make targets`, `benxi_pcu_route_repairs` | met |
 | Skew schedule, within 15 ps of plan at SS and FF | PHY -150, A2 +50, SRAM -100, reset synchronizer -100, partition pins | every offset within 10 ps of plan at SS, TT and FF but the core reset synchronizer's: -19.5 ps from plan at SS, -15.6 ps at TT, -13.6 ps at FF | `make targets`, `benxi_pcu_route_repairs` | open (`signoff/pending`) |
-| Static IR drop | 1% partition, 2% top, 3% in sum | partition passes sign-off's `ir` (this RTL); 0.26% partition, 1.87% top, 2.13% in sum on the earlier RTL | `pcu_port_route_rebuild`, `pcu_port_route_repairs`, `benxi_pcu_route_repairs` | met on the earlier RTL |
-| Scan shift simulation, every chain | passes | passes on both routed levels of the repaired RTL (Verilator) | `make scan-shift-*` | met |
+| Static IR drop | 1% partition, 2% top, 3% in sum | partition passes sign-off's `ir` (this RTL); 1.87% top, 2.13% in sum on the earlier RTL | `pcu_port_start_queue`, `benxi_pcu_route_repairs` | partition met; top open on this RTL |
+| Scan shift simulation, every chain | passes | not run on the routed partition of this RTL; passed on both routed levels of the earlier RTL | `make scan-shift-*` | open on this RTL |
 | Four-state reset simulation | no unknown control output | passes | `make reset-sim` | met |
-| Coverage, partition and top | 90% lines and branches | partition passes sign-off's `coverage` (this RTL); 99.6% and 98.8% at the top on the earlier RTL | sign-off, `pcu_port_route_rebuild`, `benxi_pcu_route_repairs` | met |
-| Mutants caught, partition and top | 26 of 30, 14 of 20 | partition passes (sign-off); top 17 on the earlier RTL | sign-off, `pcu_port_route_rebuild`, `benxi_pcu_route_repairs` | met |
-| Sign-off (`signoff run`) | SIGNOFF PASS | partition: SIGNOFF FAIL, 24 passed, failed on `slack` (hold) and `electrical` (slew), open on `goals`; top: not built on this RTL (earlier RTL: SIGNOFF FAIL on `clocks`) | `pcu_port_route_rebuild`, `benxi_pcu_route_repairs` | open |
+| Coverage, partition and top | 90% lines and branches | partition passes sign-off's `coverage` (this RTL); top passes in CI (this RTL) | `pcu_port_start_queue`, `make check` | met |
+| Mutants caught, partition and top | 26 of 30, 14 of 20 | both pass (sign-off of the partition, `make check` of both at commit af2dc6b); partition control class 14 of 20, all 27 of 30 | `pcu_port_start_queue` | met |
+| Sign-off (`signoff run`) | SIGNOFF PASS | partition: SIGNOFF FAIL, 21 passed, failed on `routing`, `drc`, `lvs`, `slack`, `electrical` and `goals` (a stale pending row); top: not laid out on this RTL | `pcu_port_start_queue` | open |
 
-Rows naming run `pcu_port_route_rebuild` come from the `make signoff` of
-commit c6cf141, whose RTL and flow are those of this commit. Rows naming
-`pcu_port_route_repairs` or `benxi_pcu_route_repairs` are of the RTL of
-commit c71b25d, before the last two repairs, with the flow of commit 7bc6dbb
-(run record `port_fault_repairs`); they are kept where this RTL has no
-figure yet.
+Rows naming `pcu_port_start_queue` or `benxi_pcu_start_queue_place` are of
+this RTL and flow (sign-off run in a clone of commit ed5e1c4, whose later
+commits change only documents and records). Rows naming
+`pcu_port_route_rebuild`, `pcu_port_route_repairs` or
+`benxi_pcu_route_repairs` are of earlier RTL and are kept where this RTL has
+no figure yet.
 
 With gaps shorter than the 16 fill bytes that the interface specification
 requires between packets, a second start in the same word is missed. Each
@@ -126,8 +156,8 @@ the buffers until a skip column is dropped, so that repeated short gaps
 overflow them. The interface specification states the minimum gap and both
 effects.
 
-The partition has 32,553 cells after synthesis and the top 16,716 (RTL of
-commit 4647f80), against estimates of 22,000 and 15,000; the design
+The partition has 32,119 cells after synthesis and the top 16,716 (RTL of
+commit 3123759), against estimates of 22,000 and 15,000; the design
 specification (Sizes, Planned size) derives both from the RTL units.
 `EB_DEPTH` 12 is the only depth that holds the lane-skew budget (design
 review DR-1). Nothing was padded or cut.
